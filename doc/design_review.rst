@@ -1,0 +1,151 @@
+.. ==========================================================================
+.. design_review.rst   Findings of the design review of ptc
+.. ==========================================================================
+
+==========================
+Barmouth-PTC Design Review
+==========================
+
+1 Findings
+==========
+
+The implementation plan was reviewed against the block implementation
+specification before design work began, by readers who had no part in the
+plan. Each finding below was fixed in the plan, and no target was relaxed.
+The findings are listed below with the failing case, its severity, the fix
+as the design now has it, the test or run that covers it, and its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A right tap at u = 1023 + 26/64 on camera row 100. The old rule
+       fetched word 128 when ``u0[2:0]`` was 7, which wrapped to word 0 in
+       the 7-bit field, so column 1,023 was blended with column 0.
+     - high
+     - Taps are clamped before they are split, with ``u1 = min(u0 + 1,
+       1023)`` and ``w1 = u1 >> 3``, and the other bank is read only when
+       ``w1`` differs from ``w0``. When ``v1`` is clamped onto ``v0`` both
+       row taps come from one pair, and the vertical pass uses its result
+       twice.
+     - Testbench run ``edges``, with coordinates at and beyond all four
+       image edges and the band edges, checked bit-exact.
+     - open
+   * - R2
+     - Each filter pass is a two-tap 10-bit weighted sum of about 0.45 ns
+       at SS. Spread over four stages, each stage ends with about 0.5 ns
+       of slack against the specification's stage-balance limit of 223 ps.
+     - medium
+     - The filter has one stage a pass, and its first adder levels may sit
+       in the excepted read stage. Stages that no unit fills are plain
+       delay in blend and output. The geometry's stage count is set from
+       the fixed-point study.
+     - The stage-balance script ``scripts/stage_balance`` on the placed
+       design, with every internal stage's worst slack.
+     - open
+   * - R3
+     - 3,680 pixels in a 3,840-cycle line give 0.958 pixels a cycle, so a
+       correct design misses the specification's goal of 1.0.
+     - medium
+     - The figure counts composited pixels, each checked against the
+       model, over the cycles from the first to the last ``px_out_de`` of
+       each row, summed over the rows.
+     - Testbench run ``workload`` (figure ``pixels_per_cycle``) and the
+       goal in the sign-off run.
+     - open
+   * - R4
+     - The block is enabled and ``rst_n`` is held low for 16 cycles in
+       mid-frame. The active registers' clock gate opens only at a commit,
+       so they keep their values and the block stays enabled. In a
+       four-state simulation the status, mesh write state and staging
+       flags stay unknown, and so does ``cam_ready``.
+     - high
+     - Each clock gate's enable is its group's load condition ORed with
+       the group's reset.
+     - Testbench run ``reset_core`` with the block enabled, and the
+       four-state reset simulation, in which no control output may be
+       unknown after reset.
+     - open
+   * - R5
+     - The second stage of the core reset synchronizer drives hundreds of
+       control registers, and cloning it breaks the synchronizer's
+       structure. A register tree below it delays the logic by two or
+       three cycles while ``cam_ready`` follows the synchronizer, so a
+       beat offered just after release is accepted and lost.
+       ``apb_pready`` was not gated by reset at all.
+     - high
+     - Each synchronizer feeds a register tree of fixed depth with at most
+       24 loads a register, and its stages are never cloned. Each ready
+       port is driven from a leaf of the same depth as the logic behind
+       it, ANDed with the synchronizer's asynchronous output.
+     - Testbench runs ``reset_core`` and ``reset_apb``, with a transfer
+       offered in every cycle around the release, on the RTL and the
+       netlists. The fanout script and the sign-off crossings check.
+     - open
+   * - R6
+     - Taps are clamped to the newest row N. If N advanced when the last
+       beat was accepted, words 126 and 127 would still be staged, and a
+       read of them would return row N - 16 of the same slot, held under
+       the new tag.
+     - medium
+     - A camera row is complete only when its last word has been written
+       into its macro.
+     - Testbench run ``backpressure``, with the camera just behind the
+       display so that taps sit on the newest row and writes wait for
+       reads of the same bank.
+     - open
+   * - R7
+     - A ``mesh_sof`` accepted in the cycle in which vsync swaps the
+       macros lands in the macro that has just become active. A complete
+       mesh that no new mesh follows swaps back and forth at every vsync.
+     - medium
+     - Completion is counted at the macro's write port and cleared by the
+       swap. A beat accepted at the edge at which the vsync is sampled, or
+       later, belongs to the next mesh, and ``mesh_ready`` is low in the
+       cycle that follows that edge.
+     - Testbench run ``mesh``, with ``mesh_sof`` and the last beat on and
+       around the vsync, an incomplete mesh, and two frames without a new
+       mesh.
+     - open
+   * - R8
+     - With a commit pending, ``presetn`` resets the request and the
+       staged set at one edge, while the core still sees the old request
+       for up to 2.7 ns and can copy a reset or partly reset set. Under
+       ``rst_n``, an acknowledge that the reset cuts short is seen in the
+       APB domain only in some cases.
+     - medium
+     - Under ``presetn`` the request is reset at the first ``pclk`` edge
+       and the staged set one cycle later, and the core copies only while
+       its synchronized request is high. The specification states that a
+       commit acknowledged just before a core reset may or may not be
+       applied again.
+     - Testbench runs ``commit``, ``reset_apb`` and ``reset_core``, with
+       each reset asserted around a pending commit and around the copy.
+     - open
+   * - R9
+     - A ``fakeram_256x64`` turned by 90 degrees has its M4 supply stripes
+       parallel to the M5 straps, so most of them meet no strap and the
+       grid check fails. Its pins would also need wrong-way M4.
+     - medium
+     - The mesh macros stay in R0 or MY, flush against E1 and O1, with
+       their pins facing east or west into the row setup.
+     - The floorplan check script's macro orientation check, and the
+       sign-off grid and macros checks.
+     - open
+   * - R10
+     - Camera and mesh inputs captured below clock gates see 54 to 65 ps
+       of extra insertion delay at SS, against a port-register skew limit
+       of about 30 ps.
+     - medium
+     - Every ``cam_*`` and ``mesh_*`` input is first captured in a plain
+       register on the ungated port branch, and gating starts behind it.
+     - The sign-off clocks check on port registers, and the project's skew
+       script, which comes with the clock tree and has not yet run.
+     - open

@@ -1,0 +1,535 @@
+.. ==========================================================================
+.. interface.rst   Ports, handshakes and registers of ptc
+.. ==========================================================================
+
+===========================
+Barmouth-PTC Port Interface
+===========================
+
+1 Design
+========
+
+Barmouth-PTC receives the rendered pixel stream of one eye and returns the
+composited stream exactly 32 cycles later on the same clock, one pixel per
+cycle. Camera rows and depth meshes arrive on two valid/ready streams of
+the core clock ``clk``. Software writes the frame's pose and camera
+parameters through an APB port on the asynchronous clock ``pclk``. They are
+staged and take effect at a vertical sync after a commit.
+
+The arithmetic behind the ports is defined in the block specification,
+Barmouth-PTC Passthrough Compositor, and the sections of it cited below are
+that document's.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed below. Every port but ``rst_n`` and ``presetn`` is
+synchronous to the clock given, and is sampled or launched at the rising
+edge.
+
+=====================  ===  =====  ======  =====  =========================================
+Port                   Dir  Width  Clock   Edge   Function
+=====================  ===  =====  ======  =====  =========================================
+``clk``                in   1              north  core clock
+``rst_n``              in   1              north  core reset, asserted low, asynchronous
+``px_in_rgba``         in   40     clk     north  rendered pixel, premultiplied RGBA
+``px_in_de``           in   1      clk     north  rendered data enable
+``px_in_hsync``        in   1      clk     north  rendered horizontal sync
+``px_in_vsync``        in   1      clk     north  rendered vertical sync, active high
+``px_out_rgb``         out  30     clk     north  composited pixel
+``px_out_de``          out  1      clk     north  composited data enable
+``px_out_hsync``       out  1      clk     north  composited horizontal sync
+``px_out_vsync``       out  1      clk     north  composited vertical sync
+``cam_data``           in   64     clk     north  two camera pixels
+``cam_sof``            in   1      clk     north  first beat of a camera frame
+``cam_valid``          in   1      clk     north  camera beat offered
+``cam_ready``          out  1      clk     north  camera beat can be accepted
+``mesh_data``          in   64     clk     north  four mesh depths
+``mesh_sof``           in   1      clk     north  first beat of a mesh
+``mesh_valid``         in   1      clk     north  mesh beat offered
+``mesh_ready``         out  1      clk     north  mesh beat can be accepted
+``pclk``               in   1              west   APB clock
+``presetn``            in   1              west   APB reset, asserted low, asynchronous
+``apb_psel``           in   1      pclk    west   select
+``apb_penable``        in   1      pclk    west   access phase
+``apb_pwrite``         in   1      pclk    west   write when 1, read when 0
+``apb_paddr``          in   12     pclk    west   byte address
+``apb_pwdata``         in   32     pclk    west   write data
+``apb_prdata``         out  32     pclk    west   read data
+``apb_pready``         out  1      pclk    west   transfer completes
+``apb_pslverr``        out  1      pclk    west   transfer refused
+``scan_en``            in   1              south  scan shift enable
+``scan_mode``          in   1              south  scan mode
+``scan_in``            in   16             south  scan chain inputs
+``scan_out``           out  16             south  scan chain outputs
+=====================  ===  =====  ======  =====  =========================================
+
+The north pins stand in the display pipeline's order, which the project
+holds in the pin-order file read by the floorplan, so that their nets cross
+the abutment straight.
+
+2.2 Timing budgets
+------------------
+
+The external delays of each interface are given below. They are measured
+from the mean clock arrival at the block's registers. In ``shift`` mode
+every port has 3.0 ns each way. Every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output is loaded with 5 fF. The clock
+periods are given in the specification, section 3.
+
+=================  =====================================  ===========  ============
+Interface          Ports                                  Input delay  Output delay
+=================  =====================================  ===========  ============
+Rendered input     ``px_in_*``                            360 ps
+Composited output  ``px_out_*``                                        360 ps
+Camera rows        ``cam_*``                              400 ps       400 ps
+Depth mesh         ``mesh_*``                             400 ps       400 ps
+APB                ``apb_*``                              2.5 ns       2.5 ns
+=================  =====================================  ===========  ============
+
+2.3 Data formats
+----------------
+
+The fields of each data port are given below. A colour channel is 10 bits,
+unsigned.
+
+==============  =======  =====================================================
+Port            Bits     Content
+==============  =======  =====================================================
+``px_in_rgba``  9:0      R, premultiplied
+\               19:10    G, premultiplied
+\               29:20    B, premultiplied
+\               39:30    A
+``px_out_rgb``  9:0      R
+\               19:10    G
+\               29:20    B
+``cam_data``    29:0     column 2k of the camera row (R 9:0, G 19:10, B 29:20)
+\               31:30    ignored
+\               61:32    column 2k + 1, in the same layout
+\               63:62    ignored
+``mesh_data``   15:0     node 4k of the mesh
+\               31:16    node 4k + 1
+\               47:32    node 4k + 2
+\               63:48    node 4k + 3
+==============  =======  =====================================================
+
+Here k is the number of the beat within its camera row or mesh, from 0. A
+mesh node is an unsigned depth in the format of section 5.2 of the
+specification, and node ``(i, j)`` is node number ``32i + j``.
+
+3 Pixel Stream
+==============
+
+The rendered stream has no handshake. ``px_in_*`` are sampled at every
+rising edge of ``clk`` and the block never stalls them. A value sampled at
+edge n appears at ``px_out_*`` after edge n + 32, so ``px_out_de``,
+``px_out_hsync`` and ``px_out_vsync`` are the rendered signals delayed by
+exactly 32 cycles. ``px_out_rgb`` is 0 whenever ``px_out_de`` is 0.
+
+A vsync is a rising edge of ``px_in_vsync``. In this document edge V is the
+edge at which ``px_in_vsync`` is first sampled high after being sampled
+low. The block follows the incoming raster, so a frame of up to 3,680 x
+3,200 active pixels is processed by the same rules.
+The row and column counts, the row setup and its 96-cycle rule are given in
+the specification, sections 4.1 and 4.2. While the block is disabled, which
+is its reset state, ``px_out_rgb`` is the rendered colour.
+
+4 Camera Stream
+===============
+
+4.1 Handshake
+-------------
+
+A camera beat is accepted at a rising edge of ``clk`` at which
+``cam_valid`` and ``cam_ready`` are both high. ``cam_ready`` is driven from
+a register, so it changes only after a rising edge of ``clk``, except that
+it falls at once when ``rst_n`` is asserted. It does not depend on
+``cam_valid``. A beat that is offered and withdrawn before an edge with
+``cam_ready`` high is not taken.
+
+A stall is shown below. Each row is one rising edge of ``clk`` and gives
+the values sampled at it.
+
+====  =============  =============  ===========  ====================================
+Edge  ``cam_valid``  ``cam_ready``  ``cam_sof``  Result
+====  =============  =============  ===========  ====================================
+1     1              1              1            beat 0 of a camera frame accepted
+2     1              1              0            beat 1 accepted
+3     1              0              0            no transfer, the source holds beat 2
+4     1              0              0            no transfer
+5     1              1              0            beat 2 accepted
+6     0              1              0            no transfer
+====  =============  =============  ===========  ====================================
+
+4.2 Rows and frames
+-------------------
+
+A camera row is 1,024 pixels in 512 beats, and rows arrive in order.
+``cam_sof`` marks beat 0 of camera row 0 of a frame, every 512 beats after
+it make one row, and a beat with ``cam_sof`` empties the band. Beats
+accepted before the first ``cam_sof`` after a core reset are dropped.
+
+Four beats make one 256-bit word, which is staged for its bank and written
+into the bank's macro in a cycle in which the bank is not read for the
+display. ``cam_ready`` falls while an assembled word cannot move into its
+bank's staging register because that register is full, and rises again
+once it can. How long it stays low depends on the display's reads and is
+not fixed.
+
+A camera row is complete, and becomes valid for the display, when its last
+word has been written into its macro. The valid rows, the clamping of taps
+into them and the status bits that report clamping are given in the
+specification, section 4.4.
+
+5 Mesh Stream
+=============
+
+5.1 Handshake
+-------------
+
+A mesh beat is accepted at a rising edge of ``clk`` at which ``mesh_valid``
+and ``mesh_ready`` are both high. ``mesh_ready`` is driven from a register
+and does not depend on ``mesh_valid``. Outside reset it is low only in the
+cycle that follows edge V, so no beat is accepted at edge V + 1.
+
+5.2 Meshes and the swap
+-----------------------
+
+A mesh is 256 beats in raster order, and ``mesh_sof`` marks beat 0. Beats
+accepted before a ``mesh_sof``, or after the 256th beat of a mesh, are
+dropped. A ``mesh_sof`` always starts a new mesh, so the count restarts and
+any mesh still waiting in the idle macro is overwritten.
+
+Beats are written into the idle macro, and a mesh is complete once its
+256th beat has been written. At every vsync the macros swap if a complete
+mesh is waiting, and the swap clears the count. Otherwise the active mesh
+is kept and ``MESH_KEPT`` is set. A beat accepted at edge V or later belongs
+to the mesh after that swap, and a beat accepted at edge V - 1 or earlier
+belongs to the mesh before it. The mesh that becomes active at edge V is
+used from the setup of row 0 of the frame that starts there. Until the
+first swap after a core reset, every node reads as ``DEPTH_DEFAULT``.
+
+The edge rule is shown below for a mesh A whose last beat is accepted
+one cycle before the vsync and a mesh B that starts on it.
+
+=====  ===============  ==============  ============  ==============  ===========================================
+Edge   ``px_in_vsync``  ``mesh_valid``  ``mesh_sof``  ``mesh_ready``  Result
+=====  ===============  ==============  ============  ==============  ===========================================
+V - 1  0                1               0             1               256th beat of A accepted, A is complete
+V      1                1               1             1               beat 0 of B accepted, A becomes active,
+                                                                      B goes to the other macro
+V + 1  1                1               0             0               no transfer
+V + 2  1                1               0             1               beat 1 of B accepted
+=====  ===============  ==============  ============  ==============  ===========================================
+
+Had the 256th beat of A been accepted at edge V instead, A would not be
+complete at that vsync. The active mesh would then be kept, ``MESH_KEPT``
+set, and A would become active at the next vsync.
+
+6 APB Port
+==========
+
+6.1 Transfers
+-------------
+
+The port is an APB completer with ``apb_pready`` and ``apb_pslverr`` and
+without byte strobes, so a write always writes the whole register. A
+transfer has a setup phase, one ``pclk`` cycle with ``apb_psel`` high and
+``apb_penable`` low, followed by an access phase with both high. The
+transfer completes at the first rising edge of ``pclk`` in the access
+phase at which ``apb_pready`` is high. A write takes effect at that edge,
+and ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle. Outside
+reset ``apb_pready`` is high, so a transfer takes two ``pclk`` cycles.
+
+A write is shown below, one row per ``pclk`` cycle.
+
+=====  ============  ===============  ==============  ==============  ===============  ============================
+Cycle  ``apb_psel``  ``apb_penable``  ``apb_pwrite``  ``apb_pready``  ``apb_pslverr``  Phase
+=====  ============  ===============  ==============  ==============  ===============  ============================
+1      1             0                1               1                                setup, address and data valid
+2      1             1                1               1               0                access, write done at its end
+3      0                                                                               idle, or the next setup
+=====  ============  ===============  ==============  ==============  ===============  ============================
+
+A read has the same phases with ``apb_pwrite`` low, and ``apb_prdata``
+holds the register in the access cycle. While the APB domain is in reset
+``apb_pready`` is 0, so an access phase is extended until the logic has
+left reset, and then completes normally.
+
+6.2 Refused transfers
+---------------------
+
+A refused transfer completes with ``apb_pslverr`` high and changes no
+register. The cases are given below. Every other transfer completes with
+``apb_pslverr`` low.
+
+==================================================  ================================================
+Transfer                                            Outcome
+==================================================  ================================================
+read of an unmapped address                         ``apb_prdata`` is 0, ``apb_pslverr`` is 1
+write to an unmapped address                        refused
+write to ``CTRL`` or to a staged register           refused while a commit is pending (section 7.4)
+write to ``STATUS``                                 refused while a clear is in progress (section 7.5)
+==================================================  ================================================
+
+Reads of mapped registers are never refused. A write to ``STATUS`` while a
+commit is pending, and a write to ``CTRL`` while a clear is in progress, are
+accepted.
+
+7 Registers
+===========
+
+7.1 Map
+-------
+
+The registers are 32 bits wide at word addresses, and ``apb_paddr[1:0]``
+is 0 in every access. They are listed below. Offsets not listed are
+unmapped. Staged registers are reset to 0 by ``presetn``, and their values
+reach the core only through a commit. A read of a staged register returns
+the staged value. The status bits are cleared by ``rst_n``.
+
+=======  =================  ======  ==========  ===================================================
+Offset   Name               Access  Reset       Function
+=======  =================  ======  ==========  ===================================================
+0x000    ``CTRL``           RW      0           enable and commit (below)
+0x004    ``STATUS``         RW1C    0           sticky status bits (below)
+0x008    ``INFO``           RO      0x00002010  band rows and latency (below)
+0x010    ``TAU_BASE``       RW      0           pose fraction at row 0, 25 bits, 24 fractional
+0x014    ``TAU_STEP``       RW      0           pose fraction per row, 16 bits, 24 fractional
+0x018    ``VREF_BASE``      RW      0           reference camera row at row 0
+0x01C    ``VREF_STEP``      RW      0           reference camera row per display row
+0x020    ``PRINCIPAL_U``    RW      0           camera principal point, column
+0x024    ``PRINCIPAL_V``    RW      0           camera principal point, row
+0x028    ``DEPTH_DEFAULT``  RW      0           node depth before the first mesh, 16 bits
+0x100    pose 0             RW      0           14 pose coefficients (section 7.3)
+0x140    pose 1             RW      0           14 pose coefficients (section 7.3)
+=======  =================  ======  ==========  ===================================================
+
+The bits of ``CTRL``, ``STATUS`` and ``INFO`` are given below. Bits not
+listed read 0 and are ignored on a write.
+
+============  =====  ================  ======  ====================================================
+Register      Bits   Name              Access  Function
+============  =====  ================  ======  ====================================================
+``CTRL``      0      ``ENABLE``        RW      staged enable of the block
+\             1      ``COMMIT``        RW      write 1 to commit, reads 1 while a commit is pending
+``STATUS``    0      ``COLUMN_CLAMP``  RW1C    a pixel's ``u`` was below 0 or above 1,023
+\             1      ``ROW_CLAMP``     RW1C    a pixel's ``v0`` or ``v1`` was moved by the clamp
+\             2      ``BAND_EMPTY``    RW1C    a pixel found no valid camera row
+\             3      ``MESH_KEPT``     RW1C    a vsync found no complete mesh waiting
+\             4      ``SETUP_LATE``    RW1C    a row started before its setup had ended
+``INFO``      7:0    band rows         RO      16
+\             15:8   latency           RO      32
+============  =====  ================  ======  ====================================================
+
+``COLUMN_CLAMP``, ``ROW_CLAMP`` and ``BAND_EMPTY`` are set only by pixels
+with ``px_in_de`` high while the block is enabled. A write to ``CTRL``
+stores bit 0 in the staged ``ENABLE``, and when bit 1 is 1 it also raises a
+commit, which then carries the ``ENABLE`` just written.
+
+7.2 Coefficient registers
+-------------------------
+
+Each coefficient register holds its value in its low W bits, where W is the
+width of the quantity's format in the specification, section 5.2. The
+upper bits of a write are ignored. A signed register reads back
+sign-extended to 32 bits, and the unsigned ones (``TAU_BASE``,
+``TAU_STEP`` and ``DEPTH_DEFAULT``) read back with zeros above bit W - 1.
+
+7.3 Pose coefficients
+---------------------
+
+Each pose is 14 words in the order below. The offsets are those of pose 0,
+and pose 1 adds 0x40. Every pose coefficient is signed.
+
+======  =========  ======  =========
+Offset  Quantity   Offset  Quantity
+======  =========  ======  =========
+0x100   ``AX``     0x11C   ``CY``
+0x104   ``AY``     0x120   ``CZ``
+0x108   ``AZ``     0x124   ``TX``
+0x10C   ``BX``     0x128   ``TY``
+0x110   ``BY``     0x12C   ``TZ``
+0x114   ``BZ``     0x130   ``KU``
+0x118   ``CX``     0x134   ``KV``
+======  =========  ======  =========
+
+7.4 Commit
+----------
+
+A commit moves the whole staged set into the core's active registers at a
+vsync. Its steps are given below.
+
+====  ===========  ==========================================================================
+Step  Domain       Event
+====  ===========  ==========================================================================
+1     ``pclk``     A write to ``CTRL`` with bit 1 set completes. The commit is pending and
+                   ``CTRL.COMMIT`` reads 1.
+2     ``clk``      The request crosses to the core through a two-stage synchronizer.
+3     ``clk``      At the first edge V at which the synchronized request is high, the core
+                   copies the staged set and raises its acknowledge.
+4     ``pclk``     The request falls once the acknowledge has crossed back.
+5     ``clk``      The acknowledge falls once the low request has crossed.
+6     ``pclk``     The commit is no longer pending once the low acknowledge has crossed.
+                   ``CTRL.COMMIT`` reads 0 and writes are accepted again.
+====  ===========  ==========================================================================
+
+The frame that starts at edge V, row 0 included, uses the new active set.
+Every pixel is composited with the ``ENABLE`` in force when it was sampled
+at the input. A commit whose write completes two ``pclk`` cycles or more
+before edge V is applied at V. One that completes less than two ``pclk``
+cycles before edge V may be applied at V or at the next vsync, and either
+outcome is correct. Until a vsync comes, the commit stays pending and every
+write to ``CTRL`` and to the staged registers is refused.
+
+7.5 Status and clear
+--------------------
+
+The status bits are set in the core domain and reach ``STATUS`` through
+synchronizers, so a read shows an event a few ``pclk`` cycles after it
+happened. Writing 1 to a bit of ``STATUS`` clears that bit through a
+request and acknowledge of the same kind as a commit, and bits written 0
+are left as they are. The clear is in progress from that write until the
+acknowledge has fallen again, and a read in that time may return the bit
+before or after the clear. An event in the same core cycle as the clear
+leaves its bit set, and an event after it sets the bit again.
+
+8 Resets
+========
+
+The two domains are reset apart. Each reset is asserted asynchronously and
+released through a two-stage synchronizer of its own clock, which holds the
+reset for two clock cycles after the release, so even a short assertion
+resets the whole domain. The clock of the domain must run during
+its reset, because the control registers below the synchronizer are reset
+synchronously through a register tree of fixed depth. ``scan_mode``
+bypasses both synchronizers in test.
+
+What is seen at the ports during a reset of one domain alone is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Ports
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - ``cam_ready``, ``mesh_ready``
+     - Fall as ``rst_n`` falls, without a clock edge, and stay 0 until the
+       core's control registers have left reset.
+     - Unaffected.
+   * - ``px_out_*``
+     - Pixels in flight may still leave until the reset has reached the
+       output registers through the tree. From then until release they are
+       0.
+     - Unaffected.
+   * - ``apb_pready``
+     - Unaffected.
+     - Falls as ``presetn`` falls, without a clock edge, and stays 0 until
+       the APB domain's control registers have left reset.
+   * - Registers
+     - Active registers and status bits take their reset values, so the
+       block is disabled. Staged registers keep their values and can be
+       written and read.
+     - The commit request is reset at the first ``pclk`` edge of the reset
+       and the staged set one cycle later. Status bits are held in the core
+       and are kept.
+   * - Commit
+     - A commit still pending when the core leaves reset is applied at the
+       next vsync. A commit acknowledged within about two ``pclk`` cycles
+       before the reset may or may not be applied again, so software commits
+       again after a core reset.
+     - A commit not yet copied is cancelled. A vsync just after the
+       assertion may still copy it, and the copy is then whole. The active
+       set never takes a partly reset staged set.
+   * - Camera and mesh
+     - The band is empty and the mesh count is cleared. Beats before the
+       first ``cam_sof`` or ``mesh_sof`` after release are dropped, and node
+       depths read ``DEPTH_DEFAULT`` until the first swap.
+     - Unaffected.
+
+After ``rst_n`` is released, ``px_out_*`` stay 0 until the first pixels
+sampled after the release have passed the 32 stages. From then on the
+output is the input delayed by exactly 32 cycles. Pixels sampled while the
+core is in reset are not delivered.
+
+After either release, the ready signals of that domain stay low until its
+control registers have left reset, and then rise. A beat or access offered
+in the first cycle with ready high is accepted, as is one that was held
+through the cycles with ready low. No transfer is accepted while the logic
+behind its port is in reset.
+
+9 Concurrent Requests
+=====================
+
+The outcome of each case in which two requests meet on one address or
+resource is given below. Where the order is free, either outcome is
+correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - A staged camera write and a display read of the same bank
+     - The display read wins and the write waits for a cycle in which the
+       bank is not read. Only ``cam_ready`` and the moment at which a row
+       becomes valid show this at the ports.
+   * - A display read of the newest row while its last words are staged
+     - The row is not valid until its last word has been written. The tap is
+       clamped to the previous row, which is the newest complete one, and
+       ``ROW_CLAMP`` is set.
+   * - The first beat of camera row N + 1 and a read of row N - 15
+     - Row N - 15 is released when that beat is accepted, and a tap on it is
+       then clamped to row N - 14. The release comes before the first write
+       into the slot, so no pixel reads a mix of the two rows.
+   * - A row completing or being released while a pixel is in the pipeline
+     - A pixel meets the band at one edge inside the pipeline, and a staged
+       word may wait for its bank. A pixel sampled near the event may
+       therefore see the band before or after it. The order is free.
+   * - A mesh beat and the swap at a vsync
+     - A beat accepted at edge V or later belongs to the mesh after the
+       swap. One accepted at V - 1 or earlier belongs to the mesh before it
+       (section 5.2).
+   * - Row setup and a mesh write
+     - They never meet, since setup reads only the active macro and beats go
+       to the idle one.
+   * - The first ``px_in_de`` of a row and an unfinished row setup
+     - A row whose data enable rises less than 96 cycles after the start of
+       its setup keeps the previous row's coefficients and node depths, and
+       ``SETUP_LATE`` is set.
+   * - A commit and a vsync
+     - The copy happens at the next vsync at which the synchronized request
+       is seen. A commit landing within two ``pclk`` cycles before a vsync
+       may take effect at that vsync or the next (section 7.4).
+   * - An APB write and a pending commit
+     - A write to ``CTRL`` or to a staged register is refused with
+       ``apb_pslverr`` and changes nothing. Reads are answered.
+   * - A ``STATUS`` write and a clear in progress
+     - The write is refused with ``apb_pslverr``.
+   * - A status clear and a new event in the same core cycle
+     - The bit stays set.
+   * - A ``STATUS`` read and an event or clear that is still crossing
+     - The read may return the bit before or after the event or the clear.
+       The order is free.
+   * - A commit and a reset of either domain
+     - As given in section 8.
+   * - A transfer in the first cycle after a reset
+     - ``cam_ready``, ``mesh_ready`` and ``apb_pready`` are low until the
+       logic behind the port has left reset. The first beat or access
+       offered in the first cycle with ready high is accepted.
+
+10 Scan
+=======
+
+The scan ports are used only in test. In ``func`` mode ``scan_en`` and
+``scan_mode`` are held at 0, and in ``shift`` mode both are 1. Chains 0 to
+14 hold ``clk`` registers and chain 15 holds ``pclk`` registers, with
+``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. The ASAP7 scan flop
+has only an inverted output, so a chain may invert the data that it
+shifts. Capture runs on the functional clocks.

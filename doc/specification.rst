@@ -1,0 +1,554 @@
+.. ==========================================================================
+.. specification.rst   Barmouth-PTC block specification
+.. ==========================================================================
+
+===================================
+Barmouth-PTC Passthrough Compositor
+===================================
+
+1 Design
+========
+
+Barmouth-PTC composites the rendered image of a mixed-reality headset over
+the image of its passthrough camera, one pixel per cycle of the 1.12 GHz
+panel clock. For every display pixel the block interpolates the scene depth
+from a 32 x 32 mesh, reprojects the display ray into the camera with the
+row's predicted pose, corrects the result for the camera's rolling shutter,
+samples the camera image bilinearly from a band of recent camera rows and
+composites the premultiplied rendered pixel over that sample. A composited
+pixel leaves exactly 32 cycles after its rendered pixel enters.
+
+The block is the flat level ``ptc`` on ASAP7, with eight
+``fakeram7_256x256`` macros in the camera-row ring and two
+``fakeram_256x64`` macros in the mesh store. The SoC has one instance per
+eye. The panel is 3,680 x 3,200 active pixels in a 3,840 x 3,240 raster at
+90 Hz.
+
+2 Interfaces
+============
+
+2.1 Ports
+---------
+
+The ports are listed below. Every port but ``rst_n`` and ``presetn`` is
+synchronous to the clock given. Budgets are measured from the mean clock
+arrival at the block's registers.
+
+=====================  =====  =====  ======  =========================================
+Port                   Dir    Width  Clock   Function
+=====================  =====  =====  ======  =========================================
+``clk``                in     1              core clock, 1.12 GHz
+``rst_n``              in     1              core reset, asserted low, asynchronous
+``px_in_rgba``         in     40     clk     rendered pixel, premultiplied RGBA
+``px_in_de``           in     1      clk     rendered data enable
+``px_in_hsync``        in     1      clk     rendered horizontal sync
+``px_in_vsync``        in     1      clk     rendered vertical sync, active high
+``px_out_rgb``         out    30     clk     composited pixel
+``px_out_de``          out    1      clk     composited data enable
+``px_out_hsync``       out    1      clk     composited horizontal sync
+``px_out_vsync``       out    1      clk     composited vertical sync
+``cam_data``           in     64     clk     two camera pixels
+``cam_sof``            in     1      clk     first beat of a camera frame
+``cam_valid``          in     1      clk     camera beat valid
+``cam_ready``          out    1      clk     camera beat accepted
+``mesh_data``          in     64     clk     four mesh depths
+``mesh_sof``           in     1      clk     first beat of a mesh
+``mesh_valid``         in     1      clk     mesh beat valid
+``mesh_ready``         out    1      clk     mesh beat accepted
+``pclk``               in     1              APB clock, 200 MHz
+``presetn``            in     1              APB reset, asserted low, asynchronous
+``apb_psel``           in     1      pclk    APB select
+``apb_penable``        in     1      pclk    APB enable
+``apb_pwrite``         in     1      pclk    APB write
+``apb_paddr``          in     12     pclk    APB byte address
+``apb_pwdata``         in     32     pclk    APB write data
+``apb_prdata``         out    32     pclk    APB read data
+``apb_pready``         out    1      pclk    APB ready
+``apb_pslverr``        out    1      pclk    APB error
+``scan_en``            in     1              scan shift enable
+``scan_mode``          in     1              scan mode, bypasses reset synchronizers
+``scan_in``            in     16             scan chain inputs
+``scan_out``           out    16             scan chain outputs
+=====================  =====  =====  ======  =========================================
+
+A colour channel is 10 bits. ``px_in_rgba`` holds R in bits 9:0, G in
+19:10, B in 29:20 and A in 39:30. ``px_out_rgb`` and a camera pixel hold R,
+G and B in the same places. A camera pixel is the low 30 bits of a 32-bit
+word, and a ``cam_data`` beat carries two pixels, the lower-numbered column
+in bits 31:0. Bits 31:30 and 63:62 are ignored.
+
+2.2 Handshakes
+--------------
+
+A camera or mesh beat is accepted at a rising edge of ``clk`` at which its
+``valid`` and ``ready`` are both high. ``cam_ready`` and ``mesh_ready`` are
+driven from registers. Both are low while the core domain is in reset and
+in the first cycles after it, until the logic behind the port has left
+reset.
+
+3 Clocks, Modes and Resets
+==========================
+
+The two clocks are asynchronous to each other. Their periods in each mode
+are given below.
+
+=========  ==========  ==========
+Clock      ``func``    ``shift``
+=========  ==========  ==========
+``clk``    0.893 ns    10 ns
+``pclk``   5.0 ns      10 ns
+=========  ==========  ==========
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode
+both are 1. Capture runs on the functional clocks and is timed as ``func``.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-stage synchronizer of
+its own domain. A tree of registers of fixed depth below each synchronizer
+carries the reset to the control registers, which reset synchronously.
+Datapath registers have no reset. ``scan_mode`` bypasses both
+synchronizers.
+
+A reset of one domain alone behaves as given below.
+
+=============  ===============================================  ===============================================
+Reset          Core domain                                      APB domain
+=============  ===============================================  ===============================================
+``rst_n``      Pipeline, ring, mesh and active registers take   Keeps running. Staged registers keep their
+               their reset values. ``px_out_*`` are 0,          values. A commit still pending when the core
+               ``cam_ready`` and ``mesh_ready`` are 0. The      leaves reset is applied at the next vsync. A
+               block is disabled.                               commit acknowledged within about two ``pclk``
+                                                                cycles before the core reset may or may not be
+                                                                applied again, so software commits again after
+                                                                a core reset.
+``presetn``    Keeps running on its active registers. A commit  The commit request is reset at the first
+               not yet copied is cancelled.                     ``pclk`` edge of the reset and the staged set
+                                                                one cycle later. ``apb_pready`` is 0.
+=============  ===============================================  ===============================================
+
+The core reset's timing at the ports is exact. Let A be the first rising
+edge of ``clk`` after ``rst_n`` falls and B the first after it rises.
+``cam_ready`` and ``mesh_ready`` fall as soon as ``rst_n`` falls. The
+control registers take their reset values at edge A + 3 and leave reset at
+edge B + 5, the status bits and the active registers included. Pixels
+sampled at ``px_in_*`` from edge A - 29 to edge B + 3 are dropped, so
+``px_out_de`` stays 0 where they would have left, and ``px_out_*`` are 0
+from edge A + 3 until the first pixel sampled at edge B + 4 or later
+leaves. ``cam_ready`` and ``mesh_ready`` are first high after edge B + 5,
+so the first beat can be accepted at edge B + 6. The APB reset behaves in
+the same way in the ``pclk`` domain: ``apb_pready`` falls with ``presetn``
+and is first high after the fifth ``pclk`` edge that follows its release.
+
+4 Operation
+===========
+
+4.1 Raster
+----------
+
+The block follows the incoming timing, so any frame of at most 3,680 x
+3,200 active pixels is processed by the same rules. A vsync is a rising
+edge of ``px_in_vsync``. The display row ``y`` counts rising edges of
+``px_in_de`` since the last vsync, from 0, and the column ``x`` counts
+``px_in_de`` cycles within the row, from 0.
+
+The composited outputs are the rendered syncs and data enable delayed by
+exactly 32 cycles: a value sampled at ``px_in_*`` at edge n appears at
+``px_out_*`` after edge n + 32. ``px_out_rgb`` is 0 whenever
+``px_out_de`` is 0.
+
+4.2 Row setup
+-------------
+
+The coefficients of each row are computed during the horizontal blanking
+before it. Setup for row 0 starts at vsync, and setup for row y + 1 starts
+at the falling edge of ``px_in_de`` that ends row y. A row whose first
+``px_in_de`` comes at least 96 cycles after the start of its setup uses its
+own coefficients. A row whose ``px_in_de`` rises earlier keeps all the
+coefficients and node depths of the previous row, and sets the status bit
+``SETUP_LATE``. The threshold is exact: 96 cycles of blanking are enough,
+95 are not.
+
+The row setup computes, in the formats of section 5:
+
+#. the pose fraction ``tau = min((TAU_BASE + y * TAU_STEP) >> 8, 2^17 - 1)``,
+   unsigned with 16 fractional bits;
+#. every pose coefficient ``c = P0_c + floor((P1_c - P0_c) * tau / 2^16)``,
+   for ``c`` in AX, AY, AZ, BX, BY, BZ, CX, CY, CZ, TX, TY, TZ, KU and KV;
+#. the row's ray offset ``R_k = B_k + C_k * y`` for ``k`` in x, y and z;
+#. the reference camera row ``VREF = VREF_BASE + y * VREF_STEP``;
+#. the 32 node depths of the row, interpolated vertically from two rows of
+   the active mesh (section 4.5).
+
+4.3 Geometry
+------------
+
+For each pixel the geometry pipeline computes, in the formats of section 5:
+
+#. the depth ``d`` at column ``x``, interpolated horizontally between the
+   row's node depths (section 4.5);
+#. the ray ``r_k = A_k * x + R_k`` for ``k`` in x, y and z;
+#. the point ``Q_k = d * r_k + T_k``;
+#. the reciprocal ``rz`` of ``Qz`` by table and one Newton step
+   (section 5.3);
+#. the projection ``u_p = Qx * rz + PRINCIPAL_U`` and
+   ``v_p = Qy * rz + PRINCIPAL_V``;
+#. the rolling-shutter correction, with ``dv = v_p - VREF``,
+   ``u_c = u_p + KU * dv`` and ``v_c = v_p + KV * dv``;
+#. the camera coordinate ``(u, v)``: ``u_c`` and ``v_c`` rounded half up to
+   6 fractional bits and saturated to the signed 19-bit range
+   (-4,096 to 4,096 - 1/64 pixel).
+
+4.4 Camera-row ring
+-------------------
+
+Camera beats are assembled into 256-bit words of eight pixels. Beat k of a
+camera row carries columns 2k and 2k + 1, and word w of a row holds columns
+8w to 8w + 7, column 8w + i in bits 32i + 29 to 32i. A beat with ``cam_sof``
+starts camera row 0 of a new frame, and every 512 beats make one row.
+Beats accepted before the first ``cam_sof`` after reset are dropped.
+
+Each camera row ``r`` goes to slot ``s = r mod 16``. The slot's bank is
+given by ``s[0]`` (the pair) and the word's parity ``w[0]``, the macro in
+the bank by ``s[3]``, and the macro address is ``{s[2:1], w[6:1]}``. A word
+is written into its macro only in a cycle in which its bank is not read for
+the display. ``cam_ready`` falls while an assembled word cannot move into
+its bank's staging register because that register is full.
+
+A camera row is complete when its last word has been written into its
+macro, and rows complete in order. ``N`` is the newest complete row of the
+current camera frame. The valid rows are ``N - 15`` to ``N``, not below row
+0, except that a row is no longer valid once the first beat of the row that
+reuses its slot (the row 16 later) has been accepted. In normal operation
+that releases row ``N - 15`` at the first beat of row ``N + 1``. A ``cam_sof`` empties the band: no row is valid until row 0 of
+the new frame is complete.
+
+The taps of a camera coordinate ``(u, v)`` are formed as follows:
+
+#. ``u`` is clamped to 0 to 1,023 + 63/64. ``u0`` is its integer part,
+   ``fu`` its 6 fractional bits and ``u1 = min(u0 + 1, 1023)``.
+#. ``v0`` is the integer part of ``v`` (rounded down), ``fv`` its 6
+   fractional bits and ``v1 = v0 + 1``. Each row tap is clamped into the
+   valid rows.
+#. With no valid row, the camera pixel is 0.
+
+The camera sample is then the bilinear filter of section 4.6 applied to the
+pixels ``(u0, v0)``, ``(u1, v0)``, ``(u0, v1)`` and ``(u1, v1)``. The status
+bit ``COLUMN_CLAMP`` is set by a pixel that finds a valid row and whose
+``u`` is below 0 or above 1,023, ``ROW_CLAMP`` by a pixel whose ``v0`` or ``v1`` was moved by the
+clamp, and ``BAND_EMPTY`` by a pixel that finds no valid row. These three
+are set only by pixels with ``px_in_de`` high. Pixels with ``px_in_de`` low
+do not read the ring, so staged camera words drain during blanking. A
+staged word has no other bound on its wait, so the cycle at which a camera
+row becomes valid, or is released, is not fixed at the ports.
+
+4.5 Depth mesh
+--------------
+
+The mesh holds 32 x 32 unsigned 16-bit depths. A mesh is 256 beats in
+raster order, beat k holding nodes 4k to 4k + 3 with node 4k in bits 15:0,
+and node ``(i, j)`` is node number ``32i + j``. ``mesh_sof`` marks beat 0.
+Beats accepted before a ``mesh_sof`` or after the 256th beat of a mesh are
+dropped. A ``mesh_sof`` restarts the count, so it overwrites a complete
+mesh that is still waiting for a vsync.
+
+Beats are written into the idle macro. A mesh is complete once its 256th
+beat has been written. At each vsync the macros swap if a complete mesh is
+waiting, and the swap clears the count. Otherwise the active mesh is kept
+and the status bit ``MESH_KEPT`` is set. A beat accepted at the clock edge
+at which the vsync is sampled, or later, belongs to the mesh after that
+swap. ``mesh_ready`` is low for the one cycle that follows the sampling of
+a vsync. Until the first swap after a core reset, every node depth reads as
+``DEPTH_DEFAULT``.
+
+Node ``(i, j)`` sits at the centre of the 115 x 100-pixel tile ``(i, j)``.
+Depth is bilinear between the node centres and constant beyond the outer
+ones. In half-pixel units:
+
+* vertically, ``ry = 2y + 1 - 100``. If ``ry < 0`` then ``i = 0`` and
+  ``wy = 0``. Otherwise ``i = ry div 200`` and ``wy = floor((ry mod 200) *
+  2^8 / 200)``, and if ``i >= 31`` then ``i = 31`` and ``wy = 0``.
+  The row's node depth is ``n_j = m(i, j) + floor((m(i+1, j) - m(i, j)) *
+  wy / 2^8)``, with ``i + 1`` limited to 31.
+* horizontally, ``rx = 2x + 1 - 115``, and ``j`` and ``wx`` follow in the
+  same way with 230 for 200. The pixel's depth is ``d = n_j + floor((n_(j+1)
+  - n_j) * wx / 2^8)``, with ``j + 1`` limited to 31.
+
+4.6 Bilinear filter
+-------------------
+
+For each channel, the horizontal pass forms ``h = (p0 * (64 - fu) + p1 *
+fu + 32) >> 6`` on each row tap, and the vertical pass forms ``c = (h0 *
+(64 - fv) + h1 * fv + 32) >> 6``, where ``h0`` belongs to row ``v0``.
+
+4.7 Blend
+---------
+
+The rendered pixel is premultiplied. For each channel, with the rendered
+colour ``q``, alpha ``a`` and camera sample ``c``, the output is
+``min(1023, q + ((c * (1024 - a') + 512) >> 10))`` where
+``a' = a + (a >> 9)``. While the block is disabled the camera sample is 0.
+
+5 Arithmetic
+============
+
+5.1 Notation
+------------
+
+A quantity has a format ``sI.F`` (signed) or ``uI.F`` (unsigned): I integer
+bits, including the sign, and F fractional bits. A product is formed exactly
+and then brought to its result's format by an arithmetic right shift, which
+rounds towards minus infinity. A sum is formed exactly at the larger
+fractional width and brought to its result's format in the same way. A
+result is taken modulo its width; the formats are chosen so that it fits
+over the operating envelope (section 5.2).
+
+5.2 Formats
+-----------
+
+Each quantity of sections 4.2 and 4.3 has the format given below, with W
+bits in all and F fractional bits. Its value is an integer times
+``2^-F``, from ``-2^(W-F-1)`` to below ``2^(W-F-1)`` when signed and from 0
+to below ``2^(W-F)`` when unsigned, so W may be smaller than F. The formats
+of ``TAU``, ``X``, ``Y``, ``DEPTH``, ``WEIGHT`` and ``UV`` are fixed by the
+interface. The others are set by the fixed-point study (section 8), and the
+peak is the largest magnitude that the study observed. Pose coefficients
+and the coefficient registers of section 6.2 take the format of their
+name.
+
+=============  ================================  ====  ==  ==  =========
+Format         Quantities                        Sign  W   F   Peak
+=============  ================================  ====  ==  ==  =========
+``TAU``        pose fraction ``tau``             u     17  16
+``X``          pixel column ``x``                u     12  0
+``Y``          display row ``y``                 u     12  0
+``DEPTH``      node depths and ``d`` (metres)    u     16  12
+``WEIGHT``     mesh weights ``wx``, ``wy``       u     8   8
+``AXY``        ``AX``, ``AY``                    s     23  22  0.2768
+``AZ``         ``AZ``                            s     19  31  3.377e-05
+``BXY``        ``BX``, ``BY``                    s     22  10  515.4
+``BZ``         ``BZ``                            s     22  19  1.099
+``CXY``        ``CX``, ``CY``                    s     23  22  0.2767
+``CZ``         ``CZ``                            s     19  31  3.381e-05
+``TXY``        ``TX``, ``TY``                    s     19  13  14.99
+``TZ``         ``TZ``                            s     18  21  0.03004
+``K``          ``KU``, ``KV``                    s     14  17  0.02748
+``VREF``       ``VREF_BASE``, ``VREF``           s     17  4   1448
+``VREF_STEP``  ``VREF_STEP``                     s     15  14  0.2817
+``PRINCIPAL``  ``PRINCIPAL_U``, ``PRINCIPAL_V``  s     21  8   1044
+``RXY``        ``R_x``, ``R_y``                  s     22  10  515.4
+``RZ_ROW``     ``R_z``                           s     22  19  1.099
+``RAYXY``      ``r_x``, ``r_y``                  s     22  10  522.7
+``RAYZ``       ``r_z``                           s     22  19  1.099
+``QXY``        ``Q_x``, ``Q_y``                  s     27  12  7842
+``QZ``         ``Q_z``                           s     28  21  16.43
+``RECIP``      ``rz``                            u     26  22  6.177
+``UVP``        ``u_p``, ``v_p``                  s     23  10  1518
+``DV``         ``dv``                            s     14  4   139.9
+``UVC``        ``u_c``, ``v_c``                  s     22  9   1518
+``UV``         ``u``, ``v``                      s     19  6
+=============  ================================  ====  ==  ==  =========
+
+A step that multiplies and adds, such as ``r_k = A_k * x + R_k``, is
+evaluated as one exact sum of the exact product and the addend, which is
+then brought to the step's format once. The steps and their formats are
+``R_k`` (``RXY``, ``RZ_ROW``), ``VREF``, ``r_k`` (``RAYXY``, ``RAYZ``),
+``Q_k`` (``QXY``, ``QZ``), ``u_p`` and ``v_p`` (``UVP``), ``dv`` (``DV``)
+and ``u_c`` and ``v_c`` (``UVC``). The camera coordinate is
+``(u_c + 2^(F-7)) >> (F-6)``, saturated to 19 bits, where F is the
+fractional width of ``UVC``.
+
+The constants of the reciprocal (section 5.3) are listed below.
+
+========  =====  ================================================
+Constant  Value  Use
+========  =====  ================================================
+M         24     width of the mantissa ``m``, M - 1 fractional bits
+T         8      index bits of the table (256 entries)
+Y0        11     fractional bits of the table value ``y0``
+E         19     fractional bits of ``e`` and ``t``
+Y1        22     fractional bits of ``y1``
+========  =====  ================================================
+
+In integer terms, with ``q`` the value of ``max(Qz, 1 LSB)`` in LSBs of
+``QZ`` and ``p`` the bit position of its leading one, ``m`` is ``q``
+shifted so that its leading one is at bit M - 1 (a right shift drops the
+low bits). The index is ``m[M-2 : M-1-T]``, and the table holds
+``floor(2^Y0 / (1 + (index + 0.5) / 2^T) + 0.5)``. Then
+``e = (m * y0) >> (M - 1 + Y0 - E)``, ``t = 2^(E+1) - e`` and
+``y1 = (y0 * t) >> (Y0 + E - Y1)``. The reciprocal is ``y1`` shifted left
+by ``F_QZ + F_RECIP - Y1 - p`` bits, or right with floor when that count is
+negative, and saturated to the largest value of ``RECIP``.
+
+5.3 Reciprocal
+--------------
+
+The reciprocal of ``Qz`` is formed in five steps:
+
+#. ``q = max(Qz, 1 LSB)``. ``p`` is the position of its leading one.
+#. ``m`` is ``q`` normalized to the range 1 to 2 and cut to the mantissa
+   width ``M``.
+#. The table index is the T bits below the leading one, and
+   ``y0 = round(2^Y0 / (1 + (index + 1/2) / 2^T))``, rounded half up.
+#. ``e = m * y0``, then ``t = 2 - e`` and ``y1 = y0 * t``, each cut to its
+   format.
+#. ``rz = y1 * 2^(Fq - p)``, cut to the format of ``rz`` and saturated.
+
+6 Registers
+===========
+
+6.1 Access
+----------
+
+The registers are 32 bits wide at word addresses on the APB port. Writes
+with ``apb_pslverr`` change nothing. Every access completes with
+``apb_pready`` high in its access phase, except while the APB domain is in
+reset, when ``apb_pready`` is 0. A read of an unmapped address returns 0
+with ``apb_pslverr`` high, and a write to it is refused in the same way.
+
+Writes go to a staged register set in the ``pclk`` domain. Writing 1 to
+``CTRL.COMMIT`` raises a commit request, which crosses to the core through a
+two-stage synchronizer. At the next vsync at which the core sees the
+request, it copies the whole staged set into its active registers and
+acknowledges. The request falls when the acknowledge is seen, and the
+commit is no longer pending once the acknowledge has fallen again. The
+new set, and a newly swapped mesh, apply from row 0 of the frame that the
+vsync starts. A commit whose write completes at least two ``pclk`` cycles
+before a vsync is applied at that vsync; one that completes later may be
+applied at that vsync or at the next. While a
+commit is pending, a write to any staged register or to ``CTRL`` is refused
+with ``apb_pslverr`` and changes nothing, so the staged set is stable while
+the core copies it. Reads are always allowed.
+
+Status bits are set in the core domain, only while the block is enabled,
+and are cleared by ``rst_n``. They reach ``pclk`` through
+synchronizers. Writing 1 to a bit of ``STATUS`` clears it through a request
+and acknowledge of the same kind, and a write to ``STATUS`` while a clear is
+in progress is refused. An event in the same core cycle as the clear leaves
+its bit set.
+
+6.2 Map
+-------
+
+The register map is given below. Coefficient registers hold a signed value
+in their low W bits, where W is the register's width in section 5.2. A read
+returns the value sign-extended to 32 bits, or zero-extended for the
+unsigned ``TAU_BASE``, ``TAU_STEP`` and ``DEPTH_DEFAULT``, and the upper bits
+of a write are ignored. Reserved bits read 0. ``apb_paddr[1:0]`` is
+ignored. A write to ``INFO`` changes nothing and is not an error. A write
+of ``CTRL`` that sets ``COMMIT`` commits the ``ENABLE`` that it writes.
+Staged registers are reset to 0 by ``presetn``, and active registers by
+``rst_n``.
+
+=======  ==================  ======  ===============================================
+Offset   Name                Access  Function
+=======  ==================  ======  ===============================================
+0x000    ``CTRL``            RW      bit 0 ``ENABLE`` (staged), bit 1 ``COMMIT``
+                                     (write 1 to commit, reads 1 while pending)
+0x004    ``STATUS``          RW1C    bit 0 ``COLUMN_CLAMP``, bit 1 ``ROW_CLAMP``,
+                                     bit 2 ``BAND_EMPTY``, bit 3 ``MESH_KEPT``,
+                                     bit 4 ``SETUP_LATE``
+0x008    ``INFO``            RO      bits 7:0 band rows (16), bits 15:8 latency (32)
+0x010    ``TAU_BASE``        RW      pose fraction at row 0, 25 bits, value / 2^24
+0x014    ``TAU_STEP``        RW      pose fraction per row, 16 bits, value / 2^24
+0x018    ``VREF_BASE``       RW      reference camera row at row 0
+0x01C    ``VREF_STEP``       RW      reference camera row per display row
+0x020    ``PRINCIPAL_U``     RW      camera principal point, column
+0x024    ``PRINCIPAL_V``     RW      camera principal point, row
+0x028    ``DEPTH_DEFAULT``   RW      node depth before the first mesh, u16
+0x100    pose 0              RW      14 words: AX, AY, AZ, BX, BY, BZ, CX, CY, CZ,
+                                     TX, TY, TZ, KU, KV
+0x140    pose 1              RW      14 words in the same order
+=======  ==================  ======  ===============================================
+
+8 Fixed-point study
+===================
+
+The formats of section 5.2 come from a study with the reference model, made
+in the manner of Finite Precision Analysis of the 3GPP Standard Turbo
+Decoder for Fixed-Point Implementation in FPGA Devices (sections 3 and 4).
+The ranges seen in simulation over the operating envelope give the integer
+bits, and the error against a double-precision model gives the fractional
+bits. The study is run by ``python3 model/study.py`` from the repository
+root, which prints the figures below and writes ``model/formats.py``, and
+``python3 model/study.py --check`` holds the formats in that file to the
+budget of section 8.2.
+
+8.1 Operating envelope
+----------------------
+
+The study draws 32 frames from the envelope below with a fixed seed and
+evaluates 12,000 display pixels of each frame: the corners and edges of the
+display, the seams of the mesh tiles, a regular grid and random pixels.
+
+====================  ======================================================
+Parameter             Range
+====================  ======================================================
+Display               3,680 x 3,200 pixels, horizontal field of 95 to 105
+                      degrees
+Camera                1,024 columns and 768 to 2,048 rows, horizontal field
+                      from the display's to 125 degrees, principal point
+                      within about 10 pixels of the centre
+Eye-camera mounting   offset up to 4 cm across the view and -1 to 3 cm
+                      along it, rotation up to 3 degrees about each axis
+Head motion           rotation up to 300 degrees/s and translation up to
+                      1 m/s, both at their limits in every fourth frame
+Timing                frame of 11.1 ms, camera readout of 4 to 10 ms, 0.5 to
+                      3 ms from capture to display
+Depth mesh            0.2 to 15 m: smooth fields, near objects in front of a
+                      far background, a floor, all near and all far
+====================  ======================================================
+
+Pose 0 and pose 1 hold the transform from the display eye to the camera at
+the first and the last display row. ``KU`` and ``KV`` are the image motion
+per camera row, and ``VREF`` is the camera row seen at the centre of the
+display row, both taken at 2 m. Software writes each coefficient rounded to
+its nearest LSB.
+
+8.2 Method
+----------
+
+The double-precision model evaluates sections 4.2 and 4.3 in real
+arithmetic on the same frames. The quantities with interface formats
+(``tau``, the mesh weights, the node depths and ``d``) follow their integer
+rules in both models, so the error measured is that of the formats the
+study sets. The error is taken on ``u_c`` and ``v_c`` before the final
+rounding, over the pixels whose double-precision coordinate lies within
+2 pixels of the camera image, because the ring clamps the others. The
+budget is 1/64 pixel.
+
+#. The integer bits of a quantity are those of its largest magnitude over
+   all pixels and frames, plus the sign bit, plus one guard bit.
+#. The fractional bits of each quantity are the fewest that keep the error
+   within 1/512 pixel while every other quantity is exact. The constants
+   of the reciprocal are found in the same way, one at a time, in the order
+   T, Y0, M, E and Y1.
+#. With all formats applied together, one fractional bit is added to the
+   quantity with the largest error of its own for as long as the error
+   exceeds 0.9 of the budget.
+
+8.3 Results
+-----------
+
+The figures of the bit-exact model with the formats of section 5.2 are
+given below.
+
+=========================================================  ===================
+Figure                                                     Value
+=========================================================  ===================
+Pixels within the camera image                             378,575
+Largest error of ``u_c`` and ``v_c``                       0.0135 pixel
+                                                           (0.865 LSB of UV)
+Rounded coordinates that differ from the rounded double    31.6 %
+Quantities widened in step 3                               none
+Widest coefficient register                                23 bits
+Products of the pixel pipeline                             ``A * x`` 23 x 12,
+                                                           ``d * r`` 16 x 22,
+                                                           ``Qx * rz`` 27 x 26,
+                                                           ``K * dv`` 14 x 14
+=========================================================  ===================
+
+A rounded coordinate that differs from the double-precision one differs by
+one LSB. Every quantity rounds towards minus infinity, so the error is
+negative at 97 % of the pixels (about -0.2 LSB on average), and a third of
+the rounded coordinates move to the neighbouring LSB while the error stays
+within the budget.
