@@ -1,0 +1,596 @@
+# ==========================================================================
+# cases.py   Testbench stimulus and expected outputs of ptc
+# ==========================================================================
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import envelope
+import geometry
+import ptc_model as model
+from formats import FORMATS
+from ptc_model import CTRL, STATUS, INFO, Stimulus
+
+SEED = 7031
+OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+# ----------------------------------------------------------------------------
+# Clock conversion
+# ----------------------------------------------------------------------------
+
+def pclk_of(cycle):
+    """First pclk edge after a clk edge."""
+    return (model.clk_time(cycle) - model.PCLK_START) // model.PCLK_PERIOD + 1
+
+
+def clk_of(pclk):
+    return model.clk_cycle_after(model.pclk_time(pclk))
+
+
+# ----------------------------------------------------------------------------
+# Coefficient sets
+# ----------------------------------------------------------------------------
+
+class Coefficients:
+    """Real coefficients of one frame as software computes them."""
+
+    def __init__(self, pose0, pose1, tau_base, tau_step, vref_base, vref_step,
+                 principal_u, principal_v, depth_default):
+        self.pose0 = dict(pose0)
+        self.pose1 = dict(pose1)
+        self.tau_base = tau_base
+        self.tau_step = tau_step
+        self.vref_base = vref_base
+        self.vref_step = vref_step
+        self.principal_u = principal_u
+        self.principal_v = principal_v
+        self.depth_default = depth_default
+
+    def registers(self, enable=1):
+        values = geometry.encode_frame(self, FORMATS)
+        values["ENABLE"] = enable
+        return values
+
+
+def window(frame, x0, y0, v_target, u_target=None, rows=8, columns=96):
+    """A display window of a headset frame moved to the origin and into the camera band."""
+    pose0 = {}
+    pose1 = {}
+    for source, target in ((frame.pose0, pose0), (frame.pose1, pose1)):
+        target.update(source)
+        for axis in "XYZ":
+            target["B" + axis] = source["B" + axis] + source["A" + axis] * x0 + source["C" + axis] * y0
+    tau_base = frame.tau_base + y0 * frame.tau_step
+    coefficients = Coefficients(pose0, pose1, tau_base, frame.tau_step,
+                                frame.vref_base + y0 * frame.vref_step, frame.vref_step,
+                                frame.principal_u, frame.principal_v, frame.depth_default)
+    x = np.arange(0, columns, 7)
+    y = np.full_like(x, rows // 2)
+    reference = geometry.frame_real(FrameView(coefficients, frame.mesh), x, y)
+    shift_v = v_target - float(np.mean(reference["vc"]))
+    coefficients.principal_v += shift_v
+    coefficients.vref_base += shift_v
+    if u_target is not None:
+        coefficients.principal_u += u_target - float(np.mean(reference["uc"]))
+    return coefficients
+
+
+class FrameView:
+    """Coefficients with a mesh, as the reference model takes a frame."""
+
+    def __init__(self, coefficients, mesh):
+        self.__dict__.update(coefficients.__dict__)
+        self.mesh = mesh
+
+
+def synthetic(scale_u=0.5, scale_v=0.5, offset_u=100.0, offset_v=4.0, tilt=0.0, motion_u=0.0,
+              motion_v=0.0, parallax=0.0, ku=0.0, kv=0.0, ray_z=1.0, depth=2.0, rows=8):
+    """Near-affine camera coordinates: u = scale_u*x + offset_u + parallax/depth, v = scale_v*y + tilt*x + offset_v."""
+    pose0 = {name: 0.0 for name in geometry.POSE_NAMES}
+    pose0.update({"AX": scale_u * ray_z, "AY": tilt * ray_z, "BZ": ray_z, "CY": scale_v * ray_z,
+                  "TX": parallax * ray_z, "KU": ku, "KV": kv})
+    tau_step = min(round(2 ** 24 / rows), 0xFFFF)
+    span = max(rows - 1, 1) * tau_step * 2.0 ** -24
+    pose1 = dict(pose0)
+    pose1["BX"] = motion_u * ray_z / span
+    pose1["BY"] = motion_v * ray_z / span
+    return Coefficients(pose0, pose1, 0, tau_step, offset_v, scale_v, offset_u, offset_v,
+                        int(round(depth * 4096)))
+
+
+# ----------------------------------------------------------------------------
+# Stimulus builder
+# ----------------------------------------------------------------------------
+
+class Builder:
+    def __init__(self, cycles, rng):
+        self.s = Stimulus(cycles)
+        self.rng = rng
+        self.camera_rows = {}
+        self.camera_frame = 0
+
+    def finish(self, margin=200):
+        """Cuts the run after the last display, port or register activity."""
+        s = self.s
+        last = int(np.max(np.nonzero(s.de | s.vsync)[0])) + model.LATENCY
+        for items in (s.camera, s.mesh):
+            if items:
+                last = max(last, items[-1][0] + 64)
+        if s.apb:
+            last = max(last, clk_of(s.apb[-1]["earliest"] + 40))
+        last = max(last, max(cycle for cycle, domain, _ in s.resets if domain == 0),
+                   max(clk_of(cycle) for cycle, domain, _ in s.resets if domain == 1))
+        cycles = last + margin
+        for name in ("rgba", "de", "hsync", "vsync"):
+            setattr(s, name, getattr(s, name)[:cycles].copy())
+        s.cycles = cycles
+        s.pclk_cycles = cycles * model.CLK_PERIOD // model.PCLK_PERIOD
+        return s
+
+    # display
+    def frame(self, vsync, rows, width, blank, first=None, alpha=None, blanks=None):
+        """A vsync at `vsync` and then `rows` rows; returns the cycle after the last row."""
+        s = self.s
+        gaps = [blank] * rows if blanks is None else blanks
+        first = 120 if first is None else first
+        end = vsync + first + rows * width + sum(gaps[:rows - 1])
+        if np.any(s.de[vsync - 8:end + 8]) or np.any(s.vsync[vsync - 8:end + 8]):
+            raise ValueError(f"frame at {vsync} overlaps another frame")
+        s.vsync[vsync:vsync + 4] = 1
+        cycle = vsync + first
+        for row in range(rows):
+            s.de[cycle:cycle + width] = 1
+            colour = self.rng.integers(0, 1 << 30, size=width, dtype=np.int64)
+            if alpha is None:
+                opacity = self.rng.choice([0, 0, 1023, 512, 300, 700, 1], size=width)
+            else:
+                opacity = np.full(width, alpha)
+            colour = premultiply(colour, opacity)
+            s.rgba[cycle:cycle + width] = colour | (opacity.astype(np.int64) << 30)
+            s.hsync[cycle + width + 4:cycle + width + 12] = 1
+            cycle += width + gaps[row]
+        return cycle
+
+    # camera
+    def camera(self, start, rows, spacing=1, sof=True, first_row=0, beats=None):
+        """Camera beats of rows first_row.. at one beat every `spacing` cycles; returns the next cycle."""
+        cycle = start
+        if sof:
+            self.camera_frame += 1
+        for row in range(first_row, first_row + rows):
+            pixels = self.camera_row(row)
+            count = model.ROW_BEATS if beats is None else beats
+            for k in range(count):
+                data = int(pixels[2 * k]) | (int(pixels[2 * k + 1]) << 32) | self.junk()
+                self.s.camera.append((cycle, int(sof and row == first_row and k == 0), data))
+                cycle += spacing
+        return cycle
+
+    def camera_row(self, row):
+        key = (self.camera_frame, row)
+        if key not in self.camera_rows:
+            base = self.rng.integers(0, 1 << 30, dtype=np.int64)
+            ramp = np.arange(model.CAMERA_COLUMNS, dtype=np.int64)
+            noise = self.rng.integers(0, 1 << 30, size=model.CAMERA_COLUMNS, dtype=np.int64)
+            smooth = (base + ramp * 0x100401) & 0x3FFFFFFF
+            self.camera_rows[key] = np.where(ramp % 5 == 0, noise, smooth)
+        return self.camera_rows[key]
+
+    def junk(self):
+        """Ignored bits 31:30 and 63:62 are filled at random."""
+        return (int(self.rng.integers(0, 4)) << 30) | (int(self.rng.integers(0, 4)) << 62)
+
+    # mesh
+    def mesh(self, start, depths, spacing=1, beats=model.MESH_BEATS, sof=True):
+        flat = np.asarray(depths, dtype=np.int64).ravel()
+        cycle = start
+        for k in range(beats):
+            data = 0
+            for j in range(4):
+                data |= int(flat[4 * k + j]) << (16 * j)
+            self.s.mesh.append((cycle, int(sof and k == 0), data))
+            cycle += spacing
+        return cycle
+
+    # registers
+    def program_changes(self, pclk, registers, previous, commit=True):
+        """Writes the staged registers that differ from `previous`, then CTRL."""
+        if previous is None:
+            return self.program(pclk, registers, commit)
+        address_of = {name: address for address, (name, _, _) in model.register_map(FORMATS).items()}
+        for name, address in address_of.items():
+            if registers[name] != previous[name]:
+                self.s.write(pclk, address, registers[name])
+                pclk += 2
+        self.s.write(pclk, CTRL, registers["ENABLE"] | (2 if commit else 0))
+        return pclk + 2
+
+    def program(self, pclk, registers, commit=True):
+        """Writes every staged register, then CTRL; returns the next free pclk cycle."""
+        address_of = {name: address for address, (name, _, _) in model.register_map(FORMATS).items()}
+        for name, address in address_of.items():
+            self.s.write(pclk, address, registers[name])
+            pclk += 2
+        self.s.write(pclk, CTRL, registers["ENABLE"] | (2 if commit else 0))
+        return pclk + 2
+
+
+def premultiply(colour, alpha):
+    result = 0
+    for k in range(3):
+        channel = (colour >> (10 * k)) & 0x3FF
+        result = result | (((channel * alpha) >> 10) << (10 * k))
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write_case(name, stimulus, result, root=OUTPUT):
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    s = stimulus
+    with open(os.path.join(folder, "pixels.hex"), "w") as handle:
+        handle.writelines(f"{int(s.rgba[c]):010x} {int(s.de[c]):x} {int(s.hsync[c]):x} {int(s.vsync[c]):x}\n"
+                          for c in range(s.cycles))
+    for file_name, beats in (("camera.hex", s.camera), ("mesh.hex", s.mesh)):
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.writelines(f"{cycle:x} {sof:x} {data:016x}\n" for cycle, sof, data in beats)
+    with open(os.path.join(folder, "apb.hex"), "w") as handle:
+        for transfer, (_, rdata, err, mask) in zip(s.apb, result.apb):
+            handle.write(f"{transfer['earliest']:x} {transfer['write']:x} {transfer['addr']:03x} "
+                         f"{transfer['data']:08x} {rdata:08x} {err:x} {mask:08x}\n")
+    with open(os.path.join(folder, "resets.hex"), "w") as handle:
+        handle.writelines(f"{cycle:x} {domain:x} {value:x}\n" for cycle, domain, value in s.resets)
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        for _, values in result.pixels:
+            padded = list(values) + [0] * (4 - len(values))
+            handle.write(f"{len(values):x} " + " ".join(f"{value & 0x3FFFFFFF:08x}" for value in padded) + "\n")
+    with open(os.path.join(folder, "config.hex"), "w") as handle:
+        fields = (s.cycles, model.PCLK_PERIOD, model.CLK_PERIOD, model.CLK_START, model.PCLK_START,
+                  len(result.pixels), len(s.camera), len(s.mesh), len(s.apb), len(s.resets))
+        handle.write(" ".join(f"{field:x}" for field in fields) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def headset_window(rng, v_target, u_target=None, rows=8, columns=96, kind="smooth", extreme=False):
+    headset = envelope.Headset(rng, extreme=extreme)
+    mesh = envelope.random_mesh(rng, kind)
+    frame = envelope.Frame(headset, mesh)
+    x0 = int(rng.integers(0, envelope.DISPLAY_WIDTH - columns))
+    y0 = int(rng.integers(0, envelope.DISPLAY_HEIGHT - rows))
+    return window(frame, x0, y0, v_target, u_target, rows, columns), mesh
+
+
+def case_random(rng):
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+
+    first, mesh_a = headset_window(rng, 5.0, kind="edges")
+    second, mesh_b = headset_window(rng, 8.0, kind="smooth", extreme=True)
+    b.mesh(60, mesh_a)
+    next_cycle = b.camera(60, 10)
+    b.camera(next_cycle + 10, 6, spacing=2, sof=False, first_row=10)
+    b.program(10, first.registers())
+
+    end = b.frame(5200, 8, 96, 120)
+    b.mesh(5400, mesh_b, spacing=2)
+    b.program(pclk_of(5500), second.registers())
+    end = b.frame(end + 100, 8, 96, 120, first=110)
+    b.frame(end + 100, 8, 96, 100)
+    return b.finish()
+
+
+def case_workload(rng):
+    """Sustained full-width rows over a pre-filled band, with head motion."""
+    headset = envelope.Headset(rng, extreme=True)
+    headset.mount_rotation = envelope.rotation(np.radians([1.0, -1.5, 0.2]))
+    headset.angular_velocity = np.radians(300.0) * np.array([0.15, 0.98, 0.1]) / np.linalg.norm([0.15, 0.98, 0.1])
+    headset.camera_rows = 1024
+    mesh = envelope.random_mesh(rng, "smooth")
+    frame = envelope.Frame(headset, mesh)
+    rows = 5
+    coefficients = window(frame, 0, 1598, 7.5, rows=rows, columns=envelope.DISPLAY_WIDTH)
+
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    b.mesh(40, mesh)
+    after = b.camera(40, 16)
+    b.camera(after, 2, spacing=12, sof=False, first_row=16)
+    b.program(10, coefficients.registers())
+    b.frame(8400, rows, envelope.DISPLAY_WIDTH, 160)
+    return b.finish()
+
+
+def case_edges(rng):
+    """Coordinates at and beyond the image edges and the band edges (R1)."""
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    step = 1.0 / 32
+
+    # band 0..9, then 4..19, then 5..19 once row 20 has begun
+    b.camera(40, 10)
+    vsync = 5300
+    previous = None
+    for band_low, band_high in ((0, 9), (4, 19), (5, 19)):
+        sweeps = [
+            synthetic(step, 0.5, -2.5, band_low + 2.5),
+            synthetic(step, 0.5, 1021.0, band_high - 2.5),
+            synthetic(0.0, 0.5, 511.3, band_low - 2.0, tilt=step),
+            synthetic(0.0, 0.5, 2.7, band_high - 2.0, tilt=step),
+            synthetic(step / 2, 0.0, 5.5, band_high + 0.4),
+            synthetic(step, 0.0, 1019.5, band_low - 0.3),
+            synthetic(0.9, 0.5, -3000.0, 4000.0),
+            synthetic(0.9, 0.5, 3900.0, -4000.0),
+        ]
+        for coefficients in sweeps:
+            registers = coefficients.registers()
+            b.program_changes(pclk_of(vsync - 560), registers, previous)
+            previous = registers
+            b.frame(vsync, 2, 160, 100, first=100)
+            vsync += 640
+        if band_high == 9:
+            after = b.camera(vsync, 10, sof=False, first_row=10)
+            vsync = after + 200
+        elif band_low == 4:
+            b.camera(vsync - 20, 1, sof=False, first_row=20, beats=12)
+    return b.finish()
+
+
+def case_backpressure(rng):
+    """Reads of every bank in every cycle stall camera writes, with taps on the newest row (R6)."""
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+
+    # u = 16x + 7.5 reads both banks of a pair in every cycle, v0 and v1 follow the two newest rows
+    first = synthetic(16.0, 0.258, 7.5, -1.4, ray_z=1.0 / 32, depth=4.0, rows=32)
+    second = synthetic(16.0, 0.258, 7.5, -3.0, ray_z=1.0 / 32, depth=4.0, rows=36, tilt=0.01)
+    b.program(10, first.registers())
+    b.camera(700, 10, spacing=2)
+    end = b.frame(600, 32, 64, 200)
+
+    # a camera frame restarts in mid-display and empties the band
+    b.program_changes(pclk_of(end - 200), second.registers(), first.registers())
+    b.camera(end + 2000, 9, spacing=2, sof=True)
+    b.frame(end + 200, 36, 64, 200)
+    return b.finish()
+
+
+def case_mesh(rng):
+    """Mesh swaps with mesh_sof and the last beat on and around the vsync (R7)."""
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    coefficients = synthetic(0.6, 0.3, 300.0, 1.5, parallax=4.0, rows=4)
+    b.program(10, coefficients.registers())
+    b.camera(40, 4)
+    meshes = [envelope.random_mesh(rng, kind) for kind in ("edges", "smooth", "near", "far", "edges",
+                                                            "smooth", "edges", "floor")]
+    period = 1900
+    vsyncs = [2400 + period * k for k in range(9)]
+
+    # M0 long before V0, M1 ends at V1 - 1, M2 ends at V2 (kept, swapped at V3)
+    b.mesh(300, meshes[0])
+    b.mesh(vsyncs[1] - 256, meshes[1])
+    b.mesh(vsyncs[2] - 255, meshes[2])
+
+    # M3 begins at V3 and stops after 200 beats: kept at V4 and V5
+    b.mesh(vsyncs[3], meshes[3], beats=200)
+
+    # M4 begins at V5 - 1: kept at V5, swapped at V6
+    b.mesh(vsyncs[5] - 1, meshes[4])
+
+    # M5 completes, then M6 begins and stops: kept at V7, M6 finished and swapped at V8
+    b.mesh(vsyncs[6] + 300, meshes[5])
+    b.mesh(vsyncs[6] + 700, meshes[6], beats=100)
+    b.mesh(vsyncs[7] + 10, meshes[6].ravel()[400:], beats=156, sof=False)
+
+    # beats offered in the cycle after each vsync wait one cycle
+    for vsync in vsyncs:
+        b.frame(vsync, 4, 300, 100, first=100)
+    return b.finish()
+
+
+def case_commit(rng):
+    """Commits, refused writes, register reads, status read and clear."""
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    first = synthetic(0.5, 0.5, 100.0, 2.0, rows=4)
+    second = synthetic(0.7, 0.4, -3.0, 1.0, motion_u=5.0, rows=4)
+    third = synthetic(0.3, 0.6, 1000.0, 9.0, tilt=0.02, rows=4)
+    b.camera(40, 8)
+    vsyncs = [4600, 6400, 8200, 10000, 11800, 13600]
+    for vsync in vsyncs:
+        b.frame(vsync, 4, 128, 120)
+
+    # commit A, then a refused write and reads while it is pending
+    pclk = b.program(10, first.registers())
+    s.write(pclk + 1, 0x020, 0x12345)
+    s.read(pclk + 4, CTRL)
+    s.read(pclk + 7, 0x020)
+    s.read(pclk + 10, INFO)
+    s.read(pclk + 13, 0x300)
+    s.write(pclk + 16, 0x3FC, 0xFFFFFFFF)
+
+    # after the copy: readback, status after a frame of column clamps
+    pclk = pclk_of(vsyncs[0] + 200)
+    s.read(pclk, CTRL)
+    for address in (0x010, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x028, 0x100, 0x108, 0x134, 0x174):
+        pclk += 3
+        s.read(pclk, address)
+    pclk = b.program(pclk_of(vsyncs[0] + 600), second.registers())
+    s.read(pclk_of(vsyncs[1] - 300), STATUS)
+
+    # frame B has column clamps: read, clear, a second write refused, read again
+    pclk = pclk_of(vsyncs[2] - 400)
+    s.read(pclk, STATUS)
+    s.write(pclk + 3, STATUS, 0x1F)
+    s.write(pclk + 5, STATUS, 0x1F)
+    s.read(pclk + 20, STATUS)
+
+    # commit C lands on a vsync: either frame may take it
+    pclk = b.program_changes(pclk_of(vsyncs[2] + 400), third.registers(), second.registers(), commit=False)
+    land = pclk_of(vsyncs[3]) - 1
+    s.write(land, CTRL, 3)
+    s.read(pclk_of(vsyncs[4] + 200), CTRL)
+
+    # disable at V5
+    s.write(pclk_of(vsyncs[4] + 300), CTRL, 2)
+    s.read(pclk_of(vsyncs[5] + 300), STATUS)
+    s.write(pclk_of(vsyncs[5] + 300) + 3, STATUS, 0x1F)
+    s.read(pclk_of(vsyncs[5] + 300) + 30, STATUS)
+    return b.finish()
+
+
+def case_reset_core(rng):
+    """rst_n alone in mid-traffic, with a commit pending across it (R4, R5, R8)."""
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    first = synthetic(0.6, 0.4, 1010.0, 2.0, parallax=3.0, rows=4)
+    second = synthetic(0.5, 0.3, 200.0, 1.5, parallax=-2.0, motion_u=3.0, rows=4)
+    second.depth_default = int(round(0.7 * 4096))
+    b.program(10, first.registers())
+    b.mesh(40, envelope.random_mesh(rng, "edges"))
+    b.camera(40, 6)
+    start = 3400
+    b.frame(start, 4, 128, 120)
+    pclk = b.program_changes(pclk_of(start + 600), second.registers(), first.registers())
+    s.read(pclk_of(start + 1250), STATUS)
+
+    # camera and mesh beats in every cycle up to the release, new frames from the release on
+    assert_cycle = 4700
+    release = assert_cycle + 16
+    b.camera(4300, 1, sof=False, first_row=6, beats=release - 4300)
+    b.mesh(release - model.MESH_BEATS, envelope.random_mesh(rng, "far"))
+    s.reset(assert_cycle, 0, 0)
+    s.reset(release, 0, 1)
+    b.camera(release, 4, sof=True)
+    b.mesh(release, envelope.random_mesh(rng, "near"), spacing=12)
+
+    # status and pending commit seen from the APB side around the reset
+    for offset in (-40, 10, 60, 200):
+        s.read(pclk_of(release + offset), CTRL if offset < 200 else STATUS)
+
+    # frame 1 takes the pending commit with default depth, frame 2 the new mesh
+    vsync = release + 2600
+    b.frame(vsync, 4, 128, 120)
+    b.frame(vsync + 1200, 4, 128, 120)
+    s.read(pclk_of(vsync + 2600), STATUS)
+    return b.finish()
+
+
+def case_reset_apb(rng):
+    """presetn alone in mid-traffic cancels a pending commit (R5, R8)."""
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    first = synthetic(0.5, 0.5, 400.0, 2.0, rows=8)
+    second = synthetic(0.4, 0.5, 40.0, 3.0, rows=8)
+    third = synthetic(0.45, 0.45, 700.0, 2.5, tilt=0.01, rows=8)
+    b.program(10, first.registers())
+    b.camera(40, 8)
+    vsyncs = [4400, 7000, 9600]
+    for vsync in vsyncs:
+        b.frame(vsync, 8, 128, 160)
+
+    # commit B is pending when presetn arrives in mid-frame
+    pclk = b.program_changes(pclk_of(vsyncs[0] + 400), second.registers(), first.registers())
+    assert_pclk = pclk + 20
+    release = assert_pclk + 8
+    s.reset(assert_pclk, 1, 0)
+    s.reset(release, 1, 1)
+
+    # an access offered in every cycle around the release
+    for offset in range(-3, 4):
+        s.read(release + offset, CTRL if offset % 2 else 0x010)
+    s.read(release + 12, 0x100)
+
+    # program C after the reset, applied at V2 (V1 keeps A)
+    b.program(pclk_of(vsyncs[1] + 300), third.registers())
+    s.read(pclk_of(vsyncs[2] + 1200), CTRL)
+    return b.finish()
+
+
+def case_setup_late(rng):
+    """Horizontal blanking of exactly 96 and 95 cycles and much less."""
+    b = Builder(60000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    coefficients = synthetic(0.5, 0.5, 300.0, 1.25, parallax=2.0, rows=16)
+    b.program(10, coefficients.registers())
+    b.mesh(40, envelope.random_mesh(rng, "edges"))
+    b.camera(40, 12)
+    end = b.frame(6400, 9, 96, 0, first=96, blanks=[96, 95, 200, 10, 1, 96, 97, 300, 0])
+    b.frame(end + 20, 6, 96, 0, first=95, blanks=[95, 96, 40, 96, 120, 0])
+    s.read(pclk_of(end + 1600), STATUS)
+    return b.finish()
+
+
+CASES = {
+    "workload": case_workload,
+    "random": case_random,
+    "edges": case_edges,
+    "backpressure": case_backpressure,
+    "mesh": case_mesh,
+    "commit": case_commit,
+    "reset_core": case_reset_core,
+    "reset_apb": case_reset_apb,
+    "setup_late": case_setup_late,
+}
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench cases of ptc")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", default=OUTPUT)
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error("unknown case " + ", ".join(unknown))
+
+    print(f"{'Case':<14}{'Cycles':>8}{'Pixels':>8}{'Alt 2+':>8}{'Camera':>8}{'Mesh':>6}{'APB':>5}{'Late':>6}")
+    for index, name in enumerate(CASES):
+        if name not in names:
+            continue
+        rng = np.random.default_rng(SEED + index)
+        stimulus = CASES[name](rng)
+        result = model.run(stimulus)
+        write_case(name, stimulus, result, arguments.output)
+        several = sum(1 for _, values in result.pixels if len(values) > 1)
+        print(f"{name:<14}{stimulus.cycles:>8}{len(result.pixels):>8}{several:>8}{len(stimulus.camera):>8}"
+              f"{len(stimulus.mesh):>6}{len(stimulus.apb):>5}{result.late_rows:>6}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
