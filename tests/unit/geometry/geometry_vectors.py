@@ -1,0 +1,97 @@
+# ==========================================================================
+# geometry_vectors.py   Rows and expected coordinates for the geometry bench
+# ==========================================================================
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import envelope
+import geometry
+from formats import FORMATS, RECIP
+
+ROW_FIELDS = (("a_x", "AX", "AXY"), ("a_y", "AY", "AXY"), ("a_z", "AZ", "AZ"),
+              ("r_x", "RX", "RXY"), ("r_y", "RY", "RXY"), ("r_z", "RZ", "RZ_ROW"),
+              ("t_x", "TX", "TXY"), ("t_y", "TY", "TXY"), ("t_z", "TZ", "TZ"),
+              ("k_u", "KU", "K"), ("k_v", "KV", "K"), ("vref", "VREF", "VREF"))
+
+
+def field(value, width):
+    return int(value) & ((1 << width) - 1)
+
+
+def envelope_row(rng, index):
+    frame = envelope.random_frame(rng, index)
+    registers = geometry.encode_frame(frame, FORMATS)
+    y = int(rng.integers(0, envelope.DISPLAY_HEIGHT))
+    rows = np.array([y], dtype=np.int64)
+    coefficients = {name: int(value[0]) for name, value in
+                    geometry.row_setup_fixed(registers, rows, FORMATS).items()}
+    nodes = geometry.row_nodes(frame.mesh, rows)[0]
+    return coefficients, registers, nodes
+
+
+def random_row(rng):
+    """Register values anywhere in their formats, to reach wrap and saturation."""
+    coefficients = {}
+    for _, name, fmt_name in ROW_FIELDS:
+        signed, width, _ = FORMATS[fmt_name]
+        coefficients[name] = int(geometry.wrap(rng.integers(0, 1 << width), FORMATS[fmt_name]))
+    width = FORMATS["PRINCIPAL"][1]
+    registers = {"PRINCIPAL_U": int(geometry.wrap(rng.integers(0, 1 << width), FORMATS["PRINCIPAL"])),
+                 "PRINCIPAL_V": int(geometry.wrap(rng.integers(0, 1 << width), FORMATS["PRINCIPAL"]))}
+    nodes = rng.integers(0, 1 << 16, 32)
+    return coefficients, registers, nodes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Geometry bench vectors")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--full-rows", type=int, default=6)
+    parser.add_argument("--short-rows", type=int, default=60)
+    arguments = parser.parse_args()
+    rng = np.random.default_rng(arguments.seed)
+    os.makedirs(arguments.output, exist_ok=True)
+
+    rows = []
+    for index in range(arguments.full_rows):
+        rows.append(envelope_row(rng, index) + (envelope.DISPLAY_WIDTH,))
+    for index in range(arguments.short_rows):
+        length = int(rng.integers(1, 400))
+        if index % 2:
+            rows.append(random_row(rng) + (length,))
+        else:
+            rows.append(envelope_row(rng, index) + (length,))
+
+    table = geometry.reciprocal_table(RECIP)
+    total = 0
+    with open(os.path.join(arguments.output, "rows.hex"), "w") as row_file, \
+            open(os.path.join(arguments.output, "expected.hex"), "w") as expected_file:
+        for coefficients, registers, nodes, length in rows:
+            blank = int(rng.integers(12, 40))
+            words = [f"{length:x}", f"{blank:x}"]
+            words += [f"{field(node, 16):x}" for node in nodes]
+            for _, name, fmt_name in ROW_FIELDS:
+                words.append(f"{field(coefficients[name], FORMATS[fmt_name][1]):x}")
+            for name in ("PRINCIPAL_U", "PRINCIPAL_V"):
+                words.append(f"{field(registers[name], FORMATS['PRINCIPAL'][1]):x}")
+            row_file.write(" ".join(words) + "\n")
+
+            x = np.arange(length, dtype=np.int64)
+            depth = geometry.pixel_depth(np.asarray(nodes, dtype=np.int64), x)
+            values = {name: np.int64(value) for name, value in coefficients.items()}
+            out = geometry.pixel_fixed(values, registers, x, depth, FORMATS, RECIP, table)
+            for u, v in zip(out["u"], out["v"]):
+                expected_file.write(f"{field(u, 19):05x} {field(v, 19):05x}\n")
+            total += length
+    print(f"{len(rows)} rows, {total} pixels")
+
+
+if __name__ == "__main__":
+    main()
