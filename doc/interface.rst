@@ -271,6 +271,8 @@ Transfer                                            Outcome
 ==================================================  ================================================
 read of an unmapped address                         ``apb_prdata`` is 0, ``apb_pslverr`` is 1
 write to an unmapped address                        refused
+write to ``INFO``                                   refused
+access with ``apb_paddr[1:0]`` not 0                refused
 write to ``CTRL`` or to a staged register           refused while a commit is pending (section 7.4)
 write to ``STATUS``                                 refused while a clear is in progress (section 7.5)
 ==================================================  ================================================

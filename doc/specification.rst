@@ -434,7 +434,8 @@ in their low W bits, where W is the register's width in section 5.2. A read
 returns the value sign-extended to 32 bits, or zero-extended for the
 unsigned ``TAU_BASE``, ``TAU_STEP`` and ``DEPTH_DEFAULT``, and the upper bits
 of a write are ignored. Reserved bits read 0. ``apb_paddr[1:0]`` is
-ignored. A write to ``INFO`` changes nothing and is not an error. A write
+required to be 0. A write to ``INFO``, an unaligned address or an unmapped
+word is refused with ``apb_pslverr``. A write
 of ``CTRL`` that sets ``COMMIT`` commits the ``ENABLE`` that it writes.
 Staged registers are reset to 0 by ``presetn``, and active registers by
 ``rst_n``.
