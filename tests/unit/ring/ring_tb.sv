@@ -468,7 +468,7 @@ module ring_tb;
     end
     event_expected = {counts && !u_ring.band_valid,
                       counts && u_ring.band_valid && row_outside,
-                      counts && column_outside};
+                      counts && u_ring.band_valid && column_outside};
     if (quiet) begin
       event_expected = '0;
     end
