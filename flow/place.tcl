@@ -1,0 +1,66 @@
+# ============================================================================
+# place.tcl   Timing-driven placement, repair and legalization
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage scan
+read_sdc $sdc_file
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform prices clock wires at about 51 ohm/um, while the tree's trunk
+# runs on M5 to M7 at about a third of that.
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The scan enable is held at 0 in the functional constraints, and the
+# repair leaves a net under case analysis unbuffered. It is freed for the
+# design repair, so that it gets a buffer tree, and held again for timing.
+set scan_enable [get_ports $scan_enable_port]
+estimate_parasitics -placement
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+repair_timing -setup -skip_pin_swap
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# The values are those of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+report_power
+analyze_power_grid -net VDD -source_type FULL
+analyze_power_grid -net VSS -source_type FULL
+
+save_stage place
