@@ -144,7 +144,7 @@ equivalence: $(BUILD)/synth/$(DESIGN).v $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
 	$(call make_reference,$(BUILD)/equivalence/in/ref.v,$(RTL_FILES))
 	$(call prepare_equiv_netlist,$(BUILD)/$(CHECK_STAGE)/$(DESIGN).v,$(BUILD)/equivalence/in/net.v)
 	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
-	$(call make_equiv_job,tools/eqcheck.yaml,$(BUILD)/equivalence/job.yaml)
+	$(call make_equiv_job,tools/equivalence.yaml,$(BUILD)/equivalence/job.yaml)
 	$(call check_equiv,$(BUILD)/equivalence)
 
 # A layout is judged from its DEF, the synthesized netlist as it stands.
