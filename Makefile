@@ -63,7 +63,7 @@ export PTC_NETLIST := $(BUILD)/synth/$(DESIGN).v
 export PTC_SDC     := $(FUNC_SDC)
 export PTC_THREADS := $(ROUTER_THREADS)
 
-.PHONY: all synth synth-timing floorplan place ci-flow equivalence early ci \
+.PHONY: all synth synth-timing floorplan place picture ci-flow equivalence early ci \
 	cts route finish views gds signoff clean
 
 all: place
@@ -165,6 +165,13 @@ ci:
 # --------------------------------------------------------------------------
 # Later stages
 # --------------------------------------------------------------------------
+
+# Layout picture of the placed block for the README, drawn by OpenROAD
+# itself, which reads the DEF
+picture: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PTC_PICTURE=$(BUILD)/place/$(DESIGN).png \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	convert $(BUILD)/place/$(DESIGN).png -resize 900x -colors 64 doc/images/placed.png
 
 cts route finish views gds signoff:
 	@echo "make $@: this stage is not in the flow yet" >&2
