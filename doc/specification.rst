@@ -288,6 +288,41 @@ colour ``q``, alpha ``a`` and camera sample ``c``, the output is
 ``min(1023, q + ((c * (1024 - a') + 512) >> 10))`` where
 ``a' = a + (a >> 9)``. While the block is disabled the camera sample is 0.
 
+4.8 Pipeline
+------------
+
+A pixel sampled by the input registers at edge n appears at the output
+ports after edge n + 32, and stage k is the logic that ends at edge n + k.
+The stages are allotted as given below. The geometry fills 11 stages at the
+stage-balance target, so the plan's 20 geometry stages shrink to 11 and the
+stages left over become plain delay in the blend and output section, which
+the balance rule does not cover.
+
+========  ==========================================================
+Stages    Work
+========  ==========================================================
+0         input registers, tile and weight counters
+1         node select, node difference
+2         depth interpolation, ray accumulators ``A*x + R``
+3         ``d * r``
+4         ``+ T``, clamp of ``Qz``, leading-zero count
+5         normalize, table
+6         ``e = m * y0``
+7         ``y1 = y0 * (2 - e)``
+8         denormalize and saturate ``rz``
+9         ``Q * rz``
+10        principal point, ``dv``
+11        ``K * dv``, rounding half up, saturation
+12        clamp, split, slot, bank and word, arbitration, bank address
+          registers
+13        SRAM access (the macros sample the address)
+14        read data or held word, 8:1 word select, tap registers
+15        horizontal pass at each bank pair
+16        vertical pass
+17 to 19  blend products, rounding, sum and saturation
+20 to 32  alignment delay and output registers
+========  ==========================================================
+
 5 Arithmetic
 ============
 
@@ -460,6 +495,87 @@ Offset   Name                Access  Function
                                      TX, TY, TZ, KU, KV
 0x140    pose 1              RW      14 words in the same order
 =======  ==================  ======  ===============================================
+
+7 Floorplan and Clocking
+========================
+
+7.1 Outline
+-----------
+
+The outline is a rectangle with its long edge north, sized for 52%
+utilization (standard cells, taps and macros over the core) at an aspect
+of 1.5:1. The floorplan script computes it from the synthesized netlist,
+counting each flip-flop at the size of its scan flop. The main sizes are
+derived below.
+
+==========================================  ==================  ================================
+Item                                        Value               Derivation
+==========================================  ==================  ================================
+Ring macros                                 8 x 2,793 um2       33.25 x 84 um each
+Mesh macros                                 2 x 702 um2         16.72 x 42 um each
+Macro area                                  23,748 um2
+Standard cells, first synthesis             6,554 um2           flops at scan size
+Core area                                   about 58,700 um2    (cells + macros) / 0.52
+Core                                        296.5 x 197.9 um    aspect 1.5, whole rows and sites
+Die                                         300.8 x 202.2 um    2.16 um margin on each side
+Macro columns                               168 um high         two ring macros stacked
+North band                                  29.9 um             core height - 168 um
+Centre between the pairs' inner columns     115.7 um            core width - 4 x 33.25 - 2 x 24
+==========================================  ==================  ================================
+
+7.2 Macros
+----------
+
+The ring macros stand in four columns of two, from the south edge, in the
+order E0, E1, O1, O0 from west to east. E0 (MY) sits at the west edge and
+E1 (R0) 24 um east of it, so that both face the west channel. O1 (MY) and O0
+(R0, at the east edge) face the east channel in the same way. The 256-bit
+read buses of a pair therefore stay inside its channel. The mesh macros sit
+unrotated at the south edge, one in MY against E1 and one in R0 against O1,
+with their pins towards the row-setup logic in the centre. A rotation by
+90 degrees is never used, because the macros' M4 supply stripes must cross
+the M5 straps. Gaps between macros are 0 or at least 14 um, so that every
+row gets taps, and taps stand at most 25 um apart.
+
+7.3 Pins
+--------
+
+The north edge carries, from west to east in the display pipeline's order,
+``px_in_*``, ``px_out_*``, ``cam_*`` and ``mesh_*``, spread over the stretch
+that no macro touches. ``clk`` sits at the north centre. The APB port and
+``pclk`` sit on the west edge near the north-west corner, and the scan
+ports on the south edge between the mesh macros. The order is held in
+``constraints/pin_order.txt``, which the floorplan reads.
+
+7.4 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
+with the block's VDD and VSS pins on M9. M6 and M8 both run east to west,
+so M7 straps join them. They take about a fifth of the M7 tracks, and M7
+still carries signals. The macros join the grid through M5 straps over
+their M4 supply pins. The first grid, at twice the present pitches, gave an
+estimated drop of 4.9% over the geometry's multipliers, so every pitch was
+halved (M5 1.35 um, M6 2.7 um, M7 and M8 5.4 um, M9 10.8 um).
+
+7.5 Clocks
+----------
+
+``clk`` enters at the north centre and drives one tree for the registers
+and the SRAM clock pins, with its trunk on M5 to M7. The port registers
+share one ungated branch, so that they meet the port skew limit. ``pclk``
+has a small tree in the north-west. Integrated clock gates (ICGx1) gate the
+register groups that load rarely, with ``scan_en`` as their test enable.
+
+7.6 Timing budget
+-----------------
+
+Of the 893 ps period at SS, 27 ps go to uncertainty, about 45 ps to the 5%
+derate and about 70 ps to clock-to-output and setup, which leaves about
+750 ps of logic a stage. The stage-balance target is a worst setup slack of
+at most 223 ps (25% of the period) for every internal stage of the geometry
+and filter pipeline. The SRAM read stage has 893 - 218 - 27 ps, less the
+derate, for the 8:1 word select and the tap registers.
 
 8 Fixed-point study
 ===================
