@@ -122,7 +122,7 @@ as the design now has it, the test or run that covers it, and its status.
        APB domain only in some cases.
      - medium
      - Under ``presetn`` the request is reset at the first ``pclk`` edge
-       and the staged set one cycle later, and the core copies only while
+       and the staged set two cycles later, and the core copies only while
        its synchronized request is high. The specification states that a
        commit acknowledged just before a core reset may or may not be
        applied again.

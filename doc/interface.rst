@@ -438,7 +438,7 @@ below.
        block is disabled. Staged registers keep their values and can be
        written and read.
      - The commit request is reset at the first ``pclk`` edge of the reset
-       and the staged set one cycle later. Status bits are held in the core
+       and the staged set two cycles later. Status bits are held in the core
        and are kept.
    * - Commit
      - A commit still pending when the core leaves reset is applied at the

@@ -123,7 +123,7 @@ Reset          Core domain                                      APB domain
                                                                 a core reset.
 ``presetn``    Keeps running on its active registers. A commit  The commit request is reset at the first
                not yet copied is cancelled.                     ``pclk`` edge of the reset and the staged set
-                                                                one cycle later. ``apb_pready`` is 0.
+                                                                two cycles later. ``apb_pready`` is 0.
 =============  ===============================================  ===============================================
 
 The core reset's timing at the ports is exact. Let A be the first rising
