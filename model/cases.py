@@ -134,8 +134,11 @@ class Builder:
         return s
 
     # display
-    def frame(self, vsync, rows, width, blank, first=None, alpha=None, blanks=None):
-        """A vsync at `vsync` and then `rows` rows; returns the cycle after the last row."""
+    def frame(self, vsync, rows, width, blank, first=None, alpha=None, blanks=None, bright=False):
+        """A vsync at `vsync` and then `rows` rows; returns the cycle after the last row.
+
+        With `bright`, a quarter of the pixels carry a colour above their alpha, so the blend saturates.
+        """
         s = self.s
         gaps = [blank] * rows if blanks is None else blanks
         first = 120 if first is None else first
@@ -151,11 +154,23 @@ class Builder:
                 opacity = self.rng.choice([0, 0, 1023, 512, 300, 700, 1], size=width)
             else:
                 opacity = np.full(width, alpha)
-            colour = premultiply(colour, opacity)
-            s.rgba[cycle:cycle + width] = colour | (opacity.astype(np.int64) << 30)
+            premultiplied = premultiply(colour, opacity)
+            if bright:
+                premultiplied = np.where(self.rng.random(width) < 0.25, colour, premultiplied)
+            s.rgba[cycle:cycle + width] = premultiplied | (opacity.astype(np.int64) << 30)
             s.hsync[cycle + width + 4:cycle + width + 12] = 1
             cycle += width + gaps[row]
         return cycle
+
+    def pulse(self, name, first, last):
+        """Holds a sync or the data enable high from cycle `first` to `last`, with random pixels."""
+        s = self.s
+        getattr(s, name)[first:last + 1] = 1
+        if name == "de":
+            count = last + 1 - first
+            opacity = self.rng.choice([0, 512, 1023], size=count)
+            colour = self.rng.integers(0, 1 << 30, size=count, dtype=np.int64)
+            s.rgba[first:last + 1] = premultiply(colour, opacity) | (opacity.astype(np.int64) << 30)
 
     # camera
     def camera(self, start, rows, spacing=1, sof=True, first_row=0, beats=None):
@@ -289,7 +304,7 @@ def case_random(rng):
     b.mesh(5400, mesh_b, spacing=2)
     b.program(pclk_of(5500), second.registers())
     end = b.frame(end + 100, 8, 96, 120, first=110)
-    b.frame(end + 100, 8, 96, 100)
+    b.frame(end + 100, 8, 96, 100, bright=True)
     return b.finish()
 
 
@@ -309,10 +324,14 @@ def case_workload(rng):
     s.reset(20, 0, 1)
     s.reset(4, 1, 1)
     b.mesh(40, mesh)
-    after = b.camera(40, 16)
-    b.camera(after, 2, spacing=12, sof=False, first_row=16)
+    b.camera(40, 16)
     b.program(10, coefficients.registers())
-    b.frame(8400, rows, envelope.DISPLAY_WIDTH, 160)
+    vsync = 8400
+    b.frame(vsync, rows, envelope.DISPLAY_WIDTH, 160)
+
+    # back-to-back camera rows during active video, which keep the taps of
+    # camera rows 5 to 10 inside the band
+    b.camera(vsync + 120, 5, sof=False, first_row=16)
     return b.finish()
 
 
@@ -370,7 +389,13 @@ def case_backpressure(rng):
     # a camera frame restarts in mid-display and empties the band
     b.program_changes(pclk_of(end - 200), second.registers(), first.registers())
     b.camera(end + 2000, 9, spacing=2, sof=True)
-    b.frame(end + 200, 36, 64, 200)
+    end = b.frame(end + 200, 36, 64, 200)
+
+    # ROW_CLAMP and BAND_EMPTY are set: read, clear, read back
+    pclk = pclk_of(end + 600)
+    s.read(pclk, STATUS)
+    s.write(pclk + 3, STATUS, 0x1F)
+    s.read(pclk + 20, STATUS)
     return b.finish()
 
 
@@ -433,11 +458,11 @@ def case_commit(rng):
     s.read(pclk + 13, 0x300)
     s.write(pclk + 16, 0x3FC, 0xFFFFFFFF)
 
-    # after the copy: readback, status after a frame of column clamps
+    # after the copy: every staged register read back, status after a frame of column clamps
     pclk = pclk_of(vsyncs[0] + 200)
     s.read(pclk, CTRL)
-    for address in (0x010, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x028, 0x100, 0x108, 0x134, 0x174):
-        pclk += 3
+    for address in sorted(model.register_map(FORMATS)):
+        pclk += 2
         s.read(pclk, address)
     pclk = b.program(pclk_of(vsyncs[0] + 600), second.registers())
     s.read(pclk_of(vsyncs[1] - 300), STATUS)
@@ -487,6 +512,15 @@ def case_reset_core(rng):
     b.mesh(release - model.MESH_BEATS, envelope.random_mesh(rng, "far"))
     s.reset(assert_cycle, 0, 0)
     s.reset(release, 0, 1)
+
+    # syncs and data enables across both ends of the window of dropped
+    # pixels, which runs from assert_cycle - 29 to release + 3
+    b.pulse("hsync", assert_cycle - 40, assert_cycle - 25)
+    b.pulse("de", assert_cycle - 31, assert_cycle - 27)
+    b.pulse("vsync", assert_cycle + 4, assert_cycle + 9)
+    b.pulse("de", assert_cycle + 6, release + 3)
+    b.pulse("vsync", release - 1, release + 3)
+    b.pulse("hsync", release - 2, release + 8)
     b.camera(release, 4, sof=True)
     b.mesh(release, envelope.random_mesh(rng, "near"), spacing=12)
 
@@ -536,8 +570,8 @@ def case_reset_apb(rng):
 
 
 def case_setup_late(rng):
-    """Horizontal blanking of exactly 96 and 95 cycles and much less."""
-    b = Builder(60000, rng)
+    """Horizontal blanking of exactly 96 and 95 cycles and much less, then a frame of 3,200 rows."""
+    b = Builder(400000, rng)
     s = b.s
     s.reset(20, 0, 1)
     s.reset(4, 1, 1)
@@ -547,7 +581,25 @@ def case_setup_late(rng):
     b.camera(40, 12)
     end = b.frame(6400, 9, 96, 0, first=96, blanks=[96, 95, 200, 10, 1, 96, 97, 300, 0])
     b.frame(end + 20, 6, 96, 0, first=95, blanks=[95, 96, 40, 96, 120, 0])
-    s.read(pclk_of(end + 1600), STATUS)
+
+    # MESH_KEPT and SETUP_LATE are set: read, clear, read back
+    pclk = pclk_of(end + 1600)
+    s.read(pclk, STATUS)
+    s.write(pclk + 3, STATUS, 0x1F)
+    s.read(pclk + 20, STATUS)
+
+    # every row of the tallest frame on time: tau reaches 2 at row 2,400 and
+    # is clamped from there on, and the rows past 3,150 take mesh row 31 alone
+    tall = synthetic(0.5, 0.0, 300.0, 5.3, parallax=2.0)
+    tall.tau_step = round(2 ** 25 / 2400)
+    tall.pose1["BX"] = tall.pose0["BX"] + 150.0
+    depth = rng.uniform(0.5, 4.0, size=(32, 32))
+    depth[30] = rng.uniform(0.5, 1.0, size=32)
+    depth[31] = rng.uniform(3.0, 4.0, size=32)
+    vsync = end + 4000
+    b.mesh(end + 2000, np.round(depth * 4096).astype(np.int64))
+    b.program_changes(pclk_of(end + 2200), tall.registers(), coefficients.registers())
+    b.frame(vsync, 3200, 2, 96, first=96)
     return b.finish()
 
 

@@ -40,9 +40,15 @@ RING_SPREAD = 10
 COMMIT_WINDOW = 4 * PCLK_PERIOD
 STATUS_WINDOW = 6 * PCLK_PERIOD
 HANDSHAKE_TIME = 10 * PCLK_PERIOD
-CORE_RESET_CYCLES = 8
-APB_RESET_CYCLES = 6
 SYNC_TIME = 3 * CLK_PERIOD
+
+# With A the first edge after rst_n falls and B the first after it rises,
+# the core's control registers are reset at A + RESET_ENTRY and leave reset
+# at B + RESET_EXIT. apb_pready is first high after edge P + APB_RESET_EXIT
+# for a presetn release just before edge P.
+RESET_ENTRY = 3
+RESET_EXIT = 5
+APB_RESET_EXIT = 4
 
 STATUS_BITS = {"COLUMN_CLAMP": 0, "ROW_CLAMP": 1, "BAND_EMPTY": 2, "MESH_KEPT": 3, "SETUP_LATE": 4}
 INFO_VALUE = BAND_ROWS | (LATENCY << 8)
@@ -230,15 +236,15 @@ class ApbDomain:
 
     def ready_cycle(self, cycle):
         for start, release in self.windows:
-            if start <= cycle < release + APB_RESET_CYCLES:
-                return release + APB_RESET_CYCLES
+            if start <= cycle <= release + APB_RESET_EXIT:
+                return release + APB_RESET_EXIT + 1
         return cycle
 
     def commit_vsyncs(self, time):
         """Vsync edges at which a request seen at `time` may be copied."""
         candidates = []
         for edge in self.vsync_edges:
-            if in_windows(edge, self.core_windows, CORE_RESET_CYCLES):
+            if in_windows(edge, self.core_windows, RESET_EXIT - 1):
                 continue
             edge_time = clk_time(edge)
             if edge_time < time - COMMIT_WINDOW:
@@ -428,12 +434,12 @@ class Core:
         previous_vsync = 0
         vsync_edge = -10
         in_reset = False
-        release = -100
+        ready_from = 0
         events = result.events
 
         for c in range(cycles):
-            # reset
-            if in_windows(c, self.windows):
+            # reset: samples up to B + RESET_EXIT - 2 never reach the raster
+            if in_windows(c, self.windows, RESET_EXIT - 1):
                 if not in_reset:
                     self.resets.append(c)
                 in_reset = True
@@ -443,14 +449,14 @@ class Core:
                 continue
             if in_reset:
                 in_reset = False
-                release = c
-            settled = c >= release + CORE_RESET_CYCLES
+                ready_from = c + 2      # B + RESET_EXIT + 1
+            ports_ready = c >= ready_from
 
             de = int(s.de[c])
             vsync = int(s.vsync[c])
 
             # vsync: commit, mesh swap, row 0 setup
-            if vsync and not previous_vsync and settled:
+            if vsync and not previous_vsync:
                 vsync_edge = c
                 if c in self.commits_at:
                     self.active = dict(self.commits_at[c])
@@ -493,7 +499,7 @@ class Core:
             previous_de = de
 
             # mesh port
-            mesh_ready = settled and c != vsync_edge + 1
+            mesh_ready = ports_ready and c != vsync_edge + 1
             if mesh_next < len(mesh) and mesh[mesh_next][0] <= c and mesh_ready:
                 self.mesh_beat(mesh[mesh_next])
                 mesh_next += 1
@@ -501,13 +507,13 @@ class Core:
             # camera port and ring
             reads = self.ring_reads(c)
             self.ring_writes(c, reads)
-            cam_ready = settled and self.waiting is None
+            cam_ready = ports_ready and self.waiting is None
             if cam_next < len(camera) and camera[cam_next][0] <= c and cam_ready:
                 self.camera_beat(c, camera[cam_next])
                 cam_next += 1
 
-        self.pixels = pixels
-        return pixels
+        self.pixels = [pixel for pixel in pixels if not dropped(pixel[0], self.windows)]
+        return self.pixels
 
     # row setup
     def start_setup(self, c, y):
@@ -620,6 +626,9 @@ def band_choices(frames, stage, resets=()):
     """Possible (frame, low, high) valid-row ranges at a ring stage, None for an empty band."""
     early = stage - RING_SPREAD - RING_WINDOW
     late = stage + RING_WINDOW
+    following = [reset for reset in resets if reset > stage]
+    if following:
+        late = min(late, following[0] - 1)
     current = None
     for index, frame in enumerate(frames):
         if frame.sof <= late:
@@ -710,16 +719,22 @@ def vsync_edges(stimulus):
     return [int(edge) for edge in edges]
 
 
+def dropped(cycle, windows):
+    """A pixel sampled from A - 29 to B + 3 of a core reset never leaves."""
+    return any(start - (LATENCY - RESET_ENTRY) <= cycle < release + RESET_EXIT - 1
+               for start, release in windows)
+
+
 def check_resets(stimulus):
-    """Display traffic stays clear of core resets, so the set of output pixels is fixed."""
+    """No vsync comes close before a core reset, where a copied commit may or may not be applied again."""
     for start, release in reset_windows(stimulus.resets, 0, stimulus.cycles):
         if start == 0:
-            low = 0
-        else:
-            low = max(start - LATENCY - 4, 0)
-        high = min(release + CORE_RESET_CYCLES + 4, stimulus.cycles)
-        if np.any(stimulus.de[low:high]) or np.any(stimulus.vsync[low:high]):
-            raise ValueError(f"display traffic within the core reset at {start} to {release}")
+            continue
+        low = max(start - 2 * LATENCY, 1)
+        high = start + RESET_ENTRY - 1
+        rising = (stimulus.vsync[low:high] == 1) & (stimulus.vsync[low - 1:high - 1] == 0)
+        if np.any(rising):
+            raise ValueError(f"vsync within {2 * LATENCY} cycles before the core reset at {start}")
 
 
 def status_expectation(time, events, clears, core_windows):

@@ -144,7 +144,25 @@ def test_mesh_swap_edge():
     assert len(kept_bits) == len(swapped_bits) + 1
 
 
-def test_model_rejects_traffic_in_reset():
+def test_core_reset_drops_pixels():
+    """Pixels sampled from A - 29 to B + 3 of a core reset never leave, and the ports accept from B + 6."""
+    stimulus = small_run([100])
+    start, release = 3000, 3010
+    stimulus.reset(start, 0, 0)
+    stimulus.reset(release, 0, 1)
+    stimulus.de[start - 40:start - 19] = 1
+    stimulus.de[start + 3:release + 4] = 1
+    stimulus.camera.append((release, 1, 0))
+    kept = {n for n, _ in model.run(stimulus).pixels}
+    assert set(range(start - 40, start - 29)) <= kept
+    assert not kept & set(range(start - 29, release + 4))
+
+    core = model.Core(stimulus, {}, FORMATS, RECIP)
+    core.run(model.Result())
+    assert core.frames[-1].sof == release + 6
+
+
+def test_model_rejects_vsync_before_reset():
     stimulus = small_run([100])
     stimulus.reset(2610, 0, 0)
     stimulus.reset(2640, 0, 1)
@@ -152,7 +170,7 @@ def test_model_rejects_traffic_in_reset():
         model.run(stimulus)
     except ValueError:
         return
-    raise AssertionError("display traffic inside a core reset was accepted")
+    raise AssertionError("a vsync just before a core reset was accepted")
 
 
 def test_case_files_current():
