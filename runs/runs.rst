@@ -1,0 +1,23 @@
+.. ==========================================================================
+.. runs.rst   Table of the ptc layout runs
+.. ==========================================================================
+
+=============
+Runs of ptc
+=============
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed below, with the
+commit that it was made from. Setup and hold are at SS (0.63 V, 100 C)
+with 5% OCV, 27 ps setup and 8 ps hold uncertainty. Before the clock tree
+the clocks are ideal. Area is the placed standard-cell area with taps,
+without the macros' 23,748 um2.
+
+=====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
+Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Area um2    Record
+=====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
+1      99fbf3e  synthesis   11.6 (est.)   0        n/a       n/a       n/a    5,893       ``001_first_synthesis.rst``
+2      99fbf3e  placement   23.0          0        -6.2      n/a       n/a    7,017       ``002_trial_placement.rst``
+=====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
