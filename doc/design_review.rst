@@ -37,7 +37,7 @@ as the design now has it, the test or run that covers it, and its status.
        twice.
      - Testbench run ``edges``, with coordinates at and beyond all four
        image edges and the band edges, checked bit-exact.
-     - open
+     - passes
    * - R2
      - Each filter pass is a two-tap 10-bit weighted sum of about 0.45 ns
        at SS. Spread over four stages, each stage ends with about 0.5 ns
@@ -49,7 +49,7 @@ as the design now has it, the test or run that covers it, and its status.
        the fixed-point study.
      - The stage-balance script ``scripts/stage_balance`` on the placed
        design, with every internal stage's worst slack.
-     - open
+     - fails at placement: stages 5 and 8 (run 2)
    * - R3
      - 3,680 pixels in a 3,840-cycle line give 0.958 pixels a cycle, so a
        correct design misses the specification's goal of 1.0.
@@ -59,7 +59,7 @@ as the design now has it, the test or run that covers it, and its status.
        each row, summed over the rows.
      - Testbench run ``workload`` (figure ``pixels_per_cycle``) and the
        goal in the sign-off run.
-     - open
+     - passes (1.0)
    * - R4
      - The block is enabled and ``rst_n`` is held low for 16 cycles in
        mid-frame. The active registers' clock gate opens only at a commit,
@@ -72,7 +72,7 @@ as the design now has it, the test or run that covers it, and its status.
      - Testbench run ``reset_core`` with the block enabled, and the
        four-state reset simulation, in which no control output may be
        unknown after reset.
-     - open
+     - ``reset_core`` passes; four-state run to come
    * - R5
      - The second stage of the core reset synchronizer drives hundreds of
        control registers, and cloning it breaks the synchronizer's
@@ -88,7 +88,7 @@ as the design now has it, the test or run that covers it, and its status.
      - Testbench runs ``reset_core`` and ``reset_apb``, with a transfer
        offered in every cycle around the release, on the RTL and the
        netlists. The fanout script and the sign-off crossings check.
-     - open
+     - runs pass; reset trees within 24 loads (run 2); crossings not run
    * - R6
      - Taps are clamped to the newest row N. If N advanced when the last
        beat was accepted, words 126 and 127 would still be staged, and a
@@ -100,7 +100,7 @@ as the design now has it, the test or run that covers it, and its status.
      - Testbench run ``backpressure``, with the camera just behind the
        display so that taps sit on the newest row and writes wait for
        reads of the same bank.
-     - open
+     - passes
    * - R7
      - A ``mesh_sof`` accepted in the cycle in which vsync swaps the
        macros lands in the macro that has just become active. A complete
@@ -113,7 +113,7 @@ as the design now has it, the test or run that covers it, and its status.
      - Testbench run ``mesh``, with ``mesh_sof`` and the last beat on and
        around the vsync, an incomplete mesh, and two frames without a new
        mesh.
-     - open
+     - passes
    * - R8
      - With a commit pending, ``presetn`` resets the request and the
        staged set at one edge, while the core still sees the old request
@@ -128,7 +128,7 @@ as the design now has it, the test or run that covers it, and its status.
        applied again.
      - Testbench runs ``commit``, ``reset_apb`` and ``reset_core``, with
        each reset asserted around a pending commit and around the copy.
-     - open
+     - runs pass
    * - R9
      - A ``fakeram_256x64`` turned by 90 degrees has its M4 supply stripes
        parallel to the M5 straps, so most of them meet no strap and the
@@ -138,7 +138,7 @@ as the design now has it, the test or run that covers it, and its status.
        their pins facing east or west into the row setup.
      - The floorplan check script's macro orientation check, and the
        sign-off grid and macros checks.
-     - open
+     - floorplan check passes (run 2); grid and macros checks not run
    * - R10
      - Camera and mesh inputs captured below clock gates see 54 to 65 ps
        of extra insertion delay at SS, against a port-register skew limit
@@ -148,4 +148,4 @@ as the design now has it, the test or run that covers it, and its status.
        register on the ungated port branch, and gating starts behind it.
      - The sign-off clocks check on port registers, and the project's skew
        script, which comes with the clock tree and has not yet run.
-     - open
+     - not run (no clock tree yet)
