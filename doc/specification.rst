@@ -21,7 +21,9 @@ pixel leaves exactly 32 cycles after its rendered pixel enters.
 The block is the flat level ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` macros in the camera-row ring and two
 ``fakeram_256x64`` macros in the mesh store. The SoC has one instance per
-eye. The panel is 3,680 x 3,200 active pixels in a 3,840 x 3,240 raster at
+eye. The block holds about 40,000 cells (39,872 at the first
+synthesis, run 1 of the run records), fewer than the 50,000 first planned,
+because the geometry fills 11 pipeline stages rather than 20. The panel is 3,680 x 3,200 active pixels in a 3,840 x 3,240 raster at
 90 Hz.
 
 2 Interfaces
