@@ -310,11 +310,12 @@ Stages    Work
 1         node select, node difference
 2         depth interpolation, ray accumulators ``A*x + R``
 3         ``d * r``
-4         ``+ T``, clamp of ``Qz``, leading-zero count
-5         normalize, table
+4         ``+ T``
+5         clamp of ``Qz``, leading-zero count, normalize, table
 6         ``e = m * y0``
-7         ``y1 = y0 * (2 - e)``
-8         denormalize and saturate ``rz``
+7         ``y0 * (2 - e)`` for the high 15 bits of ``2 - e``
+8         the same for the low 5 bits, sum ``y1``, denormalize and
+          saturate ``rz``
 9         ``Q * rz``
 10        principal point, ``dv``
 11        ``K * dv``, rounding half up, saturation

@@ -16,8 +16,9 @@ import geometry
 import ptc_model
 from formats import FORMATS, RECIP
 
+# Reset release and the first cycle with traffic, as in the bench
 RELEASE = 10
-SETTLED = RELEASE + ptc_model.CORE_RESET_CYCLES
+SETTLED = RELEASE + 8
 
 ROW_FIELDS = (("AX", "AXY"), ("AY", "AXY"), ("AZ", "AZ"), ("RX", "RXY"), ("RY", "RXY"),
               ("RZ", "RZ_ROW"), ("TX", "TXY"), ("TY", "TXY"), ("TZ", "TZ"),
