@@ -36,6 +36,13 @@ synthesize = SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(SYNTH_THREADS) \
 run_router = $(ROUTER) -exit -no_splash -threads $(ROUTER_THREADS) -log $(2) $(1)
 
 # --------------------------------------------------------------------------
+# Four-state simulation
+# --------------------------------------------------------------------------
+
+# Kit cell models run without their timing blocks, from an unknown start.
+FOUR_STATE_SIM := poppy sim --threads 4 --timescale 1ns/1ps -nospecify
+
+# --------------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------------
 
