@@ -110,9 +110,168 @@ $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/pins/$(DESIGN).odb flow/settings.tcl flow/
 	mkdir -p $(@D)
 	$(call run_router,flow/scan_swap.tcl,$(@D)/scan.log)
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/settings.tcl flow/place.tcl $(FUNC_SDC)
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/settings.tcl flow/place.tcl $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(call run_router,flow/place.tcl,$(@D)/place.log)
+
+# --------------------------------------------------------------------------
+# Scan chains, register copies and clock tree
+# --------------------------------------------------------------------------
+
+.PHONY: stitch clone scan-check clock-skew
+
+# Stage whose netlist the scan shift simulation reads. SCAN_DAMAGE=reorder
+# or break simulates a copy with one chain damaged, which must fail.
+SCAN_STAGE  ?= cts
+SCAN_DAMAGE ?=
+
+stitch: $(BUILD)/stitch/$(DESIGN).odb
+
+clone: $(BUILD)/clone/$(DESIGN).odb
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+# The chains are stitched by location after the first global placement,
+# which the placement stage then repairs and legalizes.
+$(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/settings.tcl flow/scan_stitch.tcl \
+		$(FUNC_SDC)
+	mkdir -p $(@D)
+	$(call run_router,flow/scan_stitch.tcl,$(@D)/stitch.log)
+
+# The record of the copies is kept in runs/.
+$(BUILD)/clone/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/settings.tcl flow/clone.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	$(call run_router,flow/clone.tcl,$(@D)/clone.log)
+	cp $(@D)/clones.rst runs/clones.rst
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/clone/$(DESIGN).odb flow/settings.tcl flow/cts.tcl $(FUNC_SDC) \
+		constraints/shift.sdc
+	mkdir -p $(@D)
+	$(call run_router,flow/cts.tcl,$(@D)/cts.log)
+
+scan-check: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" python3 scripts/scan_shift.py --netlist $< \
+		--chains $(BUILD)/$(SCAN_STAGE)/chains.txt --cells $(PLATFORM_DIR)/verilog/stdcell \
+		--out $(BUILD)/scan_shift$(if $(SCAN_DAMAGE),_$(SCAN_DAMAGE)) \
+		$(if $(SCAN_DAMAGE),--damage $(SCAN_DAMAGE))
+
+clock-skew: $(BUILD)/cts/$(DESIGN).odb
+	mkdir -p $(BUILD)/checks
+	PTC_CHECK_STAGE=cts $(call run_router,scripts/clock_skew.tcl,$(BUILD)/checks/clock_skew.log)
+
+# --------------------------------------------------------------------------
+# Routing and finishing
+# --------------------------------------------------------------------------
+
+.PHONY: eco
+
+# Last stage of the clock tree, from which routing starts
+ROUTE_INPUT  ?= cts
+
+# Database from which the fill and the final views are made: route, or eco
+# after an ECO round
+FINISH_INPUT ?= route
+
+# Folder of sign-off's parasitics (SS.spef, FF.spef) for the ECO round. Left
+# empty, the round extracts the routed database itself.
+ECO_PARASITICS ?=
+
+SHIFT_SDC := constraints/shift.sdc
+
+# The router also times the fast corner, in every threshold voltage that
+# repair may use.
+export PTC_FAST_LIBRARIES := $(call kit_libraries,FF,$(ALL_VT))
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_VT_TAGS    := R L SL
+GDS_OPTIONS     = --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(GDS_VT_TAGS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach vt,$(GDS_VT_TAGS),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	--lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	--allow-empty '^fakeram'
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+finish: $(BUILD)/final/$(DESIGN).odb
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/grt/$(DESIGN).odb: $(BUILD)/$(ROUTE_INPUT)/$(DESIGN).odb flow/settings.tcl flow/route.tcl \
+		$(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(@D)
+	PTC_ROUTE_STEP=global PTC_ROUTE_FROM=$(ROUTE_INPUT) \
+		$(call run_router,flow/route.tcl,$(@D)/grt.log)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb flow/settings.tcl flow/route.tcl
+	mkdir -p $(@D)
+	PTC_ROUTE_STEP=detail $(call run_router,flow/route.tcl,$(@D)/route.log)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/$(FINISH_INPUT)/$(DESIGN).odb flow/settings.tcl flow/finish.tcl
+	mkdir -p $(@D)
+	PTC_FINISH_FROM=$(FINISH_INPUT) $(call run_router,flow/finish.tcl,$(@D)/finish.log)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $(GDS_OPTIONS) --def $< --output $@ 2>&1 | tee $(@D)/gds.log
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/eco.tcl \
+		$(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(@D)
+	PTC_ECO_PARASITICS=$(ECO_PARASITICS) $(call run_router,flow/eco.tcl,$(@D)/eco.log)
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+	$(MAKE) FINISH_INPUT=eco gds
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_RUN := $(BUILD)/views_run
+FINAL     := $(BUILD)/final/$(DESIGN)
+
+# Each corner's session reads only that corner's libraries, in every
+# threshold voltage that the router may have used.
+VIEW_LIBRARIES_SS := $(call kit_libraries,SS,$(ALL_VT)) $(ADDITIONAL_LIBS)
+VIEW_LIBRARIES_FF := $(call kit_libraries,FF,$(ALL_VT)) $(ADDITIONAL_LIBS)
+
+MODEL_SDC    := $(VIEWS_RUN)/func_model.sdc
+VIEW_SESSION  = PTC_VIEWS=$(VIEWS_DIR) PTC_VIEW_SDC=$(MODEL_SDC)
+SLOW_VIEWS   := $(addprefix $(VIEWS_DIR)/,$(DESIGN)_ss.lib $(DESIGN).spef $(DESIGN).lef \
+	$(DESIGN).v pin_order.txt)
+
+views: $(SLOW_VIEWS) $(addprefix $(VIEWS_DIR)/$(DESIGN),_ff.lib .gds _func.sdc _shift.sdc)
+
+# The timing models are written from the functional constraints without
+# their driving cells, so that no arc counts the clock port's driver. A
+# driving cell that the line filter cannot remove stops the build.
+$(MODEL_SDC): $(FUNC_SDC)
+	mkdir -p $(@D)
+	if grep -n 'set_driving_cell.*\\$$' $<; then \
+		echo "$<: set_driving_cell continues over lines" >&2; exit 1; fi
+	sed '/^set_driving_cell /d' $< > $@
+	if grep -n 'set_driving_cell' $@; then \
+		echo "$@: a driving cell is left in the model constraints" >&2; exit 1; fi
+
+$(SLOW_VIEWS) &: $(FINAL).odb $(MODEL_SDC) flow/settings.tcl flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	PTC_VIEW_CORNER=SS PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_SS)" \
+		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SESSION) \
+		$(call run_router,flow/views.tcl,$(VIEWS_RUN)/views_ss.log)
+
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(FINAL).odb $(MODEL_SDC) flow/settings.tcl flow/views.tcl
+	mkdir -p $(@D)
+	PTC_VIEW_CORNER=FF PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_FF)" \
+		PTC_VIEW_SPEF=$(VIEWS_RUN)/$(DESIGN)_ff.spef $(VIEW_SESSION) \
+		$(call run_router,flow/views.tcl,$(VIEWS_RUN)/views_ff.log)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
 
 # --------------------------------------------------------------------------
 # Checks
@@ -123,7 +282,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/settings.tcl flow
 CHECK_STAGE ?= place
 
 # Floorplan and scan targets that every landing is held to
-CI_CHECKS := utilization outline pins keepouts macros layers
+CI_CHECKS := utilization outline pins keepouts macros layers chains
 
 ci-flow: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	mkdir -p $(BUILD)/checks
@@ -157,13 +316,13 @@ early: $(EARLY_INPUT)
 # flow through placement with its checks, the equivalence check and the
 # early sign-off of the placed layout.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
 
 # --------------------------------------------------------------------------
-# Later stages
+# Picture
 # --------------------------------------------------------------------------
 
 # Layout picture of the placed block for the README, drawn by OpenROAD
@@ -173,9 +332,53 @@ picture: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	convert $(BUILD)/place/$(DESIGN).png -resize 900x -colors 64 doc/images/placed.png
 
-cts route finish views gds signoff:
-	@echo "make $@: this stage is not in the flow yet" >&2
-	@exit 1
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+.PHONY: own-checks
+
+SIGNOFF_CORES ?= 8
+
+# Layout checks of the finished block, beyond the floorplan and scan ones
+FINAL_CHECKS := $(CI_CHECKS) stages vt fanout
+
+# The whole sign-off run and every own check run, and the target fails at
+# the end if any of them failed.
+signoff:
+	$(MAKE) eco
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(BUILD)/checks
+	failed=""; \
+	for check in $(FINAL_CHECKS); do \
+		PTC_CHECK_STAGE=final \
+			$(call run_router,scripts/check_$$check.tcl,$(BUILD)/checks/final_$$check.log) \
+			|| failed="$$failed $$check"; \
+	done; \
+	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
+	$(MAKE) SCAN_STAGE=final scan-check || failed="$$failed scan-check"; \
+	$(MAKE) XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v xcheck || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "failed checks:$$failed" >&2; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)
+
+# --------------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------------
+
+.PHONY: xcheck
+
+# Four-state reset check of the RTL, and also of a netlist given as
+# XCHECK_NETLIST (build/ptc/place/ptc.v, say)
+XCHECK_NETLIST ?=
+XCHECK_RUN     := XCHECK_DIR=$(BUILD)/xcheck FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/reset_xcheck.sh
+
+xcheck:
+	$(XCHECK_RUN)
+	$(if $(XCHECK_NETLIST),$(XCHECK_RUN) $(XCHECK_NETLIST))

@@ -1,10 +1,10 @@
 # ============================================================================
-# place.tcl   Timing-driven placement, repair and legalization
+# place.tcl   Repair and legalization of the stitched placement
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage scan
+load_stage stitch
 read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl
@@ -17,12 +17,6 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
-global_placement -timing_driven -density $place_density
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -30,6 +24,11 @@ global_placement -timing_driven -density $place_density
 # repair leaves a net under case analysis unbuffered. It is freed for the
 # design repair, so that it gets a buffer tree, and held again for timing.
 set scan_enable [get_ports $scan_enable_port]
+
+# Every switching port gets its own buffer, which placement puts beside the
+# pin. The repair buffers only the ports whose nets it must split, which
+# left thirteen APB inputs on logic gates.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 unset_case_analysis $scan_enable
 repair_design

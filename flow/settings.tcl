@@ -73,7 +73,7 @@ set channel_width       24.0
 set min_macro_gap       14.0
 set min_north_band      24.0
 set signal_layers       M2-M7
-set clock_layers        M4-M7
+set clock_layers        M5-M7
 set supply_pin_layer    M9
 
 # Bank and s[3] of a ring macro from its instance name. Bit 1 of the bank is
@@ -142,6 +142,18 @@ set scan_twins {
   DFFHQNx3  SDFHx3
 }
 set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+
+# Chains 0 to 14 hold clk registers and chain 15 the pclk registers.
+set chain_clocks {
+  0 clk   1 clk   2 clk   3 clk   4 clk   5 clk   6 clk   7 clk
+  8 clk   9 clk  10 clk  11 clk  12 clk  13 clk  14 clk  15 pclk
+}
+
+# First stage of a two-flop synchronizer, by its register name in the RTL.
+# The second stage is the flop that it feeds.
+set sync_first_pattern  {\.first_stage(\\?\[\d+\\?\])?\$}
 
 proc scan_twin {master_name} {
   if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> base suffix]} {
@@ -151,6 +163,77 @@ proc scan_twin {master_name} {
     return ""
   }
   return [dict get $::scan_twins $base]$suffix
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"}]
+}
+
+# Port that a clock pin is fed from, through buffers, inverters and clock
+# gates. Anything else on the way is returned as "logic".
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "logic"
+    }
+  }
+  return "undriven"
+}
+
+# The chain order is kept beside each stage's database as lines of chain,
+# position from the scan input and instance name.
+proc read_chains {file_name} {
+  set chains [dict create]
+  set file_handle [open $file_name]
+  while {[gets $file_handle line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\s*(\d+)\s+(\d+)\s+(\S+)\s*$} $line -> chain position name]} {
+      error "$file_name: cannot read '$line'"
+    }
+    set known [expr {[dict exists $chains $chain] ? [llength [dict get $chains $chain]] : 0}]
+    if {$known != $position} {
+      error "$file_name: chain $chain position $position out of order"
+    }
+    dict lappend chains $chain $name
+  }
+  close $file_handle
+  return $chains
+}
+
+proc write_chains {file_name chains} {
+  set file_handle [open $file_name w]
+  puts $file_handle "# chain  position  instance"
+  dict for {chain names} $chains {
+    set position 0
+    foreach name $names {
+      puts $file_handle [format "%-5d  %5d  %s" $chain $position $name]
+      incr position
+    }
+  }
+  close $file_handle
 }
 
 # ----------------------------------------------------------------------------
@@ -167,6 +250,62 @@ set dont_use_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Clone
+# ----------------------------------------------------------------------------
+
+# A register drives at most this many loads, counted through buffers and
+# inverters. Each copy keeps one load free for the scan chain.
+set most_register_loads 24
+
+# Groups cloned first, in this order: the per-row coefficients, the filter
+# weights and the bank address and select registers
+set clone_first {
+  {^u_row_setup\.}
+  {^u_filter\.|^u_ring\.fu|^u_blend\.weight}
+  {^u_ring\.(left_parity_q|g_bank\\?\[\d\\?\]\.u_bank\.)}
+}
+
+# Reset synchronizer stages are never cloned, and the reset trees are held
+# to their load limit in the RTL.
+set never_cloned {
+  {_reset_sync\.}
+  {\.reset_out(\\?\[\d+\\?\])?\$}
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Registers that a path from or to these ports starts or ends at share one
+# ungated branch of the core clock tree.
+set port_register_ports {px_in_* px_out_* cam_* mesh_*}
+
+set clock_buffer        BUFx10_ASAP7_75t_R
+set clock_max_skew      30
+set hold_margin         20
+set shift_sdc_file      [file normalize [setting PTC_SHIFT_SDC $project_dir/constraints/shift.sdc]]
+
+# Registers on the paths of the port register ports, as timing cells. The
+# constraints must be read.
+proc port_registers {} {
+  set cells [dict create]
+  foreach port [get_ports $::port_register_ports] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [get_property $cell is_sequential]} {
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
 
@@ -180,6 +319,8 @@ proc read_views {} {
   }
 }
 
+# A stage after the stitching carries the chain order in ::chains, which
+# is read with the database and written beside it.
 proc load_stage {stage} {
   set database $::build_dir/$stage/$::design_name.odb
   if {![file exists $database]} {
@@ -189,6 +330,10 @@ proc load_stage {stage} {
     read_liberty $lib
   }
   read_db $database
+  set chain_file $::build_dir/$stage/chains.txt
+  if {[file exists $chain_file]} {
+    set ::chains [read_chains $chain_file]
+  }
 }
 
 proc save_stage {stage} {
@@ -197,6 +342,9 @@ proc save_stage {stage} {
   write_db      $folder/$::design_name.odb
   write_def     $folder/$::design_name.def
   write_verilog $folder/$::design_name.v
+  if {[info exists ::chains]} {
+    write_chains $folder/chains.txt $::chains
+  }
   puts "saved $stage in $folder"
 }
 

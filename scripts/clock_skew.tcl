@@ -1,0 +1,131 @@
+# ============================================================================
+# clock_skew.tcl   Insertion delay and skew of the clock trees
+# ============================================================================
+
+source [file join [file dirname [info script]] check_common.tcl]
+
+set check_stage [setting PTC_CHECK_STAGE cts]
+
+# Three small buffers put ahead of the port register branch
+proc damage_clock_skew {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_clock* [$inst getName]]} {
+      set pin [get_pins [$inst getName]/A]
+    }
+  }
+  for {set index 0} {$index < 3} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name damage_clock -net_name damage_clock
+  }
+  estimate_parasitics -placement
+}
+
+set block [open_layout {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}]
+
+# Port registers sit within this much of the mean register arrival.
+set port_skew_limit 30.0
+
+# A clock port that drives more register and macro clock pins than this
+# has no tree.
+set most_port_sinks 16
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# The arrival of a rising clock edge at a pin is taken midway between its
+# early and late arrival, as the port budgets take it.
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+set port_cells [dict create]
+foreach cell [port_registers] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
+puts [format "%-6s  %-10s  %6s  %8s  %8s  %8s  %8s" clock sinks count min mean max skew]
+foreach clock {clk pclk} {
+  set sinks 0
+  foreach iterm [[$block findNet $clock] getITerms] {
+    if {[$iterm isInputSignal] && ([is_scan_flop [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock])} {
+      incr sinks
+    }
+  }
+  if {$sinks > $most_port_sinks || ![get_property [get_clocks $clock] is_propagated]} {
+    fault "$clock has no clock tree: its port drives $sinks register and macro clock pins"
+    continue
+  }
+  set arrivals [dict create registers {} macros {} ports {}]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set time [arrival $pin]
+    if {$time eq ""} {
+      fault "no clock arrival at [get_full_name $pin]"
+      continue
+    }
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict lappend arrivals macros $time
+      lappend macro_lines [format "  %-58s %8.1f" [get_full_name $pin] $time]
+    } else {
+      dict lappend arrivals registers $time
+      if {[dict exists $port_cells [get_full_name $cell]]} {
+        dict lappend arrivals ports $time
+      }
+    }
+  }
+  if {[llength [dict get $arrivals registers]] == 0} {
+    fault "$clock reaches no register"
+    continue
+  }
+  dict set arrivals all [concat [dict get $arrivals registers] [dict get $arrivals macros]]
+
+  foreach kind {registers macros all ports} {
+    set values [dict get $arrivals $kind]
+    if {[llength $values] == 0} {
+      continue
+    }
+    lassign [summary $values] low mean high
+    puts [format "%-6s  %-10s  %6d  %8.1f  %8.1f  %8.1f  %8.1f" $clock $kind [llength $values] \
+      $low $mean $high [expr {$high - $low}]]
+  }
+
+  if {[info exists macro_lines]} {
+    puts "$clock arrival at each macro"
+    puts [join $macro_lines "\n"]
+    unset macro_lines
+  }
+
+  # Port registers against the mean of all registers
+  set values [dict get $arrivals ports]
+  if {$clock eq "clk" && [llength $values] > 0} {
+    lassign [summary [dict get $arrivals registers]] low mean high
+    lassign [summary $values] port_low port_mean port_high
+    set offset [expr {max($port_high - $mean, $mean - $port_low)}]
+    puts [format "port registers lie within %.1f ps of the mean register arrival (limit %.1f ps)" \
+      $offset $port_skew_limit]
+    if {$offset > $port_skew_limit} {
+      fault [format "port registers lie up to %.1f ps from the mean arrival" $offset]
+    }
+  }
+}
+
+verdict clock_skew
