@@ -126,17 +126,6 @@ what   = "unread_input"
 names  = ["apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field is wider than 25 bits, and the upper bits of a write are ignored"
 
-# Remove both entries once the scan chains are stitched.
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "scan chain inputs, open until the chains are stitched"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "scan chain outputs, tied low until the chains are stitched"
-
 # --------------------------------------------------------------------------
 # Scan insertion
 # --------------------------------------------------------------------------
