@@ -344,11 +344,12 @@ SIGNOFF_CORES ?= 8
 FINAL_CHECKS := $(CI_CHECKS) stages vt fanout
 
 # The whole sign-off run and every own check run, and the target fails at
-# the end if any of them failed.
+# the end if any of them failed. The run's figures are written to
+# runs/signoff.csv, which is committed after a run that moves them.
 signoff:
 	$(MAKE) eco
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
