@@ -24,15 +24,23 @@ set_dont_use $dont_use_cells
 # repair leaves a net under case analysis unbuffered. It is freed for the
 # design repair, so that it gets a buffer tree, and held again for timing.
 set scan_enable [get_ports $scan_enable_port]
+estimate_parasitics -placement
+unset_case_analysis $scan_enable
+
+# The slew limit alone left a net of the scan enable tree with 71 loads, so
+# this session bounds the fanout as the chain check does. The constraints
+# that later stages read set no fanout limit.
+set_max_fanout 64 [current_design]
+repair_design
+set_case_analysis 0 $scan_enable
 
 # Every switching port gets its own buffer, which placement puts beside the
 # pin. The repair buffers only the ports whose nets it must split, which
-# left thirteen APB inputs on logic gates.
+# left thirteen APB inputs on logic gates. The buffers go in after the scan
+# enable tree is built, since inserted before it they left one net of the
+# tree with 71 loads.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-unset_case_analysis $scan_enable
-repair_design
-set_case_analysis 0 $scan_enable
 repair_timing -setup -skip_pin_swap
 
 # ----------------------------------------------------------------------------
