@@ -135,13 +135,6 @@ foreach inst $ring_macros {
   set word_parity [expr {$bank & 1}]
   lassign [dict get $column_x [list $row_parity $word_parity]] x orient
 
-  # The upper macro is flipped north to south. Unflipped, its lowest read
-  # pin lies 48 nm above the M4 obstruction of the macro below, closer than
-  # the wide-metal spacing, while the clock pin that the flip brings down
-  # lies 264 nm from the edge.
-  if {$upper} {
-    set orient [dict get {MY R180 R0 MX} $orient]
-  }
   place_fixed $inst $x [expr {$south + $upper * $ring_height}] $orient
 }
 

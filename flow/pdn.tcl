@@ -51,12 +51,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # M5 straps cross the macros' M4 supply stripes, which run east to west in
-# R0 and MY and in the flipped R180 and MX of the upper ring macros, so a
-# macro turned by 90 degrees would get no connection. Without
+# R0 and MY, so a macro turned by 90 degrees would get no connection. Without
 # a halo the core straps reach the first rail beside each macro, and stacked
 # macros keep the vias on the stripes at their shared edge.
 define_pdn_grid -name macros -macro -cells [list $ring_master $mesh_master] \
-  -orient {R0 MY R180 MX} -halo 0 -voltage_domains CORE
+  -orient {R0 MY} -halo 0 -voltage_domains CORE
 
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 1.000
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -33,9 +33,8 @@ if {[dict size $ring] != 8 || [llength $mesh] != 2} {
 # Ring columns
 # ----------------------------------------------------------------------------
 
-# Bank index, name, orientation of the lower macro and the edge that the
-# column starts from. Each pair's pins face the channel between its two
-# columns, and the upper macro is flipped north to south.
+# Bank index, name, orientation and the edge that the column starts from.
+# Each pair's pins face the channel between its two columns.
 set banks {
   0  E0  MY  west
   1  E1  R0  channel
@@ -49,12 +48,8 @@ foreach {bank label orient side} $banks {
     set inst [dict get $ring "$bank $upper"]
     set box  [$inst getBBox]
     set name "$label\[$upper\]"
-    set wanted $orient
-    if {$upper} {
-      set wanted [dict get {MY R180 R0 MX} $orient]
-    }
-    if {[$inst getOrient] ne $wanted} {
-      fault "$name is [$inst getOrient], not $wanted"
+    if {[$inst getOrient] ne $orient} {
+      fault "$name is [$inst getOrient], not $orient"
     }
     if {[$box yMin] != [$core yMin] + $upper * $ring_height} {
       fault [format "%s starts at y = %.3f um, not stacked from the south edge" $name [microns [$box yMin]]]
