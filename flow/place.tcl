@@ -39,7 +39,12 @@ set_case_analysis 0 $scan_enable
 # left thirteen APB inputs on logic gates. The buffers go in after the scan
 # enable tree is built, since inserted before it they left one net of the
 # tree with 71 loads.
+# The scan inputs, held low in functional mode, switch while shifting, so
+# they are freed for this step as well.
+set scan_inputs [get_ports $scan_in_port*]
+unset_case_analysis $scan_inputs
 buffer_ports -inputs -outputs
+set_case_analysis 0 $scan_inputs
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 
