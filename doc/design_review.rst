@@ -49,7 +49,7 @@ as the design now has it, the test or run that covers it, and its status.
        the fixed-point study.
      - The stage-balance script ``scripts/stage_balance`` on the placed
        design, with every internal stage's worst slack.
-     - fails at placement: stages 5 and 8 (run 2)
+     - passes after the rebalance: worst 137.9 ps, stage 5 (run 5)
    * - R3
      - 3,680 pixels in a 3,840-cycle line give 0.958 pixels a cycle, so a
        correct design misses the specification's goal of 1.0.
@@ -72,7 +72,7 @@ as the design now has it, the test or run that covers it, and its status.
      - Testbench run ``reset_core`` with the block enabled, and the
        four-state reset simulation, in which no control output may be
        unknown after reset.
-     - ``reset_core`` passes; four-state run to come
+     - ``reset_core`` and the four-state check pass (run 5)
    * - R5
      - The second stage of the core reset synchronizer drives hundreds of
        control registers, and cloning it breaks the synchronizer's
@@ -88,7 +88,7 @@ as the design now has it, the test or run that covers it, and its status.
      - Testbench runs ``reset_core`` and ``reset_apb``, with a transfer
        offered in every cycle around the release, on the RTL and the
        netlists. The fanout script and the sign-off crossings check.
-     - runs pass; reset trees within 24 loads (run 2); crossings not run
+     - runs pass; reset trees within 24 loads; crossings pass (run 5)
    * - R6
      - Taps are clamped to the newest row N. If N advanced when the last
        beat was accepted, words 126 and 127 would still be staged, and a
@@ -138,7 +138,7 @@ as the design now has it, the test or run that covers it, and its status.
        their pins facing east or west into the row setup.
      - The floorplan check script's macro orientation check, and the
        sign-off grid and macros checks.
-     - floorplan check passes (run 2); grid and macros checks not run
+     - floorplan check, sign-off grid and macros pass (run 5)
    * - R10
      - Camera and mesh inputs captured below clock gates see 54 to 65 ps
        of extra insertion delay at SS, against a port-register skew limit
@@ -147,5 +147,5 @@ as the design now has it, the test or run that covers it, and its status.
      - Every ``cam_*`` and ``mesh_*`` input is first captured in a plain
        register on the ungated port branch, and gating starts behind it.
      - The sign-off clocks check on port registers, and the project's skew
-       script, which comes with the clock tree and has not yet run.
-     - not run (no clock tree yet)
+       script.
+     - port registers within 6 ps of the mean (run 3); sign-off clocks passes (run 5)

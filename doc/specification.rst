@@ -529,6 +529,11 @@ North band                                  29.9 um             core height - 16
 Centre between the pairs' inner columns     115.7 um            core width - 4 x 33.25 - 2 x 24
 ==========================================  ==================  ================================
 
+The RTL is frozen from commit 40cc2d4 on, and a later change needs a
+reason from a report, a review or a failing test. On the freeze netlist
+(40,504 cells) the floorplan script gives, for 52% utilization at 1.5:1, a
+die of 301.1 x 202.2 um (60,892 um2) around a core of 296.8 x 197.9 um.
+
 7.2 Macros
 ----------
 

@@ -22,4 +22,5 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 2      99fbf3e  placement   23.0          0        -6.2      n/a       n/a    7,017       ``002_trial_placement.rst``
 3      68eaf9a  clock tree  23.8          0        20.8      n/a       n/a    n/a         ``003_clock_tree.rst``
 4      68eaf9a  ECO, GDS    18.6          0        10.9 FF   0         4      n/a         ``004_route.rst``
+5      40cc2d4  sign-off    18.9          0        11.3 FF   0         4+1    7,662       ``005_signoff.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
