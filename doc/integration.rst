@@ -11,7 +11,9 @@ Barmouth-PTC Integration Notes
 
 Barmouth-PTC composites the rendered image of one eye over the passthrough
 camera image and returns each pixel exactly 32 cycles of ``clk`` after it
-entered. It is the flat block ``ptc`` on ASAP7, with eight
+entered. A pixel sampled at ``px_in_*`` at edge n is launched by edge
+n + 31 and sampled by the display pipeline at edge n + 32. It is the flat
+block ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` and two ``fakeram_256x64`` SRAM macros inside, and the
 SoC places one instance per eye. The display pipeline takes the block as a
 hard macro. ``make views`` writes its views from the final layout into

@@ -125,9 +125,10 @@ specification, and node ``(i, j)`` is node number ``32i + j``.
 
 The rendered stream has no handshake. ``px_in_*`` are sampled at every
 rising edge of ``clk`` and the block never stalls them. A value sampled at
-edge n appears at ``px_out_*`` after edge n + 32, so ``px_out_de``,
-``px_out_hsync`` and ``px_out_vsync`` are the rendered signals delayed by
-exactly 32 cycles. ``px_out_rgb`` is 0 whenever ``px_out_de`` is 0.
+edge n is launched at ``px_out_*`` by edge n + 31 and is sampled by the
+display pipeline at edge n + 32, so ``px_out_de``, ``px_out_hsync`` and
+``px_out_vsync`` are the rendered signals delayed by exactly 32 cycles
+between sampling edges. ``px_out_rgb`` is 0 whenever ``px_out_de`` is 0.
 
 A vsync is a rising edge of ``px_in_vsync``. In this document edge V is the
 edge at which ``px_in_vsync`` is first sampled high after being sampled
@@ -455,7 +456,7 @@ below.
      - Unaffected.
 
 After ``rst_n`` is released, ``px_out_*`` stay 0 until the first pixels
-sampled after the release have passed the 32 stages. From then on the
+sampled after the release reach the output registers. From then on the
 output is the input delayed by exactly 32 cycles. Pixels sampled while the
 core is in reset are not delivered.
 

@@ -133,10 +133,12 @@ edge of ``clk`` after ``rst_n`` falls and B the first after it rises.
 ``cam_ready`` and ``mesh_ready`` fall as soon as ``rst_n`` falls. The
 control registers take their reset values at edge A + 3 and leave reset at
 edge B + 5, the status bits and the active registers included. Pixels
-sampled at ``px_in_*`` from edge A - 29 to edge B + 3 are dropped, so
-``px_out_de`` stays 0 where they would have left, and ``px_out_*`` are 0
-from edge A + 3 until the first pixel sampled at edge B + 4 or later
-leaves. ``cam_ready`` and ``mesh_ready`` are first high after edge B + 5,
+sampled at ``px_in_*`` from edge A - 28 to edge B + 3 are dropped, so
+``px_out_de`` stays 0 where they would have left. The output registers
+load 0 at edge A + 3 and hold it until the first pixel sampled at edge
+B + 4 or later reaches them, so the display pipeline samples 0 at
+``px_out_*`` from edge A + 4 to edge B + 35. ``cam_ready`` and
+``mesh_ready`` are first high after edge B + 5,
 so the first beat can be accepted at edge B + 6. The APB reset behaves in
 the same way in the ``pclk`` domain: ``apb_pready`` falls with ``presetn``
 and is first high after the fifth ``pclk`` edge that follows its release.
@@ -154,9 +156,11 @@ edge of ``px_in_vsync``. The display row ``y`` counts rising edges of
 ``px_in_de`` cycles within the row, from 0.
 
 The composited outputs are the rendered syncs and data enable delayed by
-exactly 32 cycles: a value sampled at ``px_in_*`` at edge n appears at
-``px_out_*`` after edge n + 32. ``px_out_rgb`` is 0 whenever
-``px_out_de`` is 0.
+exactly 32 cycles, counted between the edges at which the ports are
+sampled. A value sampled at ``px_in_*`` at edge n is launched at
+``px_out_*`` by edge n + 31, and the display pipeline, which samples
+``px_out_*`` on ``clk``, takes it at edge n + 32. ``px_out_rgb`` is 0
+whenever ``px_out_de`` is 0.
 
 4.2 Row setup
 -------------
@@ -296,9 +300,12 @@ colour ``q``, alpha ``a`` and camera sample ``c``, the output is
 4.8 Pipeline
 ------------
 
-A pixel sampled by the input registers at edge n appears at the output
-ports after edge n + 32, and stage k is the logic that ends at edge n + k.
-The stages are allotted as given below. The geometry fills 11 stages at the
+Stage k is the logic that ends at edge n + k for a pixel sampled by the
+input registers at edge n. The output registers end stage 31, so the pixel
+leaves them after edge n + 31 and the display pipeline samples it at edge
+n + 32, which is the latency of section 4.1. Counting to output registers
+at stage 32 would give 33 cycles between the sampling edges. The stages
+are allotted as given below. The geometry fills 11 stages at the
 stage-balance target, so the plan's 20 geometry stages shrink to 11 and the
 stages left over become plain delay in the blend and output section, which
 the balance rule does not cover.
@@ -326,7 +333,7 @@ Stages    Work
 15        horizontal pass at each bank pair
 16        vertical pass
 17 to 19  blend products, rounding, sum and saturation
-20 to 32  alignment delay and output registers
+20 to 31  alignment delay and output registers
 ========  ==========================================================
 
 5 Arithmetic

@@ -514,7 +514,7 @@ def case_reset_core(rng):
     s.reset(release, 0, 1)
 
     # syncs and data enables across both ends of the window of dropped
-    # pixels, which runs from assert_cycle - 29 to release + 3
+    # pixels, which runs from assert_cycle - 28 to release + 3
     b.pulse("hsync", assert_cycle - 40, assert_cycle - 25)
     b.pulse("de", assert_cycle - 31, assert_cycle - 27)
     b.pulse("vsync", assert_cycle + 4, assert_cycle + 9)

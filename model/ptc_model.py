@@ -17,6 +17,8 @@ from formats import FORMATS, RECIP
 # Block constants
 # ----------------------------------------------------------------------------
 
+# A pixel sampled at px_in_* at edge n is sampled at px_out_* at edge
+# n + LATENCY, so the output registers load at edge n + LATENCY - 1.
 LATENCY = 32
 GEOMETRY_STAGES = 20
 RING_STAGE = GEOMETRY_STAGES + 1
@@ -720,8 +722,8 @@ def vsync_edges(stimulus):
 
 
 def dropped(cycle, windows):
-    """A pixel sampled from A - 29 to B + 3 of a core reset never leaves."""
-    return any(start - (LATENCY - RESET_ENTRY) <= cycle < release + RESET_EXIT - 1
+    """A pixel sampled from A - 28 to B + 3 of a core reset never leaves."""
+    return any(start - (LATENCY - 1 - RESET_ENTRY) <= cycle < release + RESET_EXIT - 1
                for start, release in windows)
 
 

@@ -145,7 +145,7 @@ def test_mesh_swap_edge():
 
 
 def test_core_reset_drops_pixels():
-    """Pixels sampled from A - 29 to B + 3 of a core reset never leave, and the ports accept from B + 6."""
+    """Pixels sampled from A - 28 to B + 3 of a core reset never leave, and the ports accept from B + 6."""
     stimulus = small_run([100])
     start, release = 3000, 3010
     stimulus.reset(start, 0, 0)
@@ -154,8 +154,8 @@ def test_core_reset_drops_pixels():
     stimulus.de[start + 3:release + 4] = 1
     stimulus.camera.append((release, 1, 0))
     kept = {n for n, _ in model.run(stimulus).pixels}
-    assert set(range(start - 40, start - 29)) <= kept
-    assert not kept & set(range(start - 29, release + 4))
+    assert set(range(start - 40, start - 28)) <= kept
+    assert not kept & set(range(start - 28, release + 4))
 
     core = model.Core(stimulus, {}, FORMATS, RECIP)
     core.run(model.Result())

@@ -8,7 +8,7 @@ module blend_tb #(
   parameter int CAMERA_STAGE = ptc_pkg::GEOMETRY_STAGES + ptc_pkg::RING_STAGES + ptc_pkg::FILTER_STAGES
 );
 
-  localparam int LATENCY = ptc_pkg::LATENCY;
+  localparam int OUTPUT_STAGE = ptc_pkg::OUTPUT_STAGE;
   localparam int CYCLES  = 4000;
 
   logic        clk;
@@ -25,7 +25,7 @@ module blend_tb #(
 
   ptc_blend #(
     .CAMERA_STAGE   (CAMERA_STAGE),
-    .LATENCY        (LATENCY)
+    .OUTPUT_STAGE   (OUTPUT_STAGE)
   ) dut (
     .clk            (clk),
     .reset          (reset),
@@ -69,9 +69,9 @@ module blend_tb #(
   endfunction
 
   // A pixel sampled at edge n is lost if the reset leaf is high at any of
-  // the edges n+1 to n+32, which is a reset input high at edges n to n+31.
+  // the edges n+1 to n+31, which is a reset input high at edges n to n+30.
   function automatic bit dropped(int pixel);
-    for (int edge_index = pixel; edge_index < pixel + LATENCY; edge_index++) begin
+    for (int edge_index = pixel; edge_index < pixel + OUTPUT_STAGE; edge_index++) begin
       if (edge_index >= 0 && edge_index < CYCLES && reset_history[edge_index]) begin
         return 1'b1;
       end
@@ -128,12 +128,13 @@ module blend_tb #(
       @(posedge clk);
       #0.1;
 
-      // Check the outputs of the pixel sampled 32 edges ago
-      if (cycle >= LATENCY + 41) begin
+      // Check the outputs that the pixel sampled 31 edges ago launched, which
+      // the display pipeline samples at the next edge
+      if (cycle >= OUTPUT_STAGE + 41) begin
         int          pixel;
         logic [29:0] expected_rgb;
         logic [2:0]  expected_sync;
-        pixel         = cycle - LATENCY;
+        pixel         = cycle - OUTPUT_STAGE;
         expected_sync = dropped(pixel) ? 3'b000 : sync_history[pixel];
         expected_rgb  = expected_sync[0] ? blend_pixel(rgba_history[pixel], camera_history[pixel]) : 30'd0;
         checked++;
@@ -147,7 +148,7 @@ module blend_tb #(
         end
       end
 
-      // Values held after edge n: stage-0 pixel n, camera of pixel n-25
+      // Values held after edge n: stage-0 pixel n, camera of pixel n - CAMERA_STAGE
       {rendered_vsync, rendered_hsync, rendered_de} = sync_history[cycle];
       rendered_rgba = rgba_history[cycle];
       camera        = (cycle >= CAMERA_STAGE) ? camera_history[cycle - CAMERA_STAGE] : 30'd0;

@@ -48,7 +48,7 @@ run_bench blend blend \
   "$PACKAGE" "$ROOT/rtl/ptc_reset_fanout.sv" "$ROOT/rtl/ptc_blend.sv" || failures=$((failures + 1))
 
 # The latest camera stage leaves no alignment delay
-run_bench blend_late blend -GCAMERA_STAGE=28 \
+run_bench blend_late blend -GCAMERA_STAGE=27 \
   "$PACKAGE" "$ROOT/rtl/ptc_reset_fanout.sv" "$ROOT/rtl/ptc_blend.sv" || failures=$((failures + 1))
 
 run_bench registers registers \
