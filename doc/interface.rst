@@ -193,16 +193,30 @@ specification, section 4.4.
 
 A mesh beat is accepted at a rising edge of ``clk`` at which ``mesh_valid``
 and ``mesh_ready`` are both high. ``mesh_ready`` is driven from a register
-and does not depend on ``mesh_valid``. Outside reset it is low only in the
-cycle that follows edge V, so no beat is accepted at edge V + 1.
+and has no combinational path from ``mesh_valid``. Outside reset it is low
+in the following cycles and high in all others:
+
+* the cycle that follows edge V, so no beat is accepted at edge V + 1;
+* every cycle from the edge that accepts the 256th beat of a mesh to edge
+  V of the swap that makes that mesh active, so the next beat is accepted
+  at edge V + 2 at the earliest;
+* the cycle that follows an edge at which ``mesh_ready`` was high while 255
+  beats of the current mesh had been accepted before that edge.
+
+The last rule holds because the ready register is loaded before the port
+registers show whether the 256th beat was taken. A source that offers the
+beats of a mesh back to back therefore loses no cycle, and one that pauses
+before the last beat sees ``mesh_ready`` high in every other cycle until
+the beat is taken.
 
 5.2 Meshes and the swap
 -----------------------
 
 A mesh is 256 beats in raster order, and ``mesh_sof`` marks beat 0. Beats
-accepted before a ``mesh_sof``, or after the 256th beat of a mesh, are
-dropped. A ``mesh_sof`` always starts a new mesh, so the count restarts and
-any mesh still waiting in the idle macro is overwritten.
+accepted before a ``mesh_sof`` are dropped. A ``mesh_sof`` accepted while a
+mesh is incomplete starts a new mesh, and the incomplete one is lost. A
+complete mesh waits in the idle macro until its swap, and no beat is
+accepted while it waits (section 5.1), so it is never overwritten.
 
 Beats are written into the idle macro, and a mesh is complete once its
 256th beat has been written. At every vsync the macros swap if a complete
@@ -214,21 +228,24 @@ used from the setup of row 0 of the frame that starts there. Until the
 first swap after a core reset, every node reads as ``DEPTH_DEFAULT``.
 
 The edge rule is shown below for a mesh A whose last beat is accepted
-one cycle before the vsync and a mesh B that starts on it.
+one cycle before the vsync and a mesh B that is offered from edge V on.
 
 =====  ===============  ==============  ============  ==============  ===========================================
 Edge   ``px_in_vsync``  ``mesh_valid``  ``mesh_sof``  ``mesh_ready``  Result
 =====  ===============  ==============  ============  ==============  ===========================================
 V - 1  0                1               0             1               256th beat of A accepted, A is complete
-V      1                1               1             1               beat 0 of B accepted, A becomes active,
-                                                                      B goes to the other macro
-V + 1  1                1               0             0               no transfer
-V + 2  1                1               0             1               beat 1 of B accepted
+V      1                1               1             0               no transfer, A becomes active
+V + 1  1                1               1             0               no transfer
+V + 2  1                1               1             1               beat 0 of B accepted, B goes to the
+                                                                      other macro
+V + 3  1                1               0             1               beat 1 of B accepted
 =====  ===============  ==============  ============  ==============  ===========================================
 
 Had the 256th beat of A been accepted at edge V instead, A would not be
 complete at that vsync. The active mesh would then be kept, ``MESH_KEPT``
-set, and A would become active at the next vsync.
+set, and A would become active at the next vsync, with ``mesh_ready`` low
+until then. With no complete mesh waiting, a beat 0 offered at edge V is
+accepted there and belongs to the mesh after the vsync.
 
 6 APB Port
 ==========
@@ -499,6 +516,10 @@ correct.
      - A beat accepted at edge V or later belongs to the mesh after the
        swap. One accepted at V - 1 or earlier belongs to the mesh before it
        (section 5.2).
+   * - A new mesh offered while a complete mesh waits for its vsync
+     - ``mesh_ready`` stays low until the swap, so the new mesh is accepted
+       from edge V + 2 on and the complete one becomes active at V
+       (section 5.1).
    * - Row setup and a mesh write
      - They never meet, since setup reads only the active macro and beats go
        to the idle one.

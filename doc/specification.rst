@@ -256,18 +256,24 @@ is offered during active video.
 The mesh holds 32 x 32 unsigned 16-bit depths. A mesh is 256 beats in
 raster order, beat k holding nodes 4k to 4k + 3 with node 4k in bits 15:0,
 and node ``(i, j)`` is node number ``32i + j``. ``mesh_sof`` marks beat 0.
-Beats accepted before a ``mesh_sof`` or after the 256th beat of a mesh are
-dropped. A ``mesh_sof`` restarts the count, so it overwrites a complete
-mesh that is still waiting for a vsync.
+Beats accepted before a ``mesh_sof`` are dropped. A ``mesh_sof`` accepted
+while a mesh is incomplete restarts the count, and the incomplete mesh is
+lost.
 
 Beats are written into the idle macro. A mesh is complete once its 256th
 beat has been written. At each vsync the macros swap if a complete mesh is
 waiting, and the swap clears the count. Otherwise the active mesh is kept
 and the status bit ``MESH_KEPT`` is set. A beat accepted at the clock edge
 at which the vsync is sampled, or later, belongs to the mesh after that
-swap. ``mesh_ready`` is low for the one cycle that follows the sampling of
-a vsync. Until the first swap after a core reset, every node depth reads as
+swap. Until the first swap after a core reset, every node depth reads as
 ``DEPTH_DEFAULT``.
+
+A complete mesh is never overwritten. ``mesh_ready`` stays low from the
+edge that accepts the 256th beat of a mesh until the swap that makes that
+mesh active, so no beat after beat 0 of a mesh is dropped. It is also low
+for the one cycle that follows the sampling of a vsync. The cycles in which
+``mesh_ready`` is low are listed in Barmouth-PTC Port Interface, section
+5.1.
 
 Node ``(i, j)`` sits at the centre of the 115 x 100-pixel tile ``(i, j)``.
 Depth is bilinear between the node centres and constant beyond the outer

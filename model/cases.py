@@ -400,7 +400,7 @@ def case_backpressure(rng):
 
 
 def case_mesh(rng):
-    """Mesh swaps with mesh_sof and the last beat on and around the vsync (R7)."""
+    """Mesh swaps with mesh_sof and the last beat on and around the vsync (R7), and a complete mesh held."""
     b = Builder(60000, rng)
     s = b.s
     s.reset(20, 0, 1)
@@ -418,16 +418,19 @@ def case_mesh(rng):
     b.mesh(vsyncs[1] - 256, meshes[1])
     b.mesh(vsyncs[2] - 255, meshes[2])
 
-    # M3 begins at V3 and stops after 200 beats: kept at V4 and V5
-    b.mesh(vsyncs[3], meshes[3], beats=200)
+    # M3 begins at V4, with no mesh waiting, and stops after 200 beats: kept
+    # at V4 and V5
+    b.mesh(vsyncs[4], meshes[3], beats=200)
 
-    # M4 begins at V5 - 1: kept at V5, swapped at V6
+    # M4 begins at V5 - 1 and restarts M3: kept at V5, swapped at V6
     b.mesh(vsyncs[5] - 1, meshes[4])
 
-    # M5 completes, then M6 begins and stops: kept at V7, M6 finished and swapped at V8
+    # M5 completes long before V7, and M6 is offered before V7 but waits for
+    # the swap of M5. The rest of M6 comes one beat in three cycles, so its
+    # last beat meets mesh_ready low once. M5 is used from V7 and M6 from V8.
     b.mesh(vsyncs[6] + 300, meshes[5])
     b.mesh(vsyncs[6] + 700, meshes[6], beats=100)
-    b.mesh(vsyncs[7] + 10, meshes[6].ravel()[400:], beats=156, sof=False)
+    b.mesh(vsyncs[7] + 10, meshes[6].ravel()[400:], beats=156, sof=False, spacing=3)
 
     # beats offered in the cycle after each vsync wait one cycle
     for vsync in vsyncs:

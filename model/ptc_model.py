@@ -437,6 +437,7 @@ class Core:
         vsync_edge = -10
         in_reset = False
         ready_from = 0
+        last_awaited = False
         events = result.events
 
         for c in range(cycles):
@@ -448,6 +449,7 @@ class Core:
                 self.clear()
                 previous_de = 0
                 previous_vsync = 0
+                last_awaited = False
                 continue
             if in_reset:
                 in_reset = False
@@ -456,6 +458,14 @@ class Core:
 
             de = int(s.de[c])
             vsync = int(s.vsync[c])
+
+            # mesh_ready for this edge, from the state after the last one. A
+            # complete mesh holds it low until its swap. With 255 beats in it
+            # is high at most every other edge, because it falls for one cycle
+            # whenever the last beat could have been taken.
+            mesh_ready = (ports_ready and c != vsync_edge + 1 and not self.mesh_complete
+                          and not last_awaited)
+            last_awaited = mesh_ready and self.mesh_open and self.mesh_count == MESH_BEATS - 1
 
             # vsync: commit, mesh swap, row 0 setup
             if vsync and not previous_vsync:
@@ -501,7 +511,6 @@ class Core:
             previous_de = de
 
             # mesh port
-            mesh_ready = ports_ready and c != vsync_edge + 1
             if mesh_next < len(mesh) and mesh[mesh_next][0] <= c and mesh_ready:
                 self.mesh_beat(mesh[mesh_next])
                 mesh_next += 1

@@ -239,6 +239,10 @@ module row_setup_tb;
     int    commit_index;
     int    last_vsync;
     logic  ready_before;
+    int    mesh_count;
+    logic  mesh_open;
+    logic  mesh_waiting;
+    logic  mesh_awaited;
 
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "no +vectors folder");
@@ -262,6 +266,10 @@ module row_setup_tb;
     vsync_index  = 0;
     commit_index = 0;
     last_vsync   = -10;
+    mesh_count   = 0;
+    mesh_open    = 1'b0;
+    mesh_waiting = 1'b0;
+    mesh_awaited = 1'b0;
 
     for (int c = 0; c < cycles; c++) begin
       // Inputs sampled at edge c
@@ -281,11 +289,13 @@ module row_setup_tb;
         last_vsync = c;
       end
 
-      // Ready as the edge sees it
+      // Ready as the edge sees it, low after a vsync, while a complete mesh
+      // waits for its swap, and after an edge that could have taken the last
+      // beat
       ready_before = mesh_ready;
       if (c >= SETTLED) begin
         checks++;
-        if (mesh_ready !== (c != last_vsync + 1)) begin
+        if (mesh_ready !== (c != last_vsync + 1 && !mesh_waiting && !mesh_awaited)) begin
           fail($sformatf("cycle %0d: mesh_ready %b", c, mesh_ready));
         end
       end
@@ -293,8 +303,23 @@ module row_setup_tb;
       @(posedge clk);
       #1;
 
+      mesh_awaited = mesh_open && mesh_count == 255 && ready_before;
+      if (c == last_vsync && mesh_waiting) begin
+        mesh_waiting = 1'b0;
+        mesh_count   = 0;
+      end
       if (mesh_valid && ready_before) begin
         beat++;
+        if (mesh_sof) begin
+          mesh_open  = 1'b1;
+          mesh_count = 1;
+        end else if (mesh_open) begin
+          mesh_count++;
+        end
+        if (mesh_open && mesh_count == 256) begin
+          mesh_open    = 1'b0;
+          mesh_waiting = 1'b1;
+        end
       end
 
       // The active set changes one edge after the vsync that commits it
