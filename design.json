@@ -54,7 +54,9 @@
       "+test=commit",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=setup_late"
+      "+test=setup_late",
+      "+test=camera_frames",
+      "+test=reset_streams"
     ]
   },
   "spec": "doc/specification.rst",

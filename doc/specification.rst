@@ -265,8 +265,9 @@ beat has been written. At each vsync the macros swap if a complete mesh is
 waiting, and the swap clears the count. Otherwise the active mesh is kept
 and the status bit ``MESH_KEPT`` is set. A beat accepted at the clock edge
 at which the vsync is sampled, or later, belongs to the mesh after that
-swap. Until the first swap after a core reset, every node depth reads as
-``DEPTH_DEFAULT``.
+swap. A core reset clears the count and makes macro 0 active, and until
+the first swap after it every node depth reads as ``DEPTH_DEFAULT``, so a
+mesh that was written only in part before the reset is never used.
 
 A complete mesh is never overwritten. ``mesh_ready`` stays low from the
 edge that accepts the 256th beat of a mesh until the swap that makes that

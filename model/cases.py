@@ -606,6 +606,96 @@ def case_setup_late(rng):
     return b.finish()
 
 
+def case_camera_frames(rng):
+    """A camera frame of 20 rows, then a new frame read while its row 0 fills and with taps above row 0."""
+    b = Builder(30000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+
+    # old frame of 20 rows: band 4 to 19, slot 0 holding row 16
+    b.camera(40, 20)
+    old_band = synthetic(0.5, 1.0, 300.0, 15.2, tilt=0.025, rows=2)
+    b.program(10, old_band.registers())
+    end = b.frame(10500, 2, 160, 100)
+
+    # new frame, one beat every two cycles: row 0 fills from 11,200 to about
+    # 12,230 and row 1 to about 13,250, and rows 0 to 5 are complete by 17,400
+    b.camera(11200, 6, spacing=2)
+
+    # frame 1 reads the old slots while row 0 fills, and finds an empty band
+    b.frame(end + 100, 3, 160, 100, first=150)
+
+    # frame 2 has row 0 alone: taps at v < 0, at v0 = -1 and at v1 = 1
+    alone = synthetic(0.5, 0.5, 200.0, -2.5, tilt=0.02, rows=4)
+    b.program_changes(pclk_of(11500), alone.registers(), old_band.registers())
+    b.frame(12100, 3, 128, 96, first=220)
+
+    # frame 3 has rows 0 to 5: taps below row 0 and above row 5
+    rows = synthetic(0.5, 1.5, 600.0, -2.2, tilt=0.05, rows=4)
+    b.program_changes(pclk_of(16900), rows.registers(), alone.registers())
+    end = b.frame(17500, 4, 160, 100)
+
+    # ROW_CLAMP, COLUMN_CLAMP and BAND_EMPTY are set
+    s.read(pclk_of(end + 300), STATUS)
+    return b.finish()
+
+
+def depth_zero_mesh():
+    """Row pairs of far nodes beside nodes at depth 0 and 1 LSB."""
+    far = np.array([45056, 65535, 40960, 61440])
+    near = np.array([0, 1, 0, 1])
+    depth = np.empty((32, 32), dtype=np.int64)
+    for i in range(32):
+        for j in range(32):
+            depth[i, j] = far[(i + j) % 4] if (i + j // 2) % 2 == 0 else near[(i + j) % 4]
+    return depth
+
+
+def case_reset_streams(rng):
+    """rst_n alone with macro 1 active, macro 0 part-written and both streams resuming without a start of frame."""
+    b = Builder(40000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    coefficients = synthetic(0.5, 0.5, 300.0, 1.2, parallax=3.0, rows=4)
+    coefficients.depth_default = int(round(1.6 * 4096))
+    b.program(10, coefficients.registers())
+
+    # three swaps leave macro 1 active, then 100 beats of M3 go into macro 0,
+    # which still holds M1
+    meshes = [envelope.random_mesh(rng, kind) for kind in ("edges", "near", "smooth", "far")]
+    vsyncs = [2000, 6000, 10000]
+    b.mesh(40, meshes[0])
+    b.mesh(3000, meshes[1])
+    b.mesh(7000, meshes[2])
+    for vsync in vsyncs:
+        b.frame(vsync, 1, 64, 100)
+
+    # rst_n falls with the camera at beat 200 of row 37 and the mesh at
+    # beat 100 of M3, and both sources resume where they stopped
+    assert_cycle = 19200
+    release = assert_cycle + 16
+    b.camera(assert_cycle - 37 * model.ROW_BEATS - 200, 40)
+    b.mesh(assert_cycle - 100, meshes[3])
+    s.reset(assert_cycle, 0, 0)
+    s.reset(release, 0, 1)
+
+    # ENABLE committed again: V4 finds an empty band while the resumed beats
+    # are dropped, and V5 no complete mesh, so nodes read DEPTH_DEFAULT
+    s.write(pclk_of(release + 60), CTRL, 3)
+    b.frame(release + 560, 2, 160, 100, first=140)
+    b.camera(release + 1500, 4)
+    b.frame(release + 3800, 4, 160, 100)
+
+    # a mesh with nodes at depth 0 and 1 LSB beside far ones, used from V6
+    # with the camera offset sideways
+    b.mesh(release + 4000, depth_zero_mesh())
+    b.frame(release + 5000, 4, 460, 100)
+    s.read(pclk_of(release + 7000), STATUS)
+    return b.finish()
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -616,6 +706,8 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_apb": case_reset_apb,
     "setup_late": case_setup_late,
+    "camera_frames": case_camera_frames,
+    "reset_streams": case_reset_streams,
 }
 
 
