@@ -10,6 +10,8 @@ set -euo pipefail
 build=${1:-build/ring/verilator}
 : "${FLOW_HOME:?FLOW_HOME must name the flow scripts with the ASAP7 platform}"
 
+mkdir -p "$build"
+
 status=0
 for rows in 16 8; do
   verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
