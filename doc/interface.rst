@@ -467,9 +467,11 @@ below.
        assertion may still copy it, and the copy is then whole. The active
        set never takes a partly reset staged set.
    * - Camera and mesh
-     - The band is empty and the mesh count is cleared. Beats before the
-       first ``cam_sof`` or ``mesh_sof`` after release are dropped, and node
-       depths read ``DEPTH_DEFAULT`` until the first swap.
+     - The band is empty, the mesh count is cleared and mesh macro 0 is
+       active. Beats before the first ``cam_sof`` or ``mesh_sof`` after
+       release are dropped, and node depths read ``DEPTH_DEFAULT`` until the
+       first swap, so a mesh written in part before the reset is never
+       used.
      - Unaffected.
 
 After ``rst_n`` is released, ``px_out_*`` stay 0 until the first pixels
