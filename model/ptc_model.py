@@ -17,6 +17,8 @@ from formats import FORMATS, RECIP
 # Block constants
 # ----------------------------------------------------------------------------
 
+# A pixel sampled at px_in_* at edge n is sampled at px_out_* at edge
+# n + LATENCY, so the output registers load at edge n + LATENCY - 1.
 LATENCY = 32
 GEOMETRY_STAGES = 20
 RING_STAGE = GEOMETRY_STAGES + 1
@@ -435,6 +437,7 @@ class Core:
         vsync_edge = -10
         in_reset = False
         ready_from = 0
+        last_awaited = False
         events = result.events
 
         for c in range(cycles):
@@ -446,6 +449,7 @@ class Core:
                 self.clear()
                 previous_de = 0
                 previous_vsync = 0
+                last_awaited = False
                 continue
             if in_reset:
                 in_reset = False
@@ -454,6 +458,14 @@ class Core:
 
             de = int(s.de[c])
             vsync = int(s.vsync[c])
+
+            # mesh_ready for this edge, from the state after the last one. A
+            # complete mesh holds it low until its swap. With 255 beats in it
+            # is high at most every other edge, because it falls for one cycle
+            # whenever the last beat could have been taken.
+            mesh_ready = (ports_ready and c != vsync_edge + 1 and not self.mesh_complete
+                          and not last_awaited)
+            last_awaited = mesh_ready and self.mesh_open and self.mesh_count == MESH_BEATS - 1
 
             # vsync: commit, mesh swap, row 0 setup
             if vsync and not previous_vsync:
@@ -499,7 +511,6 @@ class Core:
             previous_de = de
 
             # mesh port
-            mesh_ready = ports_ready and c != vsync_edge + 1
             if mesh_next < len(mesh) and mesh[mesh_next][0] <= c and mesh_ready:
                 self.mesh_beat(mesh[mesh_next])
                 mesh_next += 1
@@ -720,8 +731,8 @@ def vsync_edges(stimulus):
 
 
 def dropped(cycle, windows):
-    """A pixel sampled from A - 29 to B + 3 of a core reset never leaves."""
-    return any(start - (LATENCY - RESET_ENTRY) <= cycle < release + RESET_EXIT - 1
+    """A pixel sampled from A - 28 to B + 3 of a core reset never leaves."""
+    return any(start - (LATENCY - 1 - RESET_ENTRY) <= cycle < release + RESET_EXIT - 1
                for start, release in windows)
 
 
