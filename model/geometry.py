@@ -22,6 +22,9 @@ FIXED_FORMATS = {"TAU":    (False, 17, 16),
                  "WEIGHT": (False, 8, 8),
                  "UV":     (True, 19, 6)}
 
+# Steps whose result is saturated to its format rather than taken modulo it
+SATURATED_STEPS = ("rz",)
+
 TAU_MAX = 2 ** 17 - 1
 NODE_LAST = 31
 TILE_ROWS = 100
@@ -54,15 +57,28 @@ def check_range(value, name, shift=0):
         raise OverflowError(f"{name} needs more than 61 bits in the integer model")
 
 
-def fixed_result(terms, fmt, name):
-    """Exact sum of (value, fraction) terms brought to fmt by floor shift and wrap."""
+def outside(value, fmt):
+    signed, width, _ = fmt
+    low = -(1 << (width - 1)) if signed else 0
+    high = (1 << (width - 1)) - 1 if signed else (1 << width) - 1
+    return (value < low) | (value > high)
+
+
+def fixed_result(terms, fmt, name, steps=None):
+    """Exact sum of (value, fraction) terms brought to fmt by floor shift and wrap.
+
+    With a dict as steps, the pixels whose exact result leaves fmt are recorded
+    under name."""
     fraction = max(term_fraction for _, term_fraction in terms)
     total = np.zeros(1, dtype=np.int64)
     for value, term_fraction in terms:
         check_range(value, name, fraction - term_fraction)
         total = total + align(value, term_fraction, fraction)
     check_range(total, name)
-    return wrap(align(total, fraction, fmt[2]), fmt)
+    result = align(total, fraction, fmt[2])
+    if steps is not None:
+        steps[name] = outside(result, fmt)
+    return wrap(result, fmt)
 
 
 def encode(value, fmt):
@@ -155,13 +171,15 @@ def reciprocal_mantissa(q, recip, table=None):
     return second, lead
 
 
-def reciprocal_fixed(qz, qz_fraction, rz_format, recip, table=None):
+def reciprocal_fixed(qz, qz_fraction, rz_format, recip, table=None, steps=None):
     second, lead = reciprocal_mantissa(qz, recip, table)
     shift = qz_fraction + rz_format[2] - recip["Y1"] - lead
     left = np.clip(shift, 0, 62)
     right = np.clip(-shift, 0, 62)
     limit = (1 << (rz_format[1] - (1 if rz_format[0] else 0))) - 1
     over = second.astype(np.float64) * 2.0 ** left.astype(np.float64) > limit
+    if steps is not None:
+        steps["rz"] = over
     value = (np.where(over, 0, second) << left) >> right
     return np.where(over, limit, value)
 
@@ -206,7 +224,7 @@ def check_products(formats):
             raise OverflowError(f"{left} x {right} exceeds the integer model")
 
 
-def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=None):
+def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=None, steps=None):
     """Per-pixel geometry. Every intermediate is returned in units of its format's LSB."""
     check_products(formats)
     depth_fraction = formats["DEPTH"][2]
@@ -218,7 +236,7 @@ def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=No
         r_fmt = formats["RZ_ROW" if axis == "Z" else "RXY"]
         out["r" + axis] = fixed_result(
             [(coefficients["A" + axis] * column, a_fmt[2]), (coefficients["R" + axis], r_fmt[2])],
-            formats[target], "r" + axis)
+            formats[target], "r" + axis, steps)
 
     for axis, target in (("X", "QXY"), ("Y", "QXY"), ("Z", "QZ")):
         ray_fmt = formats["RAYZ" if axis == "Z" else "RAYXY"]
@@ -226,30 +244,30 @@ def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=No
         out["Q" + axis] = fixed_result(
             [(out["d"] * out["r" + axis], depth_fraction + ray_fmt[2]),
              (coefficients["T" + axis], t_fmt[2])],
-            formats[target], "Q" + axis)
+            formats[target], "Q" + axis, steps)
 
-    out["rz"] = reciprocal_fixed(out["QZ"], formats["QZ"][2], formats["RECIP"], recip, table)
+    out["rz"] = reciprocal_fixed(out["QZ"], formats["QZ"][2], formats["RECIP"], recip, table, steps)
 
     product_fraction = formats["QXY"][2] + formats["RECIP"][2]
     principal_fraction = formats["PRINCIPAL"][2]
     out["up"] = fixed_result([(out["QX"] * out["rz"], product_fraction),
                               (np.int64(registers["PRINCIPAL_U"]), principal_fraction)],
-                             formats["UVP"], "up")
+                             formats["UVP"], "up", steps)
     out["vp"] = fixed_result([(out["QY"] * out["rz"], product_fraction),
                               (np.int64(registers["PRINCIPAL_V"]), principal_fraction)],
-                             formats["UVP"], "vp")
+                             formats["UVP"], "vp", steps)
 
     out["dv"] = fixed_result([(out["vp"], formats["UVP"][2]),
                               (-coefficients["VREF"], formats["VREF"][2])],
-                             formats["DV"], "dv")
+                             formats["DV"], "dv", steps)
 
     k_fraction = formats["K"][2] + formats["DV"][2]
     out["uc"] = fixed_result([(out["up"], formats["UVP"][2]),
                               (coefficients["KU"] * out["dv"], k_fraction)],
-                             formats["UVC"], "uc")
+                             formats["UVC"], "uc", steps)
     out["vc"] = fixed_result([(out["vp"], formats["UVP"][2]),
                               (coefficients["KV"] * out["dv"], k_fraction)],
-                             formats["UVC"], "vc")
+                             formats["UVC"], "vc", steps)
 
     out["u"] = round_coordinate(out["uc"], formats["UVC"][2])
     out["v"] = round_coordinate(out["vc"], formats["UVC"][2])
@@ -277,14 +295,14 @@ def encode_frame(frame, formats):
     return registers
 
 
-def frame_fixed(frame, x, y, formats, recip, registers=None, table=None, depth=None):
+def frame_fixed(frame, x, y, formats, recip, registers=None, table=None, depth=None, steps=None):
     """Fixed-point coordinates of display pixels (x, y) of a frame."""
     if registers is None:
         registers = encode_frame(frame, formats)
     if depth is None:
         depth = frame_depth(frame, x, y)
     coefficients = row_setup_fixed(registers, y, formats)
-    out = pixel_fixed(coefficients, registers, x, depth, formats, recip, table)
+    out = pixel_fixed(coefficients, registers, x, depth, formats, recip, table, steps)
     out.update({name: coefficients[name] for name in coefficients})
     return out
 

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cases
 import envelope
 import geometry
+import near
 import ptc_model as model
 import study
 from formats import FORMATS, RECIP
@@ -212,6 +213,15 @@ def test_study_passes_and_fails():
         pass
     else:
         raise AssertionError("the study accepted a coarse reciprocal table")
+
+
+def test_near_depths():
+    """Depths below the envelope never wrap a step nor move a point that is off the image into it."""
+    tally = near.run(poses=2, column_stride=32, row_stride=32)
+    assert tally.behind > 0 and tally.off > 0
+    assert tally.inside == 0, f"{tally.inside} pixels off the image land inside it"
+    assert tally.other_side == 0, f"{tally.other_side} pixels land beyond the other edge"
+    assert tally.wrapped() == 0, f"{tally.wrapped()} steps wrap"
 
 
 def main():

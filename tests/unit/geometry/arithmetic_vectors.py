@@ -40,6 +40,16 @@ def reciprocal_cases(rng, count):
     return values, expected
 
 
+def reciprocal_misses(values, expected):
+    """Qz <= 0 must give the reciprocal of 1 LSB, and that must lie within 2^-16 of 2^F_QZ."""
+    fraction = FORMATS["QZ"][2]
+    smallest = expected[values == 1]
+    value = smallest.astype(np.float64) * 2.0 ** -FORMATS["RECIP"][2]
+    misses = int(np.count_nonzero(np.abs(value / 2.0 ** fraction - 1) > 2.0 ** -16))
+    misses += int(np.count_nonzero(expected[values <= 0] != smallest[0]))
+    return misses
+
+
 def round_cases(rng, count):
     position = signed_values(rng, FORMATS["UVP"], count)
     slope = signed_values(rng, FORMATS["K"], count)
@@ -72,6 +82,7 @@ def main():
     os.makedirs(arguments.output, exist_ok=True)
 
     values, expected = reciprocal_cases(rng, arguments.count)
+    misses = reciprocal_misses(values, expected)
     with open(os.path.join(arguments.output, "reciprocal.hex"), "w") as handle:
         handle.write(f"{len(values):x}\n")
         for q, rz in zip(values, expected):
@@ -84,7 +95,11 @@ def main():
             widths = (FORMATS["UVP"][1], FORMATS["K"][1], FORMATS["DV"][1], FORMATS["UV"][1])
             handle.write(" ".join(f"{mask(value, width):x}" for value, width in zip(columns, widths)) + "\n")
     print(f"{len(values)} reciprocals, {len(position)} roundings")
+    if misses:
+        print(f"{misses} reciprocals at Qz <= 1 LSB differ from 2^{FORMATS['QZ'][2]}")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
