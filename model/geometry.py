@@ -23,7 +23,11 @@ FIXED_FORMATS = {"TAU":    (False, 17, 16),
                  "UV":     (True, 19, 6)}
 
 # Steps whose result is saturated to its format rather than taken modulo it
-SATURATED_STEPS = ("rz",)
+SATURATED_STEPS = ("up", "vp", "dv", "uc", "vc")
+SATURATED_FORMATS = ("UVP", "DV", "UVC")
+
+# Bound of a scaled product in the integer model, far beyond every saturated format
+PRODUCT_LIMIT = 1 << 60
 
 TAU_MAX = 2 ** 17 - 1
 NODE_LAST = 31
@@ -57,15 +61,25 @@ def check_range(value, name, shift=0):
         raise OverflowError(f"{name} needs more than 61 bits in the integer model")
 
 
-def outside(value, fmt):
+def bounds(fmt):
     signed, width, _ = fmt
-    low = -(1 << (width - 1)) if signed else 0
-    high = (1 << (width - 1)) - 1 if signed else (1 << width) - 1
+    if signed:
+        return -(1 << (width - 1)), (1 << (width - 1)) - 1
+    return 0, (1 << width) - 1
+
+
+def outside(value, fmt):
+    low, high = bounds(fmt)
     return (value < low) | (value > high)
 
 
-def fixed_result(terms, fmt, name, steps=None):
-    """Exact sum of (value, fraction) terms brought to fmt by floor shift and wrap.
+def saturate(value, fmt):
+    low, high = bounds(fmt)
+    return np.clip(value, low, high)
+
+
+def fixed_result(terms, fmt, name, steps=None, saturated=False):
+    """Exact sum of (value, fraction) terms brought to fmt by floor shift, then wrap or saturation.
 
     With a dict as steps, the pixels whose exact result leaves fmt are recorded
     under name."""
@@ -78,7 +92,7 @@ def fixed_result(terms, fmt, name, steps=None):
     result = align(total, fraction, fmt[2])
     if steps is not None:
         steps[name] = outside(result, fmt)
-    return wrap(result, fmt)
+    return saturate(result, fmt) if saturated else wrap(result, fmt)
 
 
 def encode(value, fmt):
@@ -171,17 +185,35 @@ def reciprocal_mantissa(q, recip, table=None):
     return second, lead
 
 
-def reciprocal_fixed(qz, qz_fraction, rz_format, recip, table=None, steps=None):
+def reciprocal_fixed(qz, qz_fraction, rz_format, recip, table=None):
+    """rz held to a format and saturated at its top, as the study's emulation sizes it."""
     second, lead = reciprocal_mantissa(qz, recip, table)
     shift = qz_fraction + rz_format[2] - recip["Y1"] - lead
     left = np.clip(shift, 0, 62)
     right = np.clip(-shift, 0, 62)
     limit = (1 << (rz_format[1] - (1 if rz_format[0] else 0))) - 1
     over = second.astype(np.float64) * 2.0 ** left.astype(np.float64) > limit
-    if steps is not None:
-        steps["rz"] = over
     value = (np.where(over, 0, second) << left) >> right
     return np.where(over, limit, value)
+
+
+def reciprocal_scaled(qz, qz_fraction, rz_fraction, recip, table=None):
+    """rz as a mantissa with rz_fraction fractional bits and a left shift.
+
+    y1 is shifted by the count F_QZ + F_RECIP - Y1 - p: exactly, as the shift,
+    where the count is positive, and by a floor right shift of the mantissa
+    where it is negative."""
+    second, lead = reciprocal_mantissa(qz, recip, table)
+    count = qz_fraction + rz_fraction - recip["Y1"] - lead
+    return second >> np.maximum(-count, 0), np.maximum(count, 0)
+
+
+def scaled_product(value, mantissa, shift):
+    """value * mantissa * 2^shift, held to PRODUCT_LIMIT in magnitude."""
+    product = np.asarray(value, dtype=np.int64) * mantissa
+    check_range(product, "scaled product")
+    large = np.abs(product) >= (PRODUCT_LIMIT >> shift)
+    return np.where(large, np.sign(product) * PRODUCT_LIMIT, product << np.where(large, 0, shift))
 
 
 # ----------------------------------------------------------------------------
@@ -246,28 +278,33 @@ def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=No
              (coefficients["T" + axis], t_fmt[2])],
             formats[target], "Q" + axis, steps)
 
-    out["rz"] = reciprocal_fixed(out["QZ"], formats["QZ"][2], formats["RECIP"], recip, table, steps)
+    # rz is never saturated: its mantissa and shift carry it past the range of RECIP
+    mantissa, shift = reciprocal_scaled(out["QZ"], formats["QZ"][2], formats["RECIP"][2], recip, table)
+    out["rz_mantissa"] = mantissa
+    out["rz_shift"] = shift
+    if steps is not None:
+        steps["rz"] = mantissa > (bounds(formats["RECIP"])[1] >> shift)
 
     product_fraction = formats["QXY"][2] + formats["RECIP"][2]
     principal_fraction = formats["PRINCIPAL"][2]
-    out["up"] = fixed_result([(out["QX"] * out["rz"], product_fraction),
+    out["up"] = fixed_result([(scaled_product(out["QX"], mantissa, shift), product_fraction),
                               (np.int64(registers["PRINCIPAL_U"]), principal_fraction)],
-                             formats["UVP"], "up", steps)
-    out["vp"] = fixed_result([(out["QY"] * out["rz"], product_fraction),
+                             formats["UVP"], "up", steps, saturated=True)
+    out["vp"] = fixed_result([(scaled_product(out["QY"], mantissa, shift), product_fraction),
                               (np.int64(registers["PRINCIPAL_V"]), principal_fraction)],
-                             formats["UVP"], "vp", steps)
+                             formats["UVP"], "vp", steps, saturated=True)
 
     out["dv"] = fixed_result([(out["vp"], formats["UVP"][2]),
                               (-coefficients["VREF"], formats["VREF"][2])],
-                             formats["DV"], "dv", steps)
+                             formats["DV"], "dv", steps, saturated=True)
 
     k_fraction = formats["K"][2] + formats["DV"][2]
     out["uc"] = fixed_result([(out["up"], formats["UVP"][2]),
                               (coefficients["KU"] * out["dv"], k_fraction)],
-                             formats["UVC"], "uc", steps)
+                             formats["UVC"], "uc", steps, saturated=True)
     out["vc"] = fixed_result([(out["vp"], formats["UVP"][2]),
                               (coefficients["KV"] * out["dv"], k_fraction)],
-                             formats["UVC"], "vc", steps)
+                             formats["UVC"], "vc", steps, saturated=True)
 
     out["u"] = round_coordinate(out["uc"], formats["UVC"][2])
     out["v"] = round_coordinate(out["vc"], formats["UVC"][2])
@@ -341,6 +378,10 @@ class Emulated:
             scaled = np.where(scaled >= span / 2, scaled - span, scaled)
         return scaled
 
+    def _saturate(self, scaled, fmt):
+        low, high = bounds(fmt)
+        return np.clip(scaled, low, high)
+
     def register(self, name, value):
         fmt = self.formats.get(name)
         if fmt is None:
@@ -351,7 +392,8 @@ class Emulated:
         fmt = self.formats.get(name)
         if fmt is None:
             return value
-        return self._wrap(np.floor(value * 2.0 ** fmt[2]), fmt) * 2.0 ** -fmt[2]
+        limit = self._saturate if name in SATURATED_FORMATS else self._wrap
+        return limit(np.floor(value * 2.0 ** fmt[2]), fmt) * 2.0 ** -fmt[2]
 
     def reciprocal(self, qz):
         fmt = self.formats.get("RECIP")

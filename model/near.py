@@ -104,6 +104,9 @@ class Tally:
         self.other_side = 0
         self.steps = {name: 0 for name in STEPS}
         self.by_depth = {}
+        self.error_near = 0.0
+        self.error_envelope = 0.0
+        self.error_held = 0.0
 
     def add(self, label, frame, x, y, formats=FORMATS, recip=RECIP, table=None):
         depth = geometry.frame_depth(frame, x, y)
@@ -130,6 +133,19 @@ class Tally:
         v_fixed = side(v, rows, 0.0)
         inside = off & (u_fixed == 0) & (v_fixed == 0)
         other = ~behind & ((u_side * u_fixed < 0) | (v_side * v_fixed < 0))
+
+        # error where the point is seen, split at the envelope's nearest depth and
+        # where dv lies beyond its format, so that the correction is held
+        fraction = formats["UVC"][2]
+        error = np.maximum(np.abs(fixed["uc"] * 2.0 ** -fraction - reference["uc"]),
+                           np.abs(fixed["vc"] * 2.0 ** -fraction - reference["vc"]))
+        seen = ~off
+        envelope_depth = depth >= round(envelope.DEPTH_MIN / envelope.DEPTH_LSB)
+        for selected, name in ((seen & correct & ~envelope_depth, "error_near"),
+                               (seen & correct & envelope_depth, "error_envelope"),
+                               (seen & ~correct, "error_held")):
+            if np.any(selected):
+                setattr(self, name, max(getattr(self, name), float(np.max(error[selected]))))
 
         self.pixels += x.size
         self.behind += int(np.count_nonzero(behind))
@@ -182,6 +198,8 @@ def report(tally):
                  f"off the image: {tally.off}")
     lines.append(f"Off the image or behind, but inside it in fixed point: {tally.inside}")
     lines.append(f"Off the image on one side, beyond the other in fixed point: {tally.other_side}")
+    lines.append(f"Largest error within the image: {tally.error_envelope:.4f} px from {envelope.DEPTH_MIN} m on, "
+                 f"{tally.error_near:.4f} px nearer, {tally.error_held:.4f} px with dv held")
     lines.append("Steps leaving their format:")
     for name in STEPS:
         mode = "wrapped" if wraps(name) else "saturated" if name in geometry.SATURATED_STEPS else "shifted"

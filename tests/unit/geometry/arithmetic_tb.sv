@@ -6,15 +6,18 @@ module arithmetic_tb;
 
   import ptc_pkg::*;
 
-  // Qz enters in stage 4 and rz leaves the stage-8 register
+  // Qz enters in stage 4, the scale leaves the stage-5 register and the
+  // mantissa the stage-8 register
+  localparam int SCALE_DELAY      = 2;
   localparam int RECIPROCAL_DELAY = 5;
 
   logic clk = 1'b0;
 
   always #5 clk = ~clk;
 
-  logic signed [QZ_W-1:0]  q_z;
-  logic [RECIP_W-1:0]      reciprocal;
+  logic signed [QZ_W-1:0]       q_z;
+  logic [RECIP_SCALE_W-1:0]     scale;
+  logic [RECIP_MANTISSA_W-1:0]  reciprocal;
   logic signed [UVP_W-1:0] position;
   logic [K_W-1:0]          slope;
   logic signed [DV_W-1:0]  dv;
@@ -23,6 +26,7 @@ module arithmetic_tb;
   ptc_reciprocal u_reciprocal (
     .clk        (clk),
     .q_z        (q_z),
+    .scale      (scale),
     .reciprocal (reciprocal)
   );
 
@@ -44,12 +48,13 @@ module arithmetic_tb;
   endtask
 
   initial begin
-    string              folder;
-    int                 handle;
-    int                 count;
-    logic [QZ_W-1:0]    q_value [];
-    logic [RECIP_W-1:0] rz_value [];
-    logic [UV_W-1:0]    expected;
+    string                       folder;
+    int                          handle;
+    int                          count;
+    logic [QZ_W-1:0]             q_value [];
+    logic [RECIP_MANTISSA_W-1:0] mantissa_value [];
+    logic [RECIP_SCALE_W-1:0]    scale_value [];
+    logic [UV_W-1:0]             expected;
 
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "no +vectors folder");
@@ -61,22 +66,33 @@ module arithmetic_tb;
       $fatal(1, "cannot open %s/reciprocal.hex", folder);
     end
     void'($fscanf(handle, "%h", count));
-    q_value  = new[count];
-    rz_value = new[count];
+    q_value        = new[count];
+    mantissa_value = new[count];
+    scale_value    = new[count];
     for (int k = 0; k < count; k++) begin
-      void'($fscanf(handle, "%h %h", q_value[k], rz_value[k]));
+      void'($fscanf(handle, "%h %h %h", q_value[k], mantissa_value[k], scale_value[k]));
     end
     $fclose(handle);
 
     for (int k = 0; k < count + RECIPROCAL_DELAY; k++) begin
+      int scaled;
+      int refined;
       q_z = (k < count) ? q_value[k] : '0;
       @(posedge clk);
       #1;
-      if (k >= RECIPROCAL_DELAY - 1 && k - (RECIPROCAL_DELAY - 1) < count) begin
+      scaled  = k - (SCALE_DELAY - 1);
+      refined = k - (RECIPROCAL_DELAY - 1);
+      if (scaled >= 0 && scaled < count) begin
         checks++;
-        if (reciprocal !== rz_value[k - (RECIPROCAL_DELAY - 1)]) begin
-          fail($sformatf("q %h: rz %h, expected %h", q_value[k - (RECIPROCAL_DELAY - 1)], reciprocal,
-                         rz_value[k - (RECIPROCAL_DELAY - 1)]));
+        if (scale !== scale_value[scaled]) begin
+          fail($sformatf("q %h: scale %0d, expected %0d", q_value[scaled], scale, scale_value[scaled]));
+        end
+      end
+      if (refined >= 0 && refined < count) begin
+        checks++;
+        if (reciprocal !== mantissa_value[refined]) begin
+          fail($sformatf("q %h: mantissa %h, expected %h", q_value[refined], reciprocal,
+                         mantissa_value[refined]));
         end
       end
     end

@@ -36,17 +36,17 @@ def reciprocal_cases(rng, count):
                              np.array(powers + around, dtype=np.int64), logs])
     values = np.clip(values, -(1 << (width - 1)), (1 << (width - 1)) - 1)
     table = geometry.reciprocal_table(RECIP)
-    expected = geometry.reciprocal_fixed(values, fraction, FORMATS["RECIP"], RECIP, table)
-    return values, expected
+    mantissa, scale = geometry.reciprocal_scaled(values, fraction, FORMATS["RECIP"][2], RECIP, table)
+    return values, mantissa, scale
 
 
-def reciprocal_misses(values, expected):
+def reciprocal_misses(values, mantissa, scale):
     """Qz <= 0 must give the reciprocal of 1 LSB, and that must lie within 2^-16 of 2^F_QZ."""
     fraction = FORMATS["QZ"][2]
-    smallest = expected[values == 1]
-    value = smallest.astype(np.float64) * 2.0 ** -FORMATS["RECIP"][2]
-    misses = int(np.count_nonzero(np.abs(value / 2.0 ** fraction - 1) > 2.0 ** -16))
-    misses += int(np.count_nonzero(expected[values <= 0] != smallest[0]))
+    value = mantissa.astype(np.float64) * 2.0 ** (scale - FORMATS["RECIP"][2])
+    smallest = value[values == 1]
+    misses = int(np.count_nonzero(np.abs(smallest / 2.0 ** fraction - 1) > 2.0 ** -16))
+    misses += int(np.count_nonzero(value[values <= 0] != smallest[0]))
     return misses
 
 
@@ -68,7 +68,8 @@ def round_cases(rng, count):
     dv = np.concatenate([dv, zeros])
 
     k_fraction = FORMATS["K"][2] + FORMATS["DV"][2]
-    uc = geometry.fixed_result([(position, uvp_fraction), (slope * dv, k_fraction)], FORMATS["UVC"], "uc")
+    uc = geometry.fixed_result([(position, uvp_fraction), (slope * dv, k_fraction)], FORMATS["UVC"], "uc",
+                               saturated=True)
     return position, slope, dv, geometry.round_coordinate(uc, uvc_fraction)
 
 
@@ -81,12 +82,12 @@ def main():
     rng = np.random.default_rng(arguments.seed)
     os.makedirs(arguments.output, exist_ok=True)
 
-    values, expected = reciprocal_cases(rng, arguments.count)
-    misses = reciprocal_misses(values, expected)
+    values, mantissa, scale = reciprocal_cases(rng, arguments.count)
+    misses = reciprocal_misses(values, mantissa, scale)
     with open(os.path.join(arguments.output, "reciprocal.hex"), "w") as handle:
         handle.write(f"{len(values):x}\n")
-        for q, rz in zip(values, expected):
-            handle.write(f"{mask(q, FORMATS['QZ'][1]):x} {mask(rz, FORMATS['RECIP'][1]):x}\n")
+        for q, m, k in zip(values, mantissa, scale):
+            handle.write(f"{mask(q, FORMATS['QZ'][1]):x} {int(m):x} {int(k):x}\n")
 
     position, slope, dv, rounded = round_cases(rng, arguments.count)
     with open(os.path.join(arguments.output, "round.hex"), "w") as handle:
