@@ -193,12 +193,21 @@ For each pixel the geometry pipeline computes, in the formats of section 5:
 #. the reciprocal ``rz`` of ``Qz`` by table and one Newton step
    (section 5.3);
 #. the projection ``u_p = Qx * rz + PRINCIPAL_U`` and
-   ``v_p = Qy * rz + PRINCIPAL_V``;
+   ``v_p = Qy * rz + PRINCIPAL_V``, saturated;
 #. the rolling-shutter correction, with ``dv = v_p - VREF``,
-   ``u_c = u_p + KU * dv`` and ``v_c = v_p + KV * dv``;
+   ``u_c = u_p + KU * dv`` and ``v_c = v_p + KV * dv``, each saturated;
 #. the camera coordinate ``(u, v)``: ``u_c`` and ``v_c`` rounded half up to
    6 fractional bits and saturated to the signed 19-bit range
    (-4,096 to 4,096 - 1/64 pixel).
+
+Every depth from 0 to the largest node value is valid. A point that
+projects beyond the range of the formats is saturated rather than wrapped,
+so it reaches the ring beyond the edge of the image on its own side, and
+the ring clamps it to that edge. A point with ``Qz`` of 0 or below lies on
+the camera's plane or behind it. It is taken at ``Qz`` = 1 LSB (section
+5.3), which puts ``u_p`` and ``v_p`` on the saturated edge in the
+direction of ``Qx`` and ``Qy`` wherever their magnitude is at least 2^-8,
+and exactly on the principal point where they are 0.
 
 4.4 Camera-row ring
 -------------------
@@ -339,9 +348,16 @@ A quantity has a format ``sI.F`` (signed) or ``uI.F`` (unsigned): I integer
 bits, including the sign, and F fractional bits. A product is formed exactly
 and then brought to its result's format by an arithmetic right shift, which
 rounds towards minus infinity. A sum is formed exactly at the larger
-fractional width and brought to its result's format in the same way. A
-result is taken modulo its width; the formats are chosen so that it fits
-over the operating envelope (section 5.2).
+fractional width and brought to its result's format in the same way.
+
+The results ``u_p``, ``v_p``, ``dv``, ``u_c`` and ``v_c`` are saturated:
+a value above the largest of its format becomes that largest value, and
+one below the smallest becomes the smallest. Every other result is taken
+modulo its width. The formats are chosen so that no result leaves its
+format over the operating envelope (section 5.2). With the poses of the
+envelope, the results taken modulo stay within their formats at every
+depth from 0 to the largest node value, and only the saturated ones can
+leave theirs (section 8.4).
 
 5.2 Formats
 -----------
@@ -398,6 +414,9 @@ and ``u_c`` and ``v_c`` (``UVC``). The camera coordinate is
 ``(u_c + 2^(F-7)) >> (F-6)``, saturated to 19 bits, where F is the
 fractional width of ``UVC``.
 
+``RECIP`` gives the fractional bits of ``rz`` and its range over the
+envelope. ``rz`` itself is not limited to that range (section 5.3).
+
 The constants of the reciprocal (section 5.3) are listed below.
 
 ========  =====  ================================================
@@ -416,9 +435,10 @@ shifted so that its leading one is at bit M - 1 (a right shift drops the
 low bits). The index is ``m[M-2 : M-1-T]``, and the table holds
 ``floor(2^Y0 / (1 + (index + 0.5) / 2^T) + 0.5)``. Then
 ``e = (m * y0) >> (M - 1 + Y0 - E)``, ``t = 2^(E+1) - e`` and
-``y1 = (y0 * t) >> (Y0 + E - Y1)``. The reciprocal is ``y1`` shifted left
-by ``F_QZ + F_RECIP - Y1 - p`` bits, or right with floor when that count is
-negative, and saturated to the largest value of ``RECIP``.
+``y1 = (y0 * t) >> (Y0 + E - Y1)``, which is below 2^(Y1+1). The
+reciprocal in LSBs of ``RECIP`` is ``y1`` shifted by the count
+``c = F_QZ + F_RECIP - Y1 - p``: left by ``c`` when ``c`` is 0 or more,
+exactly and without a limit, and right with floor when ``c`` is negative.
 
 5.3 Reciprocal
 --------------
@@ -432,7 +452,34 @@ The reciprocal of ``Qz`` is formed in five steps:
    ``y0 = round(2^Y0 / (1 + (index + 1/2) / 2^T))``, rounded half up.
 #. ``e = m * y0``, then ``t = 2 - e`` and ``y1 = y0 * t``, each cut to its
    format.
-#. ``rz = y1 * 2^(Fq - p)``, cut to the format of ``rz`` and saturated.
+#. ``rz = y1 * 2^(Fq - p)``, exact where ``Fq - p`` is 0 or more, and cut
+   to the fractional bits of ``rz`` where it is negative.
+
+``rz`` leaves the reciprocal as a mantissa and a left shift ``s``, which
+give ``rz = mantissa * 2^s`` in LSBs of ``RECIP``. Both are given below for
+the formats of section 5.2.
+
+==============  ============================  ========================
+Item            Value                         Range
+==============  ============================  ========================
+Mantissa        ``y1``, or ``y1`` shifted     23 bits, unsigned
+                right by ``-c`` when ``c``
+                is negative
+Shift ``s``     ``max(c, 0)``                 0 to 21, 5 bits
+==============  ============================  ========================
+
+Over the envelope ``s`` is at most 3, and ``rz`` stays below 16, the range
+of ``RECIP``. ``Qz`` below 1/16 m takes ``rz`` beyond it, up to about 2^21
+at ``Qz`` = 1 LSB, and such a point saturates ``u_p`` and ``v_p`` unless
+its ``Qx`` or ``Qy`` is small. A ``Qz`` of 0 or below gives the ``rz`` of
+1 LSB, (1 - 2^-18) * 2^21.
+
+The product ``Qx * rz`` is formed as ``Qx * 2^s`` times the mantissa.
+``Qx * 2^s`` is held to 28 bits (``s16.12``) before the product, so the
+product is 28 x 23 bits. A held value times a mantissa of a shift above 0,
+which is at least 1/2, exceeds the largest ``u_p`` plus the largest
+principal point twice over, so the saturated ``u_p`` is exactly the one
+given by the exact product. ``Qy`` is treated in the same way.
 
 6 Registers
 ===========
@@ -683,4 +730,61 @@ A rounded coordinate that differs from the double-precision one differs by
 one LSB. Every quantity rounds towards minus infinity, so the error is
 negative at 97 % of the pixels (about -0.2 LSB on average), and a third of
 the rounded coordinates move to the neighbouring LSB while the error stays
-within the budget.
+within the budget. The product widths follow the formats of section 5.2.
+The projection forms ``Qx * rz`` as the held ``Qx * 2^s`` times the
+mantissa of ``rz``, 28 x 23 bits (section 5.3).
+
+8.4 Depths below the envelope
+-----------------------------
+
+Depths below 0.2 m lie outside the operating envelope, but the mesh may
+hold any depth, 0 included. A second run checks that such depths never
+wrap a result and never move a point that lies off the camera image into
+it. It is run by ``python3 model/near.py`` from the repository root, and
+``python3 model/test_model.py`` runs a reduced set.
+
+For each of the depths 0, 1 LSB, 1 cm, 5 cm and 0.2 m, the run draws ten
+frames with a fixed seed: eight from the headsets of the envelope, and two
+with the camera level with the eye and 3 cm to either side of it, without
+rotation or motion, so that ``T = (Tx, 0, 0)`` and ``Qz`` is 0 at a node of
+depth 0. Each mesh holds the near depth at single nodes, at pairs of
+vertically adjacent nodes and along the first and last node rows, and
+depths of 10 to 16 m at the other nodes. The pixels are every eighth column
+and every eighth row of the display, the node columns and the last column
+and row.
+
+Each bit-exact coordinate is compared with the double-precision model. A
+pixel is off the image when ``Qz`` is 0 or below, or when its
+double-precision coordinate lies more than 2 pixels outside the camera
+image. Where ``|dv|`` exceeds the range of ``DV``, the projection
+``(u_p, v_p)`` decides instead, because the first-order correction holds
+only near ``VREF``. The run fails on any of the following:
+
+* a pixel off the image whose bit-exact coordinate lies within it;
+* a pixel beyond one edge whose bit-exact coordinate lies beyond the
+  opposite edge;
+* a result taken modulo its width that leaves its format.
+
+The figures of the run are given below.
+
+=========================================================  ===================
+Figure                                                     Value
+=========================================================  ===================
+Pixels                                                     9,804,450
+Pixels with ``Qz`` of 0 or below                           9,737
+Pixels off the image                                       63,795
+Pixels off the image that land within it                   0
+Pixels that land beyond the opposite edge                  0
+Results taken modulo that leave their format               0
+Pixels with ``rz`` beyond the range of ``RECIP``           29,977
+Saturated ``u_p``, ``v_p``                                 12,765, 10,820
+Saturated ``dv``                                           17,022
+Saturated ``u_c``, ``v_c``                                 4,243, 5,992
+Largest error within the image, ``d`` of 0.2 m or more     0.0120 pixel
+Largest error within the image, ``d`` below 0.2 m          0.0514 pixel
+Largest error within the image, ``dv`` saturated           2.03 pixel
+=========================================================  ===================
+
+A near point within the image can lie more than 512 camera rows from
+``VREF``. Its ``dv`` is then saturated, and its rolling-shutter correction
+is that of 512 rows.
