@@ -22,6 +22,13 @@ FIXED_FORMATS = {"TAU":    (False, 17, 16),
                  "WEIGHT": (False, 8, 8),
                  "UV":     (True, 19, 6)}
 
+# Steps whose result is saturated to its format rather than taken modulo it
+SATURATED_STEPS = ("up", "vp", "dv", "uc", "vc")
+SATURATED_FORMATS = ("UVP", "DV", "UVC")
+
+# Bound of a scaled product in the integer model, far beyond every saturated format
+PRODUCT_LIMIT = 1 << 60
+
 TAU_MAX = 2 ** 17 - 1
 NODE_LAST = 31
 TILE_ROWS = 100
@@ -54,15 +61,38 @@ def check_range(value, name, shift=0):
         raise OverflowError(f"{name} needs more than 61 bits in the integer model")
 
 
-def fixed_result(terms, fmt, name):
-    """Exact sum of (value, fraction) terms brought to fmt by floor shift and wrap."""
+def bounds(fmt):
+    signed, width, _ = fmt
+    if signed:
+        return -(1 << (width - 1)), (1 << (width - 1)) - 1
+    return 0, (1 << width) - 1
+
+
+def outside(value, fmt):
+    low, high = bounds(fmt)
+    return (value < low) | (value > high)
+
+
+def saturate(value, fmt):
+    low, high = bounds(fmt)
+    return np.clip(value, low, high)
+
+
+def fixed_result(terms, fmt, name, steps=None, saturated=False):
+    """Exact sum of (value, fraction) terms brought to fmt by floor shift, then wrap or saturation.
+
+    With a dict as steps, the pixels whose exact result leaves fmt are recorded
+    under name."""
     fraction = max(term_fraction for _, term_fraction in terms)
     total = np.zeros(1, dtype=np.int64)
     for value, term_fraction in terms:
         check_range(value, name, fraction - term_fraction)
         total = total + align(value, term_fraction, fraction)
     check_range(total, name)
-    return wrap(align(total, fraction, fmt[2]), fmt)
+    result = align(total, fraction, fmt[2])
+    if steps is not None:
+        steps[name] = outside(result, fmt)
+    return saturate(result, fmt) if saturated else wrap(result, fmt)
 
 
 def encode(value, fmt):
@@ -156,6 +186,7 @@ def reciprocal_mantissa(q, recip, table=None):
 
 
 def reciprocal_fixed(qz, qz_fraction, rz_format, recip, table=None):
+    """rz held to a format and saturated at its top, as the study's emulation sizes it."""
     second, lead = reciprocal_mantissa(qz, recip, table)
     shift = qz_fraction + rz_format[2] - recip["Y1"] - lead
     left = np.clip(shift, 0, 62)
@@ -164,6 +195,25 @@ def reciprocal_fixed(qz, qz_fraction, rz_format, recip, table=None):
     over = second.astype(np.float64) * 2.0 ** left.astype(np.float64) > limit
     value = (np.where(over, 0, second) << left) >> right
     return np.where(over, limit, value)
+
+
+def reciprocal_scaled(qz, qz_fraction, rz_fraction, recip, table=None):
+    """rz as a mantissa with rz_fraction fractional bits and a left shift.
+
+    y1 is shifted by the count F_QZ + F_RECIP - Y1 - p: exactly, as the shift,
+    where the count is positive, and by a floor right shift of the mantissa
+    where it is negative."""
+    second, lead = reciprocal_mantissa(qz, recip, table)
+    count = qz_fraction + rz_fraction - recip["Y1"] - lead
+    return second >> np.maximum(-count, 0), np.maximum(count, 0)
+
+
+def scaled_product(value, mantissa, shift):
+    """value * mantissa * 2^shift, held to PRODUCT_LIMIT in magnitude."""
+    product = np.asarray(value, dtype=np.int64) * mantissa
+    check_range(product, "scaled product")
+    large = np.abs(product) >= (PRODUCT_LIMIT >> shift)
+    return np.where(large, np.sign(product) * PRODUCT_LIMIT, product << np.where(large, 0, shift))
 
 
 # ----------------------------------------------------------------------------
@@ -206,7 +256,7 @@ def check_products(formats):
             raise OverflowError(f"{left} x {right} exceeds the integer model")
 
 
-def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=None):
+def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=None, steps=None):
     """Per-pixel geometry. Every intermediate is returned in units of its format's LSB."""
     check_products(formats)
     depth_fraction = formats["DEPTH"][2]
@@ -218,7 +268,7 @@ def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=No
         r_fmt = formats["RZ_ROW" if axis == "Z" else "RXY"]
         out["r" + axis] = fixed_result(
             [(coefficients["A" + axis] * column, a_fmt[2]), (coefficients["R" + axis], r_fmt[2])],
-            formats[target], "r" + axis)
+            formats[target], "r" + axis, steps)
 
     for axis, target in (("X", "QXY"), ("Y", "QXY"), ("Z", "QZ")):
         ray_fmt = formats["RAYZ" if axis == "Z" else "RAYXY"]
@@ -226,30 +276,35 @@ def pixel_fixed(coefficients, registers, column, depth, formats, recip, table=No
         out["Q" + axis] = fixed_result(
             [(out["d"] * out["r" + axis], depth_fraction + ray_fmt[2]),
              (coefficients["T" + axis], t_fmt[2])],
-            formats[target], "Q" + axis)
+            formats[target], "Q" + axis, steps)
 
-    out["rz"] = reciprocal_fixed(out["QZ"], formats["QZ"][2], formats["RECIP"], recip, table)
+    # rz is never saturated: its mantissa and shift carry it past the range of RECIP
+    mantissa, shift = reciprocal_scaled(out["QZ"], formats["QZ"][2], formats["RECIP"][2], recip, table)
+    out["rz_mantissa"] = mantissa
+    out["rz_shift"] = shift
+    if steps is not None:
+        steps["rz"] = mantissa > (bounds(formats["RECIP"])[1] >> shift)
 
     product_fraction = formats["QXY"][2] + formats["RECIP"][2]
     principal_fraction = formats["PRINCIPAL"][2]
-    out["up"] = fixed_result([(out["QX"] * out["rz"], product_fraction),
+    out["up"] = fixed_result([(scaled_product(out["QX"], mantissa, shift), product_fraction),
                               (np.int64(registers["PRINCIPAL_U"]), principal_fraction)],
-                             formats["UVP"], "up")
-    out["vp"] = fixed_result([(out["QY"] * out["rz"], product_fraction),
+                             formats["UVP"], "up", steps, saturated=True)
+    out["vp"] = fixed_result([(scaled_product(out["QY"], mantissa, shift), product_fraction),
                               (np.int64(registers["PRINCIPAL_V"]), principal_fraction)],
-                             formats["UVP"], "vp")
+                             formats["UVP"], "vp", steps, saturated=True)
 
     out["dv"] = fixed_result([(out["vp"], formats["UVP"][2]),
                               (-coefficients["VREF"], formats["VREF"][2])],
-                             formats["DV"], "dv")
+                             formats["DV"], "dv", steps, saturated=True)
 
     k_fraction = formats["K"][2] + formats["DV"][2]
     out["uc"] = fixed_result([(out["up"], formats["UVP"][2]),
                               (coefficients["KU"] * out["dv"], k_fraction)],
-                             formats["UVC"], "uc")
+                             formats["UVC"], "uc", steps, saturated=True)
     out["vc"] = fixed_result([(out["vp"], formats["UVP"][2]),
                               (coefficients["KV"] * out["dv"], k_fraction)],
-                             formats["UVC"], "vc")
+                             formats["UVC"], "vc", steps, saturated=True)
 
     out["u"] = round_coordinate(out["uc"], formats["UVC"][2])
     out["v"] = round_coordinate(out["vc"], formats["UVC"][2])
@@ -277,14 +332,14 @@ def encode_frame(frame, formats):
     return registers
 
 
-def frame_fixed(frame, x, y, formats, recip, registers=None, table=None, depth=None):
+def frame_fixed(frame, x, y, formats, recip, registers=None, table=None, depth=None, steps=None):
     """Fixed-point coordinates of display pixels (x, y) of a frame."""
     if registers is None:
         registers = encode_frame(frame, formats)
     if depth is None:
         depth = frame_depth(frame, x, y)
     coefficients = row_setup_fixed(registers, y, formats)
-    out = pixel_fixed(coefficients, registers, x, depth, formats, recip, table)
+    out = pixel_fixed(coefficients, registers, x, depth, formats, recip, table, steps)
     out.update({name: coefficients[name] for name in coefficients})
     return out
 
@@ -323,6 +378,10 @@ class Emulated:
             scaled = np.where(scaled >= span / 2, scaled - span, scaled)
         return scaled
 
+    def _saturate(self, scaled, fmt):
+        low, high = bounds(fmt)
+        return np.clip(scaled, low, high)
+
     def register(self, name, value):
         fmt = self.formats.get(name)
         if fmt is None:
@@ -333,7 +392,8 @@ class Emulated:
         fmt = self.formats.get(name)
         if fmt is None:
             return value
-        return self._wrap(np.floor(value * 2.0 ** fmt[2]), fmt) * 2.0 ** -fmt[2]
+        limit = self._saturate if name in SATURATED_FORMATS else self._wrap
+        return limit(np.floor(value * 2.0 ** fmt[2]), fmt) * 2.0 ** -fmt[2]
 
     def reciprocal(self, qz):
         fmt = self.formats.get("RECIP")
