@@ -693,6 +693,20 @@ def case_reset_streams(rng):
     b.mesh(release + 4000, depth_zero_mesh())
     b.frame(release + 5000, 4, 460, 100)
     s.read(pclk_of(release + 7000), STATUS)
+
+    # the same mesh with the camera offset up and right, then down and left,
+    # and rolling-shutter slopes that change from row to row, so that u_p,
+    # v_p, dv, u_c and v_c saturate in both directions and the rounding
+    # meets the limits with either half bit
+    for index, sign in enumerate((1.0, -1.0)):
+        offset = synthetic(0.5, 0.5, 300.0, 1.2, parallax=3.0 * sign, ku=0.02, kv=0.02, rows=4)
+        offset.pose0["TY"] = offset.pose1["TY"] = 3.0 * sign
+        offset.pose1["KU"] = offset.pose1["KV"] = 0.0313
+        offset.depth_default = coefficients.depth_default
+        start = release + 8000 + 3500 * index
+        b.program(pclk_of(start), offset.registers())
+        b.frame(start + 1000, 4, 460, 100)
+    s.read(pclk_of(release + 15500), STATUS)
     return b.finish()
 
 
