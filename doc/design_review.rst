@@ -149,3 +149,89 @@ as the design now has it, the test or run that covers it, and its status.
      - The sign-off clocks check on port registers, and the project's skew
        script.
      - port registers within 6 ps of the mean (run 3); sign-off clocks passes (run 5)
+
+2 Second Reading
+================
+
+A second reading of the plan and the specification, made after the first
+sign-off run and without running anything, raised the cases below. Each
+was turned into a test and run on the design as it stood at commit
+46b7eb3. Where the test failed, the design was changed at the cause, and
+no target was relaxed. Where it passed, the design was left as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R11
+     - The output registers loaded at stage 32, so a display pipeline
+       that samples ``px_out_*`` on ``clk`` saw each pixel and sync 33
+       edges after the block sampled it. The testbench counted to the
+       edge that launched the output and printed 32.
+     - high
+     - Latency is counted between the sampling edges at the ports. One
+       plain alignment stage was removed, so the output registers load at
+       stage 31, and the dropped pixels of a core reset are those sampled
+       from edge A - 28 to B + 3.
+     - Every testbench run checks each output against the input sampled
+       32 edges before the display pipeline samples it, and the workload
+       run prints ``latency_cycles``. At 46b7eb3 it printed 33 and the
+       workload and ``reset_core`` runs failed.
+     - fixed, runs pass
+   * - R12
+     - After a camera frame whose length is not a multiple of 16, new
+       row 0 goes to a slot that still holds an old row, and once it is
+       complete a tap at row -1 could read the old row in slot 15.
+     - high
+     - None needed. A ``cam_sof`` empties the band, and taps are never
+       clamped below row 0.
+     - Testbench run ``camera_frames``: a frame of 20 rows, then a new
+       frame, with pixels reading the old slots while new row 0 fills and
+       taps below row 0 afterwards. It passed at 46b7eb3.
+     - already handled
+   * - R13
+     - A complete mesh waiting for its vsync was overwritten by the next
+       mesh's ``mesh_sof``, and beats after the 256th were accepted and
+       dropped, so accepted data was lost.
+     - high
+     - ``mesh_ready`` stays low from the edge that accepts a mesh's 256th
+       beat until the vsync swap that makes the mesh active, and for one
+       cycle after an edge that could have taken the 256th beat.
+     - Testbench run ``mesh``, with a mesh completed before a vsync and
+       the next offered before the same vsync, and a cycle-by-cycle check
+       of ``mesh_ready``. At 46b7eb3 it failed with 712 wrong pixels.
+     - fixed, runs pass
+   * - R14
+     - After ``rst_n`` alone, with mesh macro 1 active and macro 0 part
+       written, the block could use the part-written macro, and camera
+       beats resumed mid-row without ``cam_sof`` could be taken as row 0.
+     - high
+     - None needed. Beats before the first ``mesh_sof`` or ``cam_sof``
+       after a core reset are dropped, and every node depth reads
+       ``DEPTH_DEFAULT`` until the first swap.
+     - Testbench run ``reset_streams``, with three swaps before the reset,
+       both streams resuming mid-stream and ``ENABLE`` committed again. It
+       passed at 46b7eb3.
+     - already handled
+   * - R15
+     - A mesh node at depth 0 beside a far one drives ``Qz`` to 0 while
+       ``Qx`` stays near ``Tx``. The capped reciprocal pulled such points
+       towards the principal point, and ``dv`` wrapped, so points off the
+       image landed inside it.
+     - medium
+     - ``rz`` is carried as a mantissa and a shift and never capped, and
+       ``u_p``, ``v_p``, ``dv``, ``u_c`` and ``v_c`` saturate instead of
+       wrapping. ``Qz`` of 0 or below is taken as 1 LSB. Results within
+       the operating envelope are unchanged.
+     - The near-depth run of the fixed-point study (section 8.4 of the
+       specification), directed geometry unit vectors at ``d = 0`` and
+       ``Qz`` of 0, below 0 and 1 LSB, and depth-0 nodes in testbench run
+       ``reset_streams``. At 46b7eb3, 24,873 of 9,804,450 pixels off the
+       image landed inside it.
+     - fixed, study and runs pass

@@ -335,13 +335,13 @@ Stages    Work
 3         ``d * r``
 4         ``+ T``
 5         clamp of ``Qz``, leading-zero count, normalize, table
-6         ``e = m * y0``
+6         ``e = m * y0``, ``Qx`` and ``Qy`` times ``2^s`` and held
 7         ``y0 * (2 - e)`` for the high 15 bits of ``2 - e``
-8         the same for the low 5 bits, sum ``y1``, denormalize and
-          saturate ``rz``
-9         ``Q * rz``
-10        principal point, ``dv``
-11        ``K * dv``, rounding half up, saturation
+8         the same for the low 5 bits, sum ``y1``, mantissa of ``rz``
+9         held ``Q`` times the mantissa
+10        principal point, saturation of ``u_p`` and ``v_p``, ``dv`` and
+          its saturation
+11        ``K * dv``, saturation, rounding half up
 12        clamp, split, slot, bank and word, arbitration, bank address
           registers
 13        SRAM access (the macros sample the address)
