@@ -26,6 +26,26 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB[0-9]|CKINV)} [[$inst getMaster] getName]]
 }
 
+# A buffer that drives a scan output port and nothing else counts as one
+# load, and it is kept.
+proc drives_scan_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 1} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc gather_loads {net inverted} {
   set loads {}
   foreach bterm [$net getBTerms] {
@@ -37,7 +57,7 @@ proc gather_loads {net inverted} {
       continue
     }
     set inst [$iterm getInst]
-    if {![is_repeater $inst]} {
+    if {![is_repeater $inst] || [drives_scan_output $inst]} {
       set box [$inst getBBox]
       lappend loads [list $iterm [$box xCenter] [$box yCenter] $inverted]
       continue
@@ -71,19 +91,22 @@ proc output_slack {inst} {
   return $slack
 }
 
+# Scan inputs of scan flops, scan output ports and their buffers carry the
+# chains, which the copies must not take over.
+proc is_scan_path_load {object} {
+  if {[string match *dbBTerm* $object]} {
+    return [string match "$::scan_out_port\\\[*" [$object getName]]
+  }
+  set inst [$object getInst]
+  if {[is_scan_flop $inst] && [[$object getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  return [expr {[is_repeater $inst] && [drives_scan_output $inst]}]
+}
+
 # ----------------------------------------------------------------------------
 # Registers to clone
 # ----------------------------------------------------------------------------
-
-# Chain successor of each scan flop, whose scan input stays on the register
-set successor [dict create]
-dict for {chain names} $chains {
-  foreach name $names next [lrange $names 1 end] {
-    if {$next ne ""} {
-      dict set successor $name $next
-    }
-  }
-}
 
 # Registers over the limit as {rank order name loads slack}, the named
 # groups first and the worst slack first within a group, and those that are
@@ -192,32 +215,26 @@ proc drive_group {net loads name} {
 }
 
 # The buffers and inverters of the register's net go, the register keeps the
-# group nearest to it, and each other group gets a copy at its centre. Each
-# copy is returned as {register copy}.
+# group nearest to it and every scan path load, and each other group gets a
+# copy at its centre. Each copy is returned as {register copy}.
 proc clone_register {name} {
-  global block successor most_register_loads
+  global block most_register_loads
   set inst   [$block findInst $name]
   set output [register_output $inst]
   set net    [$output getNet]
 
   set ::tree_cells {}
   set loads {}
-  set next_flop ""
-  if {[dict exists $successor $name]} {
-    set next_flop [dict get $successor $name]
-  }
-  set chain_load "NULL"
+  set scan_loads {}
   foreach load [gather_loads $net 0] {
-    set object [lindex $load 0]
-    if {$next_flop ne "" && [string match *dbITerm* $object] && [[$object getMTerm] getName] eq "SI" \
-        && [[$object getInst] getName] eq $next_flop} {
-      set chain_load $load
+    if {[is_scan_path_load [lindex $load 0]]} {
+      lappend scan_loads $load
     } else {
       lappend loads $load
     }
   }
 
-  set group_limit  [expr {$most_register_loads - 1}]
+  set group_limit  [expr {$most_register_loads - max(1, [llength $scan_loads])}]
   set groups_count [expr {int(ceil(double([llength $loads]) / $group_limit))}]
   while {1} {
     set groups [split_loads $loads $groups_count]
@@ -259,10 +276,7 @@ proc clone_register {name} {
   for {set index 0} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
     if {$index == $nearest} {
-      drive_group $net $group $name
-      if {$chain_load ne "NULL"} {
-        connect_load $chain_load $net
-      }
+      drive_group $net [concat $group $scan_loads] $name
       continue
     }
     incr copy_index
@@ -383,10 +397,14 @@ foreach entry $copies {
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Each copy takes its register's scan enable, which left one net of the
+# enable tree with 84 pins, so the design repair bounds the fanout as
+# placement does.
 set scan_enable [get_ports $scan_enable_port]
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis $scan_enable
+set_max_fanout 64 [current_design]
 repair_design
 set_case_analysis 0 $scan_enable
 repair_timing -setup -skip_pin_swap
