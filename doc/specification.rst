@@ -541,16 +541,19 @@ The ring macros stand in four columns of two, from the south edge, in the
 order E0, E1, O1, O0 from west to east. E0 (MY) sits at the west edge and
 E1 (R0) 24 um east of it, so that both face the west channel. O1 (MY) and O0
 (R0, at the east edge) face the east channel in the same way. The 256-bit
-read buses of a pair therefore stay inside its channel. Stacked macros abut, which leaves the lowest read pin of each upper macro
-48 nm above the M4 obstruction of the macro below, closer than the
-wide-metal spacing of 72 nm (four router markers, an open item). Flipping
-the upper macros north to south was tried and takes their pins off the M4
-tracks, so a fix needs a gap of whole tracks between the macros. The mesh macros sit
+read buses of a pair therefore stay inside its channel. The upper macro of
+each column stands two M4 pitches (96 nm) above the lower one. Its lowest
+read pin and the supply stripe along its south edge then lie 144 nm and
+96 nm above the M4 obstruction of the macro below, clear of the wide-metal
+spacing of 72 nm, and all its pins stay on the M4 tracks. Abutted macros
+left that read pin 48 nm from the obstruction, and flipping the upper
+macros north to south takes their pins off the tracks. The gap is far
+narrower than a row, so no row lies in it. The mesh macros sit
 unrotated at the south edge, one in MY against E1 and one in R0 against O1,
 with their pins towards the row-setup logic in the centre. A rotation by
 90 degrees is never used, because the macros' M4 supply stripes must cross
-the M5 straps. Gaps between macros are 0 or at least 14 um, so that every
-row gets taps, and taps stand at most 25 um apart.
+the M5 straps. Other gaps between macros are 0 or at least 14 um, so that
+every row gets taps, and taps stand at most 25 um apart.
 
 7.3 Pins
 --------

@@ -72,8 +72,10 @@ set ring_width  [microns [[[lindex $ring_macros 0] getMaster] getWidth]]
 set ring_height [microns [[[lindex $ring_macros 0] getMaster] getHeight]]
 set mesh_width  [microns [[[lindex $mesh_macros 0] getMaster] getWidth]]
 
+set stack_gap    [expr {$stack_gap_pitches * [microns [[[ord::get_db_tech] findLayer M4] getPitch]]}]
+
 set least_width  [expr {4 * $ring_width + 2 * $channel_width + 2 * $mesh_width + $min_macro_gap}]
-set least_height [expr {2 * $ring_height + $min_north_band}]
+set least_height [expr {2 * $ring_height + $stack_gap + $min_north_band}]
 
 # A short outline keeps its area and gives up some of its aspect ratio.
 if {$core_height < $least_height} {
@@ -135,7 +137,7 @@ foreach inst $ring_macros {
   set word_parity [expr {$bank & 1}]
   lassign [dict get $column_x [list $row_parity $word_parity]] x orient
 
-  place_fixed $inst $x [expr {$south + $upper * $ring_height}] $orient
+  place_fixed $inst $x [expr {$south + $upper * ($ring_height + $stack_gap)}] $orient
 }
 
 # ----------------------------------------------------------------------------

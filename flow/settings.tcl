@@ -72,6 +72,11 @@ set macro_halo          2.0
 set channel_width       24.0
 set min_macro_gap       14.0
 set min_north_band      24.0
+# Stacked ring macros stand two M4 pitches apart. The supply stripe along
+# the upper macro's south edge and its lowest read pin then keep the 72 nm
+# wide-metal spacing to the lower macro's M4 obstruction, and its pins stay
+# on the M4 tracks. The gap holds no row.
+set stack_gap_pitches   2
 set signal_layers       M2-M7
 set clock_layers        M5-M7
 set supply_pin_layer    M9

@@ -32,7 +32,8 @@ proc damage_pins {} {
   place_pin -pin_name px_out_de  -layer M5 -location [list [microns [$die xCenter]] [microns [$die yMin]]] -force_to_die_boundary
 }
 
-# A mesh macro turned by 90 degrees and a ring macro mirrored the wrong way
+# A mesh macro turned by 90 degrees, a ring macro mirrored the wrong way and
+# an upper ring macro moved north by half an M4 pitch
 proc damage_macros {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -47,10 +48,16 @@ proc damage_macros {} {
       $inst setPlacementStatus PLACED
       $inst setOrient MY
     }
+    if {$master eq $::ring_master && [regexp $::ring_name_pattern $name -> bank upper] && $bank == 2 && $upper} {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [expr {$y + [[[ord::get_db_tech] findLayer M4] getPitch] / 2}]
+    }
   }
 }
 
-# A cell moved against a macro, and a mesh macro moved 5 um west
+# A cell moved against a macro, a mesh macro moved 5 um west and an upper
+# ring macro moved north by one row height
 proc damage_keepouts {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -66,6 +73,16 @@ proc damage_keepouts {} {
   $cell setLocation [$box xMax] [$box yMin]
   $mesh setPlacementStatus PLACED
   $mesh setLocation [expr {[$box xMin] - 5000}] [$box yMin]
+
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $::ring_master && [regexp $::ring_name_pattern $name -> bank upper]
+        && $bank == 3 && $upper} {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    }
+  }
 }
 
 # A signal pin lifted to M8 and the router allowed up to M8

@@ -33,8 +33,26 @@ foreach inst $macros {
 # Gaps between macros
 # ----------------------------------------------------------------------------
 
-# Facing macros either abut or leave room for rows that get taps.
+# Facing macros abut, leave room for rows that get taps, or stand closer
+# than one row height, with no row between them.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_boxes  [lmap row [$block getRows] {$row getBBox}]
+
+proc row_between {one other} {
+  set x_min [expr {max([$one xMin], [$other xMin])}]
+  set x_max [expr {min([$one xMax], [$other xMax])}]
+  set y_min [expr {min([$one yMax], [$other yMax])}]
+  set y_max [expr {max([$one yMin], [$other yMin])}]
+  foreach box $::row_boxes {
+    if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set count [llength $macros]
+set narrow 0
 for {set first 0} {$first < $count} {incr first} {
   for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
     set one   [[lindex $macros $first] getBBox]
@@ -46,6 +64,8 @@ for {set first 0} {$first < $count} {incr first} {
       fault "$pair overlap"
     } elseif {$gap_y < 0 && $gap_x > 0 && $gap_x < $least_gap} {
       fault [format "%s face each other %.3f um apart" $pair [microns $gap_x]]
+    } elseif {$gap_x < 0 && $gap_y > 0 && $gap_y < $row_height && ![row_between $one $other]} {
+      incr narrow
     } elseif {$gap_x < 0 && $gap_y > 0 && $gap_y < $least_gap} {
       fault [format "%s face each other %.3f um apart" $pair [microns $gap_y]]
     }
@@ -78,5 +98,6 @@ if {$intruders > 10} {
   fault "[expr {$intruders - 10}] more cells lie within macro halos"
 }
 puts "[llength $macros] macros, halo $macro_halo um, [expr {$count * ($count - 1) / 2}] pairs checked"
+puts "$narrow pairs stand less than a row height apart with no row between them"
 
 verdict keepouts

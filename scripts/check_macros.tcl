@@ -1,5 +1,5 @@
 # ============================================================================
-# check_macros.tcl   Macro columns, abutment and orientation
+# check_macros.tcl   Macro columns, stacking gap and orientation
 # ============================================================================
 
 source [file join [file dirname [info script]] check_common.tcl]
@@ -42,6 +42,8 @@ set banks {
   2  O0  R0  east
 }
 set ring_height [[[dict get $ring "0 0"] getMaster] getHeight]
+set m4          [[ord::get_db_tech] findLayer M4]
+set stack_gap   [expr {$stack_gap_pitches * [$m4 getPitch]}]
 
 foreach {bank label orient side} $banks {
   foreach upper {0 1} {
@@ -51,8 +53,9 @@ foreach {bank label orient side} $banks {
     if {[$inst getOrient] ne $orient} {
       fault "$name is [$inst getOrient], not $orient"
     }
-    if {[$box yMin] != [$core yMin] + $upper * $ring_height} {
-      fault [format "%s starts at y = %.3f um, not stacked from the south edge" $name [microns [$box yMin]]]
+    if {[$box yMin] != [$core yMin] + $upper * ($ring_height + $stack_gap)} {
+      fault [format "%s starts at y = %.3f um, not stacked from the south edge %.3f um apart" \
+        $name [microns [$box yMin]] [microns $stack_gap]]
     }
     if {$side eq "west" && [$box xMin] != [$core xMin]} {
       fault "$name is not flush with the west core edge"
@@ -63,6 +66,42 @@ foreach {bank label orient side} $banks {
   }
   dict set column $label [[dict get $ring "$bank 0"] getBBox]
 }
+
+# ----------------------------------------------------------------------------
+# Pins on tracks
+# ----------------------------------------------------------------------------
+
+# Every M4 pin of a ring macro lies on an M4 track, or the router finds no
+# access point for it.
+set track_grid [$block findTrackGrid $m4]
+set track_y    [dict create]
+foreach y [$track_grid getGridY] {
+  dict set track_y $y 1
+}
+set off_track 0
+dict for {key inst} $ring {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {![dict exists $track_y [$pin_box yCenter]]} {
+      incr off_track
+      if {$off_track <= 5} {
+        fault [format "%s/%s at y = %.3f um is off the M4 tracks" \
+          [$inst getName] [[$iterm getMTerm] getName] [microns [$pin_box yCenter]]]
+      }
+    }
+  }
+}
+if {$off_track > 5} {
+  fault "[expr {$off_track - 5}] more ring macro pins are off the M4 tracks"
+}
+puts "ring macro pins checked against [dict size $track_y] M4 tracks"
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
 
 # About 24 um between the columns of a pair
 set west_channel [microns [expr {[[dict get $column E1] xMin] - [[dict get $column E0] xMax]}]]
