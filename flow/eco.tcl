@@ -48,9 +48,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # Routing layers and capacity as at global routing
-set_routing_layers -signal M1-M7 -clock M5-M7
-set_global_routing_layer_adjustment M1    0.50
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
 
 proc report_scenes {title} {
   puts "timing $title"

@@ -83,14 +83,15 @@ proc report_paths {} {
 
 # The clock trunk keeps to M5 to M7, where the tree put it. Leaf nets, which
 # reach register pins, route on the signal layers.
-set_routing_layers -signal M1-M7 -clock M5-M7
+# Signals start on M2 and reach the cells' M1 pins by vias. M1 wires that
+# crossed the short arm of a pin (B of OR2x2) widened the M1 over the
+# cell's V0 on every side, which breaks the kit's rule V0.M1.AUX.3.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# M1 carries the cells' own pins and rails, so only half its tracks are
-# offered, and the other layers keep a quarter free. Without these cuts
-# 1.7 % of the die, at the macro pin edges, needed more tracks than the
-# detailed router can fill. With them no gcell does.
-set_global_routing_layer_adjustment M1    0.50
-set_global_routing_layer_adjustment M2-M7 0.25
+# Every layer keeps a quarter of its tracks free. Without this cut 1.7 % of
+# the die, at the macro pin edges, needed more tracks than the detailed
+# router can fill. With it no gcell does.
+set_global_routing_layer_adjustment $signal_layers 0.25
 
 if {$route_step eq "global"} {
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_layers.tcl   Signals on M1 to M7, supply pins on M9
+# check_layers.tcl   Signals on M2 to M7, supply pins on M9
 # ============================================================================
 
 source [file join [file dirname [info script]] check_common.tcl]
@@ -8,6 +8,7 @@ set block [open_layout]
 set tech  [ord::get_db_tech]
 set top_signal_layer M7
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set bottom_signal_layer [lindex [split $signal_layers -] 0]
 
 proc level {layer_name} {
   set layer [$::tech findLayer $layer_name]
@@ -64,18 +65,24 @@ if {![dict exists $supply_layers $supply_pin_layer]} {
 # ----------------------------------------------------------------------------
 
 # Routes are read from the stage's DEF, which holds each segment's layer.
+# A segment is a wire (two points), a patch (RECT) or a via from its layer.
 set def_file $build_dir/$check_stage/$design_name.def
 set file_handle [open $def_file]
 set in_nets 0
-set wire_layers [dict create]
+set wire_layers  [dict create]
+set metal_layers [dict create]
+set point {\(\s*\S+\s+\S+(?:\s+\S+)?\s*\)}
 while {[gets $file_handle line] >= 0} {
   if {[regexp {^NETS } $line]} {
     set in_nets 1
   } elseif {[regexp {^END NETS} $line]} {
     set in_nets 0
   } elseif {$in_nets} {
-    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)} $line] {
+    foreach {match layer next} [regexp -all -inline "(?:ROUTED|NEW|FIXED|COVER)\\s+(\\w+)\\s+$point\\s*(\\(|RECT|\\w+)?" $line] {
       dict incr wire_layers $layer
+      if {$next in {( RECT}} {
+        dict incr metal_layers $layer
+      }
     }
   }
 }
@@ -84,6 +91,14 @@ dict for {layer count} $wire_layers {
   puts [format "signal wires on %-4s %8d" $layer $count]
   if {[level $layer] > $top_level} {
     fault "$count signal wire segments on $layer"
+  }
+}
+
+# A signal wire on M1 can widen a cell pin's M1 around its V0, which the
+# kit's rules forbid, so signals reach M1 pins only by vias.
+dict for {layer count} $metal_layers {
+  if {[level $layer] < [level $bottom_signal_layer]} {
+    fault "$count signal wires or patches on $layer, below $bottom_signal_layer"
   }
 }
 if {[dict size $wire_layers] == 0} {
