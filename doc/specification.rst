@@ -585,15 +585,20 @@ Standard cells, first synthesis             6,554 um2           flops at scan si
 Core area                                   about 58,700 um2    (cells + macros) / 0.52
 Core                                        296.5 x 197.9 um    aspect 1.5, whole rows and sites
 Die                                         300.8 x 202.2 um    2.16 um margin on each side
-Macro columns                               168 um high         two ring macros stacked
-North band                                  29.9 um             core height - 168 um
+Macro columns                               168.1 um high       two ring macros, 96 nm apart
+North band                                  29.8 um             core height - 168.1 um
 Centre between the pairs' inner columns     115.7 um            core width - 4 x 33.25 - 2 x 24
 ==========================================  ==================  ================================
 
-The RTL is frozen from commit 40cc2d4 on, and a later change needs a
-reason from a report, a review or a failing test. On the freeze netlist
-(40,504 cells) the floorplan script gives, for 52% utilization at 1.5:1, a
-die of 301.1 x 202.2 um (60,892 um2) around a core of 296.8 x 197.9 um.
+The RTL was frozen at commit 40cc2d4, and a later change needs a reason
+from a report, a review or a failing test. On the freeze netlist (40,504
+cells) the floorplan script gave, for 52% utilization at 1.5:1, a die of
+301.1 x 202.2 um (60,892 um2) around a core of 296.8 x 197.9 um. Three
+changes followed, each for a failing case of the design review's second
+reading: the output registers moved to stage 31 (R11), the mesh port holds
+a complete mesh until its swap (R13), and the projection saturates (R15).
+On that netlist (41,969 cells) the script gives a die of 301.9 x 202.8 um
+(61,211 um2) around a core of 297.5 x 198.5 um.
 
 7.2 Macros
 ----------
