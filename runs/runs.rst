@@ -23,4 +23,5 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 3      68eaf9a  clock tree  23.8          0        20.8      n/a       n/a    n/a         ``003_clock_tree.rst``
 4      68eaf9a  ECO, GDS    18.6          0        10.9 FF   0         4      n/a         ``004_route.rst``
 5      40cc2d4  sign-off    18.9          0        11.3 FF   0         4+1    7,662       ``005_signoff.rst``
+6      f9a0d37  views       38.6          0        12.0 FF   0         0      7,560       ``006_layout_fixes.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
