@@ -45,7 +45,7 @@ File                   Contents
 2.1 Layout and abstract
 -----------------------
 
-The outline is 300.834 x 202.23 um. The abstract is a ``CLASS BLOCK``
+The outline of run 7 is 301.86 x 202.77 um. The abstract is a ``CLASS BLOCK``
 macro that obstructs every layer from M1 to M9 over the whole outline, so
 the top routes nothing across the block and reaches it only at its pins.
 The kit has no layout for the SRAM macros. They stand in ``ptc.gds`` as
