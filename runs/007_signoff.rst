@@ -94,7 +94,9 @@ Power                  59.6 mW         60.0 mW
 ======
 
 The DRC deck ran on 126 of the 630 windows, as the sign-off command draws
-them. The IR drop is fed over the whole length of the M9 pins, and the
+them. Two more draws on the same layout (``signoff run --only drc --seed 2``
+and ``--seed 3``, 34 minutes each on 6 cores) passed as well, so at most 378
+windows were checked, since draws may overlap. The IR drop is fed over the whole length of the M9 pins, and the
 SRAM power rests on their typical views and the specification's macro
 power, so both are estimates. Hold at FF has 4.3 ps left after the 8 ps
 uncertainty, the least margin of any figure.
