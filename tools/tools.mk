@@ -21,6 +21,10 @@ EQUIV_WALL     := 3600
 # Synthesis
 # --------------------------------------------------------------------------
 
+# Synthesis lets an SDC file source only from folders that it is given, and
+# the constraints source the sign-off command's port budget procedures.
+SIGNOFF_SDC_DIR := /opt/signoff
+
 # $(call synthesize,OUT_DIR,SDC,RTL_FILES)
 # The run record makes the exit code say whether the run came to its end.
 synthesize = SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(SYNTH_THREADS) \
