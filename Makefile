@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile   Build of the ptc block from RTL to placement
+# Makefile   Build of ptc from RTL to GDS, sign-off and views
 # ==========================================================================
 
 SHELL       := bash
@@ -25,9 +25,6 @@ RTL_FILES := $(wildcard rtl/ptc_pkg.sv) $(filter-out rtl/ptc_pkg.sv,$(sort $(wil
 endif
 
 FUNC_SDC := constraints/func.sdc
-
-# Port budget procedures of the sign-off command, which the constraints source
-SIGNOFF_SDC_DIR := /opt/signoff
 
 # --------------------------------------------------------------------------
 # Kit
@@ -325,12 +322,20 @@ ci:
 # Picture
 # --------------------------------------------------------------------------
 
-# Layout picture of the placed block for the README, drawn by OpenROAD
-# itself, which reads the DEF
-picture: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PTC_PICTURE=$(BUILD)/place/$(DESIGN).png \
+# Layout pictures drawn by OpenROAD itself, which reads the DEF: the placed
+# cells for the run records, and the final layout with its routing and grid
+# for the README
+picture: doc/images/placed.png doc/images/final.png
+
+doc/images/placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=place PTC_PICTURE=$(BUILD)/place/$(DESIGN).png \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
-	convert $(BUILD)/place/$(DESIGN).png -resize 900x -colors 64 doc/images/placed.png
+	convert $(BUILD)/place/$(DESIGN).png -resize 900x -colors 64 $@
+
+doc/images/final.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=final PTC_PICTURE=$(BUILD)/final/$(DESIGN).png \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/$(DESIGN).png -resize 700x -colors 64 $@
 
 # --------------------------------------------------------------------------
 # Sign-off

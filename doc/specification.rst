@@ -569,11 +569,14 @@ Offset   Name                Access  Function
 7.1 Outline
 -----------
 
-The outline is a rectangle with its long edge north, sized for 52%
+The outline is a rectangle with its long edge north. It was sized for 52%
 utilization (standard cells, taps and macros over the core) at an aspect
-of 1.5:1. The floorplan script computes it from the synthesized netlist,
-counting each flip-flop at the size of its scan flop. The main sizes are
-derived below.
+of 1.5:1, counting each flip-flop at the size of its scan flop, and is
+fixed from RTL freeze on. The floorplan script takes the die from its
+settings, prints the utilization of the netlist on it, and stops when the
+standard cells fill the rows beyond the placement density (60%). The
+outline check holds the die to the setting and the long edge north. The
+main sizes are given below.
 
 ==========================================  ==================  ================================
 Item                                        Value               Derivation
@@ -581,24 +584,26 @@ Item                                        Value               Derivation
 Ring macros                                 8 x 2,793 um2       33.25 x 84 um each
 Mesh macros                                 2 x 702 um2         16.72 x 42 um each
 Macro area                                  23,748 um2
-Standard cells, first synthesis             6,554 um2           flops at scan size
-Core area                                   about 58,700 um2    (cells + macros) / 0.52
-Core                                        296.5 x 197.9 um    aspect 1.5, whole rows and sites
-Die                                         300.8 x 202.2 um    2.16 um margin on each side
+Standard cells at freeze                    6,758 um2           flops at scan size
+Core area                                   59,047 um2          core width x height
+Core                                        297.54 x 198.45 um  5,510 sites by 735 rows
+Die                                         301.86 x 202.77 um  2.16 um margin on each side
+Aspect                                      1.49:1
 Macro columns                               168.1 um high       two ring macros, 96 nm apart
-North band                                  29.8 um             core height - 168.1 um
-Centre between the pairs' inner columns     115.7 um            core width - 4 x 33.25 - 2 x 24
+North band                                  30.4 um             core height - 168.1 um
+Centre between the pairs' inner columns     116.5 um            core width - 4 x 33.25 - 2 x 24
 ==========================================  ==================  ================================
 
 The RTL was frozen at commit 40cc2d4, and a later change needs a reason
 from a report, a review or a failing test. On the freeze netlist (40,504
-cells) the floorplan script gave, for 52% utilization at 1.5:1, a die of
-301.1 x 202.2 um (60,892 um2) around a core of 296.8 x 197.9 um. Three
-changes followed, each for a failing case of the design review's second
-reading: the output registers moved to stage 31 (R11), the mesh port holds
-a complete mesh until its swap (R13), and the projection saturates (R15).
-On that netlist (41,969 cells) the script gives a die of 301.9 x 202.8 um
-(61,211 um2) around a core of 297.5 x 198.5 um.
+cells) the script, which then derived the outline from the netlist, gave
+a die of 301.1 x 202.2 um. Three changes followed, each for a failing case
+of the design review's second reading: the output registers moved to stage
+31 (R11), the mesh port holds a complete mesh until its swap (R13), and
+the projection saturates (R15). On that netlist (41,959 cells) it gave the
+die above, which the SoC has allotted to the block and which is now fixed.
+The utilization measured on the fixed outline is 52.0% at the floorplan and
+52.5% after placement (run 7).
 
 7.2 Macros
 ----------

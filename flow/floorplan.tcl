@@ -61,51 +61,50 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
 
-# Taps and end caps take about half a percent of the rows at a 25 um tap
-# distance.
-set tap_share   0.005
-set core_area   [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($target_utilization - $tap_share)}]
-set core_width  [expr {sqrt($core_area * $target_aspect)}]
-set core_height [expr {$core_width / $target_aspect}]
+# The margin keeps the grid's straps off the die edge, where they would
+# become supply pins on every layer.
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set sites       [expr {round($core_width / $site_width)}]
+set rows        [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 1e-6 || abs($rows * $row_height - $core_height) > 1e-6} {
+  error [format "core %.3f x %.3f um is not a whole number of sites and rows" $core_width $core_height]
+}
 
 set ring_width  [microns [[[lindex $ring_macros 0] getMaster] getWidth]]
 set ring_height [microns [[[lindex $ring_macros 0] getMaster] getHeight]]
 set mesh_width  [microns [[[lindex $mesh_macros 0] getMaster] getWidth]]
 
 set stack_gap    [expr {$stack_gap_pitches * [microns [[[ord::get_db_tech] findLayer M4] getPitch]]}]
-
 set least_width  [expr {4 * $ring_width + 2 * $channel_width + 2 * $mesh_width + $min_macro_gap}]
 set least_height [expr {2 * $ring_height + $stack_gap + $min_north_band}]
-
-# A short outline keeps its area and gives up some of its aspect ratio.
-if {$core_height < $least_height} {
-  puts "warning: core height [format %.1f $core_height] um is below the macro columns"
-  set core_height $least_height
-  set core_width  [expr {$core_area / $core_height}]
-}
-if {$core_width < $least_width} {
-  puts "warning: core width [format %.1f $core_width] um is below the macro columns"
-  set core_width  $least_width
+if {$core_width < $least_width || $core_height < $least_height} {
+  error [format "core %.1f x %.1f um is below the macro columns, %.1f x %.1f um" \
+    $core_width $core_height $least_width $least_height]
 }
 
-set sites       [expr {int(ceil($core_width / $site_width))}]
-set rows        [expr {int(ceil($core_height / $row_height))}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-
-# The margin keeps the grid's straps off the die edge, where they would
-# become supply pins on every layer.
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
   -site      $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, planned utilization %.1f %%" \
-  $core_width $core_height $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area + $tap_share * ($core_width * $core_height - $macro_area)) / ($core_width * $core_height)}]]
+# Taps and end caps take about half a percent of the rows at a 25 um tap
+# distance.
+set tap_share   0.005
+set core_area   [expr {$core_width * $core_height}]
+set row_area    [expr {$core_area - $macro_area}]
+set utilization [expr {($cell_area + $macro_area + $tap_share * $row_area) / $core_area}]
+set row_fill    [expr {$cell_area / $row_area + $tap_share}]
+puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f %%, rows %.1f %% full" \
+  $core_width $core_height $cell_area $macro_area [expr {100.0 * $utilization}] [expr {100.0 * $row_fill}]]
+
+# The global placer spreads the cells to the placement density, which it
+# refuses below the rows' own fill, so a netlist beyond it no longer fits.
+if {$row_fill >= $place_density} {
+  error [format "the netlist fills %.1f %% of the rows, beyond the placement density of %.0f %%" \
+    [expr {100.0 * $row_fill}] [expr {100.0 * $place_density}]]
+}
 
 # ----------------------------------------------------------------------------
 # Ring macros

@@ -60,6 +60,11 @@ proc liberty_files {corner} {
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline is fixed at RTL freeze. It was sized for 52% utilization at
+# 1.5:1 on the netlist of the second design review, and the SoC has allotted
+# it, so a later netlist change moves the utilization, never the outline.
+set die_width           301.860
+set die_height          202.770
 set target_utilization  0.52
 set target_aspect       1.5
 set site_name           asap7sc7p5t

@@ -13,11 +13,12 @@ proc damage_utilization {} {
   }
 }
 
-# Outline turned by 90 degrees
+# Outline one row taller
 proc damage_outline {} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
-  $block setDieArea [odb::new_Rect 0 0 [$die dy] [$die dx]]
+  set row   [[[lindex [$block getRows] 0] getSite] getHeight]
+  $block setDieArea [odb::new_Rect 0 0 [$die dx] [expr {[$die dy] + $row}]]
 }
 
 # Two north pins exchanged and one moved to the south edge
