@@ -21,13 +21,17 @@ read_def $build_dir/$stage/$design_name.def
 
 # In the placed picture the supply nets and the grid would hide the cells,
 # so only signal layers M1 and M4 and the instances are drawn. The final
-# picture shows every layer, with the routing and the grid.
+# picture shows the routing and the grid up to M7, since the M8 and M9 mesh
+# would cover the whole block.
+if {$stage eq "final"} {
+  set hidden {"Layers/M8" "Layers/M9" "Layers/V7" "Layers/V8"}
+} else {
+  set hidden {"Nets/Power" "Nets/Ground" "Layers/M5" "Layers/M6" "Layers/M7" "Layers/M8" "Layers/M9"
+              "Layers/V4" "Layers/V5" "Layers/V6" "Layers/V7" "Layers/V8"}
+}
 set options {}
-if {$stage ne "final"} {
-  foreach control {"Nets/Power" "Nets/Ground" "Layers/M5" "Layers/M6" "Layers/M7" "Layers/M8" "Layers/M9"
-                   "Layers/V4" "Layers/V5" "Layers/V6" "Layers/V7" "Layers/V8"} {
-    lappend options -display_option [list $control false]
-  }
+foreach control $hidden {
+  lappend options -display_option [list $control false]
 }
 save_image -width 1800 {*}$options $output
 puts "picture of $stage in $output"
