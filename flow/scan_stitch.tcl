@@ -105,10 +105,10 @@ foreach clock [dict keys $flops_by_clock] {
 # Chain order
 # ----------------------------------------------------------------------------
 
-# The flops of a clock are cut into strips of equal count from west to east,
-# one strip a chain. Each chain runs north along the west half of its strip
-# and back south along the east half, so that it starts and ends near the
-# scan pins on the south edge.
+# The flops of a clock are cut into strips of equal flop count from west to
+# east, one strip a chain, in the order of the chain numbers. Each chain runs
+# north along the west half of its strip and back south along the east half,
+# so that it starts and ends near the scan pins on the south edge.
 proc snake {units} {
   set by_x  [lsort -integer -index 0 $units]
   set half  [expr {[llength $by_x] / 2}]
@@ -130,14 +130,33 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
     }
   }
   set units [lsort -integer -index 0 [dict get $flops_by_clock $clock]]
-  set count [llength $indices]
-  set start 0
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set end [expr {($strip + 1) * [llength $units] / $count}]
-    dict set chains [lindex $indices $strip] [snake [lrange $units $start [expr {$end - 1}]]]
-    set start $end
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 2]]
   }
+
+  # A synchronizer pair stays whole, so a strip may end one flop late.
+  set count [llength $indices]
+  set strip 0
+  set taken 0
+  set members {}
+  foreach unit $units {
+    lappend members $unit
+    incr taken [llength [lindex $unit 2]]
+    if {$strip < $count - 1 && $taken >= ($strip + 1) * $total / $count} {
+      dict set chains [lindex $indices $strip] [snake $members]
+      set members {}
+      incr strip
+    }
+  }
+  dict set chains [lindex $indices $strip] [snake $members]
 }
+
+set ordered [dict create]
+foreach chain [lsort -integer [dict keys $chains]] {
+  dict set ordered $chain [dict get $chains $chain]
+}
+set chains $ordered
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -248,8 +267,14 @@ if {$open > 0} {
 }
 
 puts "chain  clock  length"
+set lengths {}
 dict for {chain names} $chains {
   puts [format "%5d  %-5s  %6d" $chain [dict get $chain_clocks $chain] [llength $names]]
+  lappend lengths [llength $names]
 }
+set mean    [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts [format "longest chain %d, mean %.1f, %.1f%% above the mean" $longest $mean \
+  [expr {100.0 * ($longest / $mean - 1)}]]
 
 save_stage stitch

@@ -150,10 +150,12 @@ set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
 
-# Chains 0 to 14 hold clk registers and chain 15 the pclk registers.
+# Chains 0 and 1 hold the pclk registers and chains 2 to 15 the clk
+# registers. The pclk chains take the westmost scan pins of each group,
+# which lie nearest the APB registers, placed north-west of the centre.
 set chain_clocks {
-  0 clk   1 clk   2 clk   3 clk   4 clk   5 clk   6 clk   7 clk
-  8 clk   9 clk  10 clk  11 clk  12 clk  13 clk  14 clk  15 pclk
+  0 pclk  1 pclk  2 clk   3 clk   4 clk   5 clk   6 clk   7 clk
+  8 clk   9 clk  10 clk  11 clk  12 clk  13 clk  14 clk  15 clk
 }
 
 # First stage of a two-flop synchronizer, by its register name in the RTL.
