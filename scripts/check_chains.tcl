@@ -4,11 +4,11 @@
 
 source [file join [file dirname [info script]] check_common.tcl]
 
-# Element 10 of chain 0 and element 10 of chain 15 exchange scan inputs
-proc damage_chains {} {
-  set block  [ord::get_db_block]
-  set first  [[$block findInst [lindex [dict get $::chains 0] 10]] findITerm SI]
-  set second [[$block findInst [lindex [dict get $::chains 15] 10]] findITerm SI]
+# ----------------------------------------------------------------------------
+# Damage
+# ----------------------------------------------------------------------------
+
+proc exchange_nets {first second} {
   set first_net  [$first getNet]
   set second_net [$second getNet]
   $first disconnect
@@ -17,10 +17,36 @@ proc damage_chains {} {
   $second connect $first_net
 }
 
+# Element 10 of chain 0 (pclk) and element 10 of chain 15 (clk) exchange
+# scan inputs.
+proc damage_chains {} {
+  set block [ord::get_db_block]
+  exchange_nets [[$block findInst [lindex [dict get $::chains 0] 10]] findITerm SI] \
+    [[$block findInst [lindex [dict get $::chains 15] 10]] findITerm SI]
+}
+
+# Chains 2 and 3 exchange their tails after elements 10 and 50, and their
+# scan outputs, so that chain 3 grows by 40 elements. The chain order is
+# changed to match, so that only the lengths are at fault.
+proc damage_balance {} {
+  set block  [ord::get_db_block]
+  set first  [dict get $::chains 2]
+  set second [dict get $::chains 3]
+  exchange_nets [[$block findInst [lindex $first 10]] findITerm SI] \
+    [[$block findInst [lindex $second 50]] findITerm SI]
+  exchange_nets [$block findBTerm "$::scan_out_port\[2\]"] [$block findBTerm "$::scan_out_port\[3\]"]
+  dict set ::chains 2 [concat [lrange $first 0 9] [lrange $second 50 end]]
+  dict set ::chains 3 [concat [lrange $second 0 49] [lrange $first 10 end]]
+}
+
 set block [open_layout]
 
-# Clock chains of one clock differ in length by at most this share of their
-# mean, or by two elements.
+# The longest chain sets the shift cycles of every pattern, so it may exceed
+# the mean of all chains by this share at most.
+set longest_over_mean 0.05
+
+# Chains of one clock differ in length by at most this share of their mean,
+# or by two elements.
 set length_spread 0.02
 
 # A net of the scan enable tree drives at most this many pins.
@@ -154,6 +180,10 @@ dict for {chain clock} $chain_clocks {
   dict lappend lengths $clock [llength $names]
 }
 
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
 dict for {clock values} $lengths {
   set shortest [tcl::mathfunc::min {*}$values]
   set longest  [tcl::mathfunc::max {*}$values]
@@ -161,6 +191,16 @@ dict for {clock values} $lengths {
   if {$longest - $shortest > max(2, $length_spread * $mean)} {
     fault "chains of $clock run from $shortest to $longest elements"
   }
+}
+
+set all_lengths [concat {*}[dict values $lengths]]
+set longest [tcl::mathfunc::max {*}$all_lengths]
+set mean    [expr {double([tcl::mathop::+ {*}$all_lengths]) / [llength $all_lengths]}]
+set limit   [expr {int(floor((1 + $longest_over_mean) * $mean))}]
+puts [format "longest chain %d, mean %.1f, %.1f%% above the mean, limit %d" $longest $mean \
+  [expr {100.0 * ($longest / $mean - 1)}] $limit]
+if {$longest > $limit} {
+  fault "the longest chain holds $longest elements, over the limit of $limit"
 }
 
 set missing {}
