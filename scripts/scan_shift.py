@@ -56,10 +56,16 @@ def scan_input(text, name):
     return start + found.start(1), start + found.end(1)
 
 
+# The reorder is made in a clk chain and the break in a pclk chain.
+DAMAGED_CHAIN = {"reorder": 3, "break": 1}
+
+
 def damage(text, chains, kind):
     """Returns the netlist with elements 10 and 11 of chain 3 exchanged, or
-    with element 20 of chain 3 cut off from its predecessor."""
-    names = chains[3]
+    with element 20 of chain 1 cut off from its predecessor."""
+    if kind not in DAMAGED_CHAIN:
+        sys.exit(f"unknown damage {kind}")
+    names = chains[DAMAGED_CHAIN[kind]]
     if kind == "reorder":
         spans = [scan_input(text, names[position]) for position in (10, 11, 12)]
         before, after_first, after_second = (text[slice(*span)] for span in spans)
@@ -67,10 +73,8 @@ def damage(text, chains, kind):
         for span in sorted(new_nets, reverse=True):
             text = text[:span[0]] + new_nets[span] + text[span[1]:]
         return text
-    if kind == "break":
-        start, end = scan_input(text, names[20])
-        return text[:start] + "1'b0" + text[end:]
-    sys.exit(f"unknown damage {kind}")
+    start, end = scan_input(text, names[20])
+    return text[:start] + "1'b0" + text[end:]
 
 
 # ----------------------------------------------------------------------------
@@ -119,7 +123,7 @@ def main():
     netlist = THRESHOLD_SUFFIX.sub("_ASAP7_75t_R", arguments.netlist.read_text())
     if arguments.damage:
         netlist = damage(netlist, chains, arguments.damage)
-        print(f"damage: {arguments.damage} in chain 3")
+        print(f"damage: {arguments.damage} in chain {DAMAGED_CHAIN[arguments.damage]}")
     (out / "netlist.v").write_text(netlist)
     write_chain_list(out / "scan_chains.svh", chains)
 
@@ -149,7 +153,9 @@ def main():
     if result.returncode != 0 or len(found) != 1 or int(found[0][1]) != 0 or int(found[0][0]) == 0:
         print(f"FAIL scan shift: exit code {result.returncode}, log in {out / 'sim.log'}")
         sys.exit(1)
-    print(f"PASS scan shift: {sum(len(names) for names in chains.values())} flops in {len(chains)} chains")
+    longest = max(len(names) for names in chains.values())
+    print(f"PASS scan shift: {sum(len(names) for names in chains.values())} flops in {len(chains)} chains, "
+          f"longest {longest}")
 
 
 if __name__ == "__main__":
