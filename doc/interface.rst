@@ -554,8 +554,29 @@ correct.
 =======
 
 The scan ports are used only in test. In ``func`` mode ``scan_en`` and
-``scan_mode`` are held at 0, and in ``shift`` mode both are 1. Chains 0 to
-14 hold ``clk`` registers and chain 15 holds ``pclk`` registers, with
-``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. The ASAP7 scan flop
-has only an inverted output, so a chain may invert the data that it
-shifts. Capture runs on the functional clocks.
+``scan_mode`` are held at 0, and in ``shift`` mode both are 1. The block
+has 16 chains, with ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i.
+Chains 0 and 1 hold the ``pclk`` registers and chains 2 to 15 the ``clk``
+registers. Every chain holds registers of one clock only, so no chain needs
+a lockup latch. The ASAP7 scan flop has only an inverted output, so a chain
+may invert the data that it shifts. Capture runs on the functional clocks.
+
+The longest chain sets the shift cycles of every pattern, and it must not
+exceed the mean length of the 16 chains by more than 5%. The chains of the
+final layout are given below, as the chain check measured them on the
+layout that ``make eco`` built at commit 5e7f5fa.
+
+=========  ========  ==========
+Chains     Clock     Scan flops
+=========  ========  ==========
+0, 1       ``pclk``  409 each
+2          ``clk``   626
+3          ``clk``   621
+4          ``clk``   622
+5 to 15    ``clk``   626 each
+=========  ========  ==========
+
+The 9,573 scan flops give a mean of 598.3, and the longest chain of 626 lies
+4.6% above it. The register copies made during layout join ``clk`` chains
+that are below their even share, so the ``clk`` lengths can move by a few
+flops from one layout to the next.
