@@ -25,21 +25,108 @@ proc damage_chains {} {
     [[$block findInst [lindex [dict get $::chains 15] 10]] findITerm SI]
 }
 
-# Chains 2 and 3 exchange their tails after elements 10 and 50, and their
-# scan outputs, so that chain 3 grows by 40 elements. The chain order is
-# changed to match, so that only the lengths are at fault.
-proc damage_balance {} {
-  set block  [ord::get_db_block]
-  set first  [dict get $::chains 2]
-  set second [dict get $::chains 3]
-  exchange_nets [[$block findInst [lindex $first 10]] findITerm SI] \
-    [[$block findInst [lindex $second 50]] findITerm SI]
-  exchange_nets [$block findBTerm "$::scan_out_port\[2\]"] [$block findBTerm "$::scan_out_port\[3\]"]
-  dict set ::chains 2 [concat [lrange $first 0 9] [lrange $second 50 end]]
-  dict set ::chains 3 [concat [lrange $second 0 49] [lrange $first 10 end]]
+# The receiving chain takes its first elements up to the cut and the
+# donor's tail from its cut on, and the donor the rest. Cuts never fall
+# between the two stages of a synchronizer.
+proc move_elements {receiver donor count} {
+  set block   [ord::get_db_block]
+  set taking  [dict get $::chains $receiver]
+  set giving  [dict get $::chains $donor]
+  set cut     [expr {[llength $taking] / 2}]
+  set donor_cut [expr {$cut + [llength $giving] - [llength $taking] - $count}]
+  while {[regexp $::sync_first_pattern [lindex $taking $cut-1]]
+         || [regexp $::sync_first_pattern [lindex $giving $donor_cut-1]]} {
+    incr cut
+    incr donor_cut
+  }
+  if {$donor_cut < 1 || $donor_cut >= [llength $giving] || $cut >= [llength $taking]} {
+    error "chain $donor cannot give $count elements to chain $receiver"
+  }
+  exchange_nets [[$block findInst [lindex $taking $cut]] findITerm SI] \
+    [[$block findInst [lindex $giving $donor_cut]] findITerm SI]
+  exchange_nets [$block findBTerm "$::scan_out_port\[$receiver\]"] \
+    [$block findBTerm "$::scan_out_port\[$donor\]"]
+  dict set ::chains $receiver [concat [lrange $taking 0 $cut-1] [lrange $giving $donor_cut end]]
+  dict set ::chains $donor    [concat [lrange $giving 0 $donor_cut-1] [lrange $taking $cut end]]
 }
 
-set block [open_layout]
+# The longest traced chain grows to one element over the limit with
+# elements of other chains of its clock, taken each time from the longest of
+# them, so that the spread of that clock's chains stays within its bound and
+# only the limit on the longest chain is broken. The chain order is changed
+# to match.
+proc damage_balance {} {
+  set ::block [ord::get_db_block]
+  set lengths [dict create]
+  dict for {chain clock} $::chain_clocks {
+    dict set lengths $chain [llength [trace_chain $chain]]
+  }
+  set receiver [lindex [lsort -stride 2 -index 1 -integer -decreasing $lengths] 0]
+  set clock    [dict get $::chain_clocks $receiver]
+  set needed   [expr {[length_limit [dict values $lengths]] + 1 - [dict get $lengths $receiver]}]
+
+  set given [dict create]
+  for {set index 0} {$index < $needed} {incr index} {
+    set donor -1
+    dict for {chain length} $lengths {
+      if {$chain != $receiver && [dict get $::chain_clocks $chain] eq $clock
+          && ($donor < 0 || $length > [dict get $lengths $donor])} {
+        set donor $chain
+      }
+    }
+    if {$donor < 0} {
+      error "chain $receiver has no other chain of $clock to take elements from"
+    }
+    dict incr lengths $donor -1
+    dict incr lengths $receiver
+    dict incr given $donor
+  }
+  dict for {donor count} $given {
+    move_elements $receiver $donor $count
+  }
+
+  set clock_lengths {}
+  dict for {chain length} $lengths {
+    if {[dict get $::chain_clocks $chain] eq $clock} {
+      lappend clock_lengths $length
+    }
+  }
+  if {![spread_within $clock_lengths]} {
+    error "chains of $clock cannot reach the limit within their spread"
+  }
+  puts "chain $receiver grows to [dict get $lengths $receiver] elements, taken from chains [dict keys $given]"
+}
+
+# A synchronizer's first stage and the element after its second stage
+# change places, so the pair is split but the chain still shifts.
+proc damage_sync {} {
+  set block [ord::get_db_block]
+  dict for {chain names} $::chains {
+    for {set index 0} {$index + 3 < [llength $names]} {incr index} {
+      if {[regexp $::sync_first_pattern [lindex $names $index]]
+          && ![regexp $::sync_first_pattern [lindex $names $index+2]]} {
+        break
+      }
+    }
+    if {$index + 3 < [llength $names]} {
+      break
+    }
+  }
+  if {$index + 3 >= [llength $names]} {
+    error "no synchronizer pair with two elements behind it"
+  }
+  lassign [lrange $names $index+1 $index+3] second next after
+  set inputs [lmap name [list $second $next $after] {[$block findInst $name] findITerm SI}]
+  set nets   [lmap input $inputs {$input getNet}]
+  foreach input $inputs {
+    $input disconnect
+  }
+  [lindex $inputs 0] connect [lindex $nets 2]
+  [lindex $inputs 1] connect [lindex $nets 0]
+  [lindex $inputs 2] connect [lindex $nets 1]
+  dict set ::chains $chain [lreplace $names $index+1 $index+2 $next $second]
+  puts "chain $chain: $next moved ahead of $second"
+}
 
 # The longest chain sets the shift cycles of every pattern, so it may exceed
 # the mean of all chains by this share at most.
@@ -51,6 +138,17 @@ set length_spread 0.02
 
 # A net of the scan enable tree drives at most this many pins.
 set most_enable_loads 64
+
+proc length_limit {lengths} {
+  set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+  return [expr {int(floor((1 + $::longest_over_mean) * $mean))}]
+}
+
+proc spread_within {lengths} {
+  set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+  set span [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  return [expr {$span <= max(2, $::length_spread * $mean)}]
+}
 
 # ----------------------------------------------------------------------------
 # Tracing
@@ -133,6 +231,11 @@ proc trace_chain {chain} {
   }
 }
 
+# The shift constraints are read before any damage, so that the port
+# budgets below are timed on the damaged layout. PTC_SHIFT_SDC may name
+# another copy of them.
+set block [open_layout {read_sdc $shift_sdc_file}]
+
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
@@ -142,8 +245,9 @@ if {![info exists chains]} {
   set chains [dict create]
 }
 
-set on_chain [dict create]
-set lengths  [dict create]
+set on_chain   [dict create]
+set lengths    [dict create]
+set sync_pairs 0
 puts "chain  clock  length  last element"
 dict for {chain clock} $chain_clocks {
   set names [trace_chain $chain]
@@ -163,8 +267,21 @@ dict for {chain clock} $chain_clocks {
   }
   set last [lindex $names end]
   puts [format "%5d  %-5s  %6d  %s" $chain $clock [llength $names] $last]
-  if {$last ne "" && [regexp $sync_first_pattern $last]} {
-    fault "chain $chain ends on the synchronizer stage $last"
+
+  # The RTL names a synchronizer's stages first_stage and sync_out.
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set name [lindex $names $index]
+    if {![regexp $sync_first_pattern $name]} {
+      continue
+    }
+    incr sync_pairs
+    regsub {\.first_stage} $name {.sync_out} second
+    if {[$block findInst $second] eq "NULL"} {
+      fault "synchronizer stage $name has no second stage $second"
+    } elseif {[lindex $names $index+1] ne $second} {
+      set next [lindex $names $index+1]
+      fault "chain $chain follows the synchronizer stage $name with [expr {$next eq "" ? "its scan output" : $next}]"
+    }
   }
   if {[dict exists $chains $chain] && [dict get $chains $chain] ne $names} {
     set expected [dict get $chains $chain]
@@ -185,22 +302,24 @@ dict for {chain clock} $chain_clocks {
 # ----------------------------------------------------------------------------
 
 dict for {clock values} $lengths {
-  set shortest [tcl::mathfunc::min {*}$values]
-  set longest  [tcl::mathfunc::max {*}$values]
-  set mean     [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}]
-  if {$longest - $shortest > max(2, $length_spread * $mean)} {
-    fault "chains of $clock run from $shortest to $longest elements"
+  if {![spread_within $values]} {
+    fault "chains of $clock run from [tcl::mathfunc::min {*}$values] to [tcl::mathfunc::max {*}$values] elements"
   }
 }
 
 set all_lengths [concat {*}[dict values $lengths]]
 set longest [tcl::mathfunc::max {*}$all_lengths]
 set mean    [expr {double([tcl::mathop::+ {*}$all_lengths]) / [llength $all_lengths]}]
-set limit   [expr {int(floor((1 + $longest_over_mean) * $mean))}]
+set limit   [length_limit $all_lengths]
 puts [format "longest chain %d, mean %.1f, %.1f%% above the mean, limit %d" $longest $mean \
   [expr {100.0 * ($longest / $mean - 1)}] $limit]
 if {$longest > $limit} {
   fault "the longest chain holds $longest elements, over the limit of $limit"
+}
+
+puts "$sync_pairs synchronizer pairs on chains"
+if {$sync_pairs == 0} {
+  fault "no chain element matches the synchronizer pattern"
 }
 
 set missing {}
@@ -257,6 +376,50 @@ foreach inst [$block getInsts] {
     fault "the scan enable of $name is not fed from $scan_enable_port"
   } elseif {[dict get $reached $name]} {
     fault "the scan enable of $name is inverted"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan port budgets
+# ----------------------------------------------------------------------------
+
+# Each scan port is budgeted on its chain's clock in the shift constraints:
+# paths from scan_in[i] are launched and paths to scan_out[i] captured by it.
+# A path that ends under a path delay exception has no capture clock, so the
+# clock of its output delay is read from the path report.
+proc budget_clocks {direction port} {
+  set clocks {}
+  foreach path [find_timing_paths $direction [get_ports $port] -path_delay max \
+      -group_path_count 100 -endpoint_path_count 4] {
+    if {$direction eq "-from"} {
+      set clock [get_property $path startpoint_clock]
+    } else {
+      set clock [get_property $path endpoint_clock]
+    }
+    if {$clock ne ""} {
+      lappend clocks [get_full_name $clock]
+      continue
+    }
+    sta::redirect_string_begin
+    report_checks $direction [get_ports $port] -path_delay max -group_path_count 100
+    set report [sta::redirect_string_end]
+    foreach {match name} [regexp -all -inline {port clocked by (\S+)\)} $report] {
+      lappend clocks $name
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+puts "chain  clock  scan_in  scan_out"
+dict for {chain clock} $chain_clocks {
+  set launch  [budget_clocks -from "$scan_in_port\[$chain\]"]
+  set capture [budget_clocks -to "$scan_out_port\[$chain\]"]
+  puts [format "%5d  %-5s  %-7s  %s" $chain $clock [join $launch ,] [join $capture ,]]
+  if {$launch ne $clock} {
+    fault "$scan_in_port\[$chain\] of a $clock chain is budgeted on '[join $launch ,]'"
+  }
+  if {$capture ne $clock} {
+    fault "$scan_out_port\[$chain\] of a $clock chain is budgeted on '[join $capture ,]'"
   }
 }
 
