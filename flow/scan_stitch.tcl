@@ -93,7 +93,11 @@ foreach inst [$block getInsts] {
 }
 
 foreach clock [dict keys $flops_by_clock] {
-  puts [format "%-6s %6d scan flops" $clock [llength [dict get $flops_by_clock $clock]]]
+  set count 0
+  foreach unit [dict get $flops_by_clock $clock] {
+    incr count [llength [lindex $unit 2]]
+  }
+  puts [format "%-6s %6d scan flops" $clock $count]
 }
 foreach clock [dict keys $flops_by_clock] {
   if {$clock ni [dict values $chain_clocks]} {
@@ -108,7 +112,9 @@ foreach clock [dict keys $flops_by_clock] {
 # The flops of a clock are cut into strips of equal flop count from west to
 # east, one strip a chain, in the order of the chain numbers. Each chain runs
 # north along the west half of its strip and back south along the east half,
-# so that it starts and ends near the scan pins on the south edge.
+# so that it starts and ends at the south end of its strip. Only strips that
+# reach the south edge end near the scan pins. The pclk registers lie in the
+# north-west, so the pclk chains end far north of theirs.
 proc snake {units} {
   set by_x  [lsort -integer -index 0 $units]
   set half  [expr {[llength $by_x] / 2}]

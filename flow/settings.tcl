@@ -156,15 +156,16 @@ set scan_in_port        scan_in
 set scan_out_port       scan_out
 
 # Chains 0 and 1 hold the pclk registers and chains 2 to 15 the clk
-# registers. The pclk chains take the westmost scan pins of each group,
-# which lie nearest the APB registers, placed north-west of the centre.
+# registers. The scan pins sit in the middle of the south edge and the
+# pclk registers in the north-west quarter, so the pclk chains start and
+# end some 140 um north of their pins, whichever pins they take.
 set chain_clocks {
   0 pclk  1 pclk  2 clk   3 clk   4 clk   5 clk   6 clk   7 clk
   8 clk   9 clk  10 clk  11 clk  12 clk  13 clk  14 clk  15 clk
 }
 
 # First stage of a two-flop synchronizer, by its register name in the RTL.
-# The second stage is the flop that it feeds.
+# The second stage is the flop that it feeds, named sync_out in its place.
 set sync_first_pattern  {\.first_stage(\\?\[\d+\\?\])?\$}
 
 proc scan_twin {master_name} {
