@@ -118,7 +118,8 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/settings.tcl fl
 .PHONY: stitch clone scan-check clock-skew
 
 # Stage whose netlist the scan shift simulation reads. SCAN_DAMAGE=reorder
-# or break simulates a copy with one chain damaged, which must fail.
+# or break simulates a copy with one chain damaged, which must fail. A clock
+# may follow (break:clk, say), and the first chain of that clock is damaged.
 SCAN_STAGE  ?= cts
 SCAN_DAMAGE ?=
 
@@ -149,7 +150,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/clone/$(DESIGN).odb flow/settings.tcl flow/
 scan-check: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" python3 scripts/scan_shift.py --netlist $< \
 		--chains $(BUILD)/$(SCAN_STAGE)/chains.txt --cells $(PLATFORM_DIR)/verilog/stdcell \
-		--out $(BUILD)/scan_shift$(if $(SCAN_DAMAGE),_$(SCAN_DAMAGE)) \
+		--out $(BUILD)/scan_shift$(if $(SCAN_DAMAGE),_$(subst :,_,$(SCAN_DAMAGE))) \
 		$(if $(SCAN_DAMAGE),--damage $(SCAN_DAMAGE))
 
 clock-skew: $(BUILD)/cts/$(DESIGN).odb

@@ -56,16 +56,33 @@ def scan_input(text, name):
     return start + found.start(1), start + found.end(1)
 
 
-# The reorder is made in a clk chain and the break in a pclk chain.
-DAMAGED_CHAIN = {"reorder": 3, "break": 1}
+CHAIN_CLOCKS = re.compile(r"^set\s+chain_clocks\s*\{([^}]*)\}", re.MULTILINE)
+
+# Clock of the damaged chain when the damage names none
+DEFAULT_CLOCK = {"reorder": "clk", "break": "pclk"}
 
 
-def damage(text, chains, kind):
-    """Returns the netlist with elements 10 and 11 of chain 3 exchanged, or
-    with element 20 of chain 1 cut off from its predecessor."""
-    if kind not in DAMAGED_CHAIN:
-        sys.exit(f"unknown damage {kind}")
-    names = chains[DAMAGED_CHAIN[kind]]
+def read_chain_clocks(path):
+    found = CHAIN_CLOCKS.search(path.read_text())
+    if found is None:
+        sys.exit(f"{path}: no chain_clocks")
+    fields = found.group(1).split()
+    if len(fields) % 2 != 0:
+        sys.exit(f"{path}: chain_clocks is not a list of chain and clock pairs")
+    return {int(chain): clock for chain, clock in zip(fields[::2], fields[1::2])}
+
+
+def damaged_chain(chains, chain_clocks, kind, clock):
+    """Returns the first chain of the clock that is long enough to damage."""
+    for chain in sorted(chain_clocks):
+        if chain_clocks[chain] == clock and len(chains.get(chain, [])) > 21:
+            return chain
+    sys.exit(f"no chain of {clock} to damage by {kind}")
+
+
+def damage(text, names, kind):
+    """Returns the netlist with elements 10 and 11 of the chain exchanged, or
+    with element 20 cut off from its predecessor."""
     if kind == "reorder":
         spans = [scan_input(text, names[position]) for position in (10, 11, 12)]
         before, after_first, after_second = (text[slice(*span)] for span in spans)
@@ -107,7 +124,9 @@ def main():
     parser.add_argument("--chains", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--cells", required=True, type=Path, help="folder of the kit's cell models")
-    parser.add_argument("--damage", choices=["reorder", "break"])
+    parser.add_argument("--damage", help="reorder or break, optionally :CLOCK (break:clk, say)")
+    parser.add_argument("--settings", type=Path, default=PROJECT / "flow/settings.tcl",
+                        help="layout settings that hold chain_clocks")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     arguments = parser.parse_args()
@@ -117,13 +136,21 @@ def main():
         sys.exit("FOUR_STATE_SIM names no simulator command")
 
     chains = read_chains(arguments.chains)
+    chain_clocks = read_chain_clocks(arguments.settings)
+    if sorted(chain_clocks) != sorted(chains):
+        sys.exit(f"chains {sorted(chains)} differ from chain_clocks {sorted(chain_clocks)}")
     out = arguments.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
 
     netlist = THRESHOLD_SUFFIX.sub("_ASAP7_75t_R", arguments.netlist.read_text())
     if arguments.damage:
-        netlist = damage(netlist, chains, arguments.damage)
-        print(f"damage: {arguments.damage} in chain {DAMAGED_CHAIN[arguments.damage]}")
+        kind, _, clock = arguments.damage.partition(":")
+        if kind not in DEFAULT_CLOCK:
+            sys.exit(f"unknown damage {kind}")
+        clock = clock or DEFAULT_CLOCK[kind]
+        chain = damaged_chain(chains, chain_clocks, kind, clock)
+        netlist = damage(netlist, chains[chain], kind)
+        print(f"damage: {kind} in chain {chain} ({clock})")
     (out / "netlist.v").write_text(netlist)
     write_chain_list(out / "scan_chains.svh", chains)
 
