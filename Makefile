@@ -368,6 +368,7 @@ own-checks: $(BUILD)/final/$(DESIGN).odb
 			|| failed="$$failed $$check"; \
 	done; \
 	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
+	$(MAKE) capture-check || failed="$$failed capture-check"; \
 	$(MAKE) SCAN_STAGE=final scan-check || failed="$$failed scan-check"; \
 	$(MAKE) XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v xcheck || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed" >&2; exit 1; fi
@@ -389,3 +390,21 @@ XCHECK_RUN     := XCHECK_DIR=$(BUILD)/xcheck FOUR_STATE_SIM="$(FOUR_STATE_SIM)" 
 xcheck:
 	$(XCHECK_RUN)
 	$(if $(XCHECK_NETLIST),$(XCHECK_RUN) $(XCHECK_NETLIST))
+
+.PHONY: capture-check
+
+# Scan capture timing of the final layout, one corner a session.
+# CAPTURE_PERIOD (ps) replaces the shift period, to show a failing run.
+CAPTURE_PERIOD ?=
+
+# $(call capture_run,CORNER)
+capture_run = PTC_CAPTURE_CORNER=$(1) PTC_CAPTURE_PERIOD=$(CAPTURE_PERIOD) \
+	PTC_CAPTURE_LIBRARIES="$(call kit_libraries,$(1),$(ALL_VT)) $(ADDITIONAL_LIBS)" \
+	$(call run_router,scripts/check_capture.tcl,$(BUILD)/checks/capture_$(1).log)
+
+capture-check: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(BUILD)/checks
+	status=0; \
+	$(call capture_run,SS) || status=1; \
+	$(call capture_run,FF) || status=1; \
+	exit $$status
