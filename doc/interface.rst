@@ -63,8 +63,10 @@ Port                   Dir  Width  Clock   Edge   Function
 ``apb_pslverr``        out  1      pclk    west   transfer refused
 ``scan_en``            in   1              south  scan shift enable
 ``scan_mode``          in   1              south  scan mode
-``scan_in``            in   16             south  scan chain inputs
-``scan_out``           out  16             south  scan chain outputs
+``scan_in[1:0]``       in   2      pclk    south  scan chain inputs (section 10)
+``scan_in[15:2]``      in   14     clk     south  scan chain inputs (section 10)
+``scan_out[1:0]``      out  2      pclk    south  scan chain outputs (section 10)
+``scan_out[15:2]``     out  14     clk     south  scan chain outputs (section 10)
 =====================  ===  =====  ======  =====  =========================================
 
 The north pins stand in the display pipeline's order, which the project
@@ -553,30 +555,101 @@ correct.
 10 Scan
 =======
 
-The scan ports are used only in test. In ``func`` mode ``scan_en`` and
-``scan_mode`` are held at 0, and in ``shift`` mode both are 1. The block
-has 16 chains, with ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i.
-Chains 0 and 1 hold the ``pclk`` registers and chains 2 to 15 the ``clk``
-registers. Every chain holds registers of one clock only, so no chain needs
-a lockup latch. The ASAP7 scan flop has only an inverted output, so a chain
-may invert the data that it shifts. Capture runs on the functional clocks.
+10.1 Chains
+-----------
 
-The longest chain sets the shift cycles of every pattern, and it must not
-exceed the mean length of the 16 chains by more than 5%. The chains of the
-final layout are given below, as the chain check measured them on the
+The scan ports are used only in test. The block has 16 chains, with
+``scan_in[i]`` and ``scan_out[i]`` the ends of chain i, and every chain
+holds registers of one clock only, so no chain needs a lockup latch. Each
+scan port is timed on its chain's clock in ``shift`` mode. The chains of
+the final layout are given below, as the chain check measured them on the
 layout that ``make eco`` built at commit 5e7f5fa.
 
-=========  ========  ==========
-Chains     Clock     Scan flops
-=========  ========  ==========
-0, 1       ``pclk``  409 each
-2          ``clk``   626
-3          ``clk``   621
-4          ``clk``   622
-5 to 15    ``clk``   626 each
-=========  ========  ==========
+=========  ========  ===================  =====================  ==========
+Chains     Clock     Inputs               Outputs                Scan flops
+=========  ========  ===================  =====================  ==========
+0, 1       ``pclk``  ``scan_in[1:0]``     ``scan_out[1:0]``      409 each
+2          ``clk``   ``scan_in[2]``       ``scan_out[2]``        626
+3          ``clk``   ``scan_in[3]``       ``scan_out[3]``        621
+4          ``clk``   ``scan_in[4]``       ``scan_out[4]``        622
+5 to 15    ``clk``   ``scan_in[15:5]``    ``scan_out[15:5]``     626 each
+=========  ========  ===================  =====================  ==========
 
-The 9,573 scan flops give a mean of 598.3, and the longest chain of 626 lies
-4.6% above it. The register copies made during layout join ``clk`` chains
-that are below their even share, so the ``clk`` lengths can move by a few
-flops from one layout to the next.
+The longest chain sets the shift cycles of every pattern, and it must not
+exceed the mean length of the 16 chains by more than 5%. The 9,573 scan
+flops give a mean of 598.3 and a limit of 628, and the longest chain of
+626 lies 4.6% above the mean. The register copies made during layout join
+``clk`` chains that are shorter than the ``clk`` flops divided by 14,
+rounded up, so the ``clk`` lengths can move by a few flops from one layout
+to the next. With the 818 ``pclk`` flops as they are, the rule holds up to
+9,100 ``clk`` flops, 345 more than the 8,755 of this layout.
+
+The two stages of each synchronizer follow each other in their chain, and
+no chain ends on a first stage. The two release registers of each reset
+synchronizer are reset asynchronously, have no scan flop and are on no
+chain.
+
+10.2 Modes
+----------
+
+The scan controls set the mode as given below. In both test modes the
+clocks run at the ``shift`` period given in the specification, section 3.
+
+===========  ============  =============  ===================================
+Mode         ``scan_en``   ``scan_mode``  Use
+===========  ============  =============  ===================================
+``func``     0             0              normal operation
+``shift``    1             1              load and unload of the chains
+capture      0             1              one capture edge between shifts
+===========  ============  =============  ===================================
+
+In both test modes ``scan_mode`` bypasses the reset synchronizers, so
+``rst_n`` and ``presetn`` reach the reset trees and the gating of
+``cam_ready``, ``mesh_ready`` and ``apb_pready`` directly. The chains have
+no asynchronous reset and shift whatever the resets do, but a low reset at
+a capture edge loads reset values into the control registers in place of
+their functional next state. ``rst_n`` and ``presetn`` must therefore be
+held high through shift and capture.
+
+10.3 Shift
+----------
+
+``clk`` and ``pclk`` are asynchronous, and every chain has one clock, so
+the two clocks need no phase relation while shifting. Every load and
+unload takes as many shift cycles as the longest chain (626) with both
+clocks running. The ``pclk`` chains are shifted for all 626 cycles, so they
+take 217 padding bits ahead of their data. The element next to the scan
+output is seen first, so the captured data of a ``pclk`` chain leave in the
+first 409 unload cycles, and the 217 that follow carry the padding of the
+next load.
+
+The scan flop has only an inverted output, so every element inverts. A bit
+shifted in reaches element p (counted from 0 at the scan input) inverted p
+times, and the captured state of element p of a chain of L elements
+reaches the scan output inverted L - p times. A chain of odd length
+therefore returns its input inverted. The lengths and the order move from
+one layout to the next, so the tester's expected data must be derived from
+the final netlist's chain order, which the hand-off carries as the chain
+order view.
+
+10.4 Capture and scan enable
+----------------------------
+
+A capture is one rising edge of each clock with ``scan_en`` at 0 and
+``scan_mode`` at 1, at the ``shift`` period. The capture check times this
+state on the final layout with the port budgets and exceptions of ``shift``
+mode. It also requires ``scan_en`` to reach every scan flop and every clock
+gate's test enable within half the ``shift`` period of a change at the
+port. ``scan_en`` must therefore change at least 5 ns before the next rising
+edge of either clock. Capture on the functional clocks is not timed. The
+figures below come from the capture check at commit 914ae22 on the layout
+of commit 5e7f5fa.
+
+=============================================  ===========  ===========
+Figure                                         SS           FF
+=============================================  ===========  ===========
+Worst setup slack                              5,918.9 ps   6,460.2 ps
+Worst hold slack                               32.5 ps      11.5 ps
+Latest ``scan_en`` arrival at a scan flop      1,236.1 ps   592.8 ps
+Latest ``scan_en`` arrival at a clock gate     1,084.6 ps   523.7 ps
+=============================================  ===========  ===========
