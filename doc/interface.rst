@@ -604,12 +604,13 @@ capture      0             1              one capture edge between shifts
 ===========  ============  =============  ===================================
 
 In both test modes ``scan_mode`` bypasses the reset synchronizers, so
-``rst_n`` and ``presetn`` reach the reset trees and the gating of
-``cam_ready``, ``mesh_ready`` and ``apb_pready`` directly. The chains have
-no asynchronous reset and shift whatever the resets do, but a low reset at
-a capture edge loads reset values into the control registers in place of
-their functional next state. ``rst_n`` and ``presetn`` must therefore be
-held high through shift and capture.
+``rst_n`` and ``presetn`` act at once. A low level holds ``cam_ready``,
+``mesh_ready`` or ``apb_pready`` low and blocks APB accesses, and at a
+capture edge it sets the first registers of its reset tree and, for
+``presetn``, clears the commit and clear requests. The chains have no
+asynchronous reset, so a reset does not disturb shifting. ``rst_n`` and
+``presetn`` must be held high through shift and capture, so that every
+register captures its functional next state.
 
 10.3 Shift
 ----------
