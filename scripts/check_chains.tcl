@@ -1,5 +1,5 @@
 # ============================================================================
-# check_chains.tcl   Scan chains by clock, order, length and end
+# check_chains.tcl   Scan chains, synchronizer pairs and scan port budgets
 # ============================================================================
 
 source [file join [file dirname [info script]] check_common.tcl]
@@ -17,12 +17,19 @@ proc exchange_nets {first second} {
   $second connect $first_net
 }
 
-# Element 10 of chain 0 (pclk) and element 10 of chain 15 (clk) exchange
-# scan inputs.
+# Element 10 of the first chain and element 10 of the last chain of another
+# clock exchange scan inputs.
 proc damage_chains {} {
   set block [ord::get_db_block]
-  exchange_nets [[$block findInst [lindex [dict get $::chains 0] 10]] findITerm SI] \
-    [[$block findInst [lindex [dict get $::chains 15] 10]] findITerm SI]
+  set first [lindex $::chain_clocks 0]
+  dict for {chain clock} $::chain_clocks {
+    if {$clock ne [dict get $::chain_clocks $first]} {
+      set last $chain
+    }
+  }
+  exchange_nets [[$block findInst [lindex [dict get $::chains $first] 10]] findITerm SI] \
+    [[$block findInst [lindex [dict get $::chains $last] 10]] findITerm SI]
+  puts "chains $first and $last exchange element 10"
 }
 
 # The receiving chain takes its first elements up to the cut and the
