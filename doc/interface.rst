@@ -630,8 +630,8 @@ times, and the captured state of element p of a chain of L elements
 reaches the scan output inverted L - p times. A chain of odd length
 therefore returns its input inverted. The lengths and the order move from
 one layout to the next, so the tester's expected data must be derived from
-the final netlist's chain order, which the hand-off carries as the chain
-order view.
+the final netlist's chain order, which the hand-off will carry as the
+chain order view.
 
 10.4 Capture and scan enable
 ----------------------------
