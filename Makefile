@@ -118,7 +118,8 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/settings.tcl fl
 .PHONY: stitch clone scan-check clock-skew
 
 # Stage whose netlist the scan shift simulation reads. SCAN_DAMAGE=reorder
-# or break simulates a copy with one chain damaged, which must fail.
+# or break simulates a copy with one chain damaged, which must fail. A clock
+# may follow (break:clk, say), and the first chain of that clock is damaged.
 SCAN_STAGE  ?= cts
 SCAN_DAMAGE ?=
 
@@ -149,7 +150,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/clone/$(DESIGN).odb flow/settings.tcl flow/
 scan-check: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" python3 scripts/scan_shift.py --netlist $< \
 		--chains $(BUILD)/$(SCAN_STAGE)/chains.txt --cells $(PLATFORM_DIR)/verilog/stdcell \
-		--out $(BUILD)/scan_shift$(if $(SCAN_DAMAGE),_$(SCAN_DAMAGE)) \
+		--out $(BUILD)/scan_shift$(if $(SCAN_DAMAGE),_$(subst :,_,$(SCAN_DAMAGE))) \
 		$(if $(SCAN_DAMAGE),--damage $(SCAN_DAMAGE))
 
 clock-skew: $(BUILD)/cts/$(DESIGN).odb
@@ -367,6 +368,7 @@ own-checks: $(BUILD)/final/$(DESIGN).odb
 			|| failed="$$failed $$check"; \
 	done; \
 	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
+	$(MAKE) capture-check || failed="$$failed capture-check"; \
 	$(MAKE) SCAN_STAGE=final scan-check || failed="$$failed scan-check"; \
 	$(MAKE) XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v xcheck || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed" >&2; exit 1; fi
@@ -388,3 +390,21 @@ XCHECK_RUN     := XCHECK_DIR=$(BUILD)/xcheck FOUR_STATE_SIM="$(FOUR_STATE_SIM)" 
 xcheck:
 	$(XCHECK_RUN)
 	$(if $(XCHECK_NETLIST),$(XCHECK_RUN) $(XCHECK_NETLIST))
+
+.PHONY: capture-check
+
+# Scan capture timing of the final layout, one corner a session.
+# CAPTURE_PERIOD (ps) replaces the shift period, to show a failing run.
+CAPTURE_PERIOD ?=
+
+# $(call capture_run,CORNER)
+capture_run = PTC_CAPTURE_CORNER=$(1) PTC_CAPTURE_PERIOD=$(CAPTURE_PERIOD) \
+	PTC_CAPTURE_LIBRARIES="$(call kit_libraries,$(1),$(ALL_VT)) $(ADDITIONAL_LIBS)" \
+	$(call run_router,scripts/check_capture.tcl,$(BUILD)/checks/capture_$(1).log)
+
+capture-check: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(BUILD)/checks
+	status=0; \
+	$(call capture_run,SS) || status=1; \
+	$(call capture_run,FF) || status=1; \
+	exit $$status
