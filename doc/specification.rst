@@ -661,6 +661,118 @@ at most 223 ps (25% of the period) for every internal stage of the geometry
 and filter pipeline. The SRAM read stage has 893 - 218 - 27 ps, less the
 derate, for the 8:1 word select and the tap registers.
 
+The SRAMs have a typical timing view only, which gives a setup and a hold
+requirement of 50 ps at every input pin for any slew. The macros' 10%
+derate scales their delays but not these requirements, so the checks at
+the address, data, write-enable and chip-enable pins carry a margin for the
+corner. The margin is the largest shift from TT of the setup or hold
+requirement of the kit's flops that the final netlist uses (SDFHx1 to
+SDFHx4 and DFFASRHQNx1, in LVT and RVT). Each flop is evaluated at three
+pairs of data and clock slews at each corner, the 10th percentile, median
+and 90th percentile of the slews at the macros' pins in the layout of run 7
+with sign-off's parasitics. The largest shifts are given below.
+
+=====  ======  =============  ====================================
+Check  Corner  Largest shift  Flop and slews
+=====  ======  =============  ====================================
+Setup  SS      +15.8 ps       SDFHx4 RVT, 90th percentile
+Setup  FF      -1.7 ps        SDFHx2 LVT, median
+Hold   SS      +11.4 ps       DFFASRHQNx1 RVT, 90th percentile
+Hold   FF      +1.9 ps        SDFHx4 LVT, 90th percentile
+=====  ======  =============  ====================================
+
+Sign-off reads one constraints file at SS, FF and TT, and the router times
+both corners of a mode from one reading of it. A margin for each corner
+would need the constraints to take the corner from the session and the
+router to read them once for each corner, so each check takes its larger
+margin at every corner instead, TT included: 16 ps for setup and 12 ps for
+hold. The constraints of both modes set them as clock uncertainty on the
+macros' clock pins (43 ps for setup and 20 ps for hold, in place of 27 and
+8 ps), which moves only the checks that the macros capture. In a timer
+session on the layout of run 7 with sign-off's parasitics, exactly the
+2,148 timed macro endpoints moved, for setup and hold at SS, FF and TT.
+The shifts are printed by::
+
+    python3 scripts/sram_margin.py --netlist build/ptc/final/ptc.v \
+        --point TT=16.7/33.1,SS=25.9/48.5,FF=12.1/25.3 \
+        --point TT=23.4/37.2,SS=37.2/52.8,FF=16.3/29.5 \
+        --point TT=98.3/80,SS=134.4/95.9,FF=82.3/72.6
+
+Each point gives the data and clock slews in ps at TT, SS and FF.
+
+7.7 Timing exceptions
+---------------------
+
+Every exception of the two modes is listed below with the endpoints that it
+reaches on the final layout built at commit dbf3732, counted in the router
+with sign-off's SS parasitics by ``scripts/exception_endpoints.tcl``
+(``PTC_EXCEPTION_MODE`` and ``PTC_EXCEPTION_SPEF`` set). Selected counts
+the endpoints of the paths that a path exception's ``-from`` and ``-to``
+pick. Changed counts the endpoints whose checks appear, vanish or move when
+the exception alone is taken out, which for case analysis is the only
+count. No exception reaches a path inside one clock, so none needs a proof.
+
+=====  =================================  ========  =======  ==============================================
+Mode   Exception                          Selected  Changed  Reason
+=====  =================================  ========  =======  ==============================================
+func   case 0 on ``scan_en``,                       535      functional mode (section 3): the scan flops
+       ``scan_mode``                                         take D, the clock gates follow their enables
+                                                             and the reset synchronizers are in use
+func   case 0 on ``scan_in``                        16       held low in functional mode, no budget
+func   max 893 ps to ``scan_out``         16        16       read by the tester only while shifting, no
+                                                             functional budget, bounded so that no output
+                                                             is unconstrained
+func   max 893 ps from ``rst_n``          6         6        reset assertion: both synchronizer stages,
+                                                             the trunk register, the mesh ready register,
+                                                             ``cam_ready`` and ``mesh_ready``
+func   no hold from ``rst_n``             6         0        no fixed phase to ``clk``
+func   max 5 ns from ``presetn``          705       705      reset assertion: both synchronizer stages,
+                                                             3 reset tree registers, 2 requests, 5 clear
+                                                             mask bits, 692 staged bits, ``apb_pready``
+func   no hold from ``presetn``           705       0        no fixed phase to ``pclk``
+func   max 893 ps, ``clk`` to ``pclk``    7         7        first stages of the synchronizers of the 5
+                                                             status bits and the 2 acknowledges
+func   no hold, ``clk`` to ``pclk``       7         7        asynchronous clocks
+func   max 893 ps, ``pclk`` to ``clk``    699       699      692 active registers and 5 status bits, which
+                                                             the synchronized commit and clear qualify, and
+                                                             first stages of the 2 request synchronizers
+func   no hold, ``pclk`` to ``clk``       699       699      asynchronous clocks
+shift  case 1 on ``scan_en``,                       18       shift mode (section 3): every scan flop takes
+       ``scan_mode``                                         its scan input, the clock gates are open and
+                                                             the reset synchronizers are bypassed
+shift  max 10 ns from ``rst_n``           6         6        held by the tester while shifting: both
+                                                             synchronizer stages, and through the bypass
+                                                             the trunk, the mesh ready register and the
+                                                             ready outputs
+shift  no hold from ``rst_n``             6         0        no fixed phase to ``clk``
+shift  max 10 ns from ``presetn``         705       705      held by the tester while shifting, the same
+                                                             endpoints as in functional mode
+shift  no hold from ``presetn``           705       0        no fixed phase to ``pclk``
+shift  max 10 ns, ``clk`` to ``pclk``     7         7        D inputs behind the crossings, which the scan
+                                                             flops do not take while shifting
+shift  no hold, ``clk`` to ``pclk``       7         7        asynchronous clocks
+shift  max 10 ns, ``pclk`` to ``clk``     699       699      as from ``clk`` to ``pclk``
+shift  no hold, ``pclk`` to ``clk``       699       699      asynchronous clocks
+=====  =================================  ========  =======  ==============================================
+
+The hold exceptions from ``rst_n`` and ``presetn`` remove no check, because
+the timer makes none from a port without an input delay. They stand beside
+the bounds, the form that sign-off asks of an asynchronous input. The scan
+outputs have no output delay and therefore no hold check, so they take no
+hold exception.
+
+Sign-off's figure ``excepted_endpoints`` is the sum of the selected counts
+over both modes, in which a bound and its hold exception count the same
+endpoints twice and case analysis counts nothing. Its figure
+``exceptions`` counts the lines above, case analysis included. The
+sign-off groups slack, electrical, exceptions, sdc and constrained, run on
+the same layout at commit dbf3732, gave 5,684 endpoints under 20
+exceptions, as the table sums, and passed. Run 7 recorded 5,704 endpoints
+under 21 exceptions. Since then the hold exception on ``scan_out`` (16
+endpoints) was removed, and in functional mode the two lines of each reset
+no longer end at the reset gate's scan bypass input, which ``scan_mode``
+closes (1 endpoint a line).
+
 8 Fixed-point study
 ===================
 
