@@ -235,3 +235,130 @@ no target was relaxed. Where it passed, the design was left as it was.
        ``reset_streams``. At 46b7eb3, 24,873 of 9,804,450 pixels off the
        image landed inside it.
      - fixed, study and runs pass
+
+3 Scan Chain Balance
+====================
+
+The scan chains were rebalanced after run 7 (two ``pclk`` chains and
+fourteen ``clk`` chains in place of one ``pclk`` chain of 818 flops). The
+change was read for faults against the specification and the interface by
+a reader who had no part in it and saw only those documents and the
+change. The reader ran nothing. Each finding below was then turned into a
+test, a run or a document change on the layout built at commit 5e7f5fa,
+which holds the new chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - The chain check's balance damage made one ``clk`` chain 85 flops
+       longer than another, so the spread rule within one clock failed it
+       too, and the damage could not show that the 5% rule works.
+     - medium
+     - The damage grows the longest chain to the 5% limit plus one, one
+       flop at a time from the longest other chains of its clock, and
+       keeps the spread within its bound.
+     - Chain check with damage ``balance``: chain 2 at 629 against the
+       limit of 628 gives exactly one fault. With the 5% rule taken out
+       of a scratch copy, the same damaged layout passed.
+     - fixed
+   * - R17
+     - The longest chain is 2 flops under the 5% limit, and the copy
+       stage, which adds 497 flops after stitching, decides where they go.
+     - low
+     - None needed. Copies join only chains of their own clock below
+       ceil(8,755 / 14) = 626 flops, so the rule holds up to 9,100
+       ``clk`` flops, 345 more than now. The stitch log now counts flops,
+       not synchronizer units.
+     - Chain check in every landing (placement) and on the final layout,
+       stitch log (589 or 590 flops a ``clk`` chain) against the final
+       chains (621 to 626).
+     - already handled
+   * - R18
+     - A synchronizer pair split between two strips would leave its first
+       stage inside one chain and its second in another, and only a chain
+       that ends on a first stage was caught.
+     - medium
+     - The chain check requires every first stage to be followed in its
+       chain by its own second stage.
+     - Chain check (9 pairs found) and damage ``sync``, which splits one
+       pair and gives one fault.
+     - fixed
+   * - R19
+     - The chains' clocks are kept by hand in the settings, the shift
+       constraints, the interface and the shift simulation. A scan port in
+       the wrong budget group would be timed as a crossing, loosely.
+     - medium
+     - The chain check times every scan port under the shift constraints
+       and requires the clock of its budget to be its chain's clock.
+     - Chain check on the placed, clock-tree and final layouts. Copies of
+       the shift constraints with ``scan_in[1]`` and ``scan_in[2]``, or
+       ``scan_out[0]`` and ``scan_out[15]``, exchanged gave 2 faults each.
+     - fixed
+   * - R20
+     - The interface gave no clock for the scan ports, no phase relation
+       of the clocks while shifting, and no shift length or padding of the
+       shorter chains.
+     - low
+     - Interface section 10 gives each chain's clock, ports and length,
+       626 shift cycles for every load and unload, and 217 padding bits
+       for the ``pclk`` chains.
+     - Document change, with the chain lengths of the final layout.
+     - fixed
+   * - R21
+     - The scan flop has only an inverted output, so a chain's inversion
+       follows its length, which moves from one layout to the next.
+     - low
+     - Interface section 10.3 states the inversion of each element, and
+       the tester's expected data are derived from the final netlist's
+       chain order, which the chain order view carries.
+     - Document change; chain order view of the hand-off.
+     - fixed
+   * - R22
+     - Capture (``scan_en`` 0, ``scan_mode`` 1) and the ``scan_en`` tree
+       were timed in neither mode, and the reset levels during test were
+       not stated.
+     - medium
+     - An own capture check times the capture state at the ``shift``
+       period at SS and FF and requires ``scan_en`` to settle within half
+       the period. Resets are held high through shift and capture.
+     - Capture check: setup +5,918.9 ps and hold +32.5 ps at SS, +11.5 ps
+       hold at FF, ``scan_en`` settled by 1,236.1 ps. With a 600 ps period
+       it fails at both corners.
+     - fixed; at-speed capture is not timed as a mode of its own
+   * - R23
+     - Stitching replaced nearly every scan hop, and neighbour hops are
+       those most at risk of hold misses.
+     - medium
+     - None needed. Hold repair runs after stitching and copying, with the
+       scan enable left free.
+     - Sign-off slack on the final layout: shift hold +31.7 ps at SS and
+       +11.5 ps at FF on ``clk`` hops, +52.1 and +14.8 ps on ``pclk``
+       hops, +147.8 and +53.2 ps at ``scan_out``.
+     - already handled
+   * - R24
+     - The shift simulation's break and reorder damages each hit a chain
+       of one clock only, with fixed chain numbers.
+     - low
+     - The damages take their chain from the chain clocks, and either
+       clock may be named.
+     - Scan shift simulation: break and reorder on chain 0 (``pclk``) and
+       chain 2 (``clk``) all four fail, the undamaged netlist passes
+       215,986 checks.
+     - fixed
+   * - R25
+     - Comments said the ``pclk`` chains take the westmost scan pins near
+       the APB registers and that every chain ends near its pins.
+     - low
+     - Comments follow the layout: the scan pins lie mid-south (x 119 to
+       187 um), the ``pclk`` registers in the north-west quarter, and the
+       ``pclk`` chain ends 138 to 141 um north of their pins.
+     - Positions read from the floorplan DEF.
+     - fixed

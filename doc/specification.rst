@@ -102,7 +102,11 @@ Clock      ``func``    ``shift``
 =========  ==========  ==========
 
 In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode
-both are 1. Capture runs on the functional clocks and is timed as ``func``.
+both are 1. A capture is one edge of each clock at the ``shift`` period with
+``scan_en`` at 0 and ``scan_mode`` at 1, and an own check times it (Barmouth-PTC
+Port Interface, section 10.4). ``scan_mode`` reaches only the two reset
+synchronizers, so a capture's register paths are those of ``func``, but
+capture at the functional periods is not timed as a mode of its own.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through a two-stage synchronizer of
