@@ -16,23 +16,51 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Macro clock pins
+# Macro clock buffers
 # ----------------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers. Their clock pins leave the clock for the build and
-# are fed from the register tree afterwards.
+# Left on clk, the SRAMs would get a tree of their own from the tree
+# builder, clocked well ahead of the registers. Each SRAM clock pin is
+# therefore driven by a buffer of its own, placed in the channel beside the
+# pin, before the tree is built, and the tree balances that buffer with the
+# register clock pins.
+#
+# An SRAM clocked with the registers needs hold buffers on most of its 266
+# inputs at FF. In a trial that way the repair at global routing added
+# about 1,700 hold buffers and then missed setup at SS by 42 ps. Each SRAM
+# buffer is therefore built behind spacer buffers of the same cell, which
+# are taken out again once the tree stands. The SRAM then leads the
+# registers by the spacers' delay, and the tree net that fed the first
+# spacer keeps the same load at the same place.
 set macros {}
+set spacers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    if {[clock_source $iterm] ne "clk"} {
-      error "macro [$inst getName] is not clocked from clk"
-    }
-    lappend macros $inst
-    $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {[clock_source $iterm] ne "clk"} {
+    error "macro [$inst getName] is not clocked from clk"
+  }
+  lappend macros $inst
+  set pin_box [$iterm getBBox]
+  set outline [$inst getBBox]
+  if {abs([$pin_box xCenter] - [$outline xMin]) < abs([$pin_box xCenter] - [$outline xMax])} {
+    set x [expr {double([$outline xMin]) / $dbu - $macro_halo - 1.0}]
+  } else {
+    set x [expr {double([$outline xMax]) / $dbu + $macro_halo + 1.0}]
+  }
+  set location [list $x [expr {double([$pin_box yCenter]) / $dbu}]]
+  set load [get_pins [$inst getName]/clk]
+  set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $load -location $location \
+    -buffer_name macro_clock -net_name macro_clock]
+  for {set index 0} {$index < $macro_clock_spacers} {incr index} {
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [get_name $buffer]/A] \
+      -location $location -buffer_name macro_clock_spacer -net_name macro_clock_spacer]
+    lappend spacers [get_name $buffer]
   }
 }
+puts "[llength $macros] SRAM clock buffers, [llength $spacers] spacers"
 
 # ----------------------------------------------------------------------------
 # Port register branch
@@ -60,116 +88,19 @@ insert_buffer -buffer_cell $clock_buffer -load_pins $port_clock_pins \
 # and the port branch.
 clock_tree_synthesis -no_gate_clones -apply_ndr none -max_skew $clock_max_skew
 
-# ----------------------------------------------------------------------------
-# Macro clock leaves
-# ----------------------------------------------------------------------------
-
-# Nets reached from the clock port through buffers alone, the port branch
-# left out
-set ungated [dict create]
-set pending [list [$block findNet clk]]
-while {[llength $pending] > 0} {
-  set net     [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  dict set ungated [$net getName] $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-        && ![string match port_clock* [$inst getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && ![dict exists $ungated [$output getName]]} {
-        lappend pending $output
-      }
+# Spacers out, each SRAM buffer on the net that fed its chain
+foreach name $spacers {
+  set spacer [$block findInst $name]
+  set input  [[$spacer findITerm A] getNet]
+  set output [[$spacer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $spacer} {
+      $iterm disconnect
+      $iterm connect $input
     }
   }
-}
-
-# Leaf buffers of the ungated tree, which drive register clock pins
-set leaves {}
-dict for {name net} $ungated {
-  set registers 0
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop [$iterm getInst]]} {
-      incr registers
-    }
-  }
-  if {$registers > 0 && $driver ne "NULL"} {
-    lappend leaves $driver
-  }
-}
-
-# Each macro gets a buffer of its own beside the nearest leaf buffer, fed
-# from the same net, because its 25 fF clock pin would slow a shared leaf.
-# The buffer stands beside the leaf, so that the wire to the macro loads
-# only the macro's own buffer.
-foreach inst $macros {
-  set iterm [$inst findITerm clk]
-  set box   [$iterm getBBox]
-  set best  "NULL"
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "no leaf of the clk tree for [$inst getName]"
-  }
-  $iterm connect [[$best findITerm A] getNet]
-  insert_buffer -buffer_cell [[$best getMaster] getName] \
-    -load_pins [get_pins [$inst getName]/clk] \
-    -location [list [expr {double([lindex [$best getLocation] 0]) / $dbu}] \
-                    [expr {double([lindex [$best getLocation] 1]) / $dbu}]] \
-    -buffer_name macro_clock -net_name macro_clock
-  puts [format "  %-62s from %s, %.1f um" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
-}
-
-# A macro clocked after the registers' mean needs hold buffers on most of
-# its 266 inputs. Its buffer moves up the tree a level at a time, at most
-# twice, while the macro's clock still comes after that mean.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-proc clock_arrival {pin} {
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-}
-
-estimate_parasitics -placement
-set register_arrivals {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    lappend register_arrivals [clock_arrival $pin]
-  }
-}
-set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-puts [format "mean register arrival %.1f ps" $mean_arrival]
-
-foreach inst $macros {
-  set pin [get_pins [$inst getName]/clk]
-  set buffer [net_driver [[$inst findITerm clk] getNet]]
-  for {set level 0} {$level < 2} {incr level} {
-    set late   [expr {[clock_arrival $pin] - $mean_arrival}]
-    set driver [net_driver [[$buffer findITerm A] getNet]]
-    if {$late <= 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
-        || ![dict exists $ungated [[[$driver findITerm A] getNet] getName]]} {
-      break
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    estimate_parasitics -placement
-  }
-  puts [format "  %-62s %+6.1f ps from the mean" [$inst getName] [expr {[clock_arrival $pin] - $mean_arrival}]]
+  odb::dbInst_destroy $spacer
+  odb::dbNet_destroy $output
 }
 
 # ----------------------------------------------------------------------------
@@ -232,6 +163,28 @@ report_tns -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SRAM clock arrivals against the register mean, midway between early and
+# late arrival
+proc clock_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+set register_arrivals {}
+set macro_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_arrivals [clock_arrival $pin]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "clk registers: mean arrival %.1f ps, %.1f to %.1f ps" $mean_arrival \
+  [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+foreach pin $macro_pins {
+  puts [format "  %-62s %+6.1f ps from the mean" [get_full_name $pin] [expr {[clock_arrival $pin] - $mean_arrival}]]
+}
 
 # ----------------------------------------------------------------------------
 # Trunk rule

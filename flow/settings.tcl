@@ -285,6 +285,12 @@ set never_cloned {
 # ungated branch of the core clock tree.
 set port_register_ports {px_in_* px_out_* cam_* mesh_*}
 
+# Spacers that each SRAM clock buffer is built behind and then loses. One
+# puts the SRAMs about 20 ps ahead of the mean register arrival at SS and
+# 12 ps at FF, two about 37 and 19 ps, which takes the whole tree past the
+# skew bound at SS.
+set macro_clock_spacers 1
+
 set clock_buffer        BUFx10_ASAP7_75t_R
 set clock_max_skew      30
 set hold_margin         20
