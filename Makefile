@@ -155,9 +155,21 @@ scan-check: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v
 		--out $(BUILD)/scan_shift$(if $(SCAN_DAMAGE),_$(SCAN_DAMAGE)) \
 		$(if $(SCAN_DAMAGE),--damage $(SCAN_DAMAGE))
 
-clock-skew: $(BUILD)/cts/$(DESIGN).odb
+# Stage and corners of the clock skew check. A routed stage is extracted,
+# unless SKEW_PARASITICS names a folder with SS.spef and FF.spef.
+SKEW_STAGE       ?= cts
+SKEW_CORNERS     ?= SS FF
+SKEW_PARASITICS  ?=
+
+clock-skew: $(BUILD)/$(SKEW_STAGE)/$(DESIGN).odb
 	mkdir -p $(BUILD)/checks
-	PTC_CHECK_STAGE=cts $(call run_router,scripts/clock_skew.tcl,$(BUILD)/checks/clock_skew.log)
+	failed=""; \
+	for corner in $(SKEW_CORNERS); do \
+		PTC_CHECK_STAGE=$(SKEW_STAGE) PTC_SKEW_CORNER=$$corner PTC_SKEW_PARASITICS=$(SKEW_PARASITICS) \
+			$(call run_router,scripts/clock_skew.tcl,$(BUILD)/checks/clock_skew_$(SKEW_STAGE)_$$corner.log) \
+			|| failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock skew fails at:$$failed" >&2; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Routing and finishing
@@ -361,7 +373,7 @@ own-checks: $(BUILD)/final/$(DESIGN).odb
 			$(call run_router,scripts/check_$$check.tcl,$(BUILD)/checks/final_$$check.log) \
 			|| failed="$$failed $$check"; \
 	done; \
-	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
+	$(MAKE) SKEW_STAGE=final clock-skew || failed="$$failed clock-skew"; \
 	$(MAKE) SCAN_STAGE=final scan-check || failed="$$failed scan-check"; \
 	$(MAKE) XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v xcheck || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed" >&2; exit 1; fi
