@@ -646,10 +646,41 @@ halved (M5 1.35 um, M6 2.7 um, M7 and M8 5.4 um, M9 10.8 um).
 ----------
 
 ``clk`` enters at the north centre and drives one tree for the registers
-and the SRAM clock pins, with its trunk on M5 to M7. The port registers
-share one ungated branch, so that they meet the port skew limit. ``pclk``
-has a small tree in the north-west. Integrated clock gates (ICGx1) gate the
-register groups that load rarely, with ``scan_en`` as their test enable.
+and the SRAM clock pins, with its trunk on M5 to M7. Each SRAM clock pin is
+driven by a buffer of its own in the channel beside the pin, and the tree
+balances that buffer with the register clock pins. The buffer is built
+behind a spacer buffer, which is removed once the tree stands, so every
+SRAM leads the mean register arrival by one buffer delay, about 20 ps at SS
+and 12 ps at FF in the final layout of commit a3bfc61. The lead eases the
+50 ps hold time of the SRAM inputs. The port registers share one ungated
+branch, so that they meet the port skew limit. ``pclk`` has a small tree in
+the north-west. Integrated clock gates (ICGx1) gate the register groups
+that load rarely, with ``scan_en`` as their test enable.
+
+The skew of ``clk`` is the spread of its clock arrival, taken midway
+between early and late arrival, over all its register and SRAM clock pins.
+It must not exceed 5% of the period (44.7 ps) at SS or at FF. A path loses
+the skew between its two clock pins from its setup slack when the capture
+pin is the earlier one, and from its hold slack when it is the later one.
+The budget of section 7.6 has no share for skew, so skew is given the same
+share of the period as the derate. The budget of a stage whose capture pin
+leads by the whole bound is given below.
+
+=====================================  ==============
+Item                                   SS
+=====================================  ==============
+Period                                 893 ps
+Setup uncertainty                      27 ps
+Derate, 5% of the period               about 45 ps
+Clock-to-output and setup              about 70 ps
+Skew, the whole bound                  44.7 ps
+Logic                                  about 705 ps
+=====================================  ==============
+
+At FF skew costs hold only. A register that feeds another directly has a
+clock-to-output of about 26 ps (SDFHx1 in LVT, early), a hold time of up
+to 5 ps and 8 ps of hold uncertainty, which leaves about 13 ps. Where the
+skew between two such registers is larger, the hold repair pads the path.
 
 7.6 Timing budget
 -----------------
