@@ -226,52 +226,94 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # Hand-off views
 # --------------------------------------------------------------------------
 
+.PHONY: views-commit
+
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(BUILD)/views_run
 FINAL     := $(BUILD)/final/$(DESIGN)
+
+# Views kept under version control in views/, which the sign-off run holds
+# equal to the ones just built. The GDS, the netlist and the parasitics are
+# only built.
+KEPT_VIEWS   := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc \
+	$(DESIGN)_shift.sdc pin_order.txt scan_chains.txt
+LAYOUT_VIEWS := $(addprefix $(VIEWS_DIR)/,$(DESIGN).spef $(DESIGN).lef $(DESIGN).v pin_order.txt \
+	scan_chains.txt)
+VIEW_MODES   := func shift
+VIEW_CORNERS := SS FF
+
+TIMER := sta -no_splash -exit
 
 # Each corner's session reads only that corner's libraries, in every
 # threshold voltage that the router may have used.
 VIEW_LIBRARIES_SS := $(call kit_libraries,SS,$(ALL_VT)) $(ADDITIONAL_LIBS)
 VIEW_LIBRARIES_FF := $(call kit_libraries,FF,$(ALL_VT)) $(ADDITIONAL_LIBS)
 
-MODEL_SDC    := $(VIEWS_RUN)/func_model.sdc
-VIEW_SESSION  = PTC_VIEWS=$(VIEWS_DIR) PTC_VIEW_SDC=$(MODEL_SDC)
-SLOW_VIEWS   := $(addprefix $(VIEWS_DIR)/,$(DESIGN)_ss.lib $(DESIGN).spef $(DESIGN).lef \
-	$(DESIGN).v pin_order.txt)
+views: $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS) $(DESIGN).gds)
 
-views: $(SLOW_VIEWS) $(addprefix $(VIEWS_DIR)/$(DESIGN),_ff.lib .gds _func.sdc _shift.sdc)
+$(LAYOUT_VIEWS) &: $(FINAL).odb flow/settings.tcl flow/views.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN)
+	PTC_VIEW_STEP=layout PTC_VIEW_CORNER=SS PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_SS)" \
+		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef PTC_VIEWS=$(VIEWS_DIR) \
+		$(call run_router,flow/views.tcl,$(VIEWS_RUN)/layout.log)
 
-# The timing models are written from the functional constraints without
-# their driving cells, so that no arc counts the clock port's driver. A
-# driving cell that the line filter cannot remove stops the build.
-$(MODEL_SDC): $(FUNC_SDC)
-	mkdir -p $(@D)
+# The register at the mean clock arrival is found by the timer that sign-off
+# uses, in one session for each mode and corner as sign-off times them. The
+# sign-off procedures take another branch in the router and pick other
+# registers there. The four sessions run side by side, one thread each.
+REFERENCES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(VIEWS_RUN)/references_$(mode)_$(corner).txt))
+
+$(REFERENCES) &: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef flow/handoff_sdc.tcl \
+		$(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES)))
+	status=0; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+		PTC_SDC_STEP=resolve PTC_SDC_SOURCE=constraints/$(mode).sdc PTC_TOP=$(DESIGN) \
+		PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_$(corner))" PTC_VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+		PTC_SDC_REFERENCES=$(VIEWS_RUN)/references_$(mode)_$(corner).txt \
+		$(TIMER) flow/handoff_sdc.tcl > $(VIEWS_RUN)/references_$(mode)_$(corner).log 2>&1 &)) \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "a reference session failed: see $(VIEWS_RUN)" >&2; \
+		rm -f $(REFERENCES); fi; \
+	exit $$status
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(REFERENCES) flow/handoff_sdc.tcl
+	PTC_SDC_STEP=assemble PTC_SDC_SOURCE=$< PTC_TOP=$(DESIGN) PTC_SDC_OUTPUT=$@ \
+		PTC_SDC_REFERENCES_SS=$(VIEWS_RUN)/references_$*_SS.txt \
+		PTC_SDC_REFERENCES_FF=$(VIEWS_RUN)/references_$*_FF.txt \
+		tclsh flow/handoff_sdc.tcl
+
+# The timing models are written from the hand-off constraints of func mode
+# without their driving cells, so that no arc counts the clock port's
+# driver. A driving cell that the line filter cannot remove stops the build.
+MODEL_SDC := $(VIEWS_RUN)/func_model.sdc
+
+$(MODEL_SDC): $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	if grep -n 'set_driving_cell.*\\$$' $<; then \
 		echo "$<: set_driving_cell continues over lines" >&2; exit 1; fi
 	sed '/^set_driving_cell /d' $< > $@
 	if grep -n 'set_driving_cell' $@; then \
 		echo "$@: a driving cell is left in the model constraints" >&2; exit 1; fi
 
-$(SLOW_VIEWS) &: $(FINAL).odb $(MODEL_SDC) flow/settings.tcl flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	PTC_VIEW_CORNER=SS PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_SS)" \
-		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SESSION) \
-		$(call run_router,flow/views.tcl,$(VIEWS_RUN)/views_ss.log)
+view_corner = $(if $(filter ss,$(1)),SS,FF)
 
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(FINAL).odb $(MODEL_SDC) flow/settings.tcl flow/views.tcl
-	mkdir -p $(@D)
-	PTC_VIEW_CORNER=FF PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_FF)" \
-		PTC_VIEW_SPEF=$(VIEWS_RUN)/$(DESIGN)_ff.spef $(VIEW_SESSION) \
-		$(call run_router,flow/views.tcl,$(VIEWS_RUN)/views_ff.log)
+$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: \
+		$(FINAL).odb $(VIEWS_DIR)/$(DESIGN).spef $(MODEL_SDC) flow/settings.tcl flow/views.tcl
+	PTC_VIEW_STEP=model PTC_VIEW_CORNER=$(call view_corner,$*) \
+		PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_$(call view_corner,$*))" \
+		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef PTC_VIEWS=$(VIEWS_DIR) PTC_VIEW_SDC=$(MODEL_SDC) \
+		$(call run_router,flow/views.tcl,$(VIEWS_RUN)/model_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# After the last layout run, the views just built replace the committed
+# ones: make views-commit, then commit views/.
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/
 
 # --------------------------------------------------------------------------
 # Checks
