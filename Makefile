@@ -226,7 +226,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # Hand-off views
 # --------------------------------------------------------------------------
 
-.PHONY: views-commit
+.PHONY: views-commit readback
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(BUILD)/views_run
@@ -314,6 +314,56 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
 views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/
+
+# --------------------------------------------------------------------------
+# Read-back of the hand-off views
+# --------------------------------------------------------------------------
+
+# Views read back as an integrator reads them: the abstract in the router,
+# and the constraints and timing models in the timer, one corner a session.
+# READBACK_VIEWS can name a damaged copy, which must fail.
+READBACK_VIEWS ?= $(VIEWS_DIR)
+READBACK_DIR   := $(BUILD)/readback
+
+# A model arc may be optimistic against the flat timing by at most
+# READBACK_TOLERANCE, about what the router's and the timer's delay
+# calculation differ by on one path, and pessimistic by at most
+# READBACK_PESSIMISM, 2% of the core clock period, in ps. The top derates
+# the block's cell by READBACK_TOP_DERATES, early and late, as its own.
+READBACK_TOLERANCE  := 1.0
+READBACK_PESSIMISM  := 18.0
+READBACK_TOP_DERATES := 0.95 1.05
+
+READBACK_SESSION = PTC_TOP=$(DESIGN) PTC_READBACK_VIEWS=$(READBACK_VIEWS) PTC_READBACK_OUT=$(READBACK_DIR)
+
+# $(call readback_timer,STEP,CORNER,LOG,MORE_SETTINGS)
+readback_timer = PTC_READBACK_STEP=$(1) PTC_READBACK_CORNER=$(2) \
+	PTC_READBACK_LIBRARIES="$(VIEW_LIBRARIES_$(2))" $(READBACK_SESSION) $(4) \
+	$(TIMER) scripts/readback_timing.tcl > $(READBACK_DIR)/$(3).log 2>&1
+
+readback: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views)
+	rm -rf $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR)
+	failed=""; \
+	PTC_READBACK_VIEWS=$(READBACK_VIEWS) \
+		$(call run_router,scripts/readback_lef.tcl,$(READBACK_DIR)/lef.log) || failed="$$failed lef"; \
+	for constraints in own handoff; do \
+		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+			$(call readback_timer,slack,$(corner),slack_$(mode)_$${constraints}_$(corner), \
+				PTC_READBACK_MODE=$(mode) PTC_READBACK_SDC=$$constraints \
+				PTC_READBACK_OWN_SDC=constraints/$(mode).sdc) & )) \
+		wait; \
+	done; \
+	PTC_READBACK_STEP=compare PTC_READBACK_MODES="$(VIEW_MODES)" PTC_READBACK_CORNERS="$(VIEW_CORNERS)" \
+		$(READBACK_SESSION) tclsh scripts/readback_timing.tcl || failed="$$failed slack"; \
+	$(foreach corner,$(VIEW_CORNERS),$(call readback_timer,flat,$(corner),flat_$(corner)) & ) \
+	wait; \
+	$(foreach corner,$(VIEW_CORNERS), \
+		$(call readback_timer,model,$(corner),model_$(corner),PTC_READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+			PTC_READBACK_PESSIMISM=$(READBACK_PESSIMISM) PTC_READBACK_TOP_DERATES="$(READBACK_TOP_DERATES)") \
+			|| failed="$$failed model_$(corner)"; \
+		tail -3 $(READBACK_DIR)/model_$(corner).log; ) \
+	if [ -n "$$failed" ]; then echo "failed read-back:$$failed" >&2; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Checks
