@@ -321,9 +321,10 @@ views-commit: views
 
 # Views read back as an integrator reads them: the abstract in the router,
 # and the constraints and timing models in the timer, one corner a session.
-# READBACK_VIEWS can name a damaged copy, which must fail.
+# READBACK_VIEWS can name a damaged copy, which must fail, with its own
+# READBACK_DIR.
 READBACK_VIEWS ?= $(VIEWS_DIR)
-READBACK_DIR   := $(BUILD)/readback
+READBACK_DIR   ?= $(BUILD)/readback
 
 # A model arc may be optimistic against the flat timing by at most
 # READBACK_TOLERANCE, about what the router's and the timer's delay
