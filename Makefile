@@ -437,11 +437,13 @@ SIGNOFF_CORES ?= 8
 FINAL_CHECKS := $(CI_CHECKS) stages vt fanout
 
 # The whole sign-off run and every own check run, and the target fails at
-# the end if any of them failed. The run's figures are written to
+# the end if any of them failed. The views are built first, since the run
+# holds the committed ones equal to them. The run's figures are written to
 # runs/signoff.csv, which is committed after a run that moves them.
 signoff:
 	$(MAKE) eco
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -1,0 +1,165 @@
+# ==========================================================================
+# ptc_func.sdc   Hand-off constraints of ptc, func mode
+# ==========================================================================
+# Written by flow/handoff_sdc.tcl from constraints/func.sdc and the
+# final layout.
+
+# The layout is final, so its clocks are propagated.
+set ::clock_tree_built 1
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+create_clock -name clk  -period  893 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+# Timing after the clock tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Functional mode holds the scan controls low, so the scan flops take their
+# data inputs and the reset synchronizers stay in the reset paths.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# --------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Derates
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the registers, which the
+# sign-off procedures find once the clock tree is built.
+# Registers at the mean clock arrival of the final layout, by corner. The
+# corner is the one of the kit's Liberty in the session, whose library
+# names carry it.
+set ptc_corners {}
+foreach ptc_corner {SS FF} {
+    if {[llength [get_libs -quiet *_${ptc_corner}_*]] > 0} {
+        lappend ptc_corners $ptc_corner
+    }
+}
+if {[llength $ptc_corners] != 1} {
+    error "ptc_func.sdc: read the Liberty of one corner of SS or FF, not '$ptc_corners'"
+}
+set ptc_reference [dict get {
+    SS {
+        clk {u_blend.colour_delay[2][18]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[263]$_DFF_P_/CLK}
+    }
+    FF {
+        clk {u_ring.left_parity_q[1]$_DFF_P__clone29/CLK}
+        pclk {u_apb_regs.staged_flat[1]$_DFF_P_/CLK}
+    }
+} [lindex $ptc_corners 0]]
+set core [list -clock clk -reference_pin [get_pins [dict get $ptc_reference clk]]]
+set apb  [list -clock pclk -reference_pin [get_pins [dict get $ptc_reference pclk]]]
+
+# Rendered input
+set rendered_in [get_ports px_in_*]
+set_input_delay {*}$core -max 360 $rendered_in
+set_input_delay {*}$core -min   0 $rendered_in
+
+# Composited output
+set composited_out [get_ports px_out_*]
+set_output_delay {*}$core -max 360 $composited_out
+set_output_delay {*}$core -min   0 $composited_out
+
+# Camera rows
+set camera_in  [get_ports {cam_data cam_sof cam_valid}]
+set camera_out [get_ports cam_ready]
+set_input_delay  {*}$core -max 400 $camera_in
+set_input_delay  {*}$core -min   0 $camera_in
+set_output_delay {*}$core -max 400 $camera_out
+set_output_delay {*}$core -min   0 $camera_out
+
+# Depth mesh
+set mesh_in  [get_ports {mesh_data mesh_sof mesh_valid}]
+set mesh_out [get_ports mesh_ready]
+set_input_delay  {*}$core -max 400 $mesh_in
+set_input_delay  {*}$core -min   0 $mesh_in
+set_output_delay {*}$core -max 400 $mesh_out
+set_output_delay {*}$core -min   0 $mesh_out
+
+# APB
+set apb_in  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]
+set apb_out [get_ports {apb_prdata apb_pready apb_pslverr}]
+set_input_delay  {*}$apb -max 2500 $apb_in
+set_input_delay  {*}$apb -min    0 $apb_in
+set_output_delay {*}$apb -max 2500 $apb_out
+set_output_delay {*}$apb -min    0 $apb_out
+
+# --------------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------------
+
+# Functional mode holds the scan inputs low, and the specification gives
+# them no functional budget.
+set_case_analysis 0 [get_ports scan_in]
+# The scan outputs follow the last flop of each chain, which the tester
+# reads only while shifting, and the specification gives them no functional
+# budget. They are bounded as asynchronous outputs.
+set_max_delay -ignore_clock_latency 893 -to [get_ports scan_out]
+# The same outputs carry no hold requirement in functional mode.
+set_false_path -hold -to [get_ports scan_out]
+
+# --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+
+# rst_n is asynchronous. It clears its synchronizer, and the timer also
+# follows it through the scan bypass to the ready outputs, so its delay is
+# bounded to one core clock period.
+set_max_delay -ignore_clock_latency 893 -from [get_ports rst_n]
+# rst_n has no fixed phase to clk, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn is asynchronous. It clears its synchronizer, and the timer also
+# follows it through the scan bypass to apb_pready, so its delay is bounded
+# to one APB clock period.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
+# presetn has no fixed phase to pclk, so it has no hold check.
+set_false_path -hold -from [get_ports presetn]
+
+# --------------------------------------------------------------------------
+# Clock domain crossings
+# --------------------------------------------------------------------------
+
+# clk and pclk are asynchronous. Every crossing from clk ends at a
+# synchronizer or at a register that a synchronized handshake qualifies, so
+# its delay is bounded to one core clock period.
+set_max_delay -ignore_clock_latency 893 -from [get_clocks clk] -to [get_clocks pclk]
+# Crossings from clk have no fixed phase, so they have no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Crossings from pclk, such as the staged register set that the commit
+# copies, are bounded alike to one core clock period.
+set_max_delay -ignore_clock_latency 893 -from [get_clocks pclk] -to [get_clocks clk]
+# Crossings from pclk have no fixed phase, so they have no hold check.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
