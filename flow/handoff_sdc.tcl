@@ -2,12 +2,6 @@
 # handoff_sdc.tcl   Hand-off constraints with their reference registers
 # ============================================================================
 
-# The port budgets count from the register at the mean clock arrival, which
-# the sign-off procedures pick in the constraints. The timer of sign-off
-# picks it, in a session of one mode and one corner on the final netlist and
-# parasitics, and the step "assemble" writes it into a copy of the
-# constraints that sources no outside file.
-
 proc env_value {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name must be given"
@@ -38,6 +32,10 @@ if {[regexp -all {at_mean_arrival} $source_text] != [regexp -all $call_pattern $
 # Reference registers at one corner
 # ----------------------------------------------------------------------------
 
+# The sign-off procedures pick the registers themselves, in the timer that
+# sign-off uses and with one mode and one corner loaded, as sign-off times
+# the block. They are called again once the constraints are read, which
+# gives the same registers, since the input delays do not move the clock.
 if {$step eq "resolve"} {
   foreach library [env_value PTC_VIEW_LIBRARIES] {
     read_liberty $library
