@@ -17,30 +17,55 @@ block ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` and two ``fakeram_256x64`` SRAM macros inside, and the
 SoC places one instance per eye. The display pipeline takes the block as a
 hard macro. ``make views`` writes its views from the final layout into
-``build/ptc/views/``.
+``build/ptc/views/``, and the views that are small enough are also kept in
+``views/`` under version control.
 
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
+The figures in these notes come from the baseline layout, the build of
+commit 28ed5e3, which is the layout of run 7. Each names the run that made
+it, from the runs below.
+
+=========  ==================================================================
+Run        Command, on the baseline layout
+=========  ==================================================================
+views      ``make views`` and ``make readback``, at commit b24d394
+power      ``signoff run signoff/ptc.toml --only power,ir -j 4``, at 28ed5e3
+slack      ``signoff run signoff/ptc.toml --only slack -j 4``, at 28ed5e3
+run 7      the whole sign-off run of the run records
+=========  ==================================================================
+
 2 Views
 =======
 
-The views are listed below. Every one but the constraints is written from
-the final layout.
+The views are listed below. All are written from the final layout, and
+those marked kept are also committed in ``views/``. The sign-off run holds
+the kept copies equal to the ones just built, and ``make signoff`` builds
+the views ahead of it. Each kept file names the script that wrote it in its
+first lines. Every view reads without the project's tools or the sign-off
+command.
 
-=====================  ========================================================
-File                   Contents
-=====================  ========================================================
-``ptc.gds``            layout in GDSII, with the kit's cells merged
-``ptc.lef``            abstract: outline, pins and obstructions
-``ptc.v``              netlist of every cell that has a timing view
-``ptc_ss.lib``         timing model of ``func`` mode at SS (0.63 V, 100 C)
-``ptc_ff.lib``         timing model of ``func`` mode at FF (0.77 V, 0 C)
-``ptc.spef``           parasitics extracted from the final layout
-``ptc_func.sdc``       constraints of ``func`` mode, as signed off
-``ptc_shift.sdc``      constraints of scan ``shift`` mode, as signed off
-``pin_order.txt``      signal pins by edge, in order, with layer and position
-=====================  ========================================================
+=====================  ====  ========================================================
+File                   Kept  Contents
+=====================  ====  ========================================================
+``ptc.gds``                  layout in GDSII, with the kit's cells merged
+``ptc.lef``            yes   abstract: outline, pins and obstructions
+``ptc.v``                    netlist of every cell that has a timing view
+``ptc_ss.lib``         yes   timing model of ``func`` mode at SS (0.63 V, 100 C)
+``ptc_ff.lib``         yes   timing model of ``func`` mode at FF (0.77 V, 0 C)
+``ptc.spef``                 parasitics extracted from the final layout
+``ptc_func.sdc``       yes   constraints of ``func`` mode, with their reference
+                             registers
+``ptc_shift.sdc``      yes   constraints of scan ``shift`` mode, with their
+                             reference registers
+``pin_order.txt``      yes   signal pins by edge, in order, with layer and position
+``scan_chains.txt``    yes   scan chains, and their flops in shift order
+=====================  ====  ========================================================
+
+Two builds of the views from the baseline layout were equal byte for byte
+(run views). After the last layout run ``make views-commit`` copies the
+views just built into ``views/``.
 
 2.1 Layout and abstract
 -----------------------
@@ -59,7 +84,7 @@ Each model describes ``ptc`` as one cell, in the library ``ptc_ss`` or
 extracted parasitics and propagated clocks, in a session that has read
 only that corner's libraries. With a second corner loaded, the fast model
 would take the slow clock-to-output delays and hide hold misses at the
-top. The constraints are those of ``func`` mode less their
+top. The constraints are those of ``ptc_func.sdc`` less their
 ``set_driving_cell`` lines, so that no arc counts the driver of the clock
 port.
 
@@ -83,9 +108,13 @@ data bits above the widest register) have no arcs. The model writer leaves
 out exceptions given with ``-to`` or ``-through``, so ``scan_out`` can carry
 clock-to-output arcs although ``func`` mode does not time it.
 
-The delays include the block's own derates of 5% on cells and nets, and
-10% on the SRAM macros, whose Liberty is a typical view only. The port
-arcs pass through no SRAM.
+The setup and hold arcs include the block's own derates of 5% on cells
+and nets. The delay arcs (clock-to-output, the reset arcs and the clock
+tree path arcs) do not: the read-back found them 5% short of the flat
+timing, early and late, until the timer derated the ``ptc`` cell by 5%
+(section 9). The top must therefore derate the ``ptc`` cell as it derates
+its own cells. The port arcs pass through no SRAM, so the 10% derate of
+the SRAMs' typical views does not enter them.
 
 2.3 Netlist and parasitics
 --------------------------
@@ -99,11 +128,50 @@ has one set, so it serves both corners.
 2.4 Constraints
 ---------------
 
-The two SDC files are the block's own constraints of each mode. They read
-the port budget procedures of the sign-off command (``sdc.tcl``), which
-find the register that stands at the mean clock arrival once
-``::clock_tree_built`` is set to 1. With the netlist and the SPEF they
-time the block alone as sign-off timed it.
+The block's own constraints count the port budgets from the register that
+stands at the mean clock arrival, which a procedure of the sign-off command
+finds once the clock tree is built. The hand-off copies need neither. Each
+is the block's constraint file of its mode as it stands, with its banner
+replaced, ``::clock_tree_built`` set to 1 and each call of the procedure
+replaced by the clock and the reference register that the procedure
+returned. These registers were found in OpenROAD's timer (``sta``), which
+sign-off also uses, with the kit's Liberty, ``ptc.v`` and ``ptc.spef``,
+one session for each mode and corner, as sign-off times the block. The
+router takes another branch of the procedure and picks other registers.
+
+The reference register differs by corner and by mode. The registers are
+given below (run views), and the reference is the ``CLK`` pin of each.
+Each file holds the registers of SS and FF and takes those of the corner
+whose kit Liberty the session has read, since the library names carry the
+corner. With the Liberty of both corners, or of neither, it stops with an
+error, so a top that loads several corners at once times each corner in a
+session of its own. TT is not held.
+
+======  ======  ==============================================  ======================================
+Mode    Corner  ``clk``                                         ``pclk``
+======  ======  ==============================================  ======================================
+func    SS      ``u_blend.colour_delay[2][18]$_DFF_P_``         ``u_apb_regs.staged_flat[263]$_DFF_P_``
+func    FF      ``u_ring.left_parity_q[1]$_DFF_P__clone29``     ``u_apb_regs.staged_flat[1]$_DFF_P_``
+shift   SS      ``u_geometry.u_reciprocal.q_z_s4[14]$_DFF_P_``  ``u_apb_regs.staged_flat[263]$_DFF_P_``
+shift   FF      ``u_filter.horizontal_q[57]$_DFF_P_``           ``u_apb_regs.staged_flat[1]$_DFF_P_``
+======  ======  ==============================================  ======================================
+
+Read with ``ptc.v`` and ``ptc.spef`` in ``sta``, each hand-off file gives
+exactly the slack of the block's own constraints at SS and FF, for every
+path group and every port (section 9.1).
+
+Sign-off extracts its own parasitics and reads the clock arc of the ICG
+cells without its enable condition, so that the registers behind clock
+gates are timed in ``shift`` mode, where ``scan_en`` holds the gates open.
+It therefore picked other registers on the same layout (run slack), such
+as ``u_shadow.active_flat[676]`` for ``clk`` at SS in both modes. On the
+hand-off netlist and SPEF the clock reaches that register 3.2 ps earlier
+(early) and 2.6 ps later (late) than the register of the hand-off file, so
+port slacks from the hand-off files can differ from sign-off's by that
+much at SS, and by up to 1.0 ps at FF, beyond the difference between the
+two extractions. With the kit's Liberty as it
+stands, a plain timer leaves the gated registers untimed in ``shift``
+mode, with either constraint file.
 
 3 Pins
 ======
@@ -182,6 +250,27 @@ Depth mesh         ``mesh_*``                             400 ps       400 ps
 APB                ``apb_*``                              2.5 ns       2.5 ns
 =================  =====================================  ===========  ============
 
+4.3 Insertion delay
+-------------------
+
+The insertion delay of each clock, from its port to the clock pins of the
+registers and SRAMs, is given below in ps (run views, flat timing without
+a driver at the clock port, with the 5% derates). The least delay is that
+of the SRAM clock pins, which hang on the register tree. The models give
+the same delays, underated, as the clock tree path arcs of the clock
+pins, and match these within 0.11 ps once derated (section 9.3). With the
+block's ``BUFx4_ASAP7_75t_L`` at the clock port, ``clk`` reaches 281.8 to
+430.5 ps at SS.
+
+=========  ======  =========  =========
+Clock      Corner  Least      Most
+=========  ======  =========  =========
+``clk``    SS      251.2      396.1
+``clk``    FF      139.7      220.6
+``pclk``   SS      164.2      193.8
+``pclk``   FF       93.6      113.3
+=========  ======  =========  =========
+
 5 Resets and Ready Ports
 ========================
 
@@ -195,44 +284,123 @@ registers are reset synchronously below the synchronizer.
 ``apb_pready`` as soon as ``presetn`` falls, without a clock edge. These are
 the combinational arcs of the models. The block's constraints bound the
 path from each reset to its ready outputs to one period of the domain's
-clock (893 ps and 5 ns), without a hold check. After a release the ready
-outputs stay low until the logic behind the port has left reset, and no
-transfer is accepted while they are low. The exact cycles are given in the
-specification, section 3.
+clock (893 ps and 5 ns), without a hold check. The longest of these paths
+are given below in ps (run views, flat timing).
+
+==================================  ======  ======
+Path                                SS      FF
+==================================  ======  ======
+``rst_n`` to ``cam_ready``          244.2   137.5
+``rst_n`` to ``mesh_ready``         285.4   165.1
+``presetn`` to ``apb_pready``       576.6   272.5
+==================================  ======  ======
+
+After a release the ready outputs stay low until the logic behind the port
+has left reset, and no transfer is accepted while they are low. The exact
+cycles are given in the specification, section 3.
 
 ``scan_en`` and ``scan_mode`` are tied low in normal operation.
 ``scan_mode`` bypasses both reset synchronizers.
 
-6 Power
+6 Scan
+======
+
+6.1 Protocol
+------------
+
+The block has 16 scan chains of rising-edge scan flops. In normal
+operation and during capture ``scan_en`` and ``scan_mode`` are 0, and
+capture runs on the functional clocks and is timed as ``func``. To shift,
+the tester sets both to 1, which selects the scan input of every flop,
+opens the clock gates (their test enable is ``scan_en``) and bypasses both
+reset synchronizers. It holds ``rst_n`` and ``presetn`` steady while
+shifting. ``ptc_shift.sdc`` times shift at a period of 10 ns on both
+clocks, with 3.0 ns of each period outside the block at every scan port.
+
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, with
+``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
+the baseline layout are given below (run views). A load of the longest
+chain takes 818 shift cycles.
+
+=============  ========  ======  =============================
+Chains         Clock     Flops   Scan output
+=============  ========  ======  =============================
+0, 3 to 14     ``clk``   584     as shifted in
+1              ``clk``   582     as shifted in
+2              ``clk``   581     inverted
+15             ``pclk``  818     as shifted in
+=============  ========  ======  =============================
+
+The 16 chains hold 9,573 flops. The ASAP7 scan flop drives the next scan
+input from its inverted output, so a bit is inverted at every flop that it
+passes, and a chain of odd length shows the complement of its input at its
+scan output.
+
+6.2 Chain order
+---------------
+
+``scan_chains.txt`` is traced from the scan input ports through the final
+database, so it follows any change of the chains. A line of kind
+``chain`` gives the chain's index, clock, scan ports, length and whether
+its scan output is inverted. A line of kind ``flop`` gives the chain,
+the position from the scan input (0 next to ``scan_in``), whether the flop
+holds the complement of the bit that entered at the scan input, and the
+flop's instance name as the netlist gives it.
+
+7 Power
 =======
 
+7.1 Supply pins
+---------------
+
 The block's supply pins are vertical M9 stripes, 1.6 um wide, from
-y = 2.151 um to 200.079 um. They are given below, with positions of the
-stripe centres from the lower left corner.
+y = 2.151 um to 200.619 um, read from ``ptc.lef`` and the final DEF. They
+are given below, with positions of the stripe centres from the lower left
+corner.
 
 =======  =======  ===================  =========
 Net      Stripes  Centres              Pitch
 =======  =======  ===================  =========
 ``VSS``  28       6.16 to 297.76 um    10.8 um
-``VDD``  28       11.56 to 292.36 um   10.8 um
+``VDD``  27       11.56 to 292.36 um   10.8 um
 =======  =======  ===================  =========
 
 The top's supply reaches the block only on these stripes. The grid below
 them reaches the M1 and M2 rails through M8, M7, M6 and M5 straps, and the
 SRAM macros through M5 straps over their M4 supply pins.
 
-Static drops add from level to level. The block takes 2% of each rail
-(14 mV at 0.7 V) of the SoC's budget, counted from its M9 stripes to its
-cells, and the top's grid and bumps must deliver the supply at the stripes
-within the rest. Sign-off judges the block's own drop on the final layout.
-At trial placement it was estimated at 13.3 mV on ``VDD`` at SS with
-default activity (run 2 of the run records), which rests on the SRAMs'
-assumed power and is an estimate.
+7.2 Current and static drop
+---------------------------
 
-7 Timing at the Top
+The block's power on the testbench workload, in ``func`` mode at TT
+(0.7 V) over 24.8 us, and its static drop with each rail fed evenly over
+the whole length of its M9 stripes are given below (run power). The
+current is the mean over the workload, the power divided by the supply.
+
+=======  ========  ========  ===========  ======================================
+Net      Current   Power     Static drop  Worst point (um)
+=======  ========  ========  ===========  ======================================
+``VDD``  85.8 mA   60.05 mW  1.26 mV      ``clkbuf_leaf_0_clk`` at (95.3, 154.7)
+``VSS``  85.8 mA   60.05 mW  1.06 mV      ``clkbuf_leaf_0_clk`` at (95.3, 155.0)
+=======  ========  ========  ===========  ======================================
+
+The drops are 0.18% and 0.15% of the supply. Of the 60.05 mW, 44.3 mW is
+in the SRAM macros, 7.9 mW in the registers, 4.1 mW in the other logic and
+3.7 mW in the clock trees, with 1.3 mW of leakage. The SRAMs' share
+includes 12.8 mW that the specification gives the macros beyond their
+Liberty (1.5 mW for each ring macro and 0.4 mW for each mesh macro).
+
+The specification allows 2% of each rail (14 mV at 0.7 V) from the bumps
+to the cells. Static drops add from level to level, so the SoC's grid and
+bumps may take 12.7 mV on ``VDD`` and 12.9 mV on ``VSS`` up to the
+block's stripes. The block's figure assumes the supply ideal along every
+stripe. Drop along the stripes from the SoC's feed points, on M9 at about
+0.4 ohm a square, falls in the SoC's share.
+
+8 Timing at the Top
 ===================
 
-7.1 With the timing models
+8.1 With the timing models
 --------------------------
 
 The top reads ``ptc_ss.lib`` at its slow corner and ``ptc_ff.lib`` at its
@@ -245,15 +413,18 @@ with the models, the top's paths into and out of the block are checked
 whole, and the budgets of section 4.2 are only the share that the block
 was closed against.
 
-The top's own derates also apply to the ``ptc`` cell, so the block's part
-of each port path is derated twice. The result errs on the safe side by
-about 5% of that part.
+The top's own derates of 5% must also apply to the ``ptc`` cell. The
+models' delay arcs are underated and their checks are derated (section
+2.2), so the block's part of each port path is then derated once, as in
+the flat timing. Without a derate on the ``ptc`` cell the models'
+early clock-to-output arcs come out up to 28 ps late at SS, which hides
+hold misses at the top (run views).
 
 The models hold ``func`` mode only. The top holds ``scan_en`` and
 ``scan_mode`` at 0 by case analysis, and sets a false path to ``scan_out``,
 in its functional mode. Scan shift is timed flat.
 
-7.2 Flat
+8.2 Flat
 --------
 
 For flat timing the top reads the kit's Liberty of the corner in LVT, RVT
@@ -261,4 +432,133 @@ and SLVT and the SRAM views, links ``ptc.v`` with its own netlist, and
 reads ``ptc.spef`` with ``read_spef -path`` and the instance name of each
 copy. Paths inside the block are then timed with the top's clock tree and
 constraints. For the block alone, ``ptc_func.sdc`` and ``ptc_shift.sdc``
-reproduce the sign-off timing of each mode.
+time each mode as the block's own constraints do (section 2.4), in a
+session that reads one corner's Liberty.
+
+9 Read-back
+===========
+
+``make readback`` reads the views as an integrator reads them, with the
+router for the abstract and the timer (``sta``) for the rest, one corner a
+session, and fails on any miss. The figures below are from run views.
+
+9.1 Constraints
+---------------
+
+Each mode and corner is timed twice on ``ptc.v`` and ``ptc.spef``, once
+with the block's own constraints and the sign-off procedures, and once
+with the hand-off file alone. The worst slack of every path group and of
+every port, setup and hold, must be equal to 1 fs. The worst slacks are
+given below in ps, with the number of figures compared.
+
+======  ======  =======  ========  ========  =======  =======
+Mode    Corner  Check    Own       Hand-off  Figures  Unequal
+======  ======  =======  ========  ========  =======  =======
+func    SS      setup      15.801    15.801      585        0
+func    SS      hold       32.318    32.318      585        0
+func    FF      setup     299.642   299.642      584        0
+func    FF      hold        5.674     5.674      584        0
+shift   SS      setup    5913.129  5913.129      603        0
+shift   SS      hold       32.318    32.318      603        0
+shift   FF      setup    6454.876  6454.876      603        0
+shift   FF      hold       10.998    10.998      603        0
+======  ======  =======  ========  ========  =======  =======
+
+These slacks are on the hand-off SPEF. Sign-off's own extraction gave
++25.4 ps of setup at SS and +4.3 ps of hold at FF on the same layout (run
+slack), and its reading of the clock gates times the SRAM write path of
+that hold miss margin in ``shift`` mode too (section 2.4).
+
+9.2 Abstract
+------------
+
+``ptc.lef`` is read with the kit's technology LEF into a small top that
+places the block once in R0 and once in MY. Every signal pin must lie on
+the edge and in the order that ``pin_order.txt`` gives, in R0 at its
+listed position, and in MY mirrored. The result is given below.
+
+=====  =====  =====  =====  =====  =================================
+Place  North  West   South  East   Order
+=====  =====  =====  =====  =====  =================================
+R0     212    83     34     0      as listed, from ``px_in_rgba[0]``
+MY     212    0      34     83     north and south reversed
+=====  =====  =====  =====  =====  =================================
+
+The supply pins read back as 27 shapes of ``VDD`` and 28 of ``VSS``, all
+on M9.
+
+9.3 Timing models
+-----------------
+
+Each model is read into a top that holds one ``ptc`` cell, with the
+clocks at their ports, zero delays at every port, no uncertainty, no
+driving cell and 5 fF on every output. The flat side is ``ptc.v`` and
+``ptc.spef`` with ``ptc_func.sdc`` less its driving cells, under the same
+conditions. The figures compared are the latest arrival at each input
+before the capturing edge (setup) and its earliest change after it
+(hold), the latest and earliest arrival at each output after the
+launching edge, the longest delay from each reset to its ready outputs,
+and the least and most insertion delay of each clock. The ``ptc`` cell is
+derated by 5% early and late, as the top derates it (section 8.1).
+
+A model arc may be optimistic by at most 1.0 ps, which is about what the
+router, which writes the models, and the timer differ by on one path, and
+pessimistic by at most 18 ps, 2% of the ``clk`` period. A pessimistic arc
+costs the top margin but hides no miss, and one far off would show a
+wrong arc. A figure that the flat timing has and the model lacks fails.
+The largest difference of each kind is given below, in ps, with model
+minus flat, so that a positive setup, hold, late or reset figure and a
+negative early figure are pessimistic.
+
+=============  ========  ========
+Figure         SS        FF
+=============  ========  ========
+setup          +11.960    +5.952
+hold           +13.361    +6.468
+late            +2.822    +3.320
+early          -13.604    -8.337
+reset arcs      +5.864    +2.948
+insertion       -0.105    +0.064
+optimistic      0.210     0.141
+=============  ========  ========
+
+Each corner compares 583 figures, and none of the flat timing is missing
+from a model. The largest setup differences are on ``apb_paddr``, the
+largest hold ones on ``apb_penable`` and the largest early ones on
+``mesh_ready`` at SS and ``cam_ready`` at FF, all pessimistic.
+``make readback`` failed, as it must, on a copy of the views whose SS model
+had the hold arc of ``apb_psel`` lowered by 20 ps. There the model asked
+7.1 ps of hold against 13.8 ps flat, 6.7 ps optimistic.
+
+The models leave out, or differ from the block's own timing in, the items
+below.
+
+- ``shift`` mode, which is timed flat.
+- The derates on the delay arcs and the clock tree path arcs (section
+  2.2).
+- Exceptions given with ``-to`` or ``-through``. ``scan_out`` has early
+  clock-to-output arcs, which ``func`` mode does not time.
+- The bound of one period on ``rst_n`` and ``presetn``. The models give
+  ``presetn`` a setup arc to ``pclk`` and ``rst_n`` one to ``clk``, where
+  the block's constraints time a maximum delay.
+- Clock uncertainty, which the top sets.
+
+10 Estimates
+============
+
+The figures below rest on estimates, which are given with their source.
+
+- The SRAM macros have a typical view only. Their timing is derated by 10%
+  at every corner, and their power at TT comes from that view and from the
+  specification's macro power of 1.5 mW for each ring macro and 0.4 mW for
+  each mesh macro (run power). The hold margin of 4.3 ps at FF in run 7
+  ends on an SRAM write data pin.
+- The static drop assumes each rail ideal along the whole length of its
+  M9 stripes (run power).
+- The power runs the testbench workload at TT without cell delays, so
+  glitch power is left out (run power).
+- The DRC deck of the sign-off run checked 126 of the die's 630 windows
+  in run 7, and two more draws of 126 windows passed on the same layout,
+  so at most 378 windows were checked.
+- The models were written by the router's delay calculation, which differs
+  from the timer's by up to 13.6 ps on one port arc (section 9.3).
