@@ -86,7 +86,8 @@ insert_buffer -buffer_cell $clock_buffer -load_pins $port_clock_pins \
 
 # Copies of clock gates and of the port buffer would split the gated groups
 # and the port branch.
-clock_tree_synthesis -no_gate_clones -apply_ndr none -max_skew $clock_max_skew
+clock_tree_synthesis -no_gate_clones -apply_ndr none -max_skew $clock_max_skew \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Spacers out, each SRAM buffer on the net that fed its chain
 foreach name $spacers {
@@ -111,6 +112,45 @@ foreach name $spacers {
 # find once the tree stands.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+estimate_parasitics -placement
+
+# SRAM clock arrivals against the register mean, midway between early and
+# late arrival
+proc clock_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+proc register_mean_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend arrivals [clock_arrival $pin]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The tree builder balances each SRAM's chain less closely than a register
+# leaf, so a few SRAMs come out a spacer's delay or more ahead of the rest.
+# Those get their spacer back, which keeps every SRAM within the skew bound
+# of the register tree.
+set mean_arrival [register_mean_arrival]
+set restored 0
+foreach inst $macros {
+  set pin  [get_pins [$inst getName]/clk]
+  set lead [expr {$mean_arrival - [clock_arrival $pin]}]
+  if {$lead > $macro_clock_lead_limit} {
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_name $buffer]/A]] -filter "direction == output"]]
+    set driver_box [[sta::sta_to_db_inst $driver] getBBox]
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [get_name $driver]/A] \
+      -location [list [expr {double([$driver_box xMin]) / $dbu}] [expr {double([$driver_box yMin]) / $dbu}]] \
+      -buffer_name macro_clock_spacer -net_name macro_clock_spacer
+    incr restored
+    puts [format "  %-62s %.1f ps ahead, spacer restored" [$inst getName] $lead]
+  }
+}
+puts "$restored SRAM clock spacers restored"
 estimate_parasitics -placement
 
 report_clock_latency
@@ -163,12 +203,6 @@ report_tns -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# SRAM clock arrivals against the register mean, midway between early and
-# late arrival
-proc clock_arrival {pin} {
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-}
 
 set register_arrivals {}
 set macro_pins {}

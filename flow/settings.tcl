@@ -298,9 +298,18 @@ set port_register_ports {px_in_* px_out_* cam_* mesh_*}
 # 12 ps at FF, two about 37 and 19 ps, which takes the whole tree past the
 # skew bound at SS.
 set macro_clock_spacers 1
+# An SRAM further ahead than this after the tree, on placement estimates at
+# SS, gets its spacer back. The routed tree moves an SRAM's lead by up to
+# 5 ps against that estimate, and the registers reach up to 18 ps past
+# their mean, so 22 ps keeps the whole tree within the skew bound.
+set macro_clock_lead_limit 22
 
 set clock_buffer        BUFx10_ASAP7_75t_R
 set clock_max_skew      30
+# A leaf cluster must not span a ring macro (33.25 um wide). One that took
+# sinks on both sides of it drove 42 um of wire over the macro and put its
+# registers 20 ps behind the mean once routed.
+set clock_cluster_diameter 20
 set hold_margin         20
 set shift_sdc_file      [file normalize [setting PTC_SHIFT_SDC $project_dir/constraints/shift.sdc]]
 
