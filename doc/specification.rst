@@ -658,10 +658,13 @@ halved (M5 1.35 um, M6 2.7 um, M7 and M8 5.4 um, M9 10.8 um).
 and the SRAM clock pins, with its trunk on M5 to M7. Each SRAM clock pin is
 driven by a buffer of its own in the channel beside the pin, and the tree
 balances that buffer with the register clock pins. The buffer is built
-behind a spacer buffer, which is removed once the tree stands, so every
-SRAM leads the mean register arrival by one buffer delay, about 20 ps at SS
-and 12 ps at FF in the final layout of commit a3bfc61. The lead eases the
-50 ps hold time of the SRAM inputs. The port registers share one ungated
+behind a spacer buffer, which is removed once the tree stands, so an
+SRAM leads the mean register arrival by about one buffer delay (20 ps at
+SS, 12 ps at FF). The lead eases the 50 ps hold time of the SRAM inputs.
+The tree balances an SRAM's chain less closely than a register leaf, so an
+SRAM left more than 22 ps ahead on placement estimates gets its spacer
+back. Leaf clusters are at most 20 um across, so that no leaf drives sinks
+on both sides of a ring macro. The port registers share one ungated
 branch, so that they meet the port skew limit. ``pclk`` has a small tree in
 the north-west. Integrated clock gates (ICGx1) gate the register groups
 that load rarely, with ``scan_en`` as their test enable.
