@@ -51,6 +51,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # --------------------------------------------------------------------------
+# SRAM pins
+# --------------------------------------------------------------------------
+
+# The derate scales the SRAMs' delays but not their typical setup and hold
+# requirements. Their clock pins therefore carry the margins of the
+# specification's timing budget (16 ps setup, 12 ps hold, the larger of SS
+# and FF at every corner) above the clock uncertainty, which moves only the
+# checks at the address, data, write-enable and chip-enable pins.
+set sram_clock_pins [get_pins *u_sram.u_macro/clk]
+set_clock_uncertainty -setup [expr {27 + 16}] $sram_clock_pins
+set_clock_uncertainty -hold  [expr {8 + 12}]  $sram_clock_pins
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 
@@ -70,12 +83,12 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_blend.colour_delay[2][18]$_DFF_P_/CLK}
-        pclk {u_apb_regs.staged_flat[263]$_DFF_P_/CLK}
+        clk {u_row_setup.coefficient[0][6]$_DFFE_PP_/CLK}
+        pclk {u_apb_regs.staged_flat[50]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_ring.left_parity_q[1]$_DFF_P__clone29/CLK}
-        pclk {u_apb_regs.staged_flat[1]$_DFF_P_/CLK}
+        clk {u_geometry.tile_right[2]$_DFFE_PP__clone3/CLK}
+        pclk {u_apb_regs.staged_flat[481]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
 set core [list -clock clk -reference_pin [get_pins [dict get $ptc_reference clk]]]
@@ -124,28 +137,43 @@ set_output_delay {*}$apb -min    0 $apb_out
 set_case_analysis 0 [get_ports scan_in]
 # The scan outputs follow the last flop of each chain, which the tester
 # reads only while shifting, and the specification gives them no functional
-# budget. They are bounded as asynchronous outputs.
+# budget. They are bounded as asynchronous outputs, so that none is left
+# unconstrained. Having no output delay, they have no hold check to remove.
 set_max_delay -ignore_clock_latency 893 -to [get_ports scan_out]
-# The same outputs carry no hold requirement in functional mode.
-set_false_path -hold -to [get_ports scan_out]
 
 # --------------------------------------------------------------------------
 # Resets
 # --------------------------------------------------------------------------
 
-# rst_n is asynchronous. It clears its synchronizer, and the timer also
-# follows it through the scan bypass to the ready outputs, so its delay is
-# bounded to one core clock period.
-set_max_delay -ignore_clock_latency 893 -from [get_ports rst_n]
+# rst_n is asynchronous. It clears both stages of its synchronizer and also
+# enters the reset gate behind them, so it reaches the trunk register, the
+# mesh ready register and the ready outputs without a clock edge. Those
+# paths are bounded to one core clock period. The gate's scan bypass input,
+# which scan_mode closes in this mode, is left out.
+set core_reset_ends [concat [get_pins {u_core_reset_sync.release_stage*/RESETN
+                                       u_core_reset_trunk.reset_out*/D
+                                       mesh_ready_q*/D}] \
+                            [get_ports {cam_ready mesh_ready}]]
+set_max_delay -ignore_clock_latency 893 -from [get_ports rst_n] -to $core_reset_ends
 # rst_n has no fixed phase to clk, so it has no hold check.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_ends
 
-# presetn is asynchronous. It clears its synchronizer, and the timer also
-# follows it through the scan bypass to apb_pready, so its delay is bounded
-# to one APB clock period.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
+# presetn is asynchronous. It clears both stages of its synchronizer and
+# also enters the reset gate behind them, so it reaches the first registers
+# of the APB reset tree, the commit and clear requests, the clear mask, the
+# staged set and apb_pready without a clock edge. Those paths are bounded to
+# one APB clock period. The gate's scan bypass input is left out, as for
+# rst_n.
+set apb_reset_ends [concat [get_pins {u_apb_reset_sync.release_stage*/RESETN
+                                      u_apb_regs.u_reset_branch.reset_out*/D
+                                      u_apb_regs.commit_request*/D
+                                      u_apb_regs.clear_request*/D
+                                      u_apb_regs.clear_mask*/D
+                                      u_apb_regs.staged_flat*/D}] \
+                           [get_ports apb_pready]]
+set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn] -to $apb_reset_ends
 # presetn has no fixed phase to pclk, so it has no hold check.
-set_false_path -hold -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn] -to $apb_reset_ends
 
 # --------------------------------------------------------------------------
 # Clock domain crossings

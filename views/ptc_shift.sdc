@@ -51,6 +51,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # --------------------------------------------------------------------------
+# SRAM pins
+# --------------------------------------------------------------------------
+
+# The derate scales the SRAMs' delays but not their typical setup and hold
+# requirements. Their clock pins therefore carry the margins of the
+# specification's timing budget (16 ps setup, 12 ps hold, the larger of SS
+# and FF at every corner) above the clock uncertainty, which moves only the
+# checks at the address, data, write-enable and chip-enable pins.
+set sram_clock_pins [get_pins *u_sram.u_macro/clk]
+set_clock_uncertainty -setup [expr {27 + 16}] $sram_clock_pins
+set_clock_uncertainty -hold  [expr {8 + 12}]  $sram_clock_pins
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 
@@ -68,28 +81,28 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_geometry.u_reciprocal.q_z_s4[14]$_DFF_P_/CLK}
-        pclk {u_apb_regs.staged_flat[263]$_DFF_P_/CLK}
+        clk {u_ring.fv_q[4]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[50]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_filter.horizontal_q[57]$_DFF_P_/CLK}
-        pclk {u_apb_regs.staged_flat[1]$_DFF_P_/CLK}
+        clk {u_geometry.q_y_s4[11]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[481]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
 set core [list -clock clk -reference_pin [get_pins [dict get $ptc_reference clk]]]
 set apb  [list -clock pclk -reference_pin [get_pins [dict get $ptc_reference pclk]]]
 
-# Scan chains 0 to 14 hold clk registers and chain 15 holds pclk registers.
-set core_scan_in  [get_ports {scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]
-                              scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]
-                              scan_in[8]  scan_in[9]  scan_in[10] scan_in[11]
-                              scan_in[12] scan_in[13] scan_in[14]}]
-set core_scan_out [get_ports {scan_out[0]  scan_out[1]  scan_out[2]  scan_out[3]
-                              scan_out[4]  scan_out[5]  scan_out[6]  scan_out[7]
-                              scan_out[8]  scan_out[9]  scan_out[10] scan_out[11]
-                              scan_out[12] scan_out[13] scan_out[14]}]
-set apb_scan_in   [get_ports {scan_in[15]}]
-set apb_scan_out  [get_ports {scan_out[15]}]
+# Scan chains 0 and 1 hold pclk registers and chains 2 to 15 hold clk registers.
+set core_scan_in  [get_ports {scan_in[2]  scan_in[3]  scan_in[4]  scan_in[5]
+                              scan_in[6]  scan_in[7]  scan_in[8]  scan_in[9]
+                              scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+                              scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[2]  scan_out[3]  scan_out[4]  scan_out[5]
+                              scan_out[6]  scan_out[7]  scan_out[8]  scan_out[9]
+                              scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+                              scan_out[14] scan_out[15]}]
+set apb_scan_in   [get_ports {scan_in[0]  scan_in[1]}]
+set apb_scan_out  [get_ports {scan_out[0] scan_out[1]}]
 
 # Core clock ports
 set core_in  [concat [get_ports {px_in_* cam_data cam_sof cam_valid}] \
@@ -113,14 +126,19 @@ set_output_delay {*}$apb -min    0 $apb_out
 # Resets
 # --------------------------------------------------------------------------
 
-# rst_n is asynchronous. Through the synchronizer bypass it reaches the
-# core reset tree, so its delay is bounded to one shift clock period.
+# rst_n is asynchronous, and the tester holds it steady while shifting. It
+# clears both stages of its synchronizer, and through the bypass that
+# scan_mode opens it reaches the trunk register, the mesh ready register and
+# the ready outputs. Those paths are bounded to one shift clock period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 # rst_n has no fixed phase to clk, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is asynchronous. Through the synchronizer bypass it reaches the
-# APB reset tree, so its delay is bounded to one shift clock period.
+# presetn is asynchronous, and the tester holds it steady while shifting. It
+# clears both stages of its synchronizer, and through the bypass it reaches
+# the first registers of the APB reset tree, the commit and clear requests,
+# the clear mask, the staged set and apb_pready. Those paths are bounded to
+# one shift clock period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 # presetn has no fixed phase to pclk, so it has no hold check.
 set_false_path -hold -from [get_ports presetn]
@@ -130,13 +148,15 @@ set_false_path -hold -from [get_ports presetn]
 # --------------------------------------------------------------------------
 
 # clk and pclk stay asynchronous while shifting, and no chain crosses from
-# one to the other. Functional crossings from clk keep their bound of one
-# shift clock period.
+# one to the other. The registers of the functional crossings then take
+# their scan inputs, so these bounds reach only the D inputs behind the
+# crossings, which the timer still checks. They are bounded to one shift
+# clock period.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks pclk]
 # Crossings from clk have no fixed phase, so they have no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# Functional crossings from pclk keep their bound of one shift clock period.
+# Functional crossings from pclk are bounded alike.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to [get_clocks clk]
 # Crossings from pclk have no fixed phase, so they have no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
