@@ -484,6 +484,23 @@ clean:
 	rm -rf $(BUILD)
 
 # --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+.PHONY: macro-paths
+
+# Worst paths into the SRAM input pins at SS and FF, on the parasitics of
+# the last whole sign-off run
+MACRO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+
+macro-paths: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(BUILD)/reports
+	for corner in SS FF; do \
+		PTC_MACRO_CORNER=$$corner PTC_MACRO_SPEF=$(MACRO_PARASITICS)/$$corner.spef \
+			$(call run_router,scripts/macro_paths.tcl,$(BUILD)/reports/macro_paths_$$corner.log) || exit 1; \
+	done
+
+# --------------------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------------------
 
