@@ -23,17 +23,22 @@ hard macro. ``make views`` writes its views from the final layout into
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
-The figures in these notes come from the baseline layout, the build of
-commit 28ed5e3, which is the layout of run 7. Each names the run that made
-it, from the runs below.
+The figures in these notes come from the final layout, the closure flow
+with its fixed outline, two ``pclk`` and fourteen ``clk`` scan chains, SRAM
+pin margins in the constraints and the reworked clock tree. Each figure
+names the run that made it, from the runs below.
 
 =========  ==================================================================
-Run        Command, on the baseline layout
+Run        Command
 =========  ==================================================================
-views      ``make views`` and ``make readback``, at commit b24d394
-power      ``signoff run signoff/ptc.toml --only power,ir -j 4``, at 28ed5e3
-slack      ``signoff run signoff/ptc.toml --only slack -j 4``, at 28ed5e3
-run 7      the whole sign-off run of the run records
+run 8      ``make signoff``, the whole sign-off run at commit 25edcd4, built
+           from an empty folder with the flow files of commit 3c1fe39
+read-back  ``make readback`` at commit 25edcd4, on the views and final
+           database of a build of commit 3c1fe39 from an empty folder
+trials     timer sessions at commit 25edcd4 on the same views: the SS model
+           step of the read-back with the ``ptc`` cell underated, and on a
+           copy of ``ptc_ss.lib`` with one hold arc lowered, and the
+           insertion delay at SS with ``ptc_func.sdc`` as written
 =========  ==================================================================
 
 2 Views
@@ -70,7 +75,8 @@ views just built into ``views/``.
 2.1 Layout and abstract
 -----------------------
 
-The outline of run 7 is 301.86 x 202.77 um. The abstract is a ``CLASS BLOCK``
+The outline is 301.86 x 202.77 um (read-back), the die that the
+specification fixes in section 7.1. The abstract is a ``CLASS BLOCK``
 macro that obstructs every layer from M1 to M9 over the whole outline, so
 the top routes nothing across the block and reaches it only at its pins.
 The kit has no layout for the SRAM macros. They stand in ``ptc.gds`` as
@@ -140,21 +146,22 @@ one session for each mode and corner, as sign-off times the block. The
 router takes another branch of the procedure and picks other registers.
 
 The reference register differs by corner and by mode. The registers are
-given below (run views), and the reference is the ``CLK`` pin of each.
+given below as the hand-off files of the read-back name them, and the
+reference is the ``CLK`` pin of each.
 Each file holds the registers of SS and FF and takes those of the corner
 whose kit Liberty the session has read, since the library names carry the
 corner. With the Liberty of both corners, or of neither, it stops with an
 error, so a top that loads several corners at once times each corner in a
 session of its own. TT is not held.
 
-======  ======  ==============================================  ======================================
-Mode    Corner  ``clk``                                         ``pclk``
-======  ======  ==============================================  ======================================
-func    SS      ``u_blend.colour_delay[2][18]$_DFF_P_``         ``u_apb_regs.staged_flat[263]$_DFF_P_``
-func    FF      ``u_ring.left_parity_q[1]$_DFF_P__clone29``     ``u_apb_regs.staged_flat[1]$_DFF_P_``
-shift   SS      ``u_geometry.u_reciprocal.q_z_s4[14]$_DFF_P_``  ``u_apb_regs.staged_flat[263]$_DFF_P_``
-shift   FF      ``u_filter.horizontal_q[57]$_DFF_P_``           ``u_apb_regs.staged_flat[1]$_DFF_P_``
-======  ======  ==============================================  ======================================
+======  ======  ================================================  ======================================
+Mode    Corner  ``clk``                                           ``pclk``
+======  ======  ================================================  ======================================
+func    SS      ``u_row_setup.coefficient[0][6]$_DFFE_PP_``       ``u_apb_regs.staged_flat[50]$_DFF_P_``
+func    FF      ``u_geometry.tile_right[2]$_DFFE_PP__clone3``     ``u_apb_regs.staged_flat[481]$_DFF_P_``
+shift   SS      ``u_ring.fv_q[4]$_DFF_P_``                        ``u_apb_regs.staged_flat[50]$_DFF_P_``
+shift   FF      ``u_geometry.q_y_s4[11]$_DFF_P_``                 ``u_apb_regs.staged_flat[481]$_DFF_P_``
+======  ======  ================================================  ======================================
 
 Read with ``ptc.v`` and ``ptc.spef`` in ``sta``, each hand-off file gives
 exactly the slack of the block's own constraints at SS and FF, for every
@@ -254,21 +261,21 @@ APB                ``apb_*``                              2.5 ns       2.5 ns
 -------------------
 
 The insertion delay of each clock, from its port to the clock pins of the
-registers and SRAMs, is given below in ps (run views, flat timing without
-a driver at the clock port, with the 5% derates). The least delay is that
-of the SRAM clock pins, which hang on the register tree. The models give
-the same delays, underated, as the clock tree path arcs of the clock
-pins, and match these within 0.11 ps once derated (section 9.3). With the
-block's ``BUFx4_ASAP7_75t_L`` at the clock port, ``clk`` reaches 281.8 to
-430.5 ps at SS.
+registers and SRAMs, is given below in ps (read-back, flat timing without
+a driver at the clock port, with the 5% derates). The SRAM clock pins hang
+on the register tree. The models give the same delays, underated, as the
+clock tree path arcs of the clock pins, and match these within 0.11 ps
+once derated (section 9.3). With the block's ``BUFx4_ASAP7_75t_L`` at the
+clock port, ``clk`` reaches 289.5 to 370.7 ps at SS, the least at the clock
+pin of a mesh macro (timer trials).
 
 =========  ======  =========  =========
 Clock      Corner  Least      Most
 =========  ======  =========  =========
-``clk``    SS      251.2      396.1
-``clk``    FF      139.7      220.6
-``pclk``   SS      164.2      193.8
-``pclk``   FF       93.6      113.3
+``clk``    SS      263.1      340.8
+``clk``    FF      148.7      200.6
+``pclk``   SS      195.1      230.1
+``pclk``   FF      112.7      134.4
 =========  ======  =========  =========
 
 5 Resets and Ready Ports
@@ -285,14 +292,14 @@ registers are reset synchronously below the synchronizer.
 the combinational arcs of the models. The block's constraints bound the
 path from each reset to its ready outputs to one period of the domain's
 clock (893 ps and 5 ns), without a hold check. The longest of these paths
-are given below in ps (run views, flat timing).
+are given below in ps (read-back, flat timing).
 
 ==================================  ======  ======
 Path                                SS      FF
 ==================================  ======  ======
-``rst_n`` to ``cam_ready``          244.2   137.5
-``rst_n`` to ``mesh_ready``         285.4   165.1
-``presetn`` to ``apb_pready``       576.6   272.5
+``rst_n`` to ``cam_ready``          267.0   145.2
+``rst_n`` to ``mesh_ready``         315.2   177.8
+``presetn`` to ``apb_pready``       532.2   262.1
 ==================================  ======  ======
 
 After a release the ready outputs stay low until the logic behind the port
@@ -308,33 +315,40 @@ cycles are given in the specification, section 3.
 6.1 Protocol
 ------------
 
-The block has 16 scan chains of rising-edge scan flops. In normal
-operation and during capture ``scan_en`` and ``scan_mode`` are 0, and
-capture runs on the functional clocks and is timed as ``func``. To shift,
-the tester sets both to 1, which selects the scan input of every flop,
-opens the clock gates (their test enable is ``scan_en``) and bypasses both
-reset synchronizers. It holds ``rst_n`` and ``presetn`` steady while
-shifting. ``ptc_shift.sdc`` times shift at a period of 10 ns on both
-clocks, with 3.0 ns of each period outside the block at every scan port.
+The block has 16 scan chains of rising-edge scan flops, and every chain
+holds flops of one clock only. In normal operation ``scan_en`` and
+``scan_mode`` are 0. To shift, the tester sets both to 1, which selects
+the scan input of every flop, opens the clock gates (their test enable is
+``scan_en``) and bypasses both reset synchronizers. ``ptc_shift.sdc`` times
+shift at a period of 10 ns on both clocks, with 3.0 ns of each period
+outside the block at every scan port.
 
-Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, with
+A capture is one rising edge of each clock with ``scan_en`` at 0 and
+``scan_mode`` at 1, at the ``shift`` period. The block's own capture check
+times this state on the final layout, and ``scan_en`` must change at least
+5 ns before the next rising edge of either clock (Barmouth-PTC Port
+Interface, section 10.4). Capture at the functional periods is not timed.
+The tester holds ``rst_n`` and ``presetn`` high through shift and capture.
+
+Chains 0 and 1 shift on ``pclk`` and chains 2 to 15 on ``clk``, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
-the baseline layout are given below (run views). A load of the longest
-chain takes 818 shift cycles.
+the final layout are given below, as ``scan_chains.txt`` gives them
+(read-back). A load of the longest chain takes 625 shift cycles, so the
+``pclk`` chains take 216 padding bits ahead of their data.
 
 =============  ========  ======  =============================
 Chains         Clock     Flops   Scan output
 =============  ========  ======  =============================
-0, 3 to 14     ``clk``   584     as shifted in
-1              ``clk``   582     as shifted in
-2              ``clk``   581     inverted
-15             ``pclk``  818     as shifted in
+0, 1           ``pclk``  409     inverted
+2, 5 to 15     ``clk``   625     inverted
+3              ``clk``   624     as shifted in
+4              ``clk``   622     as shifted in
 =============  ========  ======  =============================
 
-The 16 chains hold 9,573 flops. The ASAP7 scan flop drives the next scan
-input from its inverted output, so a bit is inverted at every flop that it
-passes, and a chain of odd length shows the complement of its input at its
-scan output.
+The 16 chains hold 9,564 flops, 818 of them on ``pclk``. The ASAP7 scan
+flop drives the next scan input from its inverted output, so a bit is
+inverted at every flop that it passes, and a chain of odd length shows the
+complement of its input at its scan output.
 
 6.2 Chain order
 ---------------
@@ -417,8 +431,9 @@ The top's own derates of 5% must also apply to the ``ptc`` cell. The
 models' delay arcs are underated and their checks are derated (section
 2.2), so the block's part of each port path is then derated once, as in
 the flat timing. Without a derate on the ``ptc`` cell the models'
-early clock-to-output arcs come out up to 28 ps late at SS, which hides
-hold misses at the top (run views).
+early clock-to-output arcs come out up to 28.2 ps late at SS and the late
+ones up to 31.6 ps early, which hides hold and setup misses at the top
+(timer trials).
 
 The models hold ``func`` mode only. The top holds ``scan_en`` and
 ``scan_mode`` at 0 by case analysis, and sets a false path to ``scan_out``,
@@ -440,7 +455,9 @@ session that reads one corner's Liberty.
 
 ``make readback`` reads the views as an integrator reads them, with the
 router for the abstract and the timer (``sta``) for the rest, one corner a
-session, and fails on any miss. The figures below are from run views.
+session, and fails on any miss. The figures below are from the read-back
+run, which failed on one arc of the fast model (section 9.3). The
+constraints and the abstract passed.
 
 9.1 Constraints
 ---------------
@@ -454,14 +471,14 @@ given below in ps, with the number of figures compared.
 ======  ======  =======  ========  ========  =======  =======
 Mode    Corner  Check    Own       Hand-off  Figures  Unequal
 ======  ======  =======  ========  ========  =======  =======
-func    SS      setup      15.801    15.801      585        0
-func    SS      hold       32.318    32.318      585        0
-func    FF      setup     299.642   299.642      584        0
-func    FF      hold        5.674     5.674      584        0
-shift   SS      setup    5913.129  5913.129      603        0
-shift   SS      hold       32.318    32.318      603        0
-shift   FF      setup    6454.876  6454.876      603        0
-shift   FF      hold       10.998    10.998      603        0
+func    SS      setup      20.834    20.834      585        0
+func    SS      hold       29.897    29.897      585        0
+func    FF      setup     307.511   307.511      584        0
+func    FF      hold       10.147    10.147      584        0
+shift   SS      setup    5856.433  5856.433      605        0
+shift   SS      hold       29.897    29.897      605        0
+shift   FF      setup    6424.982  6424.982      605        0
+shift   FF      hold       10.147    10.147      605        0
 ======  ======  =======  ========  ========  =======  =======
 
 These slacks are on the hand-off SPEF. Sign-off's own extraction gave
@@ -508,27 +525,37 @@ costs the top margin but hides no miss, and one far off would show a
 wrong arc. A figure that the flat timing has and the model lacks fails.
 The largest difference of each kind is given below, in ps, with model
 minus flat, so that a positive setup, hold, late or reset figure and a
-negative early figure are pessimistic.
+negative early figure are pessimistic. The last line is the most
+optimistic arc of each model.
 
 =============  ========  ========
 Figure         SS        FF
 =============  ========  ========
-setup          +11.960    +5.952
-hold           +13.361    +6.468
-late            +2.822    +3.320
-early          -13.604    -8.337
-reset arcs      +5.864    +2.948
-insertion       -0.105    +0.064
-optimistic      0.210     0.141
+setup          +10.809    +5.215
+hold            +8.630    +3.702
+late            +2.518    +3.018
+early          -12.532    -8.375
+reset arcs      +5.993    +2.892
+insertion       -0.107    -0.066
+optimistic      0.216     1.100
 =============  ========  ========
 
 Each corner compares 583 figures, and none of the flat timing is missing
-from a model. The largest setup differences are on ``apb_paddr``, the
-largest hold ones on ``apb_penable`` and the largest early ones on
-``mesh_ready`` at SS and ``cam_ready`` at FF, all pessimistic.
-``make readback`` failed, as it must, on a copy of the views whose SS model
-had the hold arc of ``apb_psel`` lowered by 20 ps. There the model asked
-7.1 ps of hold against 13.8 ps flat, 6.7 ps optimistic.
+from a model. The largest setup and hold differences are on
+``apb_paddr`` and the largest early ones on ``cam_ready``, all
+pessimistic. The SS model passed. The FF model failed, and with it
+``make readback``, on one arc: the earliest change of ``apb_pready`` after
+``pclk`` is 223.343 ps in the model against 222.243 ps flat, 1.100 ps
+later and so 1.1 ps optimistic for a hold check at the top, beyond the
+1.0 ps tolerance. Every other arc of both models is within the tolerance
+or pessimistic. Until the model or the tolerance is revised, the top must
+keep 1.1 ps of hold margin beyond its own on the path that ``apb_pready``
+starts at FF.
+
+The model step failed, as it must, on a copy of the views whose SS model
+had the hold arc of ``apb_psel`` lowered by 20 ps (timer trials). There
+the model asked 36.740 ps of hold against 50.848 ps flat, 14.1 ps
+optimistic.
 
 The models leave out, or differ from the block's own timing in, the items
 below.
@@ -561,4 +588,6 @@ The figures below rest on estimates, which are given with their source.
   in run 7, and two more draws of 126 windows passed on the same layout,
   so at most 378 windows were checked.
 - The models were written by the router's delay calculation, which differs
-  from the timer's by up to 13.6 ps on one port arc (section 9.3).
+  from the timer's by up to 12.5 ps on one port arc, and is 1.1 ps
+  optimistic on the early arc of ``apb_pready`` at FF (section 9.3,
+  read-back).
