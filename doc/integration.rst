@@ -68,9 +68,12 @@ File                   Kept  Contents
 ``scan_chains.txt``    yes   scan chains, and their flops in shift order
 =====================  ====  ========================================================
 
-Two builds of the views from the baseline layout were equal byte for byte
-(run views). After the last layout run ``make views-commit`` copies the
-views just built into ``views/``.
+The views that run 8 built from an empty folder are equal byte for byte to
+those that the read-back read and to the kept copies, the netlist, the
+parasitics and the final DEF included. The GDS differs only in the time
+stamps of its structures. The figures of the read-back are therefore
+those of run 8's layout. After a layout run ``make views-commit`` copies
+the views just built into ``views/``.
 
 2.1 Layout and abstract
 -----------------------
