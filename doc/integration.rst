@@ -37,8 +37,9 @@ read-back  ``make readback`` at commit 25edcd4, on the views and final
            database of a build of commit 3c1fe39 from an empty folder
 trials     timer sessions at commit 25edcd4 on the same views: the SS model
            step of the read-back with the ``ptc`` cell underated, and on a
-           copy of ``ptc_ss.lib`` with one hold arc lowered, and the
-           insertion delay at SS with ``ptc_func.sdc`` as written
+           copy of ``ptc_ss.lib`` with one hold arc lowered, the insertion
+           delay at SS and the clock arrival at the reference registers,
+           both with ``ptc_func.sdc`` as written
 =========  ==================================================================
 
 2 Views
@@ -173,13 +174,14 @@ path group and every port (section 9.1).
 Sign-off extracts its own parasitics and reads the clock arc of the ICG
 cells without its enable condition, so that the registers behind clock
 gates are timed in ``shift`` mode, where ``scan_en`` holds the gates open.
-It therefore picked other registers on the same layout (run slack), such
-as ``u_shadow.active_flat[676]`` for ``clk`` at SS in both modes. On the
-hand-off netlist and SPEF the clock reaches that register 3.2 ps earlier
-(early) and 2.6 ps later (late) than the register of the hand-off file, so
-port slacks from the hand-off files can differ from sign-off's by that
-much at SS, and by up to 1.0 ps at FF, beyond the difference between the
-two extractions. With the kit's Liberty as it
+It therefore picked other registers on the same layout (run 8), such as
+``u_geometry.ray_y_s2[17]$_DFFE_PP__clone1`` for ``clk`` at SS in both
+modes. On the hand-off netlist and SPEF the clock reaches sign-off's
+``clk`` register up to 3.9 ps earlier or later than the register of the
+hand-off file at SS, and up to 3.0 ps at FF (timer trials). Port slacks
+from the hand-off files can differ from sign-off's by that much, beyond
+the difference between the two extractions. The ``pclk`` registers of
+both differ by less than 0.1 ps in early arrival. With the kit's Liberty as it
 stands, a plain timer leaves the gated registers untimed in ``shift``
 mode, with either constraint file.
 
