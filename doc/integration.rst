@@ -70,9 +70,9 @@ File                   Kept  Contents
 =====================  ====  ========================================================
 
 The views that run 8 built from an empty folder are equal byte for byte to
-those that the read-back read and to the kept copies, the netlist, the
-parasitics and the final DEF included. The GDS differs only in the time
-stamps of its structures. The figures of the read-back are therefore
+those that the read-back read and to the kept copies, the netlist and the
+parasitics included, and so is its final DEF. The GDS differs only in the
+time stamps of its structures. The figures of the read-back are therefore
 those of run 8's layout. After a layout run ``make views-commit`` copies
 the views just built into ``views/``.
 
@@ -181,9 +181,9 @@ modes. On the hand-off netlist and SPEF the clock reaches sign-off's
 hand-off file at SS, and up to 3.0 ps at FF (timer trials). Port slacks
 from the hand-off files can differ from sign-off's by that much, beyond
 the difference between the two extractions. The ``pclk`` registers of
-both differ by less than 0.1 ps in early arrival. With the kit's Liberty as it
-stands, a plain timer leaves the gated registers untimed in ``shift``
-mode, with either constraint file.
+both differ by less than 0.1 ps in early arrival. With the kit's Liberty
+as it stands, a plain timer leaves the gated registers untimed in
+``shift`` mode, with either constraint file.
 
 3 Pins
 ======
