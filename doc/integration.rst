@@ -393,25 +393,26 @@ SRAM macros through M5 straps over their M4 supply pins.
 
 The block's power on the testbench workload, in ``func`` mode at TT
 (0.7 V) over 24.8 us, and its static drop with each rail fed evenly over
-the whole length of its M9 stripes are given below (run power). The
-current is the mean over the workload, the power divided by the supply.
+the whole length of its M9 stripes are given below (run 8). The current is
+the mean over the workload, the power divided by the supply.
 
-=======  ========  ========  ===========  ======================================
+=======  ========  ========  ===========  ===================================================
 Net      Current   Power     Static drop  Worst point (um)
-=======  ========  ========  ===========  ======================================
-``VDD``  85.8 mA   60.05 mW  1.26 mV      ``clkbuf_leaf_0_clk`` at (95.3, 154.7)
-``VSS``  85.8 mA   60.05 mW  1.06 mV      ``clkbuf_leaf_0_clk`` at (95.3, 155.0)
-=======  ========  ========  ===========  ======================================
+=======  ========  ========  ===========  ===================================================
+``VDD``  85.8 mA   60.06 mW  0.995 mV     ``clkbuf_0_macro_clock4515`` at (263.8, 85.6)
+``VSS``  85.8 mA   60.06 mW  0.898 mV     ``u_row_setup.u_mesh_store.g_bank[0].u_sram.u_macro``
+                                          at (101.0, 22.9)
+=======  ========  ========  ===========  ===================================================
 
-The drops are 0.18% and 0.15% of the supply. Of the 60.05 mW, 44.3 mW is
-in the SRAM macros, 7.9 mW in the registers, 4.1 mW in the other logic and
-3.7 mW in the clock trees, with 1.3 mW of leakage. The SRAMs' share
+The drops are 0.14% and 0.13% of the supply. Of the 60.06 mW, 44.3 mW is
+in the SRAM macros, 8.0 mW in the registers, 3.9 mW in the other logic and
+3.8 mW in the clock trees, with 1.3 mW of leakage. The SRAMs' share
 includes 12.8 mW that the specification gives the macros beyond their
 Liberty (1.5 mW for each ring macro and 0.4 mW for each mesh macro).
 
 The specification allows 2% of each rail (14 mV at 0.7 V) from the bumps
 to the cells. Static drops add from level to level, so the SoC's grid and
-bumps may take 12.7 mV on ``VDD`` and 12.9 mV on ``VSS`` up to the
+bumps may take 13.0 mV on ``VDD`` and 13.1 mV on ``VSS`` up to the
 block's stripes. The block's figure assumes the supply ideal along every
 stripe. Drop along the stripes from the SoC's feed points, on M9 at about
 0.4 ohm a square, falls in the SoC's share.
@@ -487,9 +488,9 @@ shift   FF      hold       10.147    10.147      605        0
 ======  ======  =======  ========  ========  =======  =======
 
 These slacks are on the hand-off SPEF. Sign-off's own extraction gave
-+25.4 ps of setup at SS and +4.3 ps of hold at FF on the same layout (run
-slack), and its reading of the clock gates times the SRAM write path of
-that hold miss margin in ``shift`` mode too (section 2.4).
++27.8 ps of setup at SS and +10.0 ps of hold at FF on the same layout (run
+8), the hold in both modes on the path from ``u_ring.tap_right[15]`` to
+the scan input of ``u_ring.g_bank[1].u_bank.held_word[54]``.
 
 9.2 Abstract
 ------------
@@ -583,15 +584,15 @@ The figures below rest on estimates, which are given with their source.
 - The SRAM macros have a typical view only. Their timing is derated by 10%
   at every corner, and their power at TT comes from that view and from the
   specification's macro power of 1.5 mW for each ring macro and 0.4 mW for
-  each mesh macro (run power). The hold margin of 4.3 ps at FF in run 7
-  ends on an SRAM write data pin.
+  each mesh macro (run 8). None of the ten worst hold paths at FF in run 8
+  (10.0 ps to 15.8 ps) ends on an SRAM pin.
 - The static drop assumes each rail ideal along the whole length of its
-  M9 stripes (run power).
+  M9 stripes (run 8).
 - The power runs the testbench workload at TT without cell delays, so
-  glitch power is left out (run power).
-- The DRC deck of the sign-off run checked 126 of the die's 630 windows
-  in run 7, and two more draws of 126 windows passed on the same layout,
-  so at most 378 windows were checked.
+  glitch power is left out (run 8).
+- The DRC deck of the sign-off run checked 126 of the die's 630 windows in
+  run 8, with no violation. The other windows of this layout were not
+  checked.
 - The models were written by the router's delay calculation, which differs
   from the timer's by up to 12.5 ps on one port arc, and is 1.1 ps
   optimistic on the early arc of ``apb_pready`` at FF (section 9.3,
