@@ -240,6 +240,11 @@ Clock      Frequency     ``func``  ``shift``  Setup uncertainty  Hold uncertaint
 ``pclk``   200 MHz       5.0 ns    10 ns      27 ps              8 ps
 =========  ============  ========  =========  =================  ================
 
+The SRAM clock pins carry the SRAM margins of the specification's timing
+budget on top of this uncertainty, 43 ps for setup and 20 ps for hold in
+both constraint files, because the SRAMs' derate does not scale their
+setup and hold times.
+
 4.2 Port budgets
 ----------------
 
@@ -373,8 +378,8 @@ flop's instance name as the netlist gives it.
 ---------------
 
 The block's supply pins are vertical M9 stripes, 1.6 um wide, from
-y = 2.151 um to 200.619 um, read from ``ptc.lef`` and the final DEF. They
-are given below, with positions of the stripe centres from the lower left
+y = 2.151 um to 200.619 um, read from ``ptc.lef`` (read-back). They are
+given below, with positions of the stripe centres from the lower left
 corner.
 
 =======  =======  ===================  =========
