@@ -33,8 +33,10 @@ Run        Command
 =========  ==================================================================
 run 8      ``make signoff``, the whole sign-off run at commit 25edcd4, built
            from an empty folder with the flow files of commit 3c1fe39
+           (SIGNOFF PASS, 29 checks passed, and every own check passed)
 read-back  ``make readback`` at commit 25edcd4, on the views and final
            database of a build of commit 3c1fe39 from an empty folder
+           (failed on one arc of the FF model, section 9.3)
 trials     timer sessions at commit 25edcd4 on the same views: the SS model
            step of the read-back with the ``ptc`` cell underated, and on a
            copy of ``ptc_ss.lib`` with one hold arc lowered, the insertion
@@ -343,7 +345,8 @@ The tester holds ``rst_n`` and ``presetn`` high through shift and capture.
 Chains 0 and 1 shift on ``pclk`` and chains 2 to 15 on ``clk``, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
 the final layout are given below, as ``scan_chains.txt`` gives them
-(read-back). A load of the longest chain takes 625 shift cycles, so the
+(read-back). The shift simulation of run 8 loaded and unloaded the same
+9,564 flops in 16 chains. A load of the longest chain takes 625 shift cycles, so the
 ``pclk`` chains take 216 padding bits ahead of their data.
 
 =============  ========  ======  =============================
