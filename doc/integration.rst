@@ -339,15 +339,17 @@ A capture is one rising edge of each clock with ``scan_en`` at 0 and
 ``scan_mode`` at 1, at the ``shift`` period. The block's own capture check
 times this state on the final layout, and ``scan_en`` must change at least
 5 ns before the next rising edge of either clock (Barmouth-PTC Port
-Interface, section 10.4). Capture at the functional periods is not timed.
+Interface, section 10.4). The check passed at SS and FF in run 8. Capture
+at the functional periods is not timed.
 The tester holds ``rst_n`` and ``presetn`` high through shift and capture.
 
 Chains 0 and 1 shift on ``pclk`` and chains 2 to 15 on ``clk``, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
 the final layout are given below, as ``scan_chains.txt`` gives them
-(read-back). The shift simulation of run 8 loaded and unloaded the same
-9,564 flops in 16 chains. A load of the longest chain takes 625 shift cycles, so the
-``pclk`` chains take 216 padding bits ahead of their data.
+(read-back). The shift simulation of run 8 passed on the same 9,564 flops
+in 16 chains. Every load takes 625 shift cycles, the length of the
+longest chain, with both clocks running, so the ``pclk`` chains take 216
+padding bits ahead of their data.
 
 =============  ========  ======  =============================
 Chains         Clock     Flops   Scan output
