@@ -153,10 +153,9 @@ router takes another branch of the procedure and picks other registers.
 
 The reference register differs by corner and by mode. The registers are
 given below as the hand-off files of the read-back name them, and the
-reference is the ``CLK`` pin of each.
-Each file holds the registers of SS and FF and takes those of the corner
-whose kit Liberty the session has read, since the library names carry the
-corner. With the Liberty of both corners, or of neither, it stops with an
+reference is the ``CLK`` pin of each. Each file holds the registers of SS
+and FF and takes those of the corner whose kit Liberty the session has
+read, since the library names carry the corner. With the Liberty of both corners, or of neither, it stops with an
 error, so a top that loads several corners at once times each corner in a
 session of its own. TT is not held.
 
@@ -449,7 +448,9 @@ models' delay arcs are underated and their checks are derated (section
 the flat timing. Without a derate on the ``ptc`` cell the models'
 early clock-to-output arcs come out up to 28.2 ps late at SS and the late
 ones up to 31.6 ps early, which hides hold and setup misses at the top
-(timer trials).
+(timer trials). With the derate, the early arc of ``apb_pready`` in ``ptc_ff.lib``
+is still 1.1 ps optimistic, so the top keeps that much hold margin on the
+paths that it starts (section 9.3).
 
 The models hold ``func`` mode only. The top holds ``scan_en`` and
 ``scan_mode`` at 0 by case analysis, and sets a false path to ``scan_out``,
