@@ -562,27 +562,27 @@ The scan ports are used only in test. The block has 16 chains, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i, and every chain
 holds registers of one clock only, so no chain needs a lockup latch. Each
 scan port is timed on its chain's clock in ``shift`` mode. The chains of
-the final layout are given below, as the chain check measured them on the
-layout that ``make eco`` built at commit 5e7f5fa.
+the final layout are given below, as the chain check measured them in run
+8 (``make signoff`` at commit 25edcd4).
 
 =========  ========  ===================  =====================  ==========
 Chains     Clock     Inputs               Outputs                Scan flops
 =========  ========  ===================  =====================  ==========
 0, 1       ``pclk``  ``scan_in[1:0]``     ``scan_out[1:0]``      409 each
-2          ``clk``   ``scan_in[2]``       ``scan_out[2]``        626
-3          ``clk``   ``scan_in[3]``       ``scan_out[3]``        621
+2          ``clk``   ``scan_in[2]``       ``scan_out[2]``        625
+3          ``clk``   ``scan_in[3]``       ``scan_out[3]``        624
 4          ``clk``   ``scan_in[4]``       ``scan_out[4]``        622
-5 to 15    ``clk``   ``scan_in[15:5]``    ``scan_out[15:5]``     626 each
+5 to 15    ``clk``   ``scan_in[15:5]``    ``scan_out[15:5]``     625 each
 =========  ========  ===================  =====================  ==========
 
 The longest chain sets the shift cycles of every pattern, and it must not
-exceed the mean length of the 16 chains by more than 5%. The 9,573 scan
-flops give a mean of 598.3 and a limit of 628, and the longest chain of
-626 lies 4.6% above the mean. The register copies made during layout join
+exceed the mean length of the 16 chains by more than 5%. The 9,564 scan
+flops give a mean of 597.8 and a limit of 627, and the longest chain of
+625 lies 4.6% above the mean. The register copies made during layout join
 ``clk`` chains that are shorter than the ``clk`` flops divided by 14,
 rounded up, so the ``clk`` lengths can move by a few flops from one layout
 to the next. With the 818 ``pclk`` flops as they are, the rule holds up to
-9,100 ``clk`` flops, 345 more than the 8,755 of this layout.
+9,100 ``clk`` flops, 354 more than the 8,746 of this layout.
 
 The two stages of each synchronizer follow each other in their chain, and
 no chain ends on a first stage. The two release registers of each reset
@@ -617,11 +617,11 @@ register captures its functional next state.
 
 ``clk`` and ``pclk`` are asynchronous, and every chain has one clock, so
 the two clocks need no phase relation while shifting. Every load and
-unload takes as many shift cycles as the longest chain (626) with both
-clocks running. The ``pclk`` chains are shifted for all 626 cycles, so they
-take 217 padding bits ahead of their data. The element next to the scan
+unload takes as many shift cycles as the longest chain (625) with both
+clocks running. The ``pclk`` chains are shifted for all 625 cycles, so they
+take 216 padding bits ahead of their data. The element next to the scan
 output is seen first, so the captured data of a ``pclk`` chain leave in the
-first 409 unload cycles, and the 217 that follow carry the padding of the
+first 409 unload cycles, and the 216 that follow carry the padding of the
 next load.
 
 The scan flop has only an inverted output, so every element inverts. A bit

@@ -606,8 +606,9 @@ of the design review's second reading: the output registers moved to stage
 31 (R11), the mesh port holds a complete mesh until its swap (R13), and
 the projection saturates (R15). On that netlist (41,959 cells) it gave the
 die above, which the SoC has allotted to the block and which is now fixed.
-The utilization measured on the fixed outline is 52.0% at the floorplan and
-52.5% after placement (run 7).
+On the netlist of run 8 (42,745 cells, synthesized with the SRAM pin
+margins of section 7.6) the utilization on the fixed outline is 52.1% at
+the floorplan and 54.0% in the final layout.
 
 7.2 Macros
 ----------
@@ -810,7 +811,8 @@ endpoints twice and case analysis counts nothing. Its figure
 ``exceptions`` counts the lines above, case analysis included. The
 sign-off groups slack, electrical, exceptions, sdc and constrained, run on
 the same layout at commit dbf3732, gave 5,684 endpoints under 20
-exceptions, as the table sums, and passed. Run 7 recorded 5,704 endpoints
+exceptions, as the table sums, and passed. The whole sign-off run 8 gave
+the same figures. Run 7 recorded 5,704 endpoints
 under 21 exceptions. Since then the hold exception on ``scan_out`` (16
 endpoints) was removed, and in functional mode the two lines of each reset
 no longer end at the reset gate's scan bypass input, which ``scan_mode``

@@ -25,4 +25,5 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 5      40cc2d4  sign-off    18.9          0        11.3 FF   0         4+1    7,662       ``005_signoff.rst``
 6      f9a0d37  views       38.6          0        12.0 FF   0         0      7,560       ``006_layout_fixes.rst``
 7      9a3c499  sign-off    25.4          0        4.3 FF    0         0      7,828       ``007_signoff.rst``
+8      25edcd4  sign-off    27.8          0        10.0 FF   0         0      7,941       ``008_closure.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
