@@ -108,6 +108,14 @@ Port Interface, section 10.4). ``scan_mode`` reaches only the two reset
 synchronizers, so a capture's register paths are those of ``func``, but
 capture at the functional periods is not timed as a mode of its own.
 
+Every flip-flop but the release stages of the reset synchronizers is a
+scan flop on one of 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+and 1 hold the ``pclk`` flops and chains 2 to 15 the ``clk`` flops, so
+that no chain crosses between the clocks and none needs a lockup latch.
+The longest chain must not exceed the mean of the 16 by more than 5%.
+Barmouth-PTC Port Interface, section 10, gives the chains' lengths and the
+test protocol.
+
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through a two-stage synchronizer of
 its own domain. A tree of registers of fixed depth below each synchronizer
