@@ -61,8 +61,10 @@ SLVT share                      6.4%                  4.1%
 Mutants                         29 of 30, 20 of 20    29 of 30, 20 of 20
 ==============================  ====================  ====================
 
-The synthesized netlist grew by 786 cells because synthesis now reads the
-SRAM pin margins with the rest of the functional constraints.
+The synthesized netlist grew by 786 cells. The RTL is unchanged, and
+synthesis reads the functional constraints, which gained the SRAM pin
+margins and narrower reset bounds. Which of the two moved the count was
+not measured.
 
 2 Closure Items
 ===============
