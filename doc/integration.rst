@@ -23,6 +23,10 @@ hard macro. ``make views`` writes its views from the final layout into
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
+Release 1.0 (commit 16580b3, tagged ``v1.0``) holds this layout. Its
+release run, run 9, built it again from a clean clone and gave the same
+final DEF as run 8, and ``signoff run --release`` passed.
+
 The figures in these notes come from the final layout, the closure flow
 with its fixed outline, two ``pclk`` and fourteen ``clk`` scan chains, SRAM
 pin margins in the constraints and the reworked clock tree. Each figure

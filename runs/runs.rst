@@ -26,4 +26,5 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 6      f9a0d37  views       38.6          0        12.0 FF   0         0      7,560       ``006_layout_fixes.rst``
 7      9a3c499  sign-off    25.4          0        4.3 FF    0         0      7,828       ``007_signoff.rst``
 8      25edcd4  sign-off    27.8          0        10.0 FF   0         0      7,941       ``008_closure.rst``
+9      16580b3  release     27.8          0        10.0 FF   0         0      7,941       ``009_release.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
