@@ -245,8 +245,9 @@ FINAL     := $(BUILD)/final/$(DESIGN)
 # Views kept under version control in views/, which the sign-off run holds
 # equal to the ones just built. The GDS, the netlist and the parasitics are
 # only built.
-KEPT_VIEWS   := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc \
-	$(DESIGN)_shift.sdc pin_order.txt scan_chains.txt
+MODEL_VIEWS  := $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_shift_ss.lib $(DESIGN)_shift_ff.lib
+KEPT_VIEWS   := $(DESIGN).lef $(MODEL_VIEWS) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+	pin_order.txt scan_chains.txt
 LAYOUT_VIEWS := $(addprefix $(VIEWS_DIR)/,$(DESIGN).spef $(DESIGN).lef $(DESIGN).v pin_order.txt \
 	scan_chains.txt)
 VIEW_MODES   := func shift
@@ -258,6 +259,23 @@ TIMER := sta -no_splash -exit
 # threshold voltage that the router may have used.
 VIEW_LIBRARIES_SS := $(call kit_libraries,SS,$(ALL_VT)) $(ADDITIONAL_LIBS)
 VIEW_LIBRARIES_FF := $(call kit_libraries,FF,$(ALL_VT)) $(ADDITIONAL_LIBS)
+
+# The block's own constraints hold scan_en at its port, which holds the
+# clock gates' test enable at 1. The kit's sequential libraries then pass no
+# rising edge through a gate in the timer, so the block's own constraints
+# are timed with run-time copies in which the gates' clock arc is read as
+# sign-off reads it (flow/open_gate_liberty.tcl). The hand-off constraints
+# and the models need no copy.
+OPEN_GATE_DIR := $(VIEWS_RUN)/liberty
+open_gate = $(foreach library,$(1),$(if $(findstring _SEQ_,$(notdir $(library))), \
+	$(OPEN_GATE_DIR)/$(notdir $(library)),$(library)))
+OWN_LIBRARIES_SS := $(strip $(call open_gate,$(VIEW_LIBRARIES_SS)))
+OWN_LIBRARIES_FF := $(strip $(call open_gate,$(VIEW_LIBRARIES_FF)))
+OPEN_GATE_LIBRARIES := $(filter $(OPEN_GATE_DIR)/%,$(OWN_LIBRARIES_SS) $(OWN_LIBRARIES_FF))
+
+$(OPEN_GATE_DIR)/%.lib: $(LIB_DIR)/%.lib flow/open_gate_liberty.tcl
+	mkdir -p $(@D)
+	tclsh flow/open_gate_liberty.tcl $< $@
 
 views: $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS) $(DESIGN).gds)
 
@@ -275,11 +293,11 @@ REFERENCES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	$(VIEWS_RUN)/references_$(mode)_$(corner).txt))
 
 $(REFERENCES) &: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef flow/handoff_sdc.tcl \
-		$(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES)))
+		$(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES))) $(OPEN_GATE_LIBRARIES)
 	status=0; \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 		PTC_SDC_STEP=resolve PTC_SDC_SOURCE=constraints/$(mode).sdc PTC_TOP=$(DESIGN) \
-		PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_$(corner))" PTC_VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+		PTC_VIEW_LIBRARIES="$(OWN_LIBRARIES_$(corner))" PTC_VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
 		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
 		PTC_SDC_REFERENCES=$(VIEWS_RUN)/references_$(mode)_$(corner).txt \
 		$(TIMER) flow/handoff_sdc.tcl > $(VIEWS_RUN)/references_$(mode)_$(corner).log 2>&1 &)) \
@@ -294,26 +312,36 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(REFERENCES) flow/handoff_sdc.t
 		PTC_SDC_REFERENCES_FF=$(VIEWS_RUN)/references_$*_FF.txt \
 		tclsh flow/handoff_sdc.tcl
 
-# The timing models are written from the hand-off constraints of func mode
+# The timing models of each mode are written from its hand-off constraints
 # without their driving cells, so that no arc counts the clock port's
 # driver. A driving cell that the line filter cannot remove stops the build.
-MODEL_SDC := $(VIEWS_RUN)/func_model.sdc
-
-$(MODEL_SDC): $(VIEWS_DIR)/$(DESIGN)_func.sdc
+$(VIEWS_RUN)/%_model.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc
 	if grep -n 'set_driving_cell.*\\$$' $<; then \
 		echo "$<: set_driving_cell continues over lines" >&2; exit 1; fi
 	sed '/^set_driving_cell /d' $< > $@
 	if grep -n 'set_driving_cell' $@; then \
 		echo "$@: a driving cell is left in the model constraints" >&2; exit 1; fi
 
+# A model's name is ptc_CORNER.lib in func mode, as in release 1.0, and
+# ptc_MODE_CORNER.lib in shift mode.
 view_corner = $(if $(filter ss,$(1)),SS,FF)
 
+# $(call write_model,MODE,CORNER_TAG)
+write_model = PTC_VIEW_STEP=model PTC_VIEW_MODE=$(1) PTC_VIEW_CORNER=$(call view_corner,$(2)) \
+	PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_$(call view_corner,$(2)))" \
+	PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef PTC_VIEWS=$(VIEWS_DIR) \
+	PTC_VIEW_SDC=$(VIEWS_RUN)/$(1)_model.sdc \
+	$(call run_router,flow/views.tcl,$(VIEWS_RUN)/model_$(1)_$(2).log)
+
 $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: \
-		$(FINAL).odb $(VIEWS_DIR)/$(DESIGN).spef $(MODEL_SDC) flow/settings.tcl flow/views.tcl
-	PTC_VIEW_STEP=model PTC_VIEW_CORNER=$(call view_corner,$*) \
-		PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_$(call view_corner,$*))" \
-		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef PTC_VIEWS=$(VIEWS_DIR) PTC_VIEW_SDC=$(MODEL_SDC) \
-		$(call run_router,flow/views.tcl,$(VIEWS_RUN)/model_$*.log)
+		$(FINAL).odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_RUN)/func_model.sdc \
+		flow/settings.tcl flow/views.tcl
+	$(call write_model,func,$*)
+
+$(VIEWS_DIR)/$(DESIGN)_shift_ss.lib $(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: \
+		$(FINAL).odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_RUN)/shift_model.sdc \
+		flow/settings.tcl flow/views.tcl
+	$(call write_model,shift,$*)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
 	mkdir -p $(@D)
@@ -339,41 +367,46 @@ READBACK_DIR   ?= $(BUILD)/readback
 # A model arc may be optimistic against the flat timing by at most
 # READBACK_TOLERANCE, about what the router's and the timer's delay
 # calculation differ by on one path, and pessimistic by at most
-# READBACK_PESSIMISM, 2% of the core clock period, in ps. The top derates
-# the block's cell by READBACK_TOP_DERATES, early and late, as its own.
+# READBACK_PESSIMISM, 2% of the core clock period, in ps. The models carry
+# the block's derates, so the top puts none on the block's cell.
 READBACK_TOLERANCE  := 1.0
 READBACK_PESSIMISM  := 18.0
-READBACK_TOP_DERATES := 0.95 1.05
 
 READBACK_SESSION = PTC_TOP=$(DESIGN) PTC_READBACK_VIEWS=$(READBACK_VIEWS) PTC_READBACK_OUT=$(READBACK_DIR)
 
-# $(call readback_timer,STEP,CORNER,LOG,MORE_SETTINGS)
+# $(call readback_timer,STEP,CORNER,LOG,LIBRARIES,MORE_SETTINGS)
 readback_timer = PTC_READBACK_STEP=$(1) PTC_READBACK_CORNER=$(2) \
-	PTC_READBACK_LIBRARIES="$(VIEW_LIBRARIES_$(2))" $(READBACK_SESSION) $(4) \
+	PTC_READBACK_LIBRARIES="$(4)" $(READBACK_SESSION) $(5) \
 	$(TIMER) scripts/readback_timing.tcl > $(READBACK_DIR)/$(3).log 2>&1
 
-readback: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views)
+# The block's own constraints are timed with the copies of the kit's
+# libraries that read the clock gates as sign-off does, and the hand-off
+# files, the flat side of the models and the models with the kit's
+# libraries as they stand, as an integrator reads them.
+readback: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
 	rm -rf $(READBACK_DIR)
 	mkdir -p $(READBACK_DIR)
 	failed=""; \
 	PTC_READBACK_VIEWS=$(READBACK_VIEWS) \
 		$(call run_router,scripts/readback_lef.tcl,$(READBACK_DIR)/lef.log) || failed="$$failed lef"; \
-	for constraints in own handoff; do \
-		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-			$(call readback_timer,slack,$(corner),slack_$(mode)_$${constraints}_$(corner), \
-				PTC_READBACK_MODE=$(mode) PTC_READBACK_SDC=$$constraints \
-				PTC_READBACK_OWN_SDC=constraints/$(mode).sdc) & )) \
-		wait; \
-	done; \
+	$(foreach constraints,own handoff,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+		$(call readback_timer,slack,$(corner),slack_$(mode)_$(constraints)_$(corner), \
+			$(if $(filter own,$(constraints)),$(OWN_LIBRARIES_$(corner)),$(VIEW_LIBRARIES_$(corner))), \
+			PTC_READBACK_MODE=$(mode) PTC_READBACK_SDC=$(constraints) \
+			PTC_READBACK_OWN_SDC=constraints/$(mode).sdc) & ))) \
+	wait; \
 	PTC_READBACK_STEP=compare PTC_READBACK_MODES="$(VIEW_MODES)" PTC_READBACK_CORNERS="$(VIEW_CORNERS)" \
 		$(READBACK_SESSION) tclsh scripts/readback_timing.tcl || failed="$$failed slack"; \
-	$(foreach corner,$(VIEW_CORNERS),$(call readback_timer,flat,$(corner),flat_$(corner)) & ) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+		$(call readback_timer,flat,$(corner),flat_$(mode)_$(corner),$(VIEW_LIBRARIES_$(corner)), \
+			PTC_READBACK_MODE=$(mode)) & )) \
 	wait; \
-	$(foreach corner,$(VIEW_CORNERS), \
-		$(call readback_timer,model,$(corner),model_$(corner),PTC_READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
-			PTC_READBACK_PESSIMISM=$(READBACK_PESSIMISM) PTC_READBACK_TOP_DERATES="$(READBACK_TOP_DERATES)") \
-			|| failed="$$failed model_$(corner)"; \
-		tail -3 $(READBACK_DIR)/model_$(corner).log; ) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+		$(call readback_timer,model,$(corner),model_$(mode)_$(corner),$(VIEW_LIBRARIES_$(corner)), \
+			PTC_READBACK_MODE=$(mode) PTC_READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+			PTC_READBACK_PESSIMISM=$(READBACK_PESSIMISM)) \
+			|| failed="$$failed model_$(mode)_$(corner)"; \
+		tail -3 $(READBACK_DIR)/model_$(mode)_$(corner).log; )) \
 	if [ -n "$$failed" ]; then echo "failed read-back:$$failed" >&2; exit 1; fi
 
 # --------------------------------------------------------------------------

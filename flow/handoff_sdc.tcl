@@ -122,17 +122,55 @@ dict for {corner table} $corners {
 }
 lappend table_lines "} \[lindex \$ptc_corners 0\]\]"
 
+# Where the source holds the scan enable high at its port, the hand-off
+# copy holds it at the scan flops' SE pins instead, and the port itself is
+# left free. Held at the port, scan_en also holds the clock gates' test
+# enable SE at 1. The kit's clock gates then meet the condition of their
+# falling-only GCLK arc, "(ENA) + (!ENA * SE)", whatever their enable, and
+# a timer that reads the kit's Liberty as it stands takes that arc alone:
+# no rising edge passes a gate, and the registers behind the gates are
+# untimed. With the test enable free, the gates' unconditional arc passes
+# both edges. The scan flops, the only other loads of scan_en, see the same
+# constant as before. Sign-off reads the gates' arcs without the condition
+# and times the same paths with the source's line.
+set scan_enable_lines {}
+lappend scan_enable_lines "# Shift mode holds scan_mode high at its port and the scan enable high at"
+lappend scan_enable_lines "# the scan flops' SE pins, where it selects the scan input. The scan_en"
+lappend scan_enable_lines "# port itself is left free, so that the clock gates' test enable is not"
+lappend scan_enable_lines "# held: held at 1, it meets the condition of the gates' falling-only clock"
+lappend scan_enable_lines "# arc in the kit's Liberty, and a timer then passes no rising edge through"
+lappend scan_enable_lines "# the gates and leaves the registers behind them untimed."
+set case_pattern {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{([^\}]*)\}\]\s*$}
+
 set body {}
 set replaced 0
+set scan_enable_held 0
 foreach line $lines {
   if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
     lappend body {*}$table_lines
     incr replaced
     continue
   }
+  if {[regexp $case_pattern $line -> ports] && "scan_en" in $ports} {
+    set others [lsearch -all -inline -exact -not $ports scan_en]
+    lappend body {*}$scan_enable_lines
+    if {[llength $others] > 0} {
+      lappend body "set_case_analysis 1 \[get_ports [list $others]\]"
+    }
+    lappend body "set ptc_scan_enables \[get_pins -of_objects \[get_cells -filter \"ref_name =~ SDF*\"\] -filter \"lib_pin_name == SE\"\]"
+    lappend body "if {\[llength \$ptc_scan_enables\] == 0} {"
+    lappend body "    error \"$name: the netlist has no scan flop with an SE pin\""
+    lappend body "}"
+    lappend body "set_case_analysis 1 \$ptc_scan_enables"
+    incr scan_enable_held
+    continue
+  }
   set line [regsub -all $call_pattern $line \
     {[list -clock \1 -reference_pin [get_pins [dict get $ptc_reference \1]]]}]
   lappend body $line
+}
+if {[regexp -line {^\s*set_case_analysis\s+1\s.*scan_en\M} [join $body \n]]} {
+  error "$sdc_file: scan_en is held at 1 in a form that the hand-off copy does not move to the scan flops"
 }
 if {[llength $clocks] > 0 && $replaced != 1} {
   error "$sdc_file: expected one line that sources the sign-off procedures, found $replaced"

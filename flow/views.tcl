@@ -53,19 +53,192 @@ set block [ord::get_db_block]
 # Timing model
 # ----------------------------------------------------------------------------
 
+# Derates of the model constraints, as {early late}. The port arcs run
+# through cells and nets alike, so their derates must be equal; a derate
+# that names objects (the SRAMs' larger one) does not reach a port arc.
+proc model_derates {sdc_file} {
+  set handle [open $sdc_file]
+  set text [read $handle]
+  close $handle
+  set found [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*set_timing_derate\s} $line]} {
+      continue
+    }
+    if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell_delay|net_delay)\s*$} \
+          $line -> side factor kind]} {
+      if {[regexp {\[get_lib_cells } $line]} {
+        continue
+      }
+      error "$sdc_file: derate line not understood: $line"
+    }
+    dict set found $side $kind $factor
+  }
+  set derates {}
+  foreach side {early late} {
+    if {![dict exists $found $side cell_delay] || ![dict exists $found $side net_delay]} {
+      error "$sdc_file: no $side derate on both cells and nets"
+    }
+    set cell [dict get $found $side cell_delay]
+    set net  [dict get $found $side net_delay]
+    if {$cell != $net} {
+      error "$sdc_file: $side derates of cells ($cell) and nets ($net) differ"
+    }
+    lappend derates $cell
+  }
+  return $derates
+}
+
+# Every number of the values() attributes in a piece of Liberty multiplied
+# by a factor
+proc scale_values {text factor} {
+  set out ""
+  set at 0
+  foreach range [regexp -all -indices -inline {values\s*\([^)]*\)} $text] {
+    lassign $range from to
+    set body [string range $text $from $to]
+    set scaled ""
+    set inner 0
+    foreach number [regexp -all -indices -inline -- {-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?} $body] {
+      lassign $number number_from number_to
+      append scaled [string range $body $inner $number_from-1] \
+        [scale_number [string range $body $number_from $number_to] $factor]
+      set inner [expr {$number_to + 1}]
+    }
+    append scaled [string range $body $inner end]
+    append out [string range $text $at $from-1] $scaled
+    set at [expr {$to + 1}]
+  }
+  append out [string range $text $at end]
+  return $out
+}
+
+proc scale_number {number factor} {
+  set value [expr {$number * $factor}]
+  set text [format %.4f $value]
+  set text [string trimright [string trimright $text 0] .]
+  return [expr {$text eq "-0" ? "0" : $text}]
+}
+
+# The model writer derates the setup and hold checks of the ports, but not
+# the delay arcs (clock-to-output, the reset arcs to the ready outputs) nor
+# the insertion delay of the clock tree path arcs, which it writes as the
+# underated delays of the layout. Flat timing with the block's constraints
+# derates every cell and net delay on these paths by the same factor, and
+# output slews are not derated, so the derate is applied here to the delay
+# tables alone: the late factor to the late groups and to
+# max_clock_tree_path, the early factor to the early groups, which the
+# writer marks with an sdf_cond, and to min_clock_tree_path. A delay arc
+# without its early twin stops the build, since one table cannot hold both.
+proc derate_model {file_name early late} {
+  set handle [open $file_name]
+  set text [read $handle]
+  close $handle
+  if {[string first "Early times stand in the groups with an sdf_cond." $text] < 0} {
+    error "$file_name: the writer no longer marks its early groups with an sdf_cond"
+  }
+  set delay_types {combinational combinational_rise combinational_fall rising_edge falling_edge
+                   three_state_enable three_state_disable preset clear}
+  set check_types {setup_rising setup_falling hold_rising hold_falling recovery_rising
+                   recovery_falling removal_rising removal_falling minimum_period min_pulse_width
+                   skew_rising skew_falling non_seq_setup_rising non_seq_hold_rising}
+  set out ""
+  set at 0
+  set counts [dict create early 0 late 0 check 0]
+  set pairs [dict create]
+  set pin ""
+  foreach {range} [regexp -all -indices -inline {(?:pin\("?[^")]*"?\)\s*\{)|(?:timing\s*\(\s*\)\s*\{)} $text] {
+    lassign $range from to
+    set head [string range $text $from $to]
+    if {[string match pin* $head]} {
+      regexp {pin\("?([^")]*)"?\)} $head -> pin
+      continue
+    }
+    # The group ends at its matching brace.
+    set depth 0
+    for {set end $to} {$end < [string length $text]} {incr end} {
+      set char [string index $text $end]
+      if {$char eq "\{"} {
+        incr depth
+      } elseif {$char eq "\}"} {
+        incr depth -1
+        if {$depth == 0} {
+          break
+        }
+      }
+    }
+    set group [string range $text $from $end]
+    set type combinational
+    set related ""
+    regexp {timing_type\s*:\s*"?(\w+)"?\s*;} $group -> type
+    regexp {related_pin\s*:\s*"?([^";]*)"?\s*;} $group -> related
+    set early_group [regexp {sdf_cond\s*:} $group]
+    if {$type in $check_types} {
+      dict incr counts check
+      continue
+    } elseif {$type eq "max_clock_tree_path"} {
+      set side late
+    } elseif {$type eq "min_clock_tree_path"} {
+      set side early
+    } elseif {$type in $delay_types} {
+      set side [expr {$early_group ? "early" : "late"}]
+      dict lappend pairs [list $pin $related $type] $side
+    } else {
+      error "$file_name: timing group of unknown type $type on pin $pin"
+    }
+    set factor [expr {$side eq "early" ? $early : $late}]
+    set scaled ""
+    set inner 0
+    foreach {table} [regexp -all -indices -inline {cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^\}]*\}} $group] {
+      lassign $table table_from table_to
+      append scaled [string range $group $inner $table_from-1] \
+        [scale_values [string range $group $table_from $table_to] $factor]
+      set inner [expr {$table_to + 1}]
+    }
+    if {$inner == 0} {
+      error "$file_name: $type group of pin $pin has no delay table"
+    }
+    append scaled [string range $group $inner end]
+    append out [string range $text $at $from-1] $scaled
+    set at [expr {$end + 1}]
+    dict incr counts $side
+  }
+  append out [string range $text $at end]
+  dict for {arc sides} $pairs {
+    if {[lsort $sides] ne {early late}} {
+      error "$file_name: arc [join $arc { }] has groups '$sides', not one early and one late"
+    }
+  }
+  set handle [open $file_name w]
+  puts -nonewline $handle $out
+  close $handle
+  puts "derated [dict get $counts late] late and [dict get $counts early] early groups by $late and $early,\
+    left [dict get $counts check] check groups"
+}
+
 if {$step eq "model"} {
-  set model_sdc [setting PTC_VIEW_SDC ""]
+  set model_sdc  [setting PTC_VIEW_SDC ""]
+  set model_mode [setting PTC_VIEW_MODE ""]
   if {$model_sdc eq ""} {
     error "PTC_VIEW_SDC must be given"
   }
+  if {$model_mode ni {func shift}} {
+    error "PTC_VIEW_MODE is '$model_mode', not func or shift"
+  }
+  lassign [model_derates $model_sdc] early late
   read_sdc  $model_sdc
   read_spef $spef_file
 
+  # The models of func mode keep the names of release 1.0.
   set corner_tag [string tolower $corner]
-  set model_file $views_dir/${design_name}_$corner_tag.lib
-  write_timing_model -library_name ${design_name}_$corner_tag -cell_name $design_name $model_file
-  restamp $model_file "/* [file tail $model_file]: timing model of $design_name in func mode at $corner,\
-    written by flow/views.tcl from the final layout */"
+  set model_name [expr {$model_mode eq "func" ? "${design_name}_$corner_tag" \
+                                              : "${design_name}_${model_mode}_$corner_tag"}]
+  set model_file $views_dir/$model_name.lib
+  write_timing_model -library_name $model_name -cell_name $design_name $model_file
+  derate_model $model_file $early $late
+  restamp $model_file "/* [file tail $model_file]: timing model of $design_name in $model_mode mode at $corner,\
+    written by flow/views.tcl from the final layout. Its delay arcs and clock tree path arcs\
+    carry the block's derates ($late late, $early early), as its checks do. */"
 
   report_clock_latency
   report_checks -path_delay min_max -to [all_outputs] -format end -group_path_count 3

@@ -91,17 +91,121 @@ if {$step eq "compare"} {
     }
   }
   close $table
-  if {$misses > 0} {
-    puts "FAIL readback slack: $misses figures differ"
+
+  # Untimed registers in each session, of which there must be none
+  set untimed 0
+  set table [open $out_dir/registers.txt w]
+  set heading [format "%-6s %-6s %-9s %9s %8s %14s" mode corner constraints registers untimed "hold released"]
+  puts $heading
+  puts $table $heading
+  foreach mode [env_value PTC_READBACK_MODES] {
+    foreach corner [env_value PTC_READBACK_CORNERS] {
+      foreach constraints {own handoff} {
+        set figures [read_figures $out_dir/registers_${mode}_${constraints}_$corner.txt]
+        foreach key {registers untimed hold_released} {
+          if {![dict exists $figures $key]} {
+            error "registers_${mode}_${constraints}_$corner.txt has no $key count"
+          }
+        }
+        set line [format "%-6s %-6s %-9s %9d %8d %14d" $mode $corner $constraints \
+          [dict get $figures registers] [dict get $figures untimed] [dict get $figures hold_released]]
+        puts $line
+        puts $table $line
+        incr untimed [dict get $figures untimed]
+      }
+    }
+  }
+  close $table
+
+  if {$misses > 0 || $untimed > 0} {
+    puts "FAIL readback slack: $misses figures differ, $untimed registers untimed"
     exit 1
   }
-  puts "PASS readback slack: the hand-off constraints time the block as its own do"
+  puts "PASS readback slack: the hand-off constraints time the block as its own do, and no register is untimed"
   exit 0
 }
 
 set corner [env_value PTC_READBACK_CORNER]
 foreach library [env_value PTC_READBACK_LIBRARIES] {
   read_liberty $library
+}
+
+# ----------------------------------------------------------------------------
+# Untimed registers
+# ----------------------------------------------------------------------------
+
+# Ports that the constraints release from hold checks, as asynchronous
+# inputs, to every end or to a list of ends
+proc hold_released_ports {sdc_file} {
+  set handle [open $sdc_file]
+  set text [read $handle]
+  close $handle
+  set ports {}
+  foreach {match names} [regexp -all -inline -line \
+      {^\s*set_false_path\s+-hold\s+-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\](?:\s+-to\s+\S+)?\s*$} $text] {
+    lappend ports {*}$names
+  }
+  return $ports
+}
+
+# Every register (flop or SRAM macro) of the netlist, as the session's
+# constraints time it. Its inputs other than the clock pins that are not
+# constant in this mode are its data inputs. A register is untimed if none
+# of them has a setup check, or none a hold check. A register that lacks a
+# hold check only because all its data inputs come from ports that the
+# constraints release from hold (the asynchronous resets) is counted apart,
+# with that reason. A clock gate that passes no rising edge leaves the
+# registers behind it without checks, which is what this count finds.
+proc register_figures {sdc_file} {
+  set released [hold_released_ports $sdc_file]
+  set registers 0
+  set untimed {}
+  set waived {}
+  foreach register [all_registers] {
+    incr registers
+    set name [get_full_name $register]
+    set setup INF
+    set hold INF
+    set data_pins {}
+    foreach pin [get_pins -of_objects $register -filter "direction == input && is_clock == 0"] {
+      if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+        lappend data_pins $pin
+        set late  [get_property $pin slack_max]
+        set early [get_property $pin slack_min]
+        if {$late ne "INF" && ($setup eq "INF" || $late < $setup)} {
+          set setup $late
+        }
+        if {$early ne "INF" && ($hold eq "INF" || $early < $hold)} {
+          set hold $early
+        }
+      }
+    }
+    if {$setup eq "INF"} {
+      lappend untimed [list $name "no setup check"]
+    } elseif {$hold eq "INF"} {
+      set from_released 1
+      foreach pin $data_pins {
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+          if {[get_ports -quiet [get_full_name $start]] eq "" ||
+              [get_full_name $start] ni $released} {
+            set from_released 0
+          }
+        }
+      }
+      if {$from_released} {
+        lappend waived [list $name "no hold check: inputs only from [join $released {, }]"]
+      } else {
+        lappend untimed [list $name "no hold check"]
+      }
+    }
+  }
+  set figures [list [list registers $registers] [list untimed [llength $untimed]] \
+                 [list hold_released [llength $waived]]]
+  foreach entry [concat $untimed $waived] {
+    lappend figures [list register [lindex $entry 0] [lindex $entry 1]]
+  }
+  puts "registers $registers, untimed [llength $untimed], without hold by the constraints [llength $waived]"
+  return $figures
 }
 
 # ----------------------------------------------------------------------------
@@ -117,10 +221,11 @@ if {$step eq "slack"} {
   read_flat
   if {$constraints eq "own"} {
     set ::clock_tree_built 1
-    read_sdc [env_value PTC_READBACK_OWN_SDC]
+    set sdc_read [env_value PTC_READBACK_OWN_SDC]
   } else {
-    read_sdc $views_dir/${design}_$mode.sdc
+    set sdc_read $views_dir/${design}_$mode.sdc
   }
+  read_sdc $sdc_read
 
   set figures {}
   foreach side {max min} name {setup hold} {
@@ -141,6 +246,7 @@ if {$step eq "slack"} {
     }
   }
   write_figures $out_dir/slack_${mode}_${constraints}_$corner.txt $figures
+  write_figures $out_dir/registers_${mode}_${constraints}_$corner.txt [register_figures $sdc_read]
   exit
 }
 
@@ -150,38 +256,40 @@ if {$step eq "slack"} {
 
 # Both sides are timed alike: no clock uncertainty, no driving cell and the
 # same load on every output. On the flat side the arcs come from the
-# hand-off constraints of func mode, whose derates the models include.
+# hand-off constraints of the mode, with their derates, which the models
+# carry.
 set test_load 5.0
 
-# Figures of each port as {kind port clock} value, in ps from the clock's
-# edge at its port:
+# Figures of each port as {kind port clock edge} value, in ps from the
+# clock's edge at its port, where edge is the rising or falling change at
+# the port:
 #   setup   latest arrival at an input before the capturing edge
 #   hold    earliest change at an input after the capturing edge
 #   late    latest arrival at an output after the launching edge
 #   early   earliest change at an output after the launching edge
-#   through longest delay from an input to an output
+#   through longest delay from an input to an output, by the output's edge
 #   tree    least and most insertion delay of the clock at its registers
+# Each edge is found on its own: a model gives one pin sequence for both
+# edges of an output, of which a search for unique paths keeps only one.
 proc port_figures {} {
   set figures [dict create]
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    foreach side {max min} kind {setup hold} {
-      foreach path_end [find_timing_paths -from $port -path_delay $side] {
-        if {[$path_end is_path_delay] || ![$path_end is_check] || [$path_end is_output_delay]} {
-          continue
-        }
-        set clock   [get_name [get_property $path_end endpoint_clock]]
-        set period  [get_property [get_clocks $clock] period]
-        set arrival [get_property [lindex [get_property $path_end points] 0] arrival]
-        if {$kind eq "setup"} {
-          set value [expr {$period - ($arrival + [get_property $path_end slack])}]
-          set key [list setup $name $clock]
-          if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
-            dict set figures $key $value
+    foreach edge {rise fall} {
+      foreach side {max min} kind {setup hold} {
+        foreach path_end [find_timing_paths -${edge}_from $port -path_delay $side] {
+          if {[$path_end is_path_delay] || ![$path_end is_check] || [$path_end is_output_delay]} {
+            continue
           }
-        } else {
-          set value [expr {$arrival - [get_property $path_end slack]}]
-          set key [list hold $name $clock]
+          set clock   [get_name [get_property $path_end endpoint_clock]]
+          set period  [get_property [get_clocks $clock] period]
+          set arrival [get_property [lindex [get_property $path_end points] 0] arrival]
+          if {$kind eq "setup"} {
+            set value [expr {$period - ($arrival + [get_property $path_end slack])}]
+          } else {
+            set value [expr {$arrival - [get_property $path_end slack]}]
+          }
+          set key [list $kind $name $clock $edge]
           if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
             dict set figures $key $value
           }
@@ -191,34 +299,38 @@ proc port_figures {} {
   }
   puts "inputs done at [clock seconds]"
 
-  foreach path_end [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay max \
-                      -group_path_count 1000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-    set points [get_property $path_end points]
-    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-    set key [list through [get_full_name [get_property $path_end startpoint]] \
-               [get_full_name [get_property $path_end endpoint]]]
-    if {![dict exists $figures $key] || $delay > [dict get $figures $key]} {
-      dict set figures $key $delay
+  foreach edge {rise fall} {
+    foreach path_end [find_timing_paths -from [all_inputs] -${edge}_to [all_outputs] -path_delay max \
+                        -group_path_count 1000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      set points [get_property $path_end points]
+      set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      set key [list through [get_full_name [get_property $path_end startpoint]] \
+                 [get_full_name [get_property $path_end endpoint]] $edge]
+      if {![dict exists $figures $key] || $delay > [dict get $figures $key]} {
+        dict set figures $key $delay
+      }
     }
   }
   puts "through done at [clock seconds]"
 
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
-    foreach side {max min} kind {late early} {
-      foreach path_end [find_timing_paths -from $clock -to [all_outputs] -path_delay $side \
-                          -group_path_count 1000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-        if {[is_port [get_property $path_end startpoint]]} {
-          continue
-        }
-        set arrival [get_property [lindex [get_property $path_end points] end] arrival]
-        set key [list $kind [get_full_name [get_property $path_end endpoint]] $clock_name]
-        if {$kind eq "late"} {
-          if {![dict exists $figures $key] || $arrival > [dict get $figures $key]} {
+    foreach edge {rise fall} {
+      foreach side {max min} kind {late early} {
+        foreach path_end [find_timing_paths -from $clock -${edge}_to [all_outputs] -path_delay $side \
+                            -group_path_count 1000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+          if {[is_port [get_property $path_end startpoint]]} {
+            continue
+          }
+          set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+          set key [list $kind [get_full_name [get_property $path_end endpoint]] $clock_name $edge]
+          if {$kind eq "late"} {
+            if {![dict exists $figures $key] || $arrival > [dict get $figures $key]} {
+              dict set figures $key $arrival
+            }
+          } elseif {![dict exists $figures $key] || $arrival < [dict get $figures $key]} {
             dict set figures $key $arrival
           }
-        } elseif {![dict exists $figures $key] || $arrival < [dict get $figures $key]} {
-          dict set figures $key $arrival
         }
       }
     }
@@ -247,14 +359,15 @@ proc tree_figures {options} {
 }
 
 if {$step eq "flat"} {
+  set mode [env_value PTC_READBACK_MODE]
   read_flat
 
-  # The hand-off constraints without their driving cells, as the models
-  # were written
-  set handle [open $views_dir/${design}_func.sdc]
+  # The hand-off constraints of the mode without their driving cells, as
+  # the models were written
+  set handle [open $views_dir/${design}_$mode.sdc]
   set text [read $handle]
   close $handle
-  set model_sdc $out_dir/func_model_$corner.sdc
+  set model_sdc $out_dir/${mode}_model_$corner.sdc
   set handle [open $model_sdc w]
   foreach line [split $text \n] {
     if {![string match set_driving_cell* $line]} {
@@ -274,7 +387,7 @@ if {$step eq "flat"} {
   dict for {key value} [dict merge [port_figures] [tree_figures {}]] {
     lappend figures [list {*}$key [ps $value]]
   }
-  write_figures $out_dir/arcs_flat_$corner.txt $figures
+  write_figures $out_dir/arcs_flat_${mode}_$corner.txt $figures
   exit
 }
 
@@ -286,8 +399,11 @@ if {$step ne "model"} {
   error "PTC_READBACK_STEP is '$step', not slack, flat or model"
 }
 
+# The models of func mode keep the names of release 1.0.
+set mode [env_value PTC_READBACK_MODE]
 set corner_tag [string tolower $corner]
-read_liberty $views_dir/${design}_$corner_tag.lib
+set model_name [expr {$mode eq "func" ? "${design}_$corner_tag" : "${design}_${mode}_$corner_tag"}]
+read_liberty $views_dir/$model_name.lib
 
 # The top has the block's ports, as the netlist declares them, and one
 # instance of the block.
@@ -307,7 +423,7 @@ if {[llength $declarations] == 0} {
   error "no port declarations of $design in $views_dir/$design.v"
 }
 set top ${design}_readback
-set top_file $out_dir/${top}_$corner.v
+set top_file $out_dir/${top}_${mode}_$corner.v
 set handle [open $top_file w]
 puts $handle "module $top ([join [lmap connection $connections {regsub {^\.(\w+)\(.*} $connection {\1}}] {, }]);"
 puts $handle [join $declarations \n]
@@ -317,7 +433,7 @@ close $handle
 read_verilog $top_file
 link_design $top
 
-set flat [read_figures $out_dir/arcs_flat_$corner.txt]
+set flat [read_figures $out_dir/arcs_flat_${mode}_$corner.txt]
 
 dict for {key period} $flat {
   if {[lindex $key 0] eq "period"} {
@@ -353,18 +469,9 @@ foreach clock [all_clocks] {
 }
 set_load $test_load [all_outputs]
 
-# The models leave the derates off their delay arcs and their insertion
-# delay, which the top puts on the block's cell as on its own cells. Their
-# checks carry them. The timer reports the insertion delay underated, so it
-# is derated here.
-lassign [env_value PTC_READBACK_TOP_DERATES] early late
-set_timing_derate -cell_delay -early $early
-set_timing_derate -cell_delay -late  $late
-
-set model [port_figures]
-dict for {key value} [tree_figures -include_internal_latency] {
-  dict set model $key [expr {$value * ([lindex $key 2] eq "least" ? $early : $late)}]
-}
+# The models carry the block's derates on every arc, so the top puts none
+# on the block's cell: this top sets no derate at all.
+set model [dict merge [port_figures] [tree_figures -include_internal_latency]]
 
 # ----------------------------------------------------------------------------
 # Comparison
@@ -376,19 +483,19 @@ dict for {key value} [tree_figures -include_internal_latency] {
 set tolerance  [env_value PTC_READBACK_TOLERANCE]
 set pessimism  [env_value PTC_READBACK_PESSIMISM]
 
-set table_file [open $out_dir/arcs_$corner.txt w]
+set table_file [open $out_dir/arcs_${mode}_$corner.txt w]
 proc say {line} {
   puts $line
   puts $::table_file $line
 }
 
-say [format "%-8s %-22s %-16s %10s %10s %8s  %s" figure port "clock or end" flat model diff note]
+say [format "%-8s %-22s %-16s %-4s %10s %10s %8s  %s" figure port "clock or end" edge flat model diff note]
 set misses 0
 set worst [dict create]
 set extremes [dict create]
 set keys [lsort -unique [concat [dict keys $flat] [dict keys $model]]]
 foreach key $keys {
-  lassign $key kind port other
+  lassign $key kind port other edge
   if {$kind eq "period"} {
     continue
   }
@@ -430,11 +537,11 @@ foreach key $keys {
     set model_value [ps $model_value]
     set diff [format %+.3f $diff]
   }
-  say [format "%-8s %-22s %-16s %10s %10s %8s  %s" $kind $port $other $flat_value $model_value $diff $note]
+  say [format "%-8s %-22s %-16s %-4s %10s %10s %8s  %s" $kind $port $other $edge $flat_value $model_value $diff $note]
 }
 
 say ""
-say "largest difference by figure at $corner (ps):"
+say "largest difference by figure, $mode mode at $corner (ps):"
 dict for {kind diff} $worst {
   say [format "  %-8s %+8.3f" $kind $diff]
 }
@@ -443,8 +550,8 @@ say [format "most pessimistic arc %+8.3f ps" [dict get $extremes pessimism]]
 close $table_file
 
 if {$misses > 0} {
-  puts "FAIL readback $corner: $misses figures missing, optimistic by over $tolerance ps or pessimistic by over $pessimism ps"
+  puts "FAIL readback $mode $corner: $misses figures missing, optimistic by over $tolerance ps or pessimistic by over $pessimism ps"
   exit 1
 }
-puts "PASS readback $corner: no figure missing, optimistic by over $tolerance ps or pessimistic by over $pessimism ps"
+puts "PASS readback $mode $corner: no figure missing, optimistic by over $tolerance ps or pessimistic by over $pessimism ps"
 exit 0

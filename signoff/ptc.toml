@@ -154,6 +154,14 @@ committed = "views/ptc_ff.lib"
 built     = "build/ptc/views/ptc_ff.lib"
 
 [[rebuilt]]
+committed = "views/ptc_shift_ss.lib"
+built     = "build/ptc/views/ptc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/ptc_shift_ff.lib"
+built     = "build/ptc/views/ptc_shift_ff.lib"
+
+[[rebuilt]]
 committed = "views/ptc_func.sdc"
 built     = "build/ptc/views/ptc_func.sdc"
 
