@@ -23,9 +23,13 @@ hard macro. ``make views`` writes its views from the final layout into
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
-Release 1.0 (commit 16580b3, tagged ``v1.0``) holds this layout. Its
-release run, run 9, built it again from a clean clone and gave the same
-final DEF as run 8, and ``signoff run --release`` passed.
+Release 1.0 (commit 16580b3) holds this layout. Its release run, run 9,
+built it again from a clean clone and gave the same final DEF as run 8,
+and ``signoff run --release`` passed. Release 1.0.1 keeps that layout and
+writes its views again: timing models that carry the block's derates,
+models of ``shift`` mode, and ``shift`` constraints that a timer with the
+kit's Liberty as it stands reads whole. The top then needs no derate on
+the ``ptc`` cell, no extra hold margin and no flat timing of scan shift.
 
 The figures in these notes come from the final layout, the closure flow
 with its fixed outline, two ``pclk`` and fourteen ``clk`` scan chains, SRAM
@@ -38,14 +42,14 @@ Run        Command
 run 8      ``make signoff``, the whole sign-off run at commit 25edcd4, built
            from an empty folder with the flow files of commit 3c1fe39
            (SIGNOFF PASS, 29 checks passed, and every own check passed)
-read-back  ``make readback`` at commit 25edcd4, on the views and final
-           database of a build of commit 3c1fe39 from an empty folder
-           (failed on one arc of the FF model, section 9.3)
-trials     timer sessions at commit 25edcd4 on the same views: the SS model
-           step of the read-back with the ``ptc`` cell underated, and on a
-           copy of ``ptc_ss.lib`` with one hold arc lowered, the insertion
-           delay at SS and the clock arrival at the reference registers,
-           both with ``ptc_func.sdc`` as written
+read-back  ``make readback`` with the views and read-back scripts of
+           release 1.0.1, on the views written from the final database of
+           release 1.0 (passed, section 9)
+trials     timer sessions on the views of release 1.0 and 1.0.1: the paths
+           behind the read-back miss of release 1.0 (section 9.3), the
+           untimed registers of the release 1.0 ``shift`` constraints
+           (section 2.4), and the read-back on damaged copies of the views
+           (section 9.4)
 =========  ==================================================================
 
 2 Views
@@ -66,6 +70,8 @@ File                   Kept  Contents
 ``ptc.v``                    netlist of every cell that has a timing view
 ``ptc_ss.lib``         yes   timing model of ``func`` mode at SS (0.63 V, 100 C)
 ``ptc_ff.lib``         yes   timing model of ``func`` mode at FF (0.77 V, 0 C)
+``ptc_shift_ss.lib``   yes   timing model of ``shift`` mode at SS
+``ptc_shift_ff.lib``   yes   timing model of ``shift`` mode at FF
 ``ptc.spef``                 parasitics extracted from the final layout
 ``ptc_func.sdc``       yes   constraints of ``func`` mode, with their reference
                              registers
@@ -75,11 +81,11 @@ File                   Kept  Contents
 ``scan_chains.txt``    yes   scan chains, and their flops in shift order
 =====================  ====  ========================================================
 
-The views that run 8 built from an empty folder are equal byte for byte to
-those that the read-back read and to the kept copies, the netlist and the
-parasitics included, and so is its final DEF. The GDS differs only in the
-time stamps of its structures. The figures of the read-back are therefore
-those of run 8's layout. After a layout run ``make views-commit`` copies
+The layout is that of run 8 and release 1.0. The views of release 1.0.1
+were written again from its final database: the abstract, the netlist,
+the parasitics, ``ptc_func.sdc``, the pin order and the chain order came
+out equal to those of release 1.0 byte for byte, and the four models and
+``ptc_shift.sdc`` are new. After a layout run ``make views-commit`` copies
 the views just built into ``views/``.
 
 2.1 Layout and abstract
@@ -95,14 +101,14 @@ empty cells under their own names, which the SoC's GDS merge must fill.
 2.2 Timing models
 -----------------
 
-Each model describes ``ptc`` as one cell, in the library ``ptc_ss`` or
-``ptc_ff``. It is written by the router from the final layout with its
-extracted parasitics and propagated clocks, in a session that has read
-only that corner's libraries. With a second corner loaded, the fast model
-would take the slow clock-to-output delays and hide hold misses at the
-top. The constraints are those of ``ptc_func.sdc`` less their
-``set_driving_cell`` lines, so that no arc counts the driver of the clock
-port.
+Each model describes ``ptc`` as one cell, in the library ``ptc_ss``,
+``ptc_ff``, ``ptc_shift_ss`` or ``ptc_shift_ff``. It is written by the
+router from the final layout with its extracted parasitics and propagated
+clocks, in a session that has read only that corner's libraries. With a
+second corner loaded, the fast model would take the slow clock-to-output
+delays and hide hold misses at the top. The constraints are the hand-off
+file of the mode (section 2.4) less its ``set_driving_cell`` lines, so
+that no arc counts the driver of the clock port.
 
 The arcs of each port are given below.
 
@@ -114,23 +120,48 @@ Ports                                     Arcs
                                           ``min_clock_tree_path``)
 inputs of ``clk`` and ``pclk``            setup and hold to the rising edge of their clock
 outputs of ``clk`` and ``pclk``           clock-to-output from the rising edge, late and early
-``rst_n``, ``presetn``                    setup to their clock, and combinational arcs to
-                                          the ready outputs of their domain (section 5)
-``scan_en``, ``scan_mode``, ``scan_in``   none, since ``func`` mode holds scan off
+``rst_n``, ``presetn``                    setup and hold to their clock, and combinational
+                                          arcs to the ready outputs of their domain (section 5)
+``scan_in``, ``scan_out``                 in ``shift`` mode: setup and hold of each scan input
+                                          and clock-to-output of each scan output, to the
+                                          clock of its chain (section 6.1), at the shift
+                                          period
+``scan_en``, ``scan_mode``                none: ``func`` mode holds both at 0, ``shift`` mode
+                                          holds ``scan_mode`` at its port and the scan enable
+                                          at the scan flops
 ========================================  =====================================================
 
-Inputs that no logic reads (the ignored bits of ``cam_data`` and the write
-data bits above the widest register) have no arcs. The model writer leaves
-out exceptions given with ``-to`` or ``-through``, so ``scan_out`` can carry
-clock-to-output arcs although ``func`` mode does not time it.
+In ``shift`` mode the functional ports keep their arcs, timed at the shift
+period with 3.0 ns outside the block. Inputs that no logic reads (the
+ignored bits of ``cam_data`` and the write data bits above the widest
+register) have no arcs. The model writer leaves out exceptions given with
+``-to`` or ``-through``, so ``scan_out`` carries clock-to-output arcs in
+the ``func`` models although ``func`` mode does not time it, and the
+resets carry hold arcs that the block's constraints release.
 
-The setup and hold arcs include the block's own derates of 5% on cells
-and nets. The delay arcs (clock-to-output, the reset arcs and the clock
-tree path arcs) do not: the read-back found them 5% short of the flat
-timing, early and late, until the timer derated the ``ptc`` cell by 5%
-(section 9). The top must therefore derate the ``ptc`` cell as it derates
-its own cells. The port arcs pass through no SRAM, so the 10% derate of
-the SRAMs' typical views does not enter them.
+Every arc carries the block's own derates of 5% on cells and nets, late
+and early, as the block's flat timing with its own constraints does. The
+writer derates the setup and hold arcs itself, but writes the delay arcs
+(clock-to-output and the reset arcs) and the clock tree path arcs with the
+underated delays of the layout. It writes each delay arc twice, a late
+table and an early one, which it marks with an ``sdf_cond``. The script
+that writes the views, ``flow/views.tcl``, therefore multiplies the delay
+tables of every late table and of ``max_clock_tree_path`` by 1.05, and
+those of every early table and of ``min_clock_tree_path`` by 0.95, the
+factors that it reads from the constraints. Output slews are left as
+written, since a derate does not scale slews. The file stops the build if
+a delay arc lacks its early twin, if the constraints' cell and net
+derates differ, or if the writer no longer marks its early tables. Each
+model's first line states the derates. The read-back showed the result on
+every arc kind with no derate at the top (section 9.3).
+
+The top therefore times the ``ptc`` cell with no derate of its own, as it
+does any hard macro. Where the top sets a global derate, it excepts the
+instance of ``ptc`` from it (section 8.1). The port arcs pass through no
+SRAM, so the 10% derate of the SRAMs' typical views does not enter them.
+
+Two attributes of the writer's own, ``behind_joint_inputs`` and
+``ways_through``, stand in the models as written. The timer ignores them.
 
 2.3 Netlist and parasitics
 --------------------------
@@ -150,45 +181,82 @@ finds once the clock tree is built. The hand-off copies need neither. Each
 is the block's constraint file of its mode as it stands, with its banner
 replaced, ``::clock_tree_built`` set to 1 and each call of the procedure
 replaced by the clock and the reference register that the procedure
-returned. These registers were found in OpenROAD's timer (``sta``), which
-sign-off also uses, with the kit's Liberty, ``ptc.v`` and ``ptc.spef``,
-one session for each mode and corner, as sign-off times the block. The
-router takes another branch of the procedure and picks other registers.
+returned. ``ptc_shift.sdc`` also holds the scan enable in another place,
+as given below. The registers were found in OpenROAD's timer (``sta``),
+which sign-off also uses, with ``ptc.v`` and ``ptc.spef``, one session for
+each mode and corner, with the kit's Liberty read as sign-off reads the
+clock gates (below). The router takes another branch of the procedure and
+picks other registers.
 
-The reference register differs by corner and by mode. The registers are
-given below as the hand-off files of the read-back name them, and the
-reference is the ``CLK`` pin of each. Each file holds the registers of SS
-and FF and takes those of the corner whose kit Liberty the session has
-read, since the library names carry the corner. With the Liberty of both corners, or of neither, it stops with an
-error, so a top that loads several corners at once times each corner in a
-session of its own. TT is not held.
+The reference register differs by corner. The registers are given below
+as the hand-off files name them, and the reference is the ``CLK`` pin of
+each. Each file holds the registers of SS and FF and takes those of the
+corner whose kit Liberty the session has read, since the library names
+carry the corner. With the Liberty of both corners, or of neither, it
+stops with an error, so a top that loads several corners at once times
+each corner in a session of its own. TT is not held.
 
 ======  ======  ================================================  ======================================
 Mode    Corner  ``clk``                                           ``pclk``
 ======  ======  ================================================  ======================================
 func    SS      ``u_row_setup.coefficient[0][6]$_DFFE_PP_``       ``u_apb_regs.staged_flat[50]$_DFF_P_``
 func    FF      ``u_geometry.tile_right[2]$_DFFE_PP__clone3``     ``u_apb_regs.staged_flat[481]$_DFF_P_``
-shift   SS      ``u_ring.fv_q[4]$_DFF_P_``                        ``u_apb_regs.staged_flat[50]$_DFF_P_``
-shift   FF      ``u_geometry.q_y_s4[11]$_DFF_P_``                 ``u_apb_regs.staged_flat[481]$_DFF_P_``
+shift   SS      ``u_row_setup.coefficient[0][6]$_DFFE_PP_``       ``u_apb_regs.staged_flat[50]$_DFF_P_``
+shift   FF      ``u_geometry.tile_right[2]$_DFFE_PP__clone3``     ``u_apb_regs.staged_flat[481]$_DFF_P_``
 ======  ======  ================================================  ======================================
 
-Read with ``ptc.v`` and ``ptc.spef`` in ``sta``, each hand-off file gives
-exactly the slack of the block's own constraints at SS and FF, for every
-path group and every port (section 9.1).
+Both modes now pick the same registers, since the mean is taken over
+every register in both. In release 1.0 the ``shift`` registers were
+``u_ring.fv_q[4]$_DFF_P_`` at SS and ``u_geometry.q_y_s4[11]$_DFF_P_`` at
+FF for ``clk``, found over the registers that are not behind a clock gate
+only, for the reason below.
 
-Sign-off extracts its own parasitics and reads the clock arc of the ICG
-cells without its enable condition, so that the registers behind clock
-gates are timed in ``shift`` mode, where ``scan_en`` holds the gates open.
-It therefore picked other registers on the same layout (run 8), such as
-``u_geometry.ray_y_s2[17]$_DFFE_PP__clone1`` for ``clk`` at SS in both
-modes. On the hand-off netlist and SPEF the clock reaches sign-off's
-``clk`` register up to 3.9 ps earlier or later than the register of the
-hand-off file at SS, and up to 3.0 ps at FF (timer trials). Port slacks
-from the hand-off files can differ from sign-off's by that much, beyond
-the difference between the two extractions. The ``pclk`` registers of
-both differ by less than 0.1 ps in early arrival. With the kit's Liberty
-as it stands, a plain timer leaves the gated registers untimed in
-``shift`` mode, with either constraint file.
+**Scan enable in shift mode.** The block's ``shift.sdc`` holds ``scan_en``
+and ``scan_mode`` at 1 at their ports. ``scan_en`` drives the SE pin of
+all 9,564 scan flops and the test enable SE of the 12 clock gates, and
+nothing else. The kit's clock gates (``ICGx*``) give GCLK three arcs from
+CLK: a falling-only arc under the condition ``(ENA) + (!ENA * SE)``, a
+falling-only arc under ``(!ENA * !SE)``, and an arc for both edges without
+a condition. With SE held at 1 the first condition is true whatever the
+enable, and the timer then takes the conditional arc and drops the
+unconditional one, so no rising edge passes a gate. In a timer session
+with ``ptc.v``, ``ptc.spef``, the kit's Liberty and the ``ptc_shift.sdc``
+of release 1.0, 4,195 of the 9,578 registers and SRAM macros at SS and FF
+had no setup check or no hold check (read-back on a copy of the views
+with that file, section 9.4): the 4,194 registers behind the clock gates,
+and one register whose scan input comes from one of them.
+
+``ptc_shift.sdc`` of release 1.0.1 therefore holds ``scan_mode`` at its
+port and the scan enable at the SE pins of the scan flops, found by their
+masters (``SDF*``), and leaves the ``scan_en`` port and so the gates' test
+enable free. Each scan flop then sees the same constant as before and
+takes its scan input, and the gates pass both edges by their
+unconditional arc. The file stops with an error if the netlist has no
+scan flop. With the kit's Liberty as it stands, a plain timer then times
+every register, hold included, at SS and FF: no register is untimed, and
+the two that have no hold check are the first stages of the reset
+synchronizers, whose only input is the reset port that the constraints
+release from hold (section 9.1). The path from ``scan_en`` to the gates
+has no input delay and is not timed, as before.
+
+Sign-off reads the gates' clock arc without the first condition, and the
+block's own constraints time every register so. The read-back reads the
+block's own constraints with run-time copies of the kit's sequential
+libraries that drop that condition, written by
+``flow/open_gate_liberty.tcl``, and the hand-off files with the kit's
+Liberty as it stands. Read with ``ptc.v`` and ``ptc.spef`` in ``sta``, each
+hand-off file gives exactly the slack of the block's own constraints at SS
+and FF, for every path group and every port (section 9.1).
+
+Sign-off extracts its own parasitics, so it picked other registers on the
+same layout (run 8), such as ``u_geometry.ray_y_s2[17]$_DFFE_PP__clone1``
+for ``clk`` at SS in both modes. On the hand-off netlist and SPEF the clock
+reaches sign-off's ``clk`` register up to 3.9 ps earlier or later than the
+register of the hand-off file at SS, and up to 3.0 ps at FF (timer trials
+of release 1.0). Port slacks from the hand-off files can differ from
+sign-off's by that much, beyond the difference between the two
+extractions. The ``pclk`` registers of both differ by less than 0.1 ps in
+early arrival.
 
 3 Pins
 ======
@@ -278,9 +346,9 @@ APB                ``apb_*``                              2.5 ns       2.5 ns
 The insertion delay of each clock, from its port to the clock pins of the
 registers and SRAMs, is given below in ps (read-back, flat timing without
 a driver at the clock port, with the 5% derates). The SRAM clock pins hang
-on the register tree. The models give the same delays, underated, as the
+on the register tree. The models give the same delays, derated, as the
 clock tree path arcs of the clock pins, and match these within 0.11 ps
-once derated (section 9.3). With the block's ``BUFx4_ASAP7_75t_L`` at the
+(section 9.3). With the block's ``BUFx4_ASAP7_75t_L`` at the
 clock port, ``clk`` reaches 289.5 to 370.7 ps at SS, the least at the clock
 pin of a mesh macro (timer trials).
 
@@ -336,7 +404,8 @@ holds flops of one clock only. In normal operation ``scan_en`` and
 the scan input of every flop, opens the clock gates (their test enable is
 ``scan_en``) and bypasses both reset synchronizers. ``ptc_shift.sdc`` times
 shift at a period of 10 ns on both clocks, with 3.0 ns of each period
-outside the block at every scan port.
+outside the block at every scan port, and ``ptc_shift_ss.lib`` and
+``ptc_shift_ff.lib`` give the top the scan ports' arcs in this mode.
 
 A capture is one rising edge of each clock with ``scan_en`` at 0 and
 ``scan_mode`` at 1, at the ``shift`` period. The block's own capture check
@@ -437,28 +506,31 @@ stripe. Drop along the stripes from the SoC's feed points, on M9 at about
 --------------------------
 
 The top reads ``ptc_ss.lib`` at its slow corner and ``ptc_ff.lib`` at its
-fast corner, and the abstract for the layout. Every arc counts from the
-block's ``clk`` or ``pclk`` pin and includes the insertion delay of the
-block's tree, which the clock pins give as their clock tree path arcs. The
-top's tree must allow for that delay, so that the block's registers and the
-top's registers that exchange data with it are clocked together. Timed
-with the models, the top's paths into and out of the block are checked
-whole, and the budgets of section 4.2 are only the share that the block
-was closed against.
+fast corner in its functional mode, ``ptc_shift_ss.lib`` and
+``ptc_shift_ff.lib`` in its scan shift mode, and the abstract for the
+layout. Every arc counts from the block's ``clk`` or ``pclk`` pin and
+includes the insertion delay of the block's tree, which the clock pins
+give as their clock tree path arcs. The top's tree must allow for that
+delay, so that the block's registers and the top's registers that exchange
+data with it are clocked together. Timed with the models, the top's paths
+into and out of the block are checked whole, and the budgets of section
+4.2 are only the share that the block was closed against.
 
-The top's own derates of 5% must also apply to the ``ptc`` cell. The
-models' delay arcs are underated and their checks are derated (section
-2.2), so the block's part of each port path is then derated once, as in
-the flat timing. Without a derate on the ``ptc`` cell the models'
-early clock-to-output arcs come out up to 28.2 ps late at SS and the late
-ones up to 31.6 ps early, which hides hold and setup misses at the top
-(timer trials). With the derate, the early arc of ``apb_pready`` in ``ptc_ff.lib``
-is still 1.1 ps optimistic, so the top keeps that much hold margin on the
-paths that it starts (section 9.3).
+The models carry the block's derates on every arc (section 2.2), so the
+top puts no derate of its own on the ``ptc`` cell, as on any hard macro.
+A top that sets a global derate sets the derate of the instance back to 1,
+for example ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
+on the instance, and likewise for ``-cell_check``. Derated a second time,
+the early clock-to-output arcs would come out about 5% early and the late
+ones 5% late, which costs the top margin but hides no miss. No extra
+margin is owed on any arc: every arc of the four models is within 0.22 ps
+of flat timing on the optimistic side (section 9.3).
 
-The models hold ``func`` mode only. The top holds ``scan_en`` and
-``scan_mode`` at 0 by case analysis, and sets a false path to ``scan_out``,
-in its functional mode. Scan shift is timed flat.
+In its functional mode the top holds ``scan_en`` and ``scan_mode`` at 0
+by case analysis and sets a false path to ``scan_out``. In its shift mode
+it reads the shift models, which give the scan ports their arcs to the
+clock of each chain (section 6.1) and time the functional ports at the
+shift period.
 
 8.2 Flat
 --------
@@ -469,25 +541,30 @@ reads ``ptc.spef`` with ``read_spef -path`` and the instance name of each
 copy. Paths inside the block are then timed with the top's clock tree and
 constraints. For the block alone, ``ptc_func.sdc`` and ``ptc_shift.sdc``
 time each mode as the block's own constraints do (section 2.4), in a
-session that reads one corner's Liberty.
+session that reads one corner's Liberty. A flat top that holds its own
+scan enable at 1 in shift mode meets the clock gates' arc condition of
+section 2.4 inside the block: it holds the enable at the scan flops, as
+``ptc_shift.sdc`` does, or leaves the registers behind the gates untimed.
 
 9 Read-back
 ===========
 
 ``make readback`` reads the views as an integrator reads them, with the
-router for the abstract and the timer (``sta``) for the rest, one corner a
-session, and fails on any miss. The figures below are from the read-back
-run, which failed on one arc of the fast model (section 9.3). The
-constraints and the abstract passed.
+router for the abstract and the timer (``sta``) for the rest, one mode and
+corner a session, and fails on any miss. The figures below are from the
+read-back run of the run table, which passed: the constraints, the
+register count, the abstract and all four models.
 
-9.1 Constraints
----------------
+9.1 Constraints and untimed registers
+-------------------------------------
 
 Each mode and corner is timed twice on ``ptc.v`` and ``ptc.spef``, once
-with the block's own constraints and the sign-off procedures, and once
-with the hand-off file alone. The worst slack of every path group and of
-every port, setup and hold, must be equal to 1 fs. The worst slacks are
-given below in ps, with the number of figures compared.
+with the block's own constraints and the sign-off procedures, with the
+clock gates read as sign-off reads them (section 2.4), and once with the
+hand-off file alone and the kit's Liberty as it stands. The worst slack of
+every path group and of every port, setup and hold, must be equal to
+1 fs. The worst slacks are given below in ps, with the number of figures
+compared.
 
 ======  ======  =======  ========  ========  =======  =======
 Mode    Corner  Check    Own       Hand-off  Figures  Unequal
@@ -496,11 +573,41 @@ func    SS      setup      20.834    20.834      585        0
 func    SS      hold       29.897    29.897      585        0
 func    FF      setup     307.511   307.511      584        0
 func    FF      hold       10.147    10.147      584        0
-shift   SS      setup    5856.433  5856.433      605        0
-shift   SS      hold       29.897    29.897      605        0
-shift   FF      setup    6424.982  6424.982      605        0
-shift   FF      hold       10.147    10.147      605        0
+shift   SS      setup    5856.433  5856.433      633        0
+shift   SS      hold       29.897    29.897      633        0
+shift   FF      setup    6424.982  6424.982      633        0
+shift   FF      hold       10.147    10.147      633        0
 ======  ======  =======  ========  ========  =======  =======
+
+The ``shift`` sessions compare 633 figures against 605 in release 1.0,
+since the registers behind the clock gates now have paths in both.
+
+The same sessions count the untimed registers. Every register and SRAM
+macro of the netlist is counted; its inputs other than the clock that are
+not constant in the mode are its data inputs, and it is untimed if none of
+them has a setup check or none has a hold check. A register whose data
+inputs come only from ports that the constraints release from hold (the
+asynchronous resets ``rst_n`` and ``presetn``) is counted apart. A count
+of untimed registers above zero fails the read-back.
+
+======  ======  ===========  =========  =======  =============
+Mode    Corner  Constraints  Registers  Untimed  Hold released
+======  ======  ===========  =========  =======  =============
+func    SS      own              9,578        0              2
+func    SS      hand-off         9,578        0              2
+func    FF      own              9,578        0              2
+func    FF      hand-off         9,578        0              2
+shift   SS      own              9,578        0              2
+shift   SS      hand-off         9,578        0              2
+shift   FF      own              9,578        0              2
+shift   FF      hand-off         9,578        0              2
+======  ======  ===========  =========  =======  =============
+
+The two registers released from hold are the first stages of the reset
+synchronizers, ``u_core_reset_sync.release_stage[0]`` and
+``u_apb_reset_sync.release_stage[0]``, whose data input is tied high and
+whose only other input is the asynchronous reset. Their recovery checks
+are timed.
 
 These slacks are on the hand-off SPEF. Sign-off's own extraction gave
 +27.8 ps of setup at SS and +10.0 ps of hold at FF on the same layout (run
@@ -530,14 +637,15 @@ on M9.
 
 Each model is read into a top that holds one ``ptc`` cell, with the
 clocks at their ports, zero delays at every port, no uncertainty, no
-driving cell and 5 fF on every output. The flat side is ``ptc.v`` and
-``ptc.spef`` with ``ptc_func.sdc`` less its driving cells, under the same
-conditions. The figures compared are the latest arrival at each input
-before the capturing edge (setup) and its earliest change after it
-(hold), the latest and earliest arrival at each output after the
-launching edge, the longest delay from each reset to its ready outputs,
-and the least and most insertion delay of each clock. The ``ptc`` cell is
-derated by 5% early and late, as the top derates it (section 8.1).
+driving cell, no derate and 5 fF on every output. The flat side is
+``ptc.v`` and ``ptc.spef`` with the hand-off file of the mode less its
+driving cells, under the same conditions. The figures compared are the
+latest arrival at each input before the capturing edge (setup) and its
+earliest change after it (hold), the latest and earliest arrival at each
+output after the launching edge, the longest delay from each input to
+each output that it reaches without a register (the reset arcs), each for
+the rising and the falling change at the port, and the least and most
+insertion delay of each clock.
 
 A model arc may be optimistic by at most 1.0 ps, which is about what the
 router, which writes the models, and the timer differ by on one path, and
@@ -546,50 +654,84 @@ costs the top margin but hides no miss, and one far off would show a
 wrong arc. A figure that the flat timing has and the model lacks fails.
 The largest difference of each kind is given below, in ps, with model
 minus flat, so that a positive setup, hold, late or reset figure and a
-negative early figure are pessimistic. The last line is the most
-optimistic arc of each model.
+negative early figure are pessimistic. The last lines give the most
+optimistic and the most pessimistic arc of each model.
 
-=============  ========  ========
-Figure         SS        FF
-=============  ========  ========
-setup          +10.809    +5.215
-hold            +8.630    +3.702
-late            +2.518    +3.018
-early          -12.532    -8.375
-reset arcs      +5.993    +2.892
-insertion       -0.107    -0.066
-optimistic      0.216     1.100
-=============  ========  ========
+=============  ==========  ==========  ==========  ==========
+Figure         func SS     func FF     shift SS    shift FF
+=============  ==========  ==========  ==========  ==========
+compared            1,158       1,158       1,254       1,254
+setup             +11.483      +5.459     +11.483      +5.460
+hold              +15.544      +9.347     +15.544      +9.347
+late               +6.530      +3.018      +5.690      +2.620
+early             -16.333      -8.375      -6.698      -3.744
+reset arcs         +5.993      +2.892      +6.217      +2.989
+insertion          -0.107      -0.066      -0.107      -0.066
+optimistic          0.216       0.203       0.218       0.203
+pessimistic        16.333       9.347      15.544       9.347
+=============  ==========  ==========  ==========  ==========
 
-Each corner compares 583 figures, and none of the flat timing is missing
-from a model. The largest setup and hold differences are on
-``apb_paddr`` and the largest early ones on ``cam_ready``, all
-pessimistic. The SS model passed. The FF model failed, and with it
-``make readback``, on one arc: the earliest change of ``apb_pready`` after
-``pclk`` is 223.343 ps in the model against 222.243 ps flat, 1.100 ps
-later and so 1.1 ps optimistic for a hold check at the top, beyond the
-1.0 ps tolerance. Every other arc of both models is within the tolerance
-or pessimistic. Until the model or the tolerance is revised, the top must
-keep 1.1 ps of hold margin beyond its own on the path that ``apb_pready``
-starts at FF.
+All four models passed, with no arc optimistic by more than 0.22 ps and
+none of the flat figures missing. The largest setup and hold differences
+are on ``apb_paddr`` and the largest early ones on ``cam_ready`` and
+``mesh_ready``, all pessimistic. The models give some figures that the
+flat side lacks, which the read-back lists and does not judge: early
+arcs of ``scan_out`` in ``func`` mode, hold arcs of the resets, which the
+block's constraints release, and in ``shift`` mode a setup arc of
+``presetn``, which the constraints bound by a maximum delay.
 
-The model step failed, as it must, on a copy of the views whose SS model
-had the hold arc of ``apb_psel`` lowered by 20 ps (timer trials). There
-the model asked 36.740 ps of hold against 50.848 ps flat, 14.1 ps
-optimistic.
+**The miss of release 1.0.** The read-back of release 1.0 found the
+earliest change of ``apb_pready`` after ``pclk`` 1.1 ps later in
+``ptc_ff.lib`` than in flat timing, and failed on it. The cause was in the
+read-back, not in the model. It searched the paths to each output with one
+path kept for each sequence of pins. Flat, the rising and the falling
+change of ``apb_pready`` take different paths and both were kept; in the
+model both edges run over the one arc from ``pclk`` to ``apb_pready``, so
+only one was kept, and it was the falling one. The read-back thus set the
+model's falling edge, 223.343 ps, against the flat rising edge, 222.243
+ps. Edge by edge, the model's rising edge is 222.071 ps against 222.243 ps
+flat and its falling edge 223.343 ps against 223.407 ps, both earlier and
+so pessimistic for hold (timer trials, with the release 1.0 model and the
+top derate of that read-back). The read-back now finds every input and
+output figure for each edge on its own, and the tolerances stay as they
+were. The derates that the models now carry give the same figures: the
+rising and falling edges of ``apb_pready`` read 222.071 and 223.343 ps in
+``ptc_ff.lib`` of release 1.0.1 with no derate at the top. No guard band
+was needed.
 
 The models leave out, or differ from the block's own timing in, the items
 below.
 
-- ``shift`` mode, which is timed flat.
-- The derates on the delay arcs and the clock tree path arcs (section
-  2.2).
-- Exceptions given with ``-to`` or ``-through``. ``scan_out`` has early
-  clock-to-output arcs, which ``func`` mode does not time.
+- Exceptions given with ``-to`` or ``-through``, as the model writer
+  leaves them out (above).
 - The bound of one period on ``rst_n`` and ``presetn``. The models give
   ``presetn`` a setup arc to ``pclk`` and ``rst_n`` one to ``clk``, where
   the block's constraints time a maximum delay.
 - Clock uncertainty, which the top sets.
+- At-speed capture: the models cover ``func`` and ``shift`` mode only.
+
+9.4 Damaged views
+-----------------
+
+Each comparison of the read-back was seen to fail on a damaged copy of
+the views (``make readback READBACK_VIEWS=... READBACK_DIR=...``), with
+the netlist, the parasitics and the abstract of the release:
+
+- With the ``ptc_shift.sdc`` of release 1.0, which holds ``scan_en`` at
+  its port: 4,195 registers untimed in ``shift`` mode at SS and at FF, and
+  467 figures a corner unequal to the block's own constraints. The
+  constraints step failed.
+- With ``ptc_shift_ss.lib`` whose hold arc of ``scan_in[2]`` was lowered
+  by 20 ps: that arc 20.0 ps optimistic, and the ``shift`` SS model step
+  failed.
+- With the ``func`` models of release 1.0, which carry no derate on their
+  delay and clock tree path arcs, and no derate at the top: 318 figures a
+  corner optimistic (170 late arcs, 138 early, 6 reset arcs and the 4
+  insertion delays), up to 31.9 ps at SS. Both ``func`` model steps
+  failed.
+
+Release 1.0's read-back had been seen to fail on a copy of ``ptc_ss.lib``
+with the hold arc of ``apb_psel`` lowered by 20 ps.
 
 10 Estimates
 ============
@@ -608,7 +750,10 @@ The figures below rest on estimates, which are given with their source.
 - The DRC deck of the sign-off run checked 126 of the die's 630 windows in
   run 8, with no violation. The other windows of this layout were not
   checked.
-- The models were written by the router's delay calculation, which differs
-  from the timer's by up to 12.5 ps on one port arc, and is 1.1 ps
-  optimistic on the early arc of ``apb_pready`` at FF (section 9.3,
-  read-back).
+- The models were written by the router's delay calculation, which
+  differs from the timer's by up to 16.3 ps on one port arc, on the
+  pessimistic side, and by at most 0.22 ps on the optimistic side
+  (section 9.3, read-back).
+- The models' derates on their delay and clock tree path arcs are applied
+  by the script that writes the views, from the constraints' 5% (section
+  2.2).

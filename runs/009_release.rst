@@ -40,7 +40,9 @@ was open. These lines are taken from the release run:
 
 Frozen (the configuration freezes nothing), antenna (the kit has no
 antenna rules), levels (no macro is a netlist) and faults (no project
-fault is listed) had nothing to judge. The commit is tagged ``v1.0``.
+fault is listed) had nothing to judge. Release 1.0 is named by its
+commit, 16580b3; the repository holds no tag for it, although this record
+first said that it did.
 
 2 Read-back of the Views
 ========================
@@ -64,7 +66,9 @@ both models, 583 figures a corner, was within the tolerance or
 pessimistic. The integration notes (section 9) give the tables and ask
 the top for 1.1 ps of extra hold margin on the paths that start at
 ``apb_pready`` at FF. The miss stays listed until the model or its
-generator is revised.
+generator is revised. (Release 1.0.1, run 10, found the cause in the
+read-back, which set the model's falling edge against the flat rising
+edge; both edges of the model are pessimistic.)
 
 3 Open
 ======
