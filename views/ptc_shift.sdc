@@ -28,7 +28,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Shift mode holds the scan controls high, so every scan flop takes its scan
 # input, the clock gates are open and the reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Shift mode holds scan_mode high at its port and the scan enable high at
+# the scan flops' SE pins, where it selects the scan input. The scan_en
+# port itself is left free, so that the clock gates' test enable is not
+# held: held at 1, it meets the condition of the gates' falling-only clock
+# arc in the kit's Liberty, and a timer then passes no rising edge through
+# the gates and leaves the registers behind them untimed.
+set_case_analysis 1 [get_ports scan_mode]
+set ptc_scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+if {[llength $ptc_scan_enables] == 0} {
+    error "ptc_shift.sdc: the netlist has no scan flop with an SE pin"
+}
+set_case_analysis 1 $ptc_scan_enables
 
 # --------------------------------------------------------------------------
 # Drivers and loads
@@ -81,11 +92,11 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_ring.fv_q[4]$_DFF_P_/CLK}
+        clk {u_row_setup.coefficient[0][6]$_DFFE_PP_/CLK}
         pclk {u_apb_regs.staged_flat[50]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_geometry.q_y_s4[11]$_DFF_P_/CLK}
+        clk {u_geometry.tile_right[2]$_DFFE_PP__clone3/CLK}
         pclk {u_apb_regs.staged_flat[481]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
