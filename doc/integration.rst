@@ -26,9 +26,9 @@ Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 Release 1.0 (commit 16580b3) holds this layout. Its release run, run 9,
 built it again from a clean clone and gave the same final DEF as run 8,
 and ``signoff run --release`` passed. Release 1.0.1 keeps that layout and
-writes its views again: timing models that carry the block's derates,
-models of ``shift`` mode, and ``shift`` constraints that a timer with the
-kit's Liberty as it stands reads whole. The top then needs no derate on
+writes its views again (commit 3f4d870, run 10): timing models that
+carry the block's derates, models of ``shift`` mode, and ``shift``
+constraints that a timer with the kit's Liberty as it stands reads whole. The top then needs no derate on
 the ``ptc`` cell, no extra hold margin and no flat timing of scan shift.
 
 The figures in these notes come from the final layout, the closure flow
@@ -42,9 +42,14 @@ Run        Command
 run 8      ``make signoff``, the whole sign-off run at commit 25edcd4, built
            from an empty folder with the flow files of commit 3c1fe39
            (SIGNOFF PASS, 29 checks passed, and every own check passed)
+run 10     the release run of release 1.0.1 (commit 3f4d870) from a clean
+           clone with an empty build folder: ``make signoff`` (SIGNOFF
+           PASS, the same final DEF as run 8), ``make readback`` (passed,
+           section 9), and ``signoff run --release``
 read-back  ``make readback`` with the views and read-back scripts of
            release 1.0.1, on the views written from the final database of
-           release 1.0 (passed, section 9)
+           release 1.0 before the release commit; its tables equal run
+           10's file for file
 trials     timer sessions on the views of release 1.0 and 1.0.1: the paths
            behind the read-back miss of release 1.0 (section 9.3), the
            untimed registers of the release 1.0 ``shift`` constraints
@@ -551,9 +556,10 @@ section 2.4 inside the block: it holds the enable at the scan flops, as
 
 ``make readback`` reads the views as an integrator reads them, with the
 router for the abstract and the timer (``sta``) for the rest, one mode and
-corner a session, and fails on any miss. The figures below are from the
-read-back run of the run table, which passed: the constraints, the
-register count, the abstract and all four models.
+corner a session, and fails on any miss. The figures below are from run
+10, whose tables equal those of the read-back of the run table, and which
+passed: the constraints, the register count, the abstract and all four
+models.
 
 9.1 Constraints and untimed registers
 -------------------------------------
@@ -674,7 +680,14 @@ pessimistic        16.333       9.347      15.544       9.347
 All four models passed, with no arc optimistic by more than 0.22 ps and
 none of the flat figures missing. The largest setup and hold differences
 are on ``apb_paddr`` and the largest early ones on ``cam_ready`` and
-``mesh_ready``, all pessimistic. The models give some figures that the
+``mesh_ready``, all pessimistic. The early ones come from the model
+writer, which times the inputs of a gate that carry one signal as
+switching together, where the timer takes them one by one: the ready
+outputs are driven through such gates (the models mark them
+``behind_joint_inputs``). Written with the inputs taken one by one, the
+early rising arc of ``cam_ready`` in ``ptc_ss.lib`` came out 16.3 ps
+later, the whole difference to flat timing (timer trials). The writer's
+default was kept, since its early arcs err on the safe side. The models give some figures that the
 flat side lacks, which the read-back lists and does not judge: early
 arcs of ``scan_out`` in ``func`` mode, hold arcs of the resets, which the
 block's constraints release, and in ``shift`` mode a setup arc of
@@ -752,7 +765,8 @@ The figures below rest on estimates, which are given with their source.
   checked.
 - The models were written by the router's delay calculation, which
   differs from the timer's by up to 16.3 ps on one port arc, on the
-  pessimistic side, and by at most 0.22 ps on the optimistic side
+  pessimistic side, where it times gate inputs that carry one signal as
+  switching together, and by at most 0.22 ps on the optimistic side
   (section 9.3, read-back).
 - The models' derates on their delay and clock tree path arcs are applied
   by the script that writes the views, from the constraints' 5% (section

@@ -27,4 +27,5 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 7      9a3c499  sign-off    25.4          0        4.3 FF    0         0      7,828       ``007_signoff.rst``
 8      25edcd4  sign-off    27.8          0        10.0 FF   0         0      7,941       ``008_closure.rst``
 9      16580b3  release     27.8          0        10.0 FF   0         0      7,941       ``009_release.rst``
+10     3f4d870  release     27.8          0        10.0 FF   0         0      7,941       ``010_release.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
