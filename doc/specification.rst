@@ -256,7 +256,8 @@ The taps of a camera coordinate ``(u, v)`` are formed as follows:
 #. ``v0`` is the integer part of ``v`` (rounded down), ``fv`` its 6
    fractional bits and ``v1 = v0 + 1``. Each row tap is clamped into the
    valid rows.
-#. With no valid row, the camera pixel is 0.
+#. With no valid row, the camera pixel is the active ``FALLBACK`` colour
+   (0 in release 1.0, section 9).
 
 The camera sample is then the bilinear filter of section 4.6 applied to the
 pixels ``(u0, v0)``, ``(u1, v0)``, ``(u0, v1)`` and ``(u1, v1)``. The status
@@ -570,6 +571,8 @@ Offset   Name                Access  Function
 0x020    ``PRINCIPAL_U``     RW      camera principal point, column
 0x024    ``PRINCIPAL_V``     RW      camera principal point, row
 0x028    ``DEPTH_DEFAULT``   RW      node depth before the first mesh, u16
+0x02C    ``FALLBACK``        RW      camera sample of a pixel with no valid row,
+                                     R 9:0, G 19:10, B 29:20 (release 1.1)
 0x100    pose 0              RW      14 words: AX, AY, AZ, BX, BY, BZ, CX, CY, CZ,
                                      TX, TY, TZ, KU, KV
 0x140    pose 1              RW      14 words in the same order
@@ -975,3 +978,112 @@ Largest error within the image, ``dv`` saturated           2.03 pixel
 A near point within the image can lie more than 512 camera rows from
 ``VREF``. Its ``dv`` is then saturated, and its rolling-shutter correction
 is that of 512 rows.
+
+9 Release 1.1: Fallback Colour
+==============================
+
+9.1 Function
+------------
+
+Release 1.1 gives a pixel that finds no valid camera row a programmable
+colour in place of black. ``FALLBACK`` at 0x02C holds the colour in the
+camera pixel's format (R in bits 9:0, G in 19:10, B in 29:20). Bits 31:30
+are reserved, read 0 and are ignored on a write. The register is staged
+like the others: it is reset to 0 by ``presetn``, a write is refused while
+a commit is pending, a read is always accepted, and the staged value is
+copied into the active ``FALLBACK`` with the rest of the staged set at the
+vsync that takes a commit. ``rst_n`` resets the active copy to 0.
+
+An enabled pixel that finds no valid row takes the active ``FALLBACK`` as
+its camera sample and is blended as any camera sample. ``BAND_EMPTY`` is
+set as before. A disabled block and a blanking pixel still give a camera
+sample of 0. With ``FALLBACK`` at 0 every output equals release 1.0's,
+cycle for cycle, except the response to an access at 0x02C, which release
+1.0 refuses as unmapped (read data 0, ``apb_pslverr`` high) and release 1.1
+accepts. The latency stays 32 cycles and the throughput one pixel a cycle.
+
+9.2 Timing of the colour
+------------------------
+
+The decision is the ``BAND_EMPTY`` event of stage 12 (section 4.8), which
+is formed with the row clamp. It is carried beside the valid bit through
+stages 13 and 14 and, as two registers of 15 loads each, through stage 15,
+so it reaches the camera register of stage 16 with its pixel. There the 0
+of an empty band becomes the active ``FALLBACK``. The active set changes
+only at a vsync, while no pixel of the old frame is in the pipeline, so a
+committed colour first applies at row 0 of the frame that the vsync taking
+the commit starts. A commit that completes at least two ``pclk`` cycles
+before a vsync is applied at that vsync (section 6.1).
+
+Each reset alone acts on the two copies as given below.
+
+=============  ============================  ============================
+Reset          Staged ``FALLBACK``           Active ``FALLBACK``
+=============  ============================  ============================
+``presetn``    0, with the staged set        kept, and still used
+``rst_n``      kept                          0, with the active set
+=============  ============================  ============================
+
+After ``rst_n`` alone the block is disabled. A staged colour is applied
+by the next commit, as every staged register is.
+
+Every access at 0x02C has one of the outcomes below.
+
+=====================================  =====================================
+Access                                 Outcome
+=====================================  =====================================
+Read                                   staged value in bits 29:0, no error
+Write, no commit pending               bits 29:0 staged, no error
+Write, commit pending                  refused with ``apb_pslverr``, no change
+Any access while ``presetn`` is low    held in its access phase, as any
+=====================================  =====================================
+
+9.3 Implementation
+------------------
+
+Release 1.1 is an engineering change on the layout of release 1.0.1, whose
+RTL, constraints and flow stay frozen. The new bits are appended to the
+staged and active sets, so the existing crossing entries cover them, and
+each reset tree keeps its partition. In the APB domain the 30 staged bits
+take a branch register of their own below the synchronizer and three
+leaves of 11 bits, at the same depth as the other staged bits. In the core
+the 30 active bits take two leaves (23 and 7 bits) on the shadow unit's
+second level-two register, at the depth of the other active bits. A leaf
+of the active set drives one load a bit, and 30 bits on one leaf would
+exceed the fanout limit of 24.
+
+The changed registers are patched at their D pins. In release 1.0 each of
+them holds its old next state wherever the new term is 0, so the new next
+state is the old one OR the new term: the camera register (the colour of
+an empty band), the read data (the value at 0x02C) and the write decision
+(a write at 0x02C with no commit pending). ``apb_pslverr`` is the one
+exception, whose old next state is 1 at 0x02C, so it takes the old one AND
+the complement of an accepted access at 0x02C. Registers store their true
+value, so these are one OR or AND gate a bit at the D pin.
+
+9.4 Size of the change
+----------------------
+
+The estimate below counts the cells of the change before scan, placement
+and repair, from the logic of sections 9.1 to 9.3 in the kit's cells.
+
+====================================================  ======
+Part                                                  Cells
+====================================================  ======
+Staged bits, reset branch and leaves (``pclk``)       34
+Active bits and their leaves (``clk``)                32
+Empty-band bit, stages 13 to 15                       4
+Address decode, access phase and write strobe         9
+Staged bit: data inverter, load and clear, value      90
+Read data: four enables, AND and OR a bit             64
+Response and write decision                           7
+Staged leaf inverters, AND of the active bits         34
+Empty-band stages, camera register: AND and OR        65
+**Total**                                             **339**
+====================================================  ======
+
+Repair adds buffers for the write strobe and its complement, of 30 loads
+each, and hold buffers on the short new paths, which is taken as 10% more,
+so the estimate of the change is **373 cells**, against the 42,745 of
+release 1.0's synthesis. The ECO's own limit on added cells is twice the
+estimate, 746 cells, and no start cell may move.
