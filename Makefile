@@ -18,8 +18,10 @@ include tools/tools.mk
 
 # The RTL list is the one in design.json. Without that file the package
 # goes first and the other modules follow.
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 else
 RTL_FILES := $(wildcard rtl/ptc_pkg.sv) $(filter-out rtl/ptc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -448,11 +450,13 @@ EARLY_INPUT := $(BUILD)/$(CHECK_STAGE)/$(DESIGN).$(if $(filter synth,$(CHECK_STA
 early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
-# Every landing runs the sign-off groups that need only the sources, the
-# flow through placement with its checks, the equivalence check and the
-# early sign-off of the placed layout.
+# Every landing runs the sign-off groups that need only the sources, on the
+# released sources and on the patched copy of release 1.1, the flow through
+# placement with its checks, the equivalence check and the early sign-off
+# of the placed layout.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	$(MAKE) fallback-function
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -517,6 +521,59 @@ clean:
 	rm -rf $(BUILD)
 
 # --------------------------------------------------------------------------
+# Release 1.1: FALLBACK colour by ECO on the released layout
+# --------------------------------------------------------------------------
+
+.PHONY: fallback fallback-source fallback-signoff fallback-function
+
+# The released layout is built as above in build/ptc. The ECO patches a
+# copy of the sources, synthesizes it with the same settings as the
+# reference for equivalence, and changes the released database in its own
+# build folder, from which the views of release 1.1 are made.
+BASE_BUILD      := build/$(DESIGN)
+FALLBACK_BUILD  := build/fallback
+FALLBACK_SOURCE := $(FALLBACK_BUILD)/src
+FALLBACK_DESIGN := $(FALLBACK_BUILD)/design.json
+FALLBACK_PATCH  := eco/fallback.patch
+PATCHED_TREES   := rtl tb model tests
+
+# Settings of every make run on the ECO's build folder
+FALLBACK_MAKE = $(MAKE) BUILD=$(FALLBACK_BUILD) DESIGN_JSON=$(FALLBACK_DESIGN) FINISH_INPUT=patch
+
+fallback-source: $(FALLBACK_DESIGN)
+
+$(FALLBACK_DESIGN): $(FALLBACK_PATCH) design.json scripts/relocate_design.py \
+		$(shell find $(PATCHED_TREES) -type f 2>/dev/null)
+	rm -rf $(FALLBACK_SOURCE)
+	mkdir -p $(FALLBACK_SOURCE)
+	cp -r $(PATCHED_TREES) design.json $(FALLBACK_SOURCE)/
+	patch --quiet --forward --batch -p1 -d $(FALLBACK_SOURCE) < $(FALLBACK_PATCH)
+	python3 scripts/relocate_design.py $(FALLBACK_SOURCE)/design.json $(FALLBACK_SOURCE) > $@.tmp
+	mv $@.tmp $@
+
+$(FALLBACK_BUILD)/patch/$(DESIGN).odb: $(BASE_BUILD)/final/$(DESIGN).odb flow/settings.tcl \
+		flow/fallback.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(@D)
+	PTC_BUILD=$(FALLBACK_BUILD) PTC_ECO_BASE=$(BASE_BUILD)/final \
+		$(call run_router,flow/fallback.tcl,$(@D)/fallback.log)
+
+# The ECO's layout, GDS and views, and the resynthesized patched netlist
+fallback: $(FALLBACK_DESIGN) $(BASE_BUILD)/final/$(DESIGN).odb
+	$(FALLBACK_MAKE) synth gds views
+
+# Bench and mutants of the patched sources, which every landing runs
+fallback-function: $(FALLBACK_DESIGN)
+	signoff run signoff/$(DESIGN)_fallback.toml --only lock,design,bench,mutants \
+		--out $(FALLBACK_BUILD)/signoff-function
+
+# Sign-off of the ECO's layout, with every own check of the base
+fallback-signoff: fallback
+	status=0; \
+	signoff run signoff/$(DESIGN)_fallback.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(FALLBACK_MAKE) own-checks || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
 
@@ -542,7 +599,7 @@ macro-paths: $(BUILD)/final/$(DESIGN).odb
 # Four-state reset check of the RTL, and also of a netlist given as
 # XCHECK_NETLIST (build/ptc/place/ptc.v, say)
 XCHECK_NETLIST ?=
-XCHECK_RUN     := XCHECK_DIR=$(BUILD)/xcheck FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/reset_xcheck.sh
+XCHECK_RUN     := XCHECK_DIR=$(BUILD)/xcheck XCHECK_DESIGN=$(DESIGN_JSON) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/reset_xcheck.sh
 
 xcheck:
 	$(XCHECK_RUN)

@@ -62,7 +62,8 @@ EOF
 # --------------------------------------------------------------------------
 
 rtl_files() {
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "${XCHECK_DESIGN:-design.json}"
 }
 
 case "${1:-}" in
@@ -81,7 +82,7 @@ case "${1:-}" in
     done
     damaged=$out/$run/rtl/ptc_apb_regs.sv
     sed -i "/^ *apb_pslverr *<= *1'b0;/d" "$damaged"
-    if cmp -s "$damaged" rtl/ptc_apb_regs.sv; then
+    if cmp -s "$damaged" "$(rtl_files | grep '/ptc_apb_regs\.sv$')"; then
       echo "reset_xcheck: the reset of apb_pslverr was not found" >&2
       exit 2
     fi
