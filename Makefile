@@ -238,7 +238,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # Hand-off views
 # --------------------------------------------------------------------------
 
-.PHONY: views-commit readback
+.PHONY: views-commit views-save readback readback-views
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(BUILD)/views_run
@@ -350,8 +350,12 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
 	cp $< $@
 
 # After the last layout run, the views just built replace the committed
-# ones: make views-commit, then commit views/.
-views-commit: views
+# ones: make views-commit, then commit views/. The committed views are
+# release 1.1's, those of the ECO's layout.
+views-commit:
+	$(FALLBACK_MAKE) views-save
+
+views-save: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/
 
@@ -384,8 +388,12 @@ readback_timer = PTC_READBACK_STEP=$(1) PTC_READBACK_CORNER=$(2) \
 # The block's own constraints are timed with the copies of the kit's
 # libraries that read the clock gates as sign-off does, and the hand-off
 # files, the flat side of the models and the models with the kit's
-# libraries as they stand, as an integrator reads them.
-readback: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
+# libraries as they stand, as an integrator reads them. make readback reads
+# the views of release 1.1, from the ECO's layout.
+readback:
+	$(FALLBACK_MAKE) readback-views
+
+readback-views: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
 	rm -rf $(READBACK_DIR)
 	mkdir -p $(READBACK_DIR)
 	failed=""; \
@@ -491,16 +499,17 @@ SIGNOFF_CORES ?= 8
 # Layout checks of the finished block, beyond the floorplan and scan ones
 FINAL_CHECKS := $(CI_CHECKS) stages vt fanout
 
-# The whole sign-off run and every own check run, and the target fails at
-# the end if any of them failed. The views are built first, since the run
-# holds the committed ones equal to them. The run's figures are written to
+# The whole sign-off run and every own check run on the released layout
+# and then on the ECO's, and the target fails at the end if any of them
+# failed. The ECO's views are built before its run, which holds the
+# committed ones equal to them. The runs' figures are written to
 # runs/signoff.csv, which is committed after a run that moves them.
 signoff:
 	$(MAKE) eco
 	status=0; \
-	$(MAKE) views || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) fallback-signoff || status=1; \
 	exit $$status
 
 own-checks: $(BUILD)/final/$(DESIGN).odb
@@ -524,7 +533,7 @@ clean:
 # Release 1.1: FALLBACK colour by ECO on the released layout
 # --------------------------------------------------------------------------
 
-.PHONY: fallback fallback-source fallback-signoff fallback-function
+.PHONY: fallback fallback-source fallback-signoff fallback-function fallback-chain-order
 
 # The released layout is built as above in build/ptc. The ECO patches a
 # copy of the sources, synthesizes it with the same settings as the
@@ -566,12 +575,24 @@ fallback-function: $(FALLBACK_DESIGN)
 	signoff run signoff/$(DESIGN)_fallback.toml --only lock,design,bench,mutants \
 		--out $(FALLBACK_BUILD)/signoff-function
 
-# Sign-off of the ECO's layout, with every own check of the base
+# Sign-off of the ECO's layout, with every own check of the base and the
+# chain order against the released layout's
 fallback-signoff: fallback
 	status=0; \
 	signoff run signoff/$(DESIGN)_fallback.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(FALLBACK_MAKE) own-checks || status=1; \
+	$(MAKE) fallback-chain-order || status=1; \
 	exit $$status
+
+# Registers that the ECO adds (specification, section 9.4)
+FALLBACK_REGISTERS := 70
+
+fallback-chain-order: $(FALLBACK_BUILD)/final/$(DESIGN).odb
+	mkdir -p $(FALLBACK_BUILD)/checks
+	python3 scripts/check_chain_order.py $(BASE_BUILD)/final/chains.txt \
+		$(FALLBACK_BUILD)/final/chains.txt --added $(FALLBACK_REGISTERS) \
+		> $(FALLBACK_BUILD)/checks/chain_order.log
+	tail -1 $(FALLBACK_BUILD)/checks/chain_order.log
 
 # --------------------------------------------------------------------------
 # Reports

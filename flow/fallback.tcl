@@ -345,6 +345,59 @@ for {set bit 0} {$bit < $fallback_bits} {incr bit} {
   patch_input "u_filter.camera\[$bit\]" OR2x2 $term
 }
 
+# The OR gate adds a gate delay to the vertical pass, which ends at the
+# camera register with about 76 ps of setup slack at SS. The gate and the
+# two gate levels of the old cone before it take SLVT, which keeps their
+# footprints and places.
+proc threshold_swap {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} faster]} {
+    return 0
+  }
+  set master [$::db findMaster $faster]
+  if {$master eq "NULL"} {
+    error "no cell $faster"
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"} {
+        return $inst
+      }
+    }
+  }
+  return "NULL"
+}
+
+set swapped_cells [dict create]
+set level {}
+for {set bit 0} {$bit < $fallback_bits} {incr bit} {
+  lappend level [driver_of [[[register "u_filter.camera\[$bit\]"] findITerm D] getNet]]
+}
+for {set depth 0} {$depth < 3} {incr depth} {
+  set next {}
+  foreach inst $level {
+    if {$inst eq "NULL" || [dict exists $swapped_cells [$inst getName]]} {
+      continue
+    }
+    if {[threshold_swap $inst]} {
+      dict set swapped_cells [$inst getName] 1
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [driver_of [$iterm getNet]]
+      }
+    }
+  }
+  set level $next
+}
+puts "camera register cones: [dict size $swapped_cells] cells to SLVT"
+
 puts "ECO logic: [llength $added_cells] cells, [llength $added_flops] of them registers, [llength $patched_registers] registers patched at D"
 
 # ----------------------------------------------------------------------------
@@ -690,8 +743,9 @@ foreach mode {func shift} {
 }
 repair_design -slew_margin 20 -cap_margin 10
 read_constraints
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -skip_last_gasp}
+repair_timing -setup {*}$repair_options
+repair_timing -hold -hold_margin 10 {*}$repair_options
 report_moved "repair"
 
 foreach inst $held_cells {
@@ -729,7 +783,9 @@ foreach inst [$block getInsts] {
       puts "moved: $name from $location to [lindex $now 1]"
     }
   }
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  # A cell that only took another threshold voltage keeps its pins.
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [lrange $now 1 2]
+      && [regsub {_(R|L|SL)$} [lindex [dict get $before $name] 0] ""] eq [regsub {_(R|L|SL)$} [lindex $now 0] ""]} {
     continue
   }
   set nets [lindex $now 2]

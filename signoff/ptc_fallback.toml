@@ -85,9 +85,9 @@ reason = "core reset, released through its two-stage synchronizer into the first
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
-to     = ["u_apb_reset_sync.release_stage", "u_apb_regs.u_reset_branch.reset_out"]
+to     = ["u_apb_reset_sync.release_stage", "u_apb_regs.u_reset_branch.reset_out", "u_apb_regs.u_fallback_branch.reset_out"]
 modes  = ["func"]
-reason = "APB reset, released through its two-stage synchronizer into the first registers of its tree"
+reason = "APB reset, released through its two-stage synchronizer into the first registers of its tree, FALLBACK's branch included"
 
 # The synchronizer's last stage clears at once, and its output also gates
 # the ready ports and the APB requests and writes. A register that samples
