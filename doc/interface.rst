@@ -326,11 +326,14 @@ Offset   Name               Access  Reset       Function
 0x020    ``PRINCIPAL_U``    RW      0           camera principal point, column
 0x024    ``PRINCIPAL_V``    RW      0           camera principal point, row
 0x028    ``DEPTH_DEFAULT``  RW      0           node depth before the first mesh, 16 bits
+0x02C    ``FALLBACK``       RW      0           colour of a pixel with no camera row (section 7.6)
 0x100    pose 0             RW      0           14 pose coefficients (section 7.3)
 0x140    pose 1             RW      0           14 pose coefficients (section 7.3)
 =======  =================  ======  ==========  ===================================================
 
-The bits of ``CTRL``, ``STATUS`` and ``INFO`` are given below. Bits not
+``FALLBACK`` is mapped from release 1.1. Release 1.0 refuses an access at
+0x02C as unmapped. The bits of ``CTRL``, ``STATUS``, ``INFO`` and
+``FALLBACK`` are given below. Bits not
 listed read 0 and are ignored on a write.
 
 ============  =====  ================  ======  ====================================================
@@ -345,6 +348,9 @@ Register      Bits   Name              Access  Function
 \             4      ``SETUP_LATE``    RW1C    a row started before its setup had ended
 ``INFO``      7:0    band rows         RO      16
 \             15:8   latency           RO      32
+``FALLBACK``  9:0    R                 RW      red of the fallback colour
+\             19:10  G                 RW      green of the fallback colour
+\             29:20  B                 RW      blue of the fallback colour
 ============  =====  ================  ======  ====================================================
 
 ``COLUMN_CLAMP``, ``ROW_CLAMP`` and ``BAND_EMPTY`` are set only by pixels
@@ -418,6 +424,28 @@ are left as they are. The clear is in progress from that write until the
 acknowledge has fallen again, and a read in that time may return the bit
 before or after the clear. An event in the same core cycle as the clear
 leaves its bit set, and an event after it sets the bit again.
+
+7.6 Fallback colour
+-------------------
+
+A pixel that finds no valid camera row, for example at the top of every
+camera frame until camera row 0 is complete, takes the active ``FALLBACK``
+as its camera sample while the block is enabled, and is blended as any
+camera sample. ``BAND_EMPTY`` is set as before. A disabled block and a
+blanking pixel still give a camera sample of 0, and with ``FALLBACK`` at 0
+the block behaves as release 1.0 at every port but the APB response at
+0x02C.
+
+``FALLBACK`` is staged and committed with the rest of the set (section
+7.4). A pixel takes the active colour when its camera sample is formed,
+16 cycles after the pixel is sampled, so the colour committed at edge V
+first applies at row 0 of the frame that V starts, provided the vertical
+sync rises at least 16 cycles after the last pixel of the previous frame
+with ``px_in_de`` high. A pixel sampled less than 16 cycles before V may
+take either colour. ``presetn`` alone clears the staged copy and keeps the
+active one, which the core goes on using. ``rst_n`` alone clears the
+active copy with the rest of the active set, which disables the block, and
+keeps the staged copy, which the next commit applies.
 
 8 Resets
 ========
@@ -536,8 +564,12 @@ correct.
        is seen. A commit landing within two ``pclk`` cycles before a vsync
        may take effect at that vsync or the next (section 7.4).
    * - An APB write and a pending commit
-     - A write to ``CTRL`` or to a staged register is refused with
-       ``apb_pslverr`` and changes nothing. Reads are answered.
+     - A write to ``CTRL`` or to a staged register, ``FALLBACK`` included,
+       is refused with ``apb_pslverr`` and changes nothing. Reads are
+       answered, and a read of ``FALLBACK`` returns the staged colour.
+   * - A ``FALLBACK`` commit and pixels in flight
+     - Pixels sampled from 16 cycles before the vsync that takes the commit
+       may take the old or the new colour. The order is free.
    * - A ``STATUS`` write and a clear in progress
      - The write is refused with ``apb_pslverr``.
    * - A status clear and a new event in the same core cycle

@@ -1009,11 +1009,14 @@ The decision is the ``BAND_EMPTY`` event of stage 12 (section 4.8), which
 is formed with the row clamp. It is carried beside the valid bit through
 stages 13 and 14 and, as two registers of 15 loads each, through stage 15,
 so it reaches the camera register of stage 16 with its pixel. There the 0
-of an empty band becomes the active ``FALLBACK``. The active set changes
-only at a vsync, while no pixel of the old frame is in the pipeline, so a
-committed colour first applies at row 0 of the frame that the vsync taking
-the commit starts. A commit that completes at least two ``pclk`` cycles
-before a vsync is applied at that vsync (section 6.1).
+of an empty band becomes the active ``FALLBACK``, as it stands when that
+register loads. The active set changes only at a vsync, so a committed
+colour first applies at row 0 of the frame that the vsync taking the
+commit starts, provided the vertical sync rises at least 16 cycles after
+the last pixel of the previous frame with ``px_in_de`` high. A pixel
+sampled less than 16 cycles before that vsync may take either colour, and
+the reference model allows both. A commit that completes at least two
+``pclk`` cycles before a vsync is applied at that vsync (section 6.1).
 
 Each reset alone acts on the two copies as given below.
 
@@ -1056,7 +1059,11 @@ The changed registers are patched at their D pins. In release 1.0 each of
 them holds its old next state wherever the new term is 0, so the new next
 state is the old one OR the new term: the camera register (the colour of
 an empty band), the read data (the value at 0x02C) and the write decision
-(a write at 0x02C with no commit pending). ``apb_pslverr`` is the one
+(a write at 0x02C with no commit pending). The decode of 0x02C excludes
+every other address by itself, but the valid bit and the empty-band bit
+exclude each other only through the pipeline's history, so the RTL writes
+the camera register's next state as that OR. A pixel that is both valid
+and in an empty band cannot occur. ``apb_pslverr`` is the one
 exception, whose old next state is 1 at 0x02C, so it takes the old one AND
 the complement of an accepted access at 0x02C. Registers store their true
 value, so these are one OR or AND gate a bit at the D pin.
