@@ -10,6 +10,11 @@ MAKEFLAGS   += --no-builtin-rules
 DESIGN := ptc
 BUILD  := build/$(DESIGN)
 
+# Build folders of the released layout and of release 1.1's ECO on it,
+# whatever BUILD a recursive make is given
+BASE_BUILD     := build/$(DESIGN)
+FALLBACK_BUILD := build/fallback
+
 include tools/tools.mk
 
 # --------------------------------------------------------------------------
@@ -474,9 +479,9 @@ ci:
 # --------------------------------------------------------------------------
 
 # Layout pictures drawn by OpenROAD itself, which reads the DEF: the placed
-# cells for the run records, and the final layout with its routing and grid
-# for the README
-picture: doc/images/placed.png doc/images/final.png
+# cells for the run records, and the final layouts of the released block
+# and of the ECO with their routing and grid
+picture: doc/images/placed.png doc/images/final.png doc/images/fallback.png
 
 doc/images/placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=place PTC_PICTURE=$(BUILD)/place/$(DESIGN).png \
@@ -487,6 +492,13 @@ doc/images/final.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=final PTC_PICTURE=$(BUILD)/final/$(DESIGN).png \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	convert $(BUILD)/final/$(DESIGN).png -resize 700x -colors 64 $@
+
+# The final layout of release 1.1, after the ECO
+doc/images/fallback.png: $(FALLBACK_BUILD)/final/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PTC_BUILD=$(FALLBACK_BUILD) PTC_PICTURE_STAGE=final \
+		PTC_PICTURE=$(FALLBACK_BUILD)/final/$(DESIGN).png \
+		openroad -no_splash -exit flow/picture.tcl > $(FALLBACK_BUILD)/final/picture.log 2>&1
+	convert $(FALLBACK_BUILD)/final/$(DESIGN).png -resize 700x -colors 64 $@
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -539,8 +551,6 @@ clean:
 # copy of the sources, synthesizes it with the same settings as the
 # reference for equivalence, and changes the released database in its own
 # build folder, from which the views of release 1.1 are made.
-BASE_BUILD      := build/$(DESIGN)
-FALLBACK_BUILD  := build/fallback
 FALLBACK_SOURCE := $(FALLBACK_BUILD)/src
 FALLBACK_DESIGN := $(FALLBACK_BUILD)/design.json
 FALLBACK_PATCH  := eco/fallback.patch
