@@ -745,7 +745,7 @@ repair_design -slew_margin 20 -cap_margin 10
 read_constraints
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -skip_last_gasp}
 repair_timing -setup {*}$repair_options
-repair_timing -hold -hold_margin 10 {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 report_moved "repair"
 
 foreach inst $held_cells {
