@@ -362,3 +362,77 @@ which holds the new chains.
        ``pclk`` chain ends 138 to 141 um north of their pins.
      - Positions read from the floorplan DEF.
      - fixed
+
+4 Release 1.1 Change
+====================
+
+The plan of the ``FALLBACK`` change was read for faults against the
+specification and the interface before design work began, in one reading
+across ordinary operation, limits, mode changes and the budgets. Each
+finding below was fixed in the plan, and no target was relaxed. The runs
+named are those of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The changed registers include the camera register (30 bits) and the
+       APB read data. Copying their fan-in cones into the layout copies the
+       vertical pass and the read multiplexer, and the copies connect to
+       the original registers by name, so the copies of ``upper_pair_q``,
+       ``lower_pair_q``, ``fv_q[0]`` and ``valid_q`` drive nothing and are
+       swept. Those registers go back to 62, 62, 32 and 35 loads.
+     - high
+     - Each changed register is patched at its D pin, one gate a bit on the
+       old next state: OR for the camera register, the read data and the
+       write decision, AND with the complement of an accepted access for
+       ``apb_pslverr``. The camera register's RTL is written as the same OR
+       (specification, section 9.3).
+     - The ECO's frozen check (no start cell removed or moved), the fanout
+       check on the ECO's layout, and equivalence of the ECO's netlist
+       with the resynthesized patched RTL in the ECO's sign-off.
+     - fixed; frozen, fanout and equivalence pass (run 11)
+   * - E2
+     - ``ptc_apb_regs`` derives its reset leaves and branches from the
+       staged width: 692 bits give 3 branches of 23 leaves, 722 give 4 of
+       18. Every leaf from index 18 up is renamed, about 500 staged bits and
+       the read mask change their next state by name, 13 leaf flops vanish
+       (one heads scan chain 0) and 17 appear. In ``ptc_shadow`` the control
+       leaf moves to a new index.
+     - high
+     - The new bits are appended to the flat sets, so the crossing entries
+       cover them, and both trees keep their partition. The staged bits take
+       a branch and three leaves of their own, the active bits two leaves of
+       their own on the shadow's second level-two register.
+     - The ECO's frozen check, the crossings check, and the chain order
+       check, which requires every start chain to stand in the ECO's chains
+       in its order with only the 70 new registers put in.
+     - fixed; frozen, crossings and chain order pass (run 11)
+   * - E3
+     - The valid bit takes four registers from the stage-12 decision to the
+       stage-16 register, and the empty-band bit needs as many. Its last
+       register selects 30 bits and feeds a scan input, 31 loads against the
+       limit of 24, and the ECO has no copy step.
+     - medium
+     - Four stages, the first the ``BAND_EMPTY`` event register of stage
+       12, and the last carried as two registers of 15 loads each.
+     - The fanout check on the ECO's layout, and the testbench's latency
+       and throughput figures on the patched RTL.
+     - fixed; fanout passes, latency 32 and 1.0 pixel a cycle (run 11)
+   * - E4
+     - Release 1.0 refuses an access at 0x02C as unmapped (read data 0,
+       ``apb_pslverr`` high), and release 1.1 accepts it, so "every output
+       equals release 1.0's" is false there.
+     - low
+     - The equality with release 1.0 leaves out the APB response at 0x02C.
+     - The eleven release 1.0 runs on the patched RTL with their case files
+       unchanged, and the run ``fallback``, which reads and writes 0x02C
+       with and without a commit pending.
+     - fixed; twelve runs pass (run 11)

@@ -16,25 +16,38 @@ n + 31 and sampled by the display pipeline at edge n + 32. It is the flat
 block ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` and two ``fakeram_256x64`` SRAM macros inside, and the
 SoC places one instance per eye. The display pipeline takes the block as a
-hard macro. ``make views`` writes its views from the final layout into
-``build/ptc/views/``, and the views that are small enough are also kept in
-``views/`` under version control.
+hard macro. The views of release 1.1 are written from the final layout of
+the engineering change order (ECO) into ``build/fallback/views/``, and the
+views that are small enough are also kept in ``views/`` under version
+control.
 
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
-Release 1.0 (commit 16580b3) holds this layout. Its release run, run 9,
-built it again from a clean clone and gave the same final DEF as run 8,
-and ``signoff run --release`` passed. Release 1.0.1 keeps that layout and
+Release 1.0 (commit 16580b3) holds the layout of the closure flow, in
+``build/ptc/final``. Its release run, run 9, built it again from a clean
+clone and gave the same final DEF as run 8, and ``signoff run --release``
+passed. Release 1.0.1 keeps that layout and
 writes its views again (commit 3f4d870, run 10): timing models that
 carry the block's derates, models of ``shift`` mode, and ``shift``
 constraints that a timer with the kit's Liberty as it stands reads whole. The top then needs no derate on
 the ``ptc`` cell, no extra hold margin and no flat timing of scan shift.
 
-The figures in these notes come from the final layout, the closure flow
-with its fixed outline, two ``pclk`` and fourteen ``clk`` scan chains, SRAM
-pin margins in the constraints and the reworked clock tree. Each figure
-names the run that made it, from the runs below.
+Release 1.1 adds one function, the ``FALLBACK`` colour register, by an
+ECO on the layout of release 1.0.1. The ECO stage, ``flow/fallback.tcl``,
+starts from that final layout, removes the fill and adds 70 registers with
+their logic, 438 cells in all. It removes and moves none of the released
+cells, and 106 of them, on the cones of the camera register, take SLVT in
+place. The router reroutes 812 nets, the stage fills the layout again,
+and the views are written from the result. The ports, the outline, the pins and the abstract are
+those of release 1.0.1 (section 2.5). Release 1.1 holds the ECO's layout,
+in ``build/fallback/final``.
+
+The figures in these notes come from the ECO's final layout, which keeps
+the closure flow's fixed outline, the two ``pclk`` and fourteen ``clk``
+scan chains, the SRAM pin margins in the constraints and the reworked
+clock tree of release 1.0. Each figure names the run that made it, from
+the runs below.
 
 =========  ==================================================================
 Run        Command
@@ -44,8 +57,8 @@ run 8      ``make signoff``, the whole sign-off run at commit 25edcd4, built
            (SIGNOFF PASS, 29 checks passed, and every own check passed)
 run 10     the release run of release 1.0.1 (commit 3f4d870) from a clean
            clone with an empty build folder: ``make signoff`` (SIGNOFF
-           PASS, the same final DEF as run 8), ``make readback`` (passed,
-           section 9), and ``signoff run --release``
+           PASS, the same final DEF as run 8), ``make readback`` (passed),
+           and ``signoff run --release``
 read-back  ``make readback`` with the views and read-back scripts of
            release 1.0.1, on the views written from the final database of
            release 1.0 before the release commit; its tables equal run
@@ -55,17 +68,22 @@ trials     timer sessions on the views of release 1.0 and 1.0.1: the paths
            untimed registers of the release 1.0 ``shift`` constraints
            (section 2.4), and the read-back on damaged copies of the views
            (section 9.4)
+run 11     the release run of release 1.1 from a clean clone with an empty
+           build folder: ``make signoff``, which signs off the released
+           layout and then the ECO's layout with its own checks,
+           ``make readback`` on the views of the ECO's layout (section 9),
+           and ``signoff run signoff/ptc_fallback.toml --release``
 =========  ==================================================================
 
 2 Views
 =======
 
-The views are listed below. All are written from the final layout, and
-those marked kept are also committed in ``views/``. The sign-off run holds
-the kept copies equal to the ones just built, and ``make signoff`` builds
-the views ahead of it. Each kept file names the script that wrote it in its
-first lines. Every view reads without the project's tools or the sign-off
-command.
+The views are listed below. All are written from the ECO's final layout,
+and those marked kept are also committed in ``views/``. The sign-off run
+of the ECO's layout holds the kept copies equal to the ones just built,
+and ``make signoff`` builds the views ahead of it. Each kept file names
+the script that wrote it in its first lines. Every view reads without the
+project's tools or the sign-off command.
 
 =====================  ====  ========================================================
 File                   Kept  Contents
@@ -86,17 +104,16 @@ File                   Kept  Contents
 ``scan_chains.txt``    yes   scan chains, and their flops in shift order
 =====================  ====  ========================================================
 
-The layout is that of run 8 and release 1.0. The views of release 1.0.1
-were written again from its final database: the abstract, the netlist,
-the parasitics, ``ptc_func.sdc``, the pin order and the chain order came
-out equal to those of release 1.0 byte for byte, and the four models and
-``ptc_shift.sdc`` are new. After a layout run ``make views-commit`` copies
-the views just built into ``views/``.
+The layout of release 1.1 is the ECO's, in ``build/fallback/final``.
+``make views`` on the ECO's build folder writes the views into
+``build/fallback/views/``, and ``make views-commit``, which now works on
+that build folder, copies the kept ones into ``views/``. Section 2.5 gives
+the views that changed against release 1.0.1.
 
 2.1 Layout and abstract
 -----------------------
 
-The outline is 301.86 x 202.77 um (read-back), the die that the
+The outline is 301.86 x 202.77 um (read-back, run 11), the die that the
 specification fixes in section 7.1. The abstract is a ``CLASS BLOCK``
 macro that obstructs every layer from M1 to M9 over the whole outline, so
 the top routes nothing across the block and reaches it only at its pins.
@@ -201,16 +218,23 @@ carry the corner. With the Liberty of both corners, or of neither, it
 stops with an error, so a top that loads several corners at once times
 each corner in a session of its own. TT is not held.
 
-======  ======  ================================================  ======================================
-Mode    Corner  ``clk``                                           ``pclk``
-======  ======  ================================================  ======================================
-func    SS      ``u_row_setup.coefficient[0][6]$_DFFE_PP_``       ``u_apb_regs.staged_flat[50]$_DFF_P_``
-func    FF      ``u_geometry.tile_right[2]$_DFFE_PP__clone3``     ``u_apb_regs.staged_flat[481]$_DFF_P_``
-shift   SS      ``u_row_setup.coefficient[0][6]$_DFFE_PP_``       ``u_apb_regs.staged_flat[50]$_DFF_P_``
-shift   FF      ``u_geometry.tile_right[2]$_DFFE_PP__clone3``     ``u_apb_regs.staged_flat[481]$_DFF_P_``
-======  ======  ================================================  ======================================
+======  ======  ====================================================  ===============================================================
+Mode    Corner  ``clk``                                               ``pclk``
+======  ======  ====================================================  ===============================================================
+func    SS      ``u_blend.colour_delay[3][13]$_DFF_P_``               ``u_apb_regs.staged_flat[646]$_DFF_P_``
+func    FF      ``u_ring.u_camera.g_staging[3].data_q[203]$_DFF_P_``  ``u_apb_regs.g_branch[1].u_reset_fanout.reset_out[17]$_DFF_P_``
+shift   SS      ``u_blend.colour_delay[3][13]$_DFF_P_``               ``u_apb_regs.staged_flat[646]$_DFF_P_``
+shift   FF      ``u_ring.u_camera.g_staging[3].data_q[203]$_DFF_P_``  ``u_apb_regs.g_branch[1].u_reset_fanout.reset_out[17]$_DFF_P_``
+======  ======  ====================================================  ===============================================================
 
-Both modes now pick the same registers, since the mean is taken over
+These are the registers of release 1.1, found on the netlist and
+parasitics of the ECO's layout. Those of release 1.0.1 were
+``u_row_setup.coefficient[0][6]$_DFFE_PP_`` and
+``u_apb_regs.staged_flat[50]$_DFF_P_`` at SS, and
+``u_geometry.tile_right[2]$_DFFE_PP__clone3`` and
+``u_apb_regs.staged_flat[481]$_DFF_P_`` at FF.
+
+Both modes pick the same registers, since the mean is taken over
 every register in both. In release 1.0 the ``shift`` registers were
 ``u_ring.fv_q[4]$_DFF_P_`` at SS and ``u_geometry.q_y_s4[11]$_DFF_P_`` at
 FF for ``clk``, found over the registers that are not behind a clock gate
@@ -218,7 +242,7 @@ only, for the reason below.
 
 **Scan enable in shift mode.** The block's ``shift.sdc`` holds ``scan_en``
 and ``scan_mode`` at 1 at their ports. ``scan_en`` drives the SE pin of
-all 9,564 scan flops and the test enable SE of the 12 clock gates, and
+all 9,634 scan flops and the test enable SE of the 12 clock gates, and
 nothing else. The kit's clock gates (``ICGx*``) give GCLK three arcs from
 CLK: a falling-only arc under the condition ``(ENA) + (!ENA * SE)``, a
 falling-only arc under ``(!ENA * !SE)``, and an arc for both edges without
@@ -253,15 +277,56 @@ Liberty as it stands. Read with ``ptc.v`` and ``ptc.spef`` in ``sta``, each
 hand-off file gives exactly the slack of the block's own constraints at SS
 and FF, for every path group and every port (section 9.1).
 
-Sign-off extracts its own parasitics, so it picked other registers on the
-same layout (run 8), such as ``u_geometry.ray_y_s2[17]$_DFFE_PP__clone1``
-for ``clk`` at SS in both modes. On the hand-off netlist and SPEF the clock
-reaches sign-off's ``clk`` register up to 3.9 ps earlier or later than the
-register of the hand-off file at SS, and up to 3.0 ps at FF (timer trials
-of release 1.0). Port slacks from the hand-off files can differ from
-sign-off's by that much, beyond the difference between the two
-extractions. The ``pclk`` registers of both differ by less than 0.1 ps in
-early arrival.
+Sign-off extracts its own parasitics, so it picks other registers on the
+same layout. On the ECO's layout it picked
+``u_row_setup.coefficient[0][17]$_DFFE_PP_`` for ``clk`` at SS in both
+modes (run 11), and on the layout of release 1.0
+``u_geometry.ray_y_s2[17]$_DFFE_PP__clone1`` (run 8). On the hand-off
+netlist and SPEF of release 1.0 the clock reached sign-off's ``clk``
+register up to 3.9 ps earlier or later than the register of the hand-off
+file at SS, and up to 3.0 ps at FF, and the ``pclk`` registers of both
+differed by less than 0.1 ps in early arrival (timer trials of release
+1.0). These differences were not measured again on the ECO's layout. Port
+slacks from the hand-off files can differ from sign-off's by that much,
+beyond the difference between the two extractions.
+
+2.5 Changes in release 1.1
+--------------------------
+
+Release 1.1 adds the staged register ``FALLBACK`` at APB offset 0x02C, a
+colour in RGB 10:10:10 with red in bits 9:0, green in bits 19:10 and blue
+in bits 29:20, and bits 31:30 reserved. While the block is enabled, a
+pixel that finds no valid camera row takes the active ``FALLBACK`` as its
+camera sample instead of 0. With ``FALLBACK`` at 0 the block behaves as
+release 1.0 at every port except the APB response at 0x02C, which release
+1.0 refused as unmapped. The register, its commit and its resets are given
+in Barmouth-PTC Port Interface, section 7.6.
+
+The ports, the outline, the pins and their order are unchanged, and the
+constraints keep their structure. The kept views of release 1.1 are
+compared with those of release 1.0.1 below.
+
+=====================  ===========================================================
+File                   Against release 1.0.1
+=====================  ===========================================================
+``ptc.lef``            equal byte for byte
+``pin_order.txt``      equal byte for byte
+``ptc_func.sdc``       equal except for the four reference registers (section 2.4)
+``ptc_shift.sdc``      equal except for the four reference registers (section 2.4)
+``ptc_ss.lib``         written again from the ECO's layout
+``ptc_ff.lib``         written again from the ECO's layout
+``ptc_shift_ss.lib``   written again from the ECO's layout
+``ptc_shift_ff.lib``   written again from the ECO's layout
+``scan_chains.txt``    new chain lengths and flops (section 6.1)
+=====================  ===========================================================
+
+The timing models keep their arcs and their derates, and gain the setup
+and hold arcs of ``apb_pwdata[25]`` to ``apb_pwdata[29]``, which
+``FALLBACK`` reads. The GDS, the netlist and the parasitics are written
+from the ECO's layout. A top that used release 1.0.1 therefore takes the
+new models, constraints and chain file, and keeps its floorplan and its
+abstract. The scan patterns change with the chains, to 628 shift cycles a
+load.
 
 3 Pins
 ======
@@ -349,21 +414,22 @@ APB                ``apb_*``                              2.5 ns       2.5 ns
 -------------------
 
 The insertion delay of each clock, from its port to the clock pins of the
-registers and SRAMs, is given below in ps (read-back, flat timing without
-a driver at the clock port, with the 5% derates). The SRAM clock pins hang
-on the register tree. The models give the same delays, derated, as the
-clock tree path arcs of the clock pins, and match these within 0.11 ps
-(section 9.3). With the block's ``BUFx4_ASAP7_75t_L`` at the
-clock port, ``clk`` reaches 289.5 to 370.7 ps at SS, the least at the clock
-pin of a mesh macro (timer trials).
+registers and SRAMs, is given below in ps (read-back of run 11, flat
+timing without a driver at the clock port, with the 5% derates). The SRAM
+clock pins hang on the register tree. The models give the same delays,
+derated, as the clock tree path arcs of the clock pins, and match these
+within 0.11 ps (section 9.3). On the layout of release 1.0, with the
+block's ``BUFx4_ASAP7_75t_L`` at the clock port, ``clk`` reached 289.5 to
+370.7 ps at SS, the least at the clock pin of a mesh macro (timer trials).
+That case was not timed again on the ECO's layout.
 
 =========  ======  =========  =========
 Clock      Corner  Least      Most
 =========  ======  =========  =========
-``clk``    SS      263.1      340.8
-``clk``    FF      148.7      200.6
-``pclk``   SS      195.1      230.1
-``pclk``   FF      112.7      134.4
+``clk``    SS      263.2      344.0
+``clk``    FF      148.7      200.8
+``pclk``   SS      195.6      245.0
+``pclk``   FF      113.3      141.8
 =========  ======  =========  =========
 
 5 Resets and Ready Ports
@@ -380,14 +446,15 @@ registers are reset synchronously below the synchronizer.
 the combinational arcs of the models. The block's constraints bound the
 path from each reset to its ready outputs to one period of the domain's
 clock (893 ps and 5 ns), without a hold check. The longest of these paths
-are given below in ps (read-back, flat timing).
+are given below in ps (read-back of run 11, flat timing in ``func``
+mode).
 
 ==================================  ======  ======
 Path                                SS      FF
 ==================================  ======  ======
 ``rst_n`` to ``cam_ready``          267.0   145.2
 ``rst_n`` to ``mesh_ready``         315.2   177.8
-``presetn`` to ``apb_pready``       532.2   262.1
+``presetn`` to ``apb_pready``       563.3   275.2
 ==================================  ======  ======
 
 After a release the ready outputs stay low until the logic behind the port
@@ -416,31 +483,37 @@ A capture is one rising edge of each clock with ``scan_en`` at 0 and
 ``scan_mode`` at 1, at the ``shift`` period. The block's own capture check
 times this state on the final layout, and ``scan_en`` must change at least
 5 ns before the next rising edge of either clock (Barmouth-PTC Port
-Interface, section 10.4). The check passed at SS and FF in run 8. Capture
-at the functional periods is not timed.
+Interface, section 10.4). The check passed at SS and FF on the layout of
+release 1.0 in run 8 and on the ECO's layout in run 11. Capture at the
+functional periods is not timed.
 The tester holds ``rst_n`` and ``presetn`` high through shift and capture.
 
 Chains 0 and 1 shift on ``pclk`` and chains 2 to 15 on ``clk``, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
-the final layout are given below, as ``scan_chains.txt`` gives them
-(read-back). The shift simulation of run 8 passed on the same 9,564 flops
-in 16 chains. Every load takes 625 shift cycles, the length of the
-longest chain, with both clocks running, so the ``pclk`` chains take 216
-padding bits ahead of their data.
+the ECO's final layout are given below, as ``scan_chains.txt`` gives
+them. The shift simulation of run 11 passed on the same 16 chains. Every
+load takes 628 shift cycles, the length of the longest chain, with both
+clocks running, so the ``pclk`` chains take 202 padding bits ahead of
+their data.
 
 =============  ========  ======  =============================
 Chains         Clock     Flops   Scan output
 =============  ========  ======  =============================
-0, 1           ``pclk``  409     inverted
-2, 5 to 15     ``clk``   625     inverted
-3              ``clk``   624     as shifted in
-4              ``clk``   622     as shifted in
+0, 1           ``pclk``  426     as shifted in
+2 to 5         ``clk``   628     as shifted in
+6 to 15        ``clk``   627     inverted
 =============  ========  ======  =============================
 
-The 16 chains hold 9,564 flops, 818 of them on ``pclk``. The ASAP7 scan
+The 16 chains hold 9,634 flops, 852 of them on ``pclk``. The ASAP7 scan
 flop drives the next scan input from its inverted output, so a bit is
 inverted at every flop that it passes, and a chain of odd length shows the
 complement of its input at its scan output.
+
+The ECO put its 70 new registers into the chains and kept every flop of
+release 1.0.1 in its chain and in its order. In release 1.0.1 the
+``pclk`` chains held 409 flops each, chains 2 and 5 to 15 held 625, chain
+3 held 624 and chain 4 held 622, 9,564 flops in all, and a load took 625
+shift cycles.
 
 6.2 Chain order
 ---------------
@@ -480,20 +553,22 @@ SRAM macros through M5 straps over their M4 supply pins.
 
 The block's power on the testbench workload, in ``func`` mode at TT
 (0.7 V) over 24.8 us, and its static drop with each rail fed evenly over
-the whole length of its M9 stripes are given below (run 8). The current is
-the mean over the workload, the power divided by the supply.
+the whole length of its M9 stripes are given below, from the sign-off of
+the ECO's layout (run 11). The current is the mean over the workload, the
+power divided by the supply.
 
 =======  ========  ========  ===========  ===================================================
 Net      Current   Power     Static drop  Worst point (um)
 =======  ========  ========  ===========  ===================================================
-``VDD``  85.8 mA   60.06 mW  0.995 mV     ``clkbuf_0_macro_clock4515`` at (263.8, 85.6)
-``VSS``  85.8 mA   60.06 mW  0.898 mV     ``u_row_setup.u_mesh_store.g_bank[0].u_sram.u_macro``
+``VDD``  85.9 mA   60.10 mW  0.995 mV     ``clkbuf_0_macro_clock4515`` at (263.8, 85.6)
+``VSS``  85.9 mA   60.10 mW  0.898 mV     ``u_row_setup.u_mesh_store.g_bank[0].u_sram.u_macro``
                                           at (101.0, 22.9)
 =======  ========  ========  ===========  ===================================================
 
-The drops are 0.14% and 0.13% of the supply. Of the 60.06 mW, 44.3 mW is
-in the SRAM macros, 8.0 mW in the registers, 3.9 mW in the other logic and
-3.8 mW in the clock trees, with 1.3 mW of leakage. The SRAMs' share
+The drops are 0.14% and 0.13% of the supply, as in release 1.0 (run 8).
+Of the 60.10 mW, 44.3 mW is in the SRAM macros, 8.0 mW in the registers,
+4.0 mW in the other logic and 3.8 mW in the clock trees, with 1.3 mW of
+leakage. Release 1.0 drew 60.06 mW (run 8). The SRAMs' share
 includes 12.8 mW that the specification gives the macros beyond their
 Liberty (1.5 mW for each ring macro and 0.4 mW for each mesh macro).
 
@@ -556,10 +631,10 @@ section 2.4 inside the block: it holds the enable at the scan flops, as
 
 ``make readback`` reads the views as an integrator reads them, with the
 router for the abstract and the timer (``sta``) for the rest, one mode and
-corner a session, and fails on any miss. The figures below are from run
-10, whose tables equal those of the read-back of the run table, and which
+corner a session, and fails on any miss. It reads the views of release
+1.1, those of the ECO's layout. The figures below are from run 11, which
 passed: the constraints, the register count, the abstract and all four
-models.
+models. Release 1.0.1's figures are in its release run, run 10.
 
 9.1 Constraints and untimed registers
 -------------------------------------
@@ -575,18 +650,20 @@ compared.
 ======  ======  =======  ========  ========  =======  =======
 Mode    Corner  Check    Own       Hand-off  Figures  Unequal
 ======  ======  =======  ========  ========  =======  =======
-func    SS      setup      20.834    20.834      585        0
-func    SS      hold       29.897    29.897      585        0
-func    FF      setup     307.511   307.511      584        0
-func    FF      hold       10.147    10.147      584        0
-shift   SS      setup    5856.433  5856.433      633        0
-shift   SS      hold       29.897    29.897      633        0
-shift   FF      setup    6424.982  6424.982      633        0
-shift   FF      hold       10.147    10.147      633        0
+func    SS      setup      20.653    20.653      595        0
+func    SS      hold       25.658    25.658      595        0
+func    FF      setup     308.164   308.164      594        0
+func    FF      hold        6.315     6.315      594        0
+shift   SS      setup    5740.774  5740.774      643        0
+shift   SS      hold       25.658    25.658      643        0
+shift   FF      setup    6374.003  6374.003      643        0
+shift   FF      hold        6.315     6.315      643        0
 ======  ======  =======  ========  ========  =======  =======
 
-The ``shift`` sessions compare 633 figures against 605 in release 1.0,
-since the registers behind the clock gates now have paths in both.
+Each session compares 10 figures more than in release 1.0.1, the setup
+and hold slacks of ``apb_pwdata[25]`` to ``apb_pwdata[29]``, which
+``FALLBACK`` reads. The ``shift`` sessions of release 1.0 compared 605
+figures, before the registers behind the clock gates had paths in both.
 
 The same sessions count the untimed registers. Every register and SRAM
 macro of the netlist is counted; its inputs other than the clock that are
@@ -599,15 +676,18 @@ of untimed registers above zero fails the read-back.
 ======  ======  ===========  =========  =======  =============
 Mode    Corner  Constraints  Registers  Untimed  Hold released
 ======  ======  ===========  =========  =======  =============
-func    SS      own              9,578        0              2
-func    SS      hand-off         9,578        0              2
-func    FF      own              9,578        0              2
-func    FF      hand-off         9,578        0              2
-shift   SS      own              9,578        0              2
-shift   SS      hand-off         9,578        0              2
-shift   FF      own              9,578        0              2
-shift   FF      hand-off         9,578        0              2
+func    SS      own              9,648        0              2
+func    SS      hand-off         9,648        0              2
+func    FF      own              9,648        0              2
+func    FF      hand-off         9,648        0              2
+shift   SS      own              9,648        0              2
+shift   SS      hand-off         9,648        0              2
+shift   FF      own              9,648        0              2
+shift   FF      hand-off         9,648        0              2
 ======  ======  ===========  =========  =======  =============
+
+The count is 70 above release 1.0.1's 9,578, the registers that the ECO
+adds.
 
 The two registers released from hold are the first stages of the reset
 synchronizers, ``u_core_reset_sync.release_stage[0]`` and
@@ -616,9 +696,11 @@ whose only other input is the asynchronous reset. Their recovery checks
 are timed.
 
 These slacks are on the hand-off SPEF. Sign-off's own extraction gave
-+27.8 ps of setup at SS and +10.0 ps of hold at FF on the same layout (run
-8), the hold in both modes on the path from ``u_ring.tap_right[15]`` to
-the scan input of ``u_ring.g_bank[1].u_bank.held_word[54]``.
++27.8 ps of setup at SS and +8.1 ps of hold at FF on the same layout (run
+11), the hold in both modes on the path from the input ``apb_pwdata[25]``
+to the data input of ``u_apb_regs.staged_flat[717]$_DFF_P_``, a register
+that the ECO adds. The hand-off files give the same path for the worst
+hold at SS and FF.
 
 9.2 Abstract
 ------------
@@ -626,7 +708,8 @@ the scan input of ``u_ring.g_bank[1].u_bank.held_word[54]``.
 ``ptc.lef`` is read with the kit's technology LEF into a small top that
 places the block once in R0 and once in MY. Every signal pin must lie on
 the edge and in the order that ``pin_order.txt`` gives, in R0 at its
-listed position, and in MY mirrored. The result is given below.
+listed position, and in MY mirrored. The result of run 11 is given
+below, the same as that of release 1.0.1.
 
 =====  =====  =====  =====  =====  =================================
 Place  North  West   South  East   Order
@@ -666,32 +749,41 @@ optimistic and the most pessimistic arc of each model.
 =============  ==========  ==========  ==========  ==========
 Figure         func SS     func FF     shift SS    shift FF
 =============  ==========  ==========  ==========  ==========
-compared            1,158       1,158       1,254       1,254
-setup             +11.483      +5.459     +11.483      +5.460
-hold              +15.544      +9.347     +15.544      +9.347
-late               +6.530      +3.018      +5.690      +2.620
-early             -16.333      -8.375      -6.698      -3.744
-reset arcs         +5.993      +2.892      +6.217      +2.989
-insertion          -0.107      -0.066      -0.107      -0.066
-optimistic          0.216       0.203       0.218       0.203
-pessimistic        16.333       9.347      15.544       9.347
+compared            1,178       1,178       1,274       1,274
+setup             +11.848      +5.496     +11.849      +5.495
+hold              +10.869      +5.886     +10.869      +5.886
+late               +6.582      +3.000      +5.697      +2.600
+early             -16.329      -8.366      -6.699      -3.744
+reset arcs         +5.705      +2.880      +5.873      +2.976
+insertion          -0.104      +0.056      -0.104      +0.056
+optimistic          0.216       0.165       0.216       0.164
+pessimistic        16.329       8.366      11.849       5.886
 =============  ==========  ==========  ==========  ==========
 
+The compared line counts the port figures that both sides give, as in
+release 1.0.1, and leaves out the four insertion delays. Each model
+compares 20 figures more than in release 1.0.1, the setup and hold arcs of
+``apb_pwdata[25]`` to ``apb_pwdata[29]`` for each edge.
+
 All four models passed, with no arc optimistic by more than 0.22 ps and
-none of the flat figures missing. The largest setup and hold differences
-are on ``apb_paddr`` and the largest early ones on ``cam_ready`` and
-``mesh_ready``, all pessimistic. The early ones come from the model
-writer, which times the inputs of a gate that carry one signal as
-switching together, where the timer takes them one by one: the ready
-outputs are driven through such gates (the models mark them
+none of the flat figures missing. The most optimistic arcs are the hold
+arc of ``apb_pwdata[16]`` at SS and the setup arc of ``mesh_data[23]`` at
+FF. The largest setup differences are on ``apb_paddr``, the largest hold
+differences on ``apb_penable``, and the largest early ones on
+``cam_ready`` and ``mesh_ready``, all pessimistic. The early ones come
+from the model writer, which times the inputs of a gate that carry one
+signal as switching together, where the timer takes them one by one: the
+ready outputs are driven through such gates (the models mark them
 ``behind_joint_inputs``). Written with the inputs taken one by one, the
-early rising arc of ``cam_ready`` in ``ptc_ss.lib`` came out 16.3 ps
-later, the whole difference to flat timing (timer trials). The writer's
-default was kept, since its early arcs err on the safe side. The models give some figures that the
-flat side lacks, which the read-back lists and does not judge: early
-arcs of ``scan_out`` in ``func`` mode, hold arcs of the resets, which the
-block's constraints release, and in ``shift`` mode a setup arc of
-``presetn``, which the constraints bound by a maximum delay.
+early rising arc of ``cam_ready`` in the ``ptc_ss.lib`` of release 1.0.1
+came out 16.3 ps later, the whole difference to flat timing (timer
+trials). The same arc of release 1.1 is 16.3 ps early against flat
+timing, and was not written again the other way. The writer's default
+was kept, since its early arcs err on the safe side. The models give some
+figures that the flat side lacks, which the read-back lists and does not
+judge: early arcs of ``scan_out`` in ``func`` mode, hold arcs of the
+resets, which the block's constraints release, and in ``shift`` mode a
+setup arc of ``presetn``, which the constraints bound by a maximum delay.
 
 **The miss of release 1.0.** The read-back of release 1.0 found the
 earliest change of ``apb_pready`` after ``pclk`` 1.1 ps later in
@@ -727,8 +819,10 @@ below.
 -----------------
 
 Each comparison of the read-back was seen to fail on a damaged copy of
-the views (``make readback READBACK_VIEWS=... READBACK_DIR=...``), with
-the netlist, the parasitics and the abstract of the release:
+the views of release 1.0.1 (``make readback READBACK_VIEWS=...
+READBACK_DIR=...``), with the netlist, the parasitics and the abstract of
+that release. The damaged copies were not made again from the views of
+release 1.1.
 
 - With the ``ptc_shift.sdc`` of release 1.0, which holds ``scan_en`` at
   its port: 4,195 registers untimed in ``shift`` mode at SS and at FF, and
@@ -754,20 +848,22 @@ The figures below rest on estimates, which are given with their source.
 - The SRAM macros have a typical view only. Their timing is derated by 10%
   at every corner, and their power at TT comes from that view and from the
   specification's macro power of 1.5 mW for each ring macro and 0.4 mW for
-  each mesh macro (run 8). None of the ten worst hold paths at FF in run 8
-  (10.0 ps to 15.8 ps) ends on an SRAM pin.
+  each mesh macro (run 11). None of the ten hold paths that the sign-off
+  report of run 11 gives at FF, the five worst of each clock (8.1 ps to
+  14.8 ps), ends on an SRAM pin.
 - The static drop assumes each rail ideal along the whole length of its
-  M9 stripes (run 8).
+  M9 stripes (run 11).
 - The power runs the testbench workload at TT without cell delays, so
-  glitch power is left out (run 8).
-- The DRC deck of the sign-off run checked 126 of the die's 630 windows in
-  run 8, with no violation. The other windows of this layout were not
-  checked.
+  glitch power is left out (run 11).
+- The DRC deck of the sign-off run checked 126 of the die's 630 windows of
+  the layout of release 1.0 in run 8, with no violation. The other windows
+  of that layout were not checked. No DRC figures of the ECO's layout are
+  given here.
 - The models were written by the router's delay calculation, which
   differs from the timer's by up to 16.3 ps on one port arc, on the
   pessimistic side, where it times gate inputs that carry one signal as
   switching together, and by at most 0.22 ps on the optimistic side
-  (section 9.3, read-back).
+  (section 9.3, read-back of run 11).
 - The models' derates on their delay and clock tree path arcs are applied
   by the script that writes the views, from the constraints' 5% (section
   2.2).

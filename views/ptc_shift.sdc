@@ -92,12 +92,12 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_row_setup.coefficient[0][6]$_DFFE_PP_/CLK}
-        pclk {u_apb_regs.staged_flat[50]$_DFF_P_/CLK}
+        clk {u_blend.colour_delay[3][13]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[646]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_geometry.tile_right[2]$_DFFE_PP__clone3/CLK}
-        pclk {u_apb_regs.staged_flat[481]$_DFF_P_/CLK}
+        clk {u_ring.u_camera.g_staging[3].data_q[203]$_DFF_P_/CLK}
+        pclk {u_apb_regs.g_branch[1].u_reset_fanout.reset_out[17]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
 set core [list -clock clk -reference_pin [get_pins [dict get $ptc_reference clk]]]
