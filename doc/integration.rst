@@ -856,9 +856,8 @@ The figures below rest on estimates, which are given with their source.
 - The power runs the testbench workload at TT without cell delays, so
   glitch power is left out (run 11).
 - The DRC deck of the sign-off run checked 126 of the die's 630 windows of
-  the layout of release 1.0 in run 8, with no violation. The other windows
-  of that layout were not checked. No DRC figures of the ECO's layout are
-  given here.
+  the ECO's layout in run 11, as of the layout of release 1.0 in run 8,
+  with no violation. The other windows were not checked.
 - The models were written by the router's delay calculation, which
   differs from the timer's by up to 16.3 ps on one port arc, on the
   pessimistic side, where it times gate inputs that carry one signal as

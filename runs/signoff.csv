@@ -18,16 +18,16 @@ ptc,wire_length_um,556935
 ptc-fallback,bench_camera_beats_per_cycle,1
 ptc-fallback,bench_latency_cycles,32
 ptc-fallback,bench_pixels_per_cycle,1
-ptc-fallback,cell_area_um2,7996.36
+ptc-fallback,cell_area_um2,7996.85
 ptc-fallback,core_area_um2,59046.8
 ptc-fallback,die_area_um2,61208.2
 ptc-fallback,excepted_endpoints,5926
 ptc-fallback,exceptions,20
-ptc-fallback,hold_slack_ns,0.00359
+ptc-fallback,hold_slack_ns,0.008069
 ptc-fallback,max_delays_ns,15.893
 ptc-fallback,period_ns,0.893
 ptc-fallback,power_mw,60.0993
 ptc-fallback,setup_slack_ns,0.027847
 ptc-fallback,synth_cells,42944
 ptc-fallback,timed_endpoints,43000
-ptc-fallback,wire_length_um,568449
+ptc-fallback,wire_length_um,568461
