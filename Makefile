@@ -10,11 +10,6 @@ MAKEFLAGS   += --no-builtin-rules
 DESIGN := ptc
 BUILD  := build/$(DESIGN)
 
-# Build folders of the released layout and of release 1.1's ECO on it,
-# whatever BUILD a recursive make is given
-BASE_BUILD     := build/$(DESIGN)
-FALLBACK_BUILD := build/fallback
-
 include tools/tools.mk
 
 # --------------------------------------------------------------------------
@@ -243,7 +238,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # Hand-off views
 # --------------------------------------------------------------------------
 
-.PHONY: views-commit views-save readback readback-views
+.PHONY: views-commit readback
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(BUILD)/views_run
@@ -355,12 +350,8 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
 	cp $< $@
 
 # After the last layout run, the views just built replace the committed
-# ones: make views-commit, then commit views/. The committed views are
-# release 1.1's, those of the ECO's layout.
-views-commit:
-	$(FALLBACK_MAKE) views-save
-
-views-save: views
+# ones: make views-commit, then commit views/.
+views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/
 
@@ -393,12 +384,8 @@ readback_timer = PTC_READBACK_STEP=$(1) PTC_READBACK_CORNER=$(2) \
 # The block's own constraints are timed with the copies of the kit's
 # libraries that read the clock gates as sign-off does, and the hand-off
 # files, the flat side of the models and the models with the kit's
-# libraries as they stand, as an integrator reads them. make readback reads
-# the views of release 1.1, from the ECO's layout.
-readback:
-	$(FALLBACK_MAKE) readback-views
-
-readback-views: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
+# libraries as they stand, as an integrator reads them.
+readback: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
 	rm -rf $(READBACK_DIR)
 	mkdir -p $(READBACK_DIR)
 	failed=""; \
@@ -463,13 +450,11 @@ EARLY_INPUT := $(BUILD)/$(CHECK_STAGE)/$(DESIGN).$(if $(filter synth,$(CHECK_STA
 early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
-# Every landing runs the sign-off groups that need only the sources, on the
-# released sources and on the patched copy of release 1.1, the flow through
-# placement with its checks, the equivalence check and the early sign-off
-# of the placed layout.
+# Every landing runs the sign-off groups that need only the sources, the
+# flow through placement with its checks, the equivalence check and the
+# early sign-off of the placed layout.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
-	$(MAKE) fallback-function
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -479,9 +464,8 @@ ci:
 # --------------------------------------------------------------------------
 
 # Layout pictures drawn by OpenROAD itself, which reads the DEF: the placed
-# cells for the run records, and the final layouts of the released block
-# and of the ECO with their routing and grid
-picture: doc/images/placed.png doc/images/final.png doc/images/fallback.png
+# cells for the run records, and the final layout with its routing and grid
+picture: doc/images/placed.png doc/images/final.png
 
 doc/images/placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=place PTC_PICTURE=$(BUILD)/place/$(DESIGN).png \
@@ -493,12 +477,6 @@ doc/images/final.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	convert $(BUILD)/final/$(DESIGN).png -resize 700x -colors 64 $@
 
-# The final layout of release 1.1, after the ECO
-doc/images/fallback.png: $(FALLBACK_BUILD)/final/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PTC_BUILD=$(FALLBACK_BUILD) PTC_PICTURE_STAGE=final \
-		PTC_PICTURE=$(FALLBACK_BUILD)/final/$(DESIGN).png \
-		openroad -no_splash -exit flow/picture.tcl > $(FALLBACK_BUILD)/final/picture.log 2>&1
-	convert $(FALLBACK_BUILD)/final/$(DESIGN).png -resize 700x -colors 64 $@
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -511,17 +489,17 @@ SIGNOFF_CORES ?= 8
 # Layout checks of the finished block, beyond the floorplan and scan ones
 FINAL_CHECKS := $(CI_CHECKS) stages vt fanout
 
-# The whole sign-off run and every own check run on the released layout
-# and then on the ECO's, and the target fails at the end if any of them
-# failed. The ECO's views are built before its run, which holds the
-# committed ones equal to them. The runs' figures are written to
-# runs/signoff.csv, which is committed after a run that moves them.
+# The whole sign-off run and every own check run on the final layout, and
+# the target fails at the end if any of them failed. The views are built
+# before the run, which holds the committed ones equal to them. The run's
+# figures are written to runs/signoff.csv, which is committed after a run
+# that moves them.
 signoff:
 	$(MAKE) eco
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) fallback-signoff || status=1; \
 	exit $$status
 
 own-checks: $(BUILD)/final/$(DESIGN).odb
@@ -540,69 +518,6 @@ own-checks: $(BUILD)/final/$(DESIGN).odb
 
 clean:
 	rm -rf $(BUILD)
-
-# --------------------------------------------------------------------------
-# Release 1.1: FALLBACK colour by ECO on the released layout
-# --------------------------------------------------------------------------
-
-.PHONY: fallback fallback-source fallback-signoff fallback-function fallback-chain-order
-
-# The released layout is built as above in build/ptc. The ECO patches a
-# copy of the sources, synthesizes it with the same settings as the
-# reference for equivalence, and changes the released database in its own
-# build folder, from which the views of release 1.1 are made.
-FALLBACK_SOURCE := $(FALLBACK_BUILD)/src
-FALLBACK_DESIGN := $(FALLBACK_BUILD)/design.json
-FALLBACK_PATCH  := eco/fallback.patch
-PATCHED_TREES   := rtl tb model tests
-
-# Settings of every make run on the ECO's build folder
-FALLBACK_MAKE = $(MAKE) BUILD=$(FALLBACK_BUILD) DESIGN_JSON=$(FALLBACK_DESIGN) FINISH_INPUT=patch
-
-fallback-source: $(FALLBACK_DESIGN)
-
-$(FALLBACK_DESIGN): $(FALLBACK_PATCH) design.json scripts/relocate_design.py \
-		$(shell find $(PATCHED_TREES) -type f 2>/dev/null)
-	rm -rf $(FALLBACK_SOURCE)
-	mkdir -p $(FALLBACK_SOURCE)
-	cp -r $(PATCHED_TREES) design.json $(FALLBACK_SOURCE)/
-	patch --quiet --forward --batch -p1 -d $(FALLBACK_SOURCE) < $(FALLBACK_PATCH)
-	python3 scripts/relocate_design.py $(FALLBACK_SOURCE)/design.json $(FALLBACK_SOURCE) > $@.tmp
-	mv $@.tmp $@
-
-$(FALLBACK_BUILD)/patch/$(DESIGN).odb: $(BASE_BUILD)/final/$(DESIGN).odb flow/settings.tcl \
-		flow/fallback.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	mkdir -p $(@D)
-	PTC_BUILD=$(FALLBACK_BUILD) PTC_ECO_BASE=$(BASE_BUILD)/final \
-		$(call run_router,flow/fallback.tcl,$(@D)/fallback.log)
-
-# The ECO's layout, GDS and views, and the resynthesized patched netlist
-fallback: $(FALLBACK_DESIGN) $(BASE_BUILD)/final/$(DESIGN).odb
-	$(FALLBACK_MAKE) synth gds views
-
-# Bench and mutants of the patched sources, which every landing runs
-fallback-function: $(FALLBACK_DESIGN)
-	signoff run signoff/$(DESIGN)_fallback.toml --only lock,design,bench,mutants \
-		--out $(FALLBACK_BUILD)/signoff-function
-
-# Sign-off of the ECO's layout, with every own check of the base and the
-# chain order against the released layout's
-fallback-signoff: fallback
-	status=0; \
-	signoff run signoff/$(DESIGN)_fallback.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(FALLBACK_MAKE) own-checks || status=1; \
-	$(MAKE) fallback-chain-order || status=1; \
-	exit $$status
-
-# Registers that the ECO adds (specification, section 9.4)
-FALLBACK_REGISTERS := 70
-
-fallback-chain-order: $(FALLBACK_BUILD)/final/$(DESIGN).odb
-	mkdir -p $(FALLBACK_BUILD)/checks
-	python3 scripts/check_chain_order.py $(BASE_BUILD)/final/chains.txt \
-		$(FALLBACK_BUILD)/final/chains.txt --added $(FALLBACK_REGISTERS) \
-		> $(FALLBACK_BUILD)/checks/chain_order.log
-	tail -1 $(FALLBACK_BUILD)/checks/chain_order.log
 
 # --------------------------------------------------------------------------
 # Reports

@@ -56,7 +56,8 @@
       "+test=reset_apb",
       "+test=setup_late",
       "+test=camera_frames",
-      "+test=reset_streams"
+      "+test=reset_streams",
+      "+test=fallback"
     ]
   },
   "spec": "doc/specification.rst",

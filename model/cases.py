@@ -14,7 +14,7 @@ import envelope
 import geometry
 import ptc_model as model
 from formats import FORMATS
-from ptc_model import CTRL, STATUS, INFO, Stimulus
+from ptc_model import CTRL, STATUS, INFO, FALLBACK, Stimulus
 
 SEED = 7031
 OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -215,21 +215,23 @@ class Builder:
 
     # registers
     def program_changes(self, pclk, registers, previous, commit=True):
-        """Writes the staged registers that differ from `previous`, then CTRL."""
+        """Writes the staged registers of `registers` that differ from `previous`, then CTRL."""
         if previous is None:
             return self.program(pclk, registers, commit)
         address_of = {name: address for address, (name, _, _) in model.register_map(FORMATS).items()}
         for name, address in address_of.items():
-            if registers[name] != previous[name]:
+            if name in registers and registers[name] != previous.get(name):
                 self.s.write(pclk, address, registers[name])
                 pclk += 2
         self.s.write(pclk, CTRL, registers["ENABLE"] | (2 if commit else 0))
         return pclk + 2
 
     def program(self, pclk, registers, commit=True):
-        """Writes every staged register, then CTRL; returns the next free pclk cycle."""
+        """Writes every staged register of `registers`, then CTRL; returns the next free pclk cycle."""
         address_of = {name: address for address, (name, _, _) in model.register_map(FORMATS).items()}
         for name, address in address_of.items():
+            if name not in registers:
+                continue
             self.s.write(pclk, address, registers[name])
             pclk += 2
         self.s.write(pclk, CTRL, registers["ENABLE"] | (2 if commit else 0))
@@ -461,10 +463,12 @@ def case_commit(rng):
     s.read(pclk + 13, 0x300)
     s.write(pclk + 16, 0x3FC, 0xFFFFFFFF)
 
-    # after the copy: every staged register read back, status after a frame of column clamps
+    # after the copy: every geometry register read back, status after a frame of column clamps
     pclk = pclk_of(vsyncs[0] + 200)
     s.read(pclk, CTRL)
     for address in sorted(model.register_map(FORMATS)):
+        if address == FALLBACK:
+            continue
         pclk += 2
         s.read(pclk, address)
     pclk = b.program(pclk_of(vsyncs[0] + 600), second.registers())
@@ -710,6 +714,99 @@ def case_reset_streams(rng):
     return b.finish()
 
 
+def colour(red, green, blue):
+    return red | (green << 10) | (blue << 20)
+
+
+def case_fallback(rng):
+    """FALLBACK on empty bands, its commit, both resets, refused writes and a disabled block."""
+    b = Builder(20000, rng)
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    first = colour(0x2A5, 0x0F3, 0x31C)
+    second = colour(0x11B, 0x3C6, 0x05A)
+    lost = colour(0x39E, 0x167, 0x2D1)
+    third = colour(0x0C9, 0x25E, 0x1B7)
+    kept = colour(0x1F4, 0x08D, 0x36A)
+    coefficients = synthetic(0.5, 0.5, 300.0, 1.5, rows=8)
+    registers = coefficients.registers()
+    registers["FALLBACK"] = first
+    vsyncs = [700, 2000, 2600, 3100, 3800, 4300, 4800]
+
+    # first colour written and read back, then committed; a write refused
+    # and reads while the commit is pending
+    pclk = b.program(10, registers, commit=False)
+    s.read(pclk, FALLBACK)
+    s.write(pclk + 2, CTRL, 3)
+    s.write(pclk + 4, FALLBACK, lost)
+    s.read(pclk + 6, FALLBACK)
+    s.read(pclk + 8, CTRL)
+
+    # frame A: an empty band until camera row 0 completes, two rows on the
+    # camera, then a camera restart that empties the band in mid-frame
+    b.camera(600, 1)
+    b.camera(1560, 1, beats=64)
+    b.frame(vsyncs[0], 8, 48, 96)
+
+    # second colour committed during the empty rows, taken at V1
+    pclk = pclk_of(1700)
+    s.write(pclk, FALLBACK, second)
+    s.write(pclk + 2, CTRL, 3)
+    s.write(pclk + 4, FALLBACK, lost)
+    s.read(pclk + 6, FALLBACK)
+    s.read(pclk + 8, CTRL)
+
+    # frame B: presetn after its first row with a colour staged, and the
+    # active second colour stays
+    b.frame(vsyncs[1], 3, 48, 96)
+    pclk = pclk_of(vsyncs[1] + 80)
+    s.read(pclk, FALLBACK)
+    s.write(pclk + 2, FALLBACK, lost | 0xC0000000)
+    s.read(pclk + 4, FALLBACK)
+    assert_pclk = pclk_of(vsyncs[1] + 180)
+    release = assert_pclk + 8
+    s.reset(assert_pclk, 1, 0)
+    s.reset(release, 1, 1)
+    for offset in range(-2, 3):
+        s.read(release + offset, FALLBACK if offset % 2 else CTRL)
+    s.read(release + 10, STATUS)
+
+    # frame C: the geometry written again after presetn, FALLBACK left at 0
+    b.program_changes(pclk_of(vsyncs[1] + 300), coefficients.registers(), model.reset_set(FORMATS))
+    b.frame(vsyncs[2], 2, 48, 96)
+
+    # frame D: the third colour
+    pclk = pclk_of(vsyncs[2] + 350)
+    s.write(pclk, FALLBACK, third)
+    s.write(pclk + 2, CTRL, 3)
+    b.frame(vsyncs[3], 2, 48, 96)
+
+    # rst_n alone with the third colour active and a fourth one staged
+    pclk = pclk_of(vsyncs[3] + 350)
+    s.write(pclk, FALLBACK, kept)
+    s.read(pclk + 2, FALLBACK)
+    assert_cycle = vsyncs[3] + 450
+    release_cycle = assert_cycle + 16
+    s.reset(assert_cycle, 0, 0)
+    s.reset(release_cycle, 0, 1)
+    b.camera(release_cycle, 1, beats=32)
+    s.read(pclk_of(release_cycle + 40), FALLBACK)
+
+    # frame E disabled by the reset, frame F with the staged colour committed
+    b.frame(vsyncs[4], 2, 48, 96)
+    s.write(pclk_of(vsyncs[4] + 350), CTRL, 3)
+    b.frame(vsyncs[5], 2, 48, 96)
+
+    # frame G: ENABLE committed at 0 with the colour staged and active
+    s.write(pclk_of(vsyncs[5] + 350), CTRL, 2)
+    b.frame(vsyncs[6], 2, 48, 96)
+    pclk = pclk_of(vsyncs[6] + 350)
+    s.read(pclk, FALLBACK)
+    s.read(pclk + 2, STATUS)
+    return b.finish()
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -722,6 +819,7 @@ CASES = {
     "setup_late": case_setup_late,
     "camera_frames": case_camera_frames,
     "reset_streams": case_reset_streams,
+    "fallback": case_fallback,
 }
 
 

@@ -44,6 +44,11 @@ STATUS_WINDOW = 6 * PCLK_PERIOD
 HANDSHAKE_TIME = 10 * PCLK_PERIOD
 SYNC_TIME = 3 * CLK_PERIOD
 
+# The camera register of a pixel loads FILTER_STAGES edges after its ring
+# stage, and an active register copied at a vsync edge is first seen at the
+# edge after it.
+FILTER_STAGES = 4
+
 # With A the first edge after rst_n falls and B the first after it rises,
 # the core's control registers are reset at A + RESET_ENTRY and leave reset
 # at B + RESET_EXIT. apb_pready is first high after edge P + APB_RESET_EXIT
@@ -85,6 +90,7 @@ def register_map(formats=FORMATS):
         0x020: ("PRINCIPAL_U", True, formats["PRINCIPAL"][1]),
         0x024: ("PRINCIPAL_V", True, formats["PRINCIPAL"][1]),
         0x028: ("DEPTH_DEFAULT", False, 16),
+        FALLBACK: ("FALLBACK", False, 30),
     }
     for index, name in enumerate(POSE_NAMES):
         width = formats[geometry.POSE_FORMAT[name]][1]
@@ -96,6 +102,7 @@ def register_map(formats=FORMATS):
 CTRL = 0x000
 STATUS = 0x004
 INFO = 0x008
+FALLBACK = 0x02C
 
 
 def store_value(data, signed, width):
@@ -426,6 +433,7 @@ class Core:
         self.clear()
         self.u_at = np.zeros(cycles + RING_STAGE + 1, dtype=np.int64)
         self.v_at = np.zeros(cycles + RING_STAGE + 1, dtype=np.int64)
+        self.fallback_at = np.zeros(cycles + RING_STAGE + FILTER_STAGES + 1, dtype=np.int64)
         self.pixel_at = {}
         pixels = []
         camera = list(s.camera)
@@ -482,6 +490,7 @@ class Core:
                 self.y = -1
                 self.start_setup(c, 0)
             previous_vsync = vsync
+            self.fallback_at[c] = self.active["FALLBACK"]
 
             # rows
             if de and not previous_de:
@@ -523,6 +532,7 @@ class Core:
                 self.camera_beat(c, camera[cam_next])
                 cam_next += 1
 
+        self.fallback_at[cycles:] = self.active["FALLBACK"]
         self.pixels = [pixel for pixel in pixels if not dropped(pixel[0], self.windows)]
         return self.pixels
 
@@ -680,6 +690,13 @@ def band_choices(frames, stage, resets=()):
     return choices
 
 
+def fallback_choices(core, n):
+    """FALLBACK values active when the camera register of pixel n may load, oldest first."""
+    first = n + RING_STAGE - RING_SPREAD + FILTER_STAGES - 1
+    last = n + RING_STAGE + FILTER_STAGES - 1
+    return list(dict.fromkeys(int(value) for value in core.fallback_at[first:last + 1]))
+
+
 def camera_sample(frames, choice, u, v):
     if choice is None:
         return 0, (False, False, True)
@@ -703,9 +720,11 @@ def expected_pixels(core, result):
         flags = []
         for choice in sorted(choices, key=lambda item: (-1,) if item is None else item):
             sample, flag = camera_sample(core.frames, choice, int(core.u_at[n]), int(core.v_at[n]))
-            value = int(blend(rgba, sample))
-            if value not in values:
-                values.append(value)
+            samples = fallback_choices(core, n) if choice is None else [sample]
+            for colour in samples:
+                value = int(blend(rgba, colour))
+                if value not in values:
+                    values.append(value)
             flags.append(flag)
         if len(values) > 4:
             raise ValueError(f"pixel at cycle {n} has {len(values)} possible values")

@@ -174,6 +174,36 @@ def test_model_rejects_vsync_before_reset():
     raise AssertionError("a vsync just before a core reset was accepted")
 
 
+def test_fallback_sample():
+    """An empty-band pixel takes the active FALLBACK, which a commit changes at the edge after its vsync."""
+    old, new = cases.colour(0x123, 0x2AB, 0x3C4), cases.colour(0x0F1, 0x1E2, 0x2D3)
+    b = cases.Builder(6000, np.random.default_rng(4))
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    registers = cases.synthetic(0.5, 0.5, 100.0, 1.0, rows=4).registers()
+    registers["FALLBACK"] = old
+    b.program(10, registers)
+    end = b.frame(1000, 2, 32, 100, alpha=0)
+    last = end - 101
+    s.write(cases.pclk_of(1100), model.FALLBACK, new | 0xC0000000)
+    s.write(cases.pclk_of(1100) + 2, model.CTRL, 3)
+    s.read(cases.pclk_of(1100) + 4, model.FALLBACK)
+    vsync = last + 10
+    end = b.frame(vsync, 1, 32, 100, alpha=0)
+    s.write(cases.pclk_of(end), model.CTRL, 2)
+    b.frame(end + 300, 1, 32, 100, alpha=0)
+    result = model.run(b.finish())
+
+    values = dict(result.pixels)
+    assert values[1120] == [old] and values[last - 30] == [old]
+    assert values[last - 5] == [old, new] and values[last] == [new]
+    assert values[vsync + 120] == [new]
+    assert values[end + 420] == [0]
+    assert result.apb[-2][1:3] == (new, 0)
+    assert any(event[2] == model.STATUS_BITS["BAND_EMPTY"] for event in result.events)
+
+
 def test_case_files_current():
     """The committed reset_core case is what the generator writes now."""
     with tempfile.TemporaryDirectory() as folder:

@@ -84,9 +84,9 @@ reason = "core reset, released through its two-stage synchronizer into the first
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
-to     = ["u_apb_reset_sync.release_stage", "u_apb_regs.u_reset_branch.reset_out"]
+to     = ["u_apb_reset_sync.release_stage", "u_apb_regs.u_reset_branch.reset_out", "u_apb_regs.u_fallback_branch.reset_out"]
 modes  = ["func"]
-reason = "APB reset, released through its two-stage synchronizer into the first registers of its tree"
+reason = "APB reset, released through its two-stage synchronizer into the first registers of its tree, FALLBACK's branch included"
 
 # The synchronizer's last stage clears at once, and its output also gates
 # the ready ports and the APB requests and writes. A register that samples
@@ -123,8 +123,8 @@ reason = "the top two bits of each 32-bit camera pixel word are ignored"
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register field is wider than 25 bits, and the upper bits of a write are ignored"
+names  = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field is wider than 30 bits, and the upper bits of a write are ignored"
 
 # --------------------------------------------------------------------------
 # Scan insertion
@@ -139,7 +139,43 @@ reason = "the layout swaps in scan flops and stitches the chains after synthesis
 # Hand-off views
 # --------------------------------------------------------------------------
 
-# The committed views are release 1.1's, held by ptc_fallback.toml.
+# The committed views, written by make views from the final layout, equal
+# the ones that make signoff builds before the run.
+[[rebuilt]]
+committed = "views/ptc.lef"
+built     = "build/ptc/views/ptc.lef"
+
+[[rebuilt]]
+committed = "views/ptc_ss.lib"
+built     = "build/ptc/views/ptc_ss.lib"
+
+[[rebuilt]]
+committed = "views/ptc_ff.lib"
+built     = "build/ptc/views/ptc_ff.lib"
+
+[[rebuilt]]
+committed = "views/ptc_shift_ss.lib"
+built     = "build/ptc/views/ptc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/ptc_shift_ff.lib"
+built     = "build/ptc/views/ptc_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/ptc_func.sdc"
+built     = "build/ptc/views/ptc_func.sdc"
+
+[[rebuilt]]
+committed = "views/ptc_shift.sdc"
+built     = "build/ptc/views/ptc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built     = "build/ptc/views/pin_order.txt"
+
+[[rebuilt]]
+committed = "views/scan_chains.txt"
+built     = "build/ptc/views/scan_chains.txt"
 
 # --------------------------------------------------------------------------
 # Power

@@ -70,6 +70,7 @@ module registers_tb;
   logic [15:0] staged_depth_default;
   logic [31:0] staged_pose0 [ptc_pkg::POSE_COUNT];
   logic [31:0] staged_pose1 [ptc_pkg::POSE_COUNT];
+  logic [29:0] staged_fallback;
 
   logic        active_enable;
   logic [24:0] active_tau_base;
@@ -81,6 +82,7 @@ module registers_tb;
   logic [15:0] active_depth_default;
   logic [31:0] active_pose0 [ptc_pkg::POSE_COUNT];
   logic [31:0] active_pose1 [ptc_pkg::POSE_COUNT];
+  logic [29:0] active_fallback;
 
   ptc_reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -134,7 +136,8 @@ module registers_tb;
     .staged_principal_v   (staged_principal_v),
     .staged_depth_default (staged_depth_default),
     .staged_pose0         (staged_pose0),
-    .staged_pose1         (staged_pose1)
+    .staged_pose1         (staged_pose1),
+    .staged_fallback      (staged_fallback)
   );
 
   ptc_shadow u_shadow (
@@ -154,6 +157,7 @@ module registers_tb;
     .staged_depth_default (staged_depth_default),
     .staged_pose0         (staged_pose0),
     .staged_pose1         (staged_pose1),
+    .staged_fallback      (staged_fallback),
     .active_enable        (active_enable),
     .active_tau_base      (active_tau_base),
     .active_tau_step      (active_tau_step),
@@ -164,6 +168,7 @@ module registers_tb;
     .active_depth_default (active_depth_default),
     .active_pose0         (active_pose0),
     .active_pose1         (active_pose1),
+    .active_fallback      (active_fallback),
     .column_clamp         (column_clamp),
     .row_clamp            (row_clamp),
     .band_empty           (band_empty),
@@ -258,12 +263,13 @@ module registers_tb;
       12'h020: return ptc_pkg::PRINCIPAL_W;
       12'h024: return ptc_pkg::PRINCIPAL_W;
       12'h028: return 16;
+      12'h02C: return 30;
       default: return ptc_pkg::POSE_W[address[5:2]];
     endcase
   endfunction
 
   function automatic bit is_signed(logic [11:0] address);
-    return !(address == 12'h010 || address == 12'h014 || address == 12'h028);
+    return !(address == 12'h010 || address == 12'h014 || address == 12'h028 || address == 12'h02C);
   endfunction
 
   // The value a read returns after a write of data
@@ -308,6 +314,7 @@ module registers_tb;
     expect_value({when, ": active PRINCIPAL_U"}, 32'($signed(active_principal_u)), model_value[12'h020]);
     expect_value({when, ": active PRINCIPAL_V"}, 32'($signed(active_principal_v)), model_value[12'h024]);
     expect_value({when, ": active DEPTH_DEFAULT"}, 32'(active_depth_default), model_value[12'h028]);
+    expect_value({when, ": active FALLBACK"}, 32'(active_fallback), model_value[12'h02C]);
     for (int index = 0; index < POSE_WORDS; index++) begin
       expect_value($sformatf("%s: active pose 0 word %0d", when, index), active_pose0[index],
                    model_value[12'h100 + 12'(4 * index)]);
@@ -401,7 +408,7 @@ module registers_tb;
     vsync_rise   = 1'b0;
     {setup_late, mesh_kept, band_empty, row_clamp, column_clamp} = 5'd0;
 
-    staged_addresses = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028};
+    staged_addresses = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C};
     for (int index = 0; index < POSE_WORDS; index++) begin
       staged_addresses.push_back(12'h100 + 12'(4 * index));
       staged_addresses.push_back(12'h140 + 12'(4 * index));
@@ -432,7 +439,7 @@ module registers_tb;
 
     // Unmapped, unaligned and read-only
     apb_check(12'h00C, 32'd0, 1'b1);
-    apb_check(12'h02C, 32'd0, 1'b1);
+    apb_check(12'h030, 32'd0, 1'b1);
     apb_check(12'h138, 32'd0, 1'b1);
     apb_check(12'h13C, 32'd0, 1'b1);
     apb_check(12'h178, 32'd0, 1'b1);
@@ -519,12 +526,15 @@ module registers_tb;
     #0.1;
     expect_value("request at the first edge", 32'(commit_request), 32'd0);
     expect_value("staged set kept at the first edge", 32'(staged_tau_base), model_value[12'h010]);
+    expect_value("staged FALLBACK kept at the first edge", 32'(staged_fallback), model_value[12'h02C]);
     @(posedge pclk);
     #0.1;
     expect_value("staged set kept at the second edge", 32'(staged_tau_base), model_value[12'h010]);
+    expect_value("staged FALLBACK kept at the second edge", 32'(staged_fallback), model_value[12'h02C]);
     @(posedge pclk);
     #0.1;
     expect_value("staged set at the third edge", 32'(staged_tau_base), 32'd0);
+    expect_value("staged FALLBACK at the third edge", 32'(staged_fallback), 32'd0);
     repeat (3) @(posedge pclk);
     presetn = 1'b1;
     clear_model();
@@ -566,10 +576,18 @@ module registers_tb;
     // ------------------------------------------------------------------------
     // Core reset with the block enabled, then a commit pending across it
     // ------------------------------------------------------------------------
+    // Staged values differ from the active ones, which must clear on one edge
+    apb_write(12'h010, 32'h0155_AAAA, 1'b0);
+    apb_write(12'h02C, 32'h2AAA_5555, 1'b0);
+    expect_value("active set held before core reset", 32'(active_fallback != '0 && active_tau_base != '0), 32'd1);
     @(negedge clk);
     rst_n = 1'b0;
-    repeat (16) @(posedge clk);
-    #0.1;
+    repeat (16) begin
+      @(posedge clk);
+      #0.1;
+      expect_value("active FALLBACK clears with the active set", 32'(active_fallback == '0),
+                   32'(active_tau_base == '0));
+    end
     rst_n = 1'b1;
     clear_model();
     #20;

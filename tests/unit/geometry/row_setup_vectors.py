@@ -65,14 +65,16 @@ def envelope_set(rng, index):
     registers["TAU_BASE"] = int(rng.integers(0, 1 << 25))
     registers["TAU_STEP"] = int(rng.integers(0, 1 << 16))
     registers["DEPTH_DEFAULT"] = int(rng.integers(0, 1 << 16))
+    registers["FALLBACK"] = 0
     registers["ENABLE"] = 1
     return registers
 
 
 def random_set(rng):
-    """Every register anywhere in its range, for wrap and saturation."""
+    """Every geometry register anywhere in its range, for wrap and saturation."""
+    # FALLBACK never reaches the row setup, and takes no draw
     registers = {"TAU_BASE": int(rng.integers(0, 1 << 25)), "TAU_STEP": int(rng.integers(0, 1 << 16)),
-                 "DEPTH_DEFAULT": int(rng.integers(0, 1 << 16)), "ENABLE": 1}
+                 "DEPTH_DEFAULT": int(rng.integers(0, 1 << 16)), "FALLBACK": 0, "ENABLE": 1}
     for _, (name, signed, width) in ptc_model.register_map(FORMATS).items():
         if name not in registers:
             registers[name] = ptc_model.store_value(int(rng.integers(0, 1 << width)), signed, width)

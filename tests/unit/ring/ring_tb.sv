@@ -15,6 +15,9 @@ module ring_tb;
   localparam int REPORT_LIMIT = 20;
   localparam int MAX_ROWS     = 4096;
 
+  // Camera pixel of an enabled pixel on an empty band
+  localparam logic [29:0] FALLBACK = {10'h2D1, 10'h167, 10'h39E};
+
   // ==========================================================================
   // Pixel modes of a phase
   // ==========================================================================
@@ -57,6 +60,7 @@ module ring_tb;
   logic [5:0]       fu;
   logic [5:0]       fv;
   logic             camera_valid;
+  logic             camera_empty;
   logic             column_clamp;
   logic             row_clamp;
   logic             band_empty;
@@ -92,6 +96,7 @@ module ring_tb;
     .fu           (fu),
     .fv           (fv),
     .camera_valid (camera_valid),
+    .camera_empty (camera_empty),
     .column_clamp (column_clamp),
     .row_clamp    (row_clamp),
     .band_empty   (band_empty)
@@ -107,6 +112,8 @@ module ring_tb;
     .fu           (fu),
     .fv           (fv),
     .camera_valid (camera_valid),
+    .camera_empty (camera_empty),
+    .fallback     (FALLBACK),
     .camera       (camera)
   );
 
@@ -465,6 +472,8 @@ module ring_tb;
     expected_pipe[0] = '0;
     if (counts && u_ring.band_valid) begin
       expected_pipe[0] = reference(u_value, v_value, band_frame, oldest, newest);
+    end else if (counts) begin
+      expected_pipe[0] = FALLBACK;
     end
     event_expected = {counts && !u_ring.band_valid,
                       counts && u_ring.band_valid && row_outside,

@@ -1,277 +1,0 @@
-# ==========================================================================
-# ptc_fallback.toml   Sign-off of release 1.1, the FALLBACK colour ECO
-# ==========================================================================
-
-include = "signoff/ptc.limits.toml"
-name    = "ptc-fallback"
-design  = "build/fallback/design.json"
-
-# --------------------------------------------------------------------------
-# Layout results
-# --------------------------------------------------------------------------
-[files]
-synth = "build/fallback/synth/ptc.v"
-def   = "build/fallback/final/ptc.def"
-gds   = "build/fallback/final/ptc.gds"
-
-# --------------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# --------------------------------------------------------------------------
-# Macros
-# --------------------------------------------------------------------------
-[[macro]]
-name  = "fakeram7_256x256"
-model = ["tb/models/fakeram7_256x256.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-# --------------------------------------------------------------------------
-# Clock domain crossings
-# --------------------------------------------------------------------------
-
-# Commit handshake
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_regs.commit_request"]
-reason = "commit request, a four-phase level into the two-flop synchronizer of the core"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_shadow.commit_acknowledge"]
-reason = "commit acknowledge, a four-phase level into the two-flop synchronizer of the APB domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_regs.staged_flat"]
-to     = ["u_shadow.active_flat"]
-reason = "staged set, refused to writes while a commit is pending and copied only when the synchronized request opens the active clock gate"
-
-# Status and its clear
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_shadow.status"]
-reason = "sticky status bits, each an independent level into its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_regs.clear_request", "u_shadow.clear_acknowledge"]
-reason = "status clear request and acknowledge, a four-phase handshake through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_regs.clear_mask"]
-to     = ["u_shadow.status"]
-reason = "clear mask, held while the clear is busy and read only when the synchronized clear request is seen"
-
-# Resets, asserted asynchronously and released through their synchronizers
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset_sync.release_stage", "u_core_reset_trunk.reset_out"]
-modes  = ["func"]
-reason = "core reset, released through its two-stage synchronizer into the first register of its tree"
-
-[[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-to     = ["u_apb_reset_sync.release_stage", "u_apb_regs.u_reset_branch.reset_out", "u_apb_regs.u_fallback_branch.reset_out"]
-modes  = ["func"]
-reason = "APB reset, released through its two-stage synchronizer into the first registers of its tree, FALLBACK's branch included"
-
-# The synchronizer's last stage clears at once, and its output also gates
-# the ready ports and the APB requests and writes. A register that samples
-# it during the assertion may settle either way, and the next edge of the
-# held reset sets it right. Release comes only on a clock edge.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["mesh_ready_q"]
-modes  = ["func"]
-reason = "mesh_ready as driven, sampled for the beat count, which the core reset clears three edges later"
-
-[[crossing]]
-scheme = "other"
-from   = ["presetn"]
-to     = ["u_apb_regs.commit_request", "u_apb_regs.clear_request", "u_apb_regs.clear_mask", "u_apb_regs.staged_flat"]
-modes  = ["func"]
-reason = "requests reset and a write in flight blocked by the assertion, with the staged set and the mask reset by the tree two edges later"
-
-# Test modes
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets steady while shifting"
-
-# --------------------------------------------------------------------------
-# Netlist structure
-# --------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["cam_data[31]", "cam_data[30]", "cam_data[63]", "cam_data[62]"]
-reason = "the top two bits of each 32-bit camera pixel word are ignored"
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register field is wider than 30 bits, and the upper bits of a write are ignored"
-
-# --------------------------------------------------------------------------
-# Scan insertion
-# --------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the layout swaps in scan flops and stitches the chains after synthesis"
-
-# --------------------------------------------------------------------------
-# Hand-off views
-# --------------------------------------------------------------------------
-
-# The committed views are release 1.1's, written by make views from the
-# ECO's final layout, and equal the ones that make signoff builds.
-[[rebuilt]]
-committed = "views/ptc.lef"
-built     = "build/fallback/views/ptc.lef"
-
-[[rebuilt]]
-committed = "views/ptc_ss.lib"
-built     = "build/fallback/views/ptc_ss.lib"
-
-[[rebuilt]]
-committed = "views/ptc_ff.lib"
-built     = "build/fallback/views/ptc_ff.lib"
-
-[[rebuilt]]
-committed = "views/ptc_shift_ss.lib"
-built     = "build/fallback/views/ptc_shift_ss.lib"
-
-[[rebuilt]]
-committed = "views/ptc_shift_ff.lib"
-built     = "build/fallback/views/ptc_shift_ff.lib"
-
-[[rebuilt]]
-committed = "views/ptc_func.sdc"
-built     = "build/fallback/views/ptc_func.sdc"
-
-[[rebuilt]]
-committed = "views/ptc_shift.sdc"
-built     = "build/fallback/views/ptc_shift.sdc"
-
-[[rebuilt]]
-committed = "views/pin_order.txt"
-built     = "build/fallback/views/pin_order.txt"
-
-[[rebuilt]]
-committed = "views/scan_chains.txt"
-built     = "build/fallback/views/scan_chains.txt"
-
-# --------------------------------------------------------------------------
-# ECO
-# --------------------------------------------------------------------------
-
-# The ECO starts from the final layout of release 1.0.1. It removes no cell,
-# and each of its 70 new registers joins a leaf net of the clock tree.
-[frozen]
-start  = "build/ptc/final/ptc.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_apb_regs.staged_flat[692]$_DFF_P_",
-  "u_apb_regs.staged_flat[693]$_DFF_P_",
-  "u_apb_regs.staged_flat[694]$_DFF_P_",
-  "u_apb_regs.staged_flat[695]$_DFF_P_",
-  "u_apb_regs.staged_flat[696]$_DFF_P_",
-  "u_apb_regs.staged_flat[697]$_DFF_P_",
-  "u_apb_regs.staged_flat[698]$_DFF_P_",
-  "u_apb_regs.staged_flat[699]$_DFF_P_",
-  "u_apb_regs.staged_flat[700]$_DFF_P_",
-  "u_apb_regs.staged_flat[701]$_DFF_P_",
-  "u_apb_regs.staged_flat[702]$_DFF_P_",
-  "u_apb_regs.staged_flat[703]$_DFF_P_",
-  "u_apb_regs.staged_flat[704]$_DFF_P_",
-  "u_apb_regs.staged_flat[705]$_DFF_P_",
-  "u_apb_regs.staged_flat[706]$_DFF_P_",
-  "u_apb_regs.staged_flat[707]$_DFF_P_",
-  "u_apb_regs.staged_flat[708]$_DFF_P_",
-  "u_apb_regs.staged_flat[709]$_DFF_P_",
-  "u_apb_regs.staged_flat[710]$_DFF_P_",
-  "u_apb_regs.staged_flat[711]$_DFF_P_",
-  "u_apb_regs.staged_flat[712]$_DFF_P_",
-  "u_apb_regs.staged_flat[713]$_DFF_P_",
-  "u_apb_regs.staged_flat[714]$_DFF_P_",
-  "u_apb_regs.staged_flat[715]$_DFF_P_",
-  "u_apb_regs.staged_flat[716]$_DFF_P_",
-  "u_apb_regs.staged_flat[717]$_DFF_P_",
-  "u_apb_regs.staged_flat[718]$_DFF_P_",
-  "u_apb_regs.staged_flat[719]$_DFF_P_",
-  "u_apb_regs.staged_flat[720]$_DFF_P_",
-  "u_apb_regs.staged_flat[721]$_DFF_P_",
-  "u_apb_regs.u_fallback_branch.reset_out$_DFF_P_",
-  "u_apb_regs.u_fallback_fanout.reset_out[0]$_DFF_P_",
-  "u_apb_regs.u_fallback_fanout.reset_out[1]$_DFF_P_",
-  "u_apb_regs.u_fallback_fanout.reset_out[2]$_DFF_P_",
-  "u_shadow.active_flat[692]$_DFF_P_",
-  "u_shadow.active_flat[693]$_DFF_P_",
-  "u_shadow.active_flat[694]$_DFF_P_",
-  "u_shadow.active_flat[695]$_DFF_P_",
-  "u_shadow.active_flat[696]$_DFF_P_",
-  "u_shadow.active_flat[697]$_DFF_P_",
-  "u_shadow.active_flat[698]$_DFF_P_",
-  "u_shadow.active_flat[699]$_DFF_P_",
-  "u_shadow.active_flat[700]$_DFF_P_",
-  "u_shadow.active_flat[701]$_DFF_P_",
-  "u_shadow.active_flat[702]$_DFF_P_",
-  "u_shadow.active_flat[703]$_DFF_P_",
-  "u_shadow.active_flat[704]$_DFF_P_",
-  "u_shadow.active_flat[705]$_DFF_P_",
-  "u_shadow.active_flat[706]$_DFF_P_",
-  "u_shadow.active_flat[707]$_DFF_P_",
-  "u_shadow.active_flat[708]$_DFF_P_",
-  "u_shadow.active_flat[709]$_DFF_P_",
-  "u_shadow.active_flat[710]$_DFF_P_",
-  "u_shadow.active_flat[711]$_DFF_P_",
-  "u_shadow.active_flat[712]$_DFF_P_",
-  "u_shadow.active_flat[713]$_DFF_P_",
-  "u_shadow.active_flat[714]$_DFF_P_",
-  "u_shadow.active_flat[715]$_DFF_P_",
-  "u_shadow.active_flat[716]$_DFF_P_",
-  "u_shadow.active_flat[717]$_DFF_P_",
-  "u_shadow.active_flat[718]$_DFF_P_",
-  "u_shadow.active_flat[719]$_DFF_P_",
-  "u_shadow.active_flat[720]$_DFF_P_",
-  "u_shadow.active_flat[721]$_DFF_P_",
-  "u_shadow.u_reset_fanout_fallback.reset_out[0]$_DFF_P_",
-  "u_shadow.u_reset_fanout_fallback.reset_out[1]$_DFF_P_",
-  "u_ring.empty_q[0]$_DFF_P_",
-  "u_ring.empty_q[1]$_DFF_P_",
-  "u_filter.empty_low_q$_DFF_P_",
-  "u_filter.empty_high_q$_DFF_P_"
-]
-reason = "the 70 registers of FALLBACK, its reset leaves and the empty-band stages are new sinks of the clock tree"
-
-# Goals from the change's estimate of 373 cells (specification, section 9.4)
-[[goal]]
-figure = "cells_added"
-max    = 746
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# --------------------------------------------------------------------------
-# Power
-# --------------------------------------------------------------------------
-[power]
-workload = "test=workload"
