@@ -46,6 +46,9 @@ run_router = $(ROUTER) -exit -no_splash -threads $(ROUTER_THREADS) -log $(2) $(1
 # Kit cell models run without their timing blocks, from an unknown start.
 FOUR_STATE_SIM := poppy sim --threads 4 --timescale 1ns/1ps -nospecify
 
+# Unit benches that run the top-level bench with checkers of their own
+UNIT_SIM := $(FOUR_STATE_SIM)
+
 # --------------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------------
