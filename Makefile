@@ -451,10 +451,12 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 # Every landing runs the sign-off groups that need only the sources, the
-# flow through placement with its checks, the equivalence check and the
-# early sign-off of the placed layout.
+# SRAM clock checkers on the top-level bench, the flow through placement
+# with its checks, the equivalence check and the early sign-off of the
+# placed layout.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	$(MAKE) unit-sram-clock
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -540,7 +542,15 @@ macro-paths: $(BUILD)/final/$(DESIGN).odb
 # Own checks
 # --------------------------------------------------------------------------
 
-.PHONY: xcheck
+.PHONY: xcheck unit-sram-clock
+
+# Each SRAM's clock pulses at its access cycles and at no other, on every
+# case of the top-level bench. SRAM_CLOCK_OPEN names a macro (ring_bank2_macro1,
+# say) whose gate is held open, which must fail.
+SRAM_CLOCK_OPEN ?=
+
+unit-sram-clock:
+	UNIT_SIM="$(UNIT_SIM)" tests/unit/sram_clock/run.sh $(if $(SRAM_CLOCK_OPEN),--open-gate $(SRAM_CLOCK_OPEN))
 
 # Four-state reset check of the RTL, and also of a netlist given as
 # XCHECK_NETLIST (build/ptc/place/ptc.v, say)

@@ -668,8 +668,9 @@ halved (M5 1.35 um, M6 2.7 um, M7 and M8 5.4 um, M9 10.8 um).
 
 ``clk`` enters at the north centre and drives one tree for the registers
 and the SRAM clock pins, with its trunk on M5 to M7. Each SRAM clock pin is
-driven by a buffer of its own in the channel beside the pin, and the tree
-balances that buffer with the register clock pins. The buffer is built
+driven by a buffer of its own in the channel beside the pin, behind the
+SRAM's clock gate (section 10.1), and the tree balances that buffer with
+the register clock pins. The buffer is built
 behind a spacer buffer, which is removed once the tree stands, so an
 SRAM leads the mean register arrival by about one buffer delay (20 ps at
 SS, 12 ps at FF). The lead eases the 50 ps hold time of the SRAM inputs.
@@ -1044,8 +1045,10 @@ Any access while ``presetn`` is low    held in its access phase, as any
 9.3 Implementation
 ------------------
 
-Release 1.1 is an engineering change on the layout of release 1.0.1, whose
-RTL, constraints and flow stay frozen. The new bits are appended to the
+Release 1.1 was an engineering change on the layout of release 1.0.1,
+whose RTL, constraints and flow stayed frozen. Commit 053da01 holds that
+change, and release 1.2 carries the same logic in its RTL and builds it
+with the rest of the block. The new bits are appended to the
 staged and active sets, so the existing crossing entries cover them, and
 each reset tree keeps its partition. In the APB domain the 30 staged bits
 take a branch register of their own below the synchronizer and three
@@ -1094,3 +1097,80 @@ each, and hold buffers on the short new paths, which is taken as 10% more,
 so the estimate of the change is **373 cells**, against the 42,745 of
 release 1.0's synthesis. The ECO's own limit on added cells is twice the
 estimate, 746 cells, and no start cell may move.
+
+10 Release 1.2: SRAM Clock Gating
+=================================
+
+10.1 Gating
+-----------
+
+Each SRAM wrapper gates its macro's clock with the block's clock gate
+(ICGx1), enabled by the same net that drives the macro's chip enable, and
+with ``scan_en`` as the test enable, as at the block's other gates. The
+chip enable stays on the macro's pin. A ring macro's chip enable is the
+bank's ``enable_q`` register, set one cycle ahead of the access, so the
+gate passes exactly the rising edges at which the macro samples an access.
+A mesh macro's chip enable is the write or read of that macro, decoded from
+registers, and it must meet the gate's enable setup, which is timed at the
+gate's clock pin, one gate delay ahead of the macro's pin. In shift mode
+the test enable opens every gate, so the macros are clocked as before.
+Function, ports, latency, throughput and every testbench output are those
+of release 1.1, cycle for cycle.
+
+The gate drives the SRAM's own clock buffer, never the macro's pin. The
+smallest gate cell alone on the 25 fF pin gives a rising edge of about
+357 ps at SS, beyond the library's limit of 320 ps, and the layout flow
+keeps clock gates out of repair. The buffer is built behind its spacer as
+in section 7.5, with the gate ahead of both, and the tree balances the
+macro's pin, which keeps its lead on the mean register arrival (about
+20 ps at SS and 12 ps at FF). An SRAM whose spacer is restored gets it
+ahead of the gate's clock pin. The skew bound of section 7.5, the SRAM pin
+margins of section 7.6 and the lead stay on the macros' clock pins, and the
+gates' enable checks are timed as at the block's other gates.
+
+10.2 Power on the workload
+--------------------------
+
+The power figure of sign-off is taken on the ``workload`` case of the
+testbench, 27,791 cycles of ``clk`` in 24,817.4 ns. Each macro's Liberty
+charges 1.345 pJ on every rising and every falling clock edge, 2.69 pJ a
+cycle, so a macro clocked in every cycle draws 3.012 mW, and the ten macros
+30.12 mW of release 1.1's 60.10 mW (run 11). With the gate a macro is
+clocked only in its access cycles. The access cycles of each macro on the
+workload, counted by the SRAM clock testbench (``make unit-sram-clock``) on
+the gated RTL, are given below with the clock power that they give.
+
+===========  =============  =======  ================
+Macro        Access cycles  Share    Clock power (mW)
+===========  =============  =======  ================
+Ring 0, 0    560            2.02%    0.0607
+Ring 0, 1    530            1.91%    0.0574
+Ring 1, 0    563            2.03%    0.0610
+Ring 1, 1    527            1.90%    0.0571
+Ring 2, 0    664            2.39%    0.0720
+Ring 2, 1    331            1.19%    0.0359
+Ring 3, 0    667            2.40%    0.0723
+Ring 3, 1    328            1.18%    0.0356
+Mesh 0       0              0.00%    0
+Mesh 1       352            1.27%    0.0382
+**Total**    **4,522**               **0.4901**
+===========  =============  =======  ================
+
+A ring macro is accessed on a held-word miss or a camera write. The
+workload loads one mesh, into mesh macro 1, so mesh macro 0 is never
+accessed. The macros' fixed power (12.8 mW), their leakage (1.29 mW), the
+switching power at their pins (0.10 mW) and the internal power of their
+data pins (0.01 mW) do not change, and neither does the rest of the block
+(15.77 mW in run 11). The ten gates add about 6 uW, from the power of the
+twelve gates of run 11. With run 11's figures taken to the microwatt from
+its report, the estimate of release 1.2's power on the workload is
+
+    60.099 - 30.123 + 0.490 + 0.006 = **30.47 mW**,
+
+of which 14.69 mW is in the SRAMs. The SRAM clock buffers now toggle only
+in access cycles too, which saves up to their 0.08 mW of run 11 and is not
+counted. The rest of the block is rebuilt from the start in release 1.2,
+with a new placement, clock tree and repair, and its 15.77 mW can move with
+them. The sign-off goal on ``power_mw`` is the estimate plus a margin of
+10% of that rest, 1.58 mW, so at most **32.05 mW**. The SRAMs' part follows
+from the workload's counts and the Liberty alone, and carries no margin.

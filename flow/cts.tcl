@@ -23,7 +23,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # builder, clocked well ahead of the registers. Each SRAM clock pin is
 # therefore driven by a buffer of its own, placed in the channel beside the
 # pin, before the tree is built, and the tree balances that buffer with the
-# register clock pins.
+# register clock pins. Each SRAM's clock gate drives that buffer and never
+# the pin itself: the smallest gate cell alone on the 25 fF pin gives a
+# rising edge of about 357 ps at SS, beyond the library's 320 ps limit.
 #
 # An SRAM clocked with the registers needs hold buffers on most of its 266
 # inputs at FF. In a trial that way the repair at global routing added
@@ -133,7 +135,9 @@ proc register_mean_arrival {} {
 # The tree builder balances each SRAM's chain less closely than a register
 # leaf, so a few SRAMs come out a spacer's delay or more ahead of the rest.
 # Those get their spacer back, which keeps every SRAM within the skew bound
-# of the register tree.
+# of the register tree. Where the SRAM buffer hangs on its clock gate, the
+# spacer goes ahead of the gate's clock pin, so that the gate keeps to
+# driving the one buffer.
 set mean_arrival [register_mean_arrival]
 set restored 0
 foreach inst $macros {
@@ -143,7 +147,11 @@ foreach inst $macros {
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_name $buffer]/A]] -filter "direction == output"]]
     set driver_box [[sta::sta_to_db_inst $driver] getBBox]
-    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [get_name $driver]/A] \
+    set driver_input A
+    if {[string match ICG* [get_property $driver ref_name]]} {
+      set driver_input CLK
+    }
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [get_name $driver]/$driver_input] \
       -location [list [expr {double([$driver_box xMin]) / $dbu}] [expr {double([$driver_box yMin]) / $dbu}]] \
       -buffer_name macro_clock_spacer -net_name macro_clock_spacer
     incr restored

@@ -180,5 +180,13 @@ built     = "build/ptc/views/scan_chains.txt"
 # --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
+
+# Estimate of 30.47 mW on the workload with the SRAM clocks gated, plus a
+# margin of 1.58 mW, 10% of the logic outside the SRAMs, which the new
+# layout rebuilds (specification, section 10.2). Set before the first build.
+[[goal]]
+figure = "power_mw"
+max    = 32.05
+
 [power]
 workload = "test=workload"
