@@ -39,6 +39,9 @@ synthesize = SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(SYNTH_THREADS) \
 # $(call run_router,SCRIPT,LOG)
 run_router = $(ROUTER) -exit -no_splash -threads $(ROUTER_THREADS) -log $(2) $(1)
 
+# Router settings that the timing models are written with
+VIEW_TIMING_HOOK := tools/views_timing.tcl
+
 # --------------------------------------------------------------------------
 # Four-state simulation
 # --------------------------------------------------------------------------
