@@ -332,17 +332,17 @@ view_corner = $(if $(filter ss,$(1)),SS,FF)
 write_model = PTC_VIEW_STEP=model PTC_VIEW_MODE=$(1) PTC_VIEW_CORNER=$(call view_corner,$(2)) \
 	PTC_VIEW_LIBRARIES="$(VIEW_LIBRARIES_$(call view_corner,$(2)))" \
 	PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef PTC_VIEWS=$(VIEWS_DIR) \
-	PTC_VIEW_SDC=$(VIEWS_RUN)/$(1)_model.sdc \
+	PTC_VIEW_SDC=$(VIEWS_RUN)/$(1)_model.sdc PTC_VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) \
 	$(call run_router,flow/views.tcl,$(VIEWS_RUN)/model_$(1)_$(2).log)
 
 $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: \
 		$(FINAL).odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_RUN)/func_model.sdc \
-		flow/settings.tcl flow/views.tcl
+		flow/settings.tcl flow/views.tcl $(VIEW_TIMING_HOOK)
 	$(call write_model,func,$*)
 
 $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib $(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: \
 		$(FINAL).odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_RUN)/shift_model.sdc \
-		flow/settings.tcl flow/views.tcl
+		flow/settings.tcl flow/views.tcl $(VIEW_TIMING_HOOK)
 	$(call write_model,shift,$*)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
@@ -489,7 +489,7 @@ doc/images/final.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 SIGNOFF_CORES ?= 8
 
 # Layout checks of the finished block, beyond the floorplan and scan ones
-FINAL_CHECKS := $(CI_CHECKS) stages vt fanout
+FINAL_CHECKS := $(CI_CHECKS) stages vt fanout sram_clocks
 
 # The whole sign-off run and every own check run on the final layout, and
 # the target fails at the end if any of them failed. The views are built

@@ -122,6 +122,54 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Chain heads
+# ----------------------------------------------------------------------------
+
+# A chain that starts on a synchronizer's first stage leaves that flop with
+# no hold check in func mode, since its data input crosses clocks and its
+# scan input is held constant. The first flop of the chain that belongs to
+# no synchronizer moves to the head, and the repair below times the three
+# scan hops that change. The order is mended here and not at stitching,
+# because a few changed scan nets ahead of the placement repair move the
+# rest of the layout.
+proc scan_input_net {inst} {
+  return [[$inst findITerm SI] getNet]
+}
+
+proc move_scan_input {inst net} {
+  set iterm [$inst findITerm SI]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set moved_heads 0
+dict for {chain names} $chains {
+  set index 0
+  while {$index < [llength $names] && [regexp $sync_first_pattern [lindex $names $index]]} {
+    incr index 2
+  }
+  if {$index == 0} {
+    continue
+  }
+  if {$index >= [llength $names] - 1} {
+    error "chain $chain holds no flop outside a synchronizer before its last"
+  }
+  set head      [$block findInst [lindex $names 0]]
+  set leader    [$block findInst [lindex $names $index]]
+  set follower  [$block findInst [lindex $names [expr {$index + 1}]]]
+  set scan_in   [scan_input_net $head]
+  set behind    [scan_input_net $leader]
+  set leader_out [[$leader findITerm QN] getNet]
+  move_scan_input $leader   $scan_in
+  move_scan_input $head     $leader_out
+  move_scan_input $follower $behind
+  dict set chains $chain [linsert [lreplace $names $index $index] 0 [lindex $names $index]]
+  puts "chain $chain: [lindex $names $index] moved ahead of [lindex $names 0]"
+  incr moved_heads
+}
+puts "$moved_heads chain heads moved off synchronizers"
+
 # As at global routing, the scan controls are freed for the design repair,
 # and the margins cover sign-off's slow corner.
 set scan_control_ports {scan_en scan_mode}

@@ -226,6 +226,13 @@ if {$step eq "model"} {
     error "PTC_VIEW_MODE is '$model_mode', not func or shift"
   }
   lassign [model_derates $model_sdc] early late
+
+  # Timer settings that the tools keep apart, so that the models are timed
+  # as the sign-off timer times the block
+  set timing_hook [setting PTC_VIEW_TIMING_HOOK ""]
+  if {$timing_hook ne ""} {
+    source $timing_hook
+  }
   read_sdc  $model_sdc
   read_spef $spef_file
 

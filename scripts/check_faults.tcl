@@ -129,3 +129,37 @@ proc damage_stages {} {
   set period [get_property [get_clocks clk] period]
   create_clock -name clk -period [expr {2 * $period}] [get_ports clk]
 }
+
+# One macro's clock pin moved onto its gate's output, and another macro's
+# gate enabled by the chip enable of a third
+proc damage_sram_clocks {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  lassign $macros first second third
+  set pin [$first findITerm clk]
+  set net [$pin getNet]
+  while {![info exists gate]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate $driver
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  $pin disconnect
+  $pin connect [[$gate findITerm GCLK] getNet]
+  foreach iterm [[[$second findITerm ce_in] getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect [[$third findITerm ce_in] getNet]
+    }
+  }
+}
