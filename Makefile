@@ -516,7 +516,18 @@ own-checks: $(BUILD)/final/$(DESIGN).odb
 	$(MAKE) capture-check || failed="$$failed capture-check"; \
 	$(MAKE) SCAN_STAGE=final scan-check || failed="$$failed scan-check"; \
 	$(MAKE) XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v xcheck || failed="$$failed xcheck"; \
+	$(MAKE) synth-equivalence || failed="$$failed synth-equivalence"; \
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed" >&2; exit 1; fi
+
+# The synthesized netlist against the RTL. With the SRAM clocks gated,
+# sign-off's register comparison of the final netlist with the RTL pairs
+# none of the register copies (signoff/pending), so this proof and
+# sign-off's own comparison of the final netlist with the synthesized one
+# stand in for it.
+.PHONY: synth-equivalence
+
+synth-equivalence:
+	$(MAKE) CHECK_STAGE=synth equivalence
 
 clean:
 	rm -rf $(BUILD)
