@@ -436,3 +436,68 @@ named are those of the run records.
        unchanged, and the run ``fallback``, which reads and writes 0x02C
        with and without a commit pending.
      - fixed; twelve runs pass (run 11)
+
+5 Release 1.2 Change
+====================
+
+The plan to gate the SRAM clocks was read for faults before design work
+began, in one reading across ordinary operation, limits, mode changes and
+the budgets. Each finding below was fixed in the plan, and no requirement
+was relaxed. The runs named are those of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - With the gate on the macro's clock pin and the tree balancing the
+       gate's input, the pin arrives after the registers' mean by the
+       gate's delay (42 ps at SS with a buffer load, 184 ps driving the pin
+       alone) instead of 20 ps (SS) and 12 ps (FF) ahead of it. Registers
+       and SRAM pins then spread at least 55 ps against the 44.7 ps bound,
+       and the worst SRAM input hold at FF goes from +14.4 ps to about
+       -18 ps, with most of the 2,148 timed macro inputs needing padding.
+     - high
+     - The gate drives the macro's own clock buffer, built behind its
+       spacer as before, and the tree balances the macro's pin, which
+       keeps its lead. A restored spacer goes ahead of the gate. The lead
+       and skew checks stay on the pins (specification, section 10.1).
+     - The lead printed by the clock tree stage, the own clock skew check
+       on the final layout at SS and FF (registers and SRAM pins), and
+       hold at FF on the SRAM inputs in sign-off.
+     - fixed; nine SRAM pins lead the register mean by 13.4 to 27.1 ps at
+       SS and 2.9 to 18.9 ps at FF, one with its spacer restored trails by
+       3.1 ps at SS and 1.6 ps at FF; skew 42.4 ps at SS and 28.8 ps at FF; SRAM input hold at FF
+       +17.1 ps (run 12)
+   * - G2
+     - The smallest gate cell (ICGx1) driving the 25 fF pin gives a 357 ps
+       rising edge at SS, past the library's 320 ps limit, on all ten
+       gates. The layout flow keeps clock gates out of repair, and the SRAM
+       pin margins were derived for clock slews of at most 96 ps.
+     - medium
+     - The gate drives a clock buffer beside the pin, never the pin.
+     - The electrical check in sign-off (slew at the gates and the macro
+       pins), and the own SRAM clock check (``check_sram_clocks.tcl``),
+       which requires every macro pin to be driven by a buffer of its own
+       with a chain of single-load buffers back to its gate, the gate
+       enabled from the chip enable's driver and opened by ``scan_en``. It
+       fails on a copy with one pin moved onto its gate.
+     - fixed; electrical and the own SRAM clock check pass, each gate
+       drives one buffer (run 12)
+
+The reading also found the points below sound, and each was run. The ring
+gate opens for exactly the access edges, and the mesh gate for exactly the
+mesh accesses, on every case of the testbench (SRAM clock testbench, which
+fails with one gate held open). The enable checks of the ten gates meet
+setup by at least 292 ps and hold by at least 241 ps at SS (108 ps at FF)
+in sign-off. The power figure of sign-off takes its activity from the
+workload on the final netlist, and it fell from 60.10 mW to 30.30 mW
+against the estimate of 30.47 mW (specification, section 10.2). The fold
+of release 1.1's change left every expected output as it was, and
+``fallback`` is the twelfth bench run.

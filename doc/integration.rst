@@ -16,38 +16,52 @@ n + 31 and sampled by the display pipeline at edge n + 32. It is the flat
 block ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` and two ``fakeram_256x64`` SRAM macros inside, and the
 SoC places one instance per eye. The display pipeline takes the block as a
-hard macro. The views of release 1.1 are written from the final layout of
-the engineering change order (ECO) into ``build/fallback/views/``, and the
-views that are small enough are also kept in ``views/`` under version
-control.
+hard macro. The views of release 1.2 are written from the final layout of
+the flow into ``build/ptc/views/``, and the views that are small enough
+are also kept in ``views/`` under version control.
 
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
-Release 1.0 (commit 16580b3) holds the layout of the closure flow, in
-``build/ptc/final``. Its release run, run 9, built it again from a clean
-clone and gave the same final DEF as run 8, and ``signoff run --release``
-passed. Release 1.0.1 keeps that layout and
+Release 1.2 is a new base, built from RTL to GDS in one flow with no
+engineering change order (ECO) stage. The ``FALLBACK`` colour register
+that release 1.1 added by an ECO is now part of the RTL, with the same
+function. Each SRAM wrapper gates its macro's clock, so that a macro is
+clocked only in the cycles in which it is accessed, and the power on the
+workload falls to about half of release 1.1's. The ports, the outline,
+the pins, their order, the abstract and the supply pins are those of
+release 1.1, and the timing models are written in a way that follows the
+timer more closely (section 2.6). Release 1.2 holds the layout in
+``build/ptc/final``.
+
+Sign-off's comparison of the final netlist's registers with the RTL is
+left open in release 1.2. With the SRAM clocks gated, it pairs none of
+the layout's 491 register copies with their originals and leaves 2,009
+registers unmatched (run 12). The same RTL passes the check on the
+netlists of the floorplan and of the placement, which hold no copies
+(Run 12: Release 1.2, section 5). Two proofs stand in for it: the
+synthesized netlist is proved equal to the RTL, and the final netlist
+equal to the synthesized one (run 12).
+
+The earlier releases are given here as history. Release 1.0 (commit
+16580b3) holds the layout of the closure flow. Its release run, run 9,
+built it again from a clean clone and gave the same final DEF as run 8,
+and ``signoff run --release`` passed. Release 1.0.1 keeps that layout and
 writes its views again (commit 3f4d870, run 10): timing models that
 carry the block's derates, models of ``shift`` mode, and ``shift``
-constraints that a timer with the kit's Liberty as it stands reads whole. The top then needs no derate on
-the ``ptc`` cell, no extra hold margin and no flat timing of scan shift.
+constraints that a timer with the kit's Liberty as it stands reads whole.
+The top then needs no derate on the ``ptc`` cell, no extra hold margin
+and no flat timing of scan shift. Release 1.1 (commit 053da01) adds the
+``FALLBACK`` colour register by an ECO on the layout of release 1.0.1,
+which adds 70 registers and 438 cells in all and moves none of the
+released cells, and takes its views from the ECO's layout (section 2.5).
 
-Release 1.1 adds one function, the ``FALLBACK`` colour register, by an
-ECO on the layout of release 1.0.1. The ECO stage, ``flow/fallback.tcl``,
-starts from that final layout, removes the fill and adds 70 registers with
-their logic, 438 cells in all. It removes and moves none of the released
-cells, and 106 of them, on the cones of the camera register, take SLVT in
-place. The router reroutes 812 nets, the stage fills the layout again,
-and the views are written from the result. The ports, the outline, the pins and the abstract are
-those of release 1.0.1 (section 2.5). Release 1.1 holds the ECO's layout,
-in ``build/fallback/final``.
-
-The figures in these notes come from the ECO's final layout, which keeps
-the closure flow's fixed outline, the two ``pclk`` and fourteen ``clk``
-scan chains, the SRAM pin margins in the constraints and the reworked
-clock tree of release 1.0. Each figure names the run that made it, from
-the runs below.
+The figures in these notes come from the final layout of release 1.2,
+which keeps the fixed outline, the two ``pclk`` and fourteen ``clk`` scan
+chains, the SRAM pin margins in the constraints and the clock tree
+structure of release 1.0, with a clock gate and a buffer of its own ahead
+of each SRAM clock pin. Each figure names the run that made it, from the
+runs below.
 
 =========  ==================================================================
 Run        Command
@@ -71,17 +85,22 @@ trials     timer sessions on the views of release 1.0 and 1.0.1: the paths
 run 11     the release run of release 1.1 from a clean clone with an empty
            build folder: ``make signoff``, which signs off the released
            layout and then the ECO's layout with its own checks,
-           ``make readback`` on the views of the ECO's layout (section 9),
-           and ``signoff run signoff/ptc_fallback.toml --release``
+           ``make readback`` on the views of the ECO's layout, and
+           ``signoff run signoff/ptc_fallback.toml --release``
+run 12     the release run of release 1.2 from a clean clone with an empty
+           build folder: ``make signoff``, which builds the layout, its
+           views, its sign-off and the own checks, ``make readback`` on
+           the views of that layout (section 9), and
+           ``signoff run signoff/ptc.toml --release``
 =========  ==================================================================
 
 2 Views
 =======
 
-The views are listed below. All are written from the ECO's final layout,
-and those marked kept are also committed in ``views/``. The sign-off run
-of the ECO's layout holds the kept copies equal to the ones just built,
-and ``make signoff`` builds the views ahead of it. Each kept file names
+The views are listed below. All are written from the final layout of
+release 1.2, and those marked kept are also committed in ``views/``. The
+sign-off run holds the kept copies equal to the ones just built, and
+``make signoff`` builds the views ahead of it. Each kept file names
 the script that wrote it in its first lines. Every view reads without the
 project's tools or the sign-off command.
 
@@ -104,16 +123,16 @@ File                   Kept  Contents
 ``scan_chains.txt``    yes   scan chains, and their flops in shift order
 =====================  ====  ========================================================
 
-The layout of release 1.1 is the ECO's, in ``build/fallback/final``.
-``make views`` on the ECO's build folder writes the views into
-``build/fallback/views/``, and ``make views-commit``, which now works on
-that build folder, copies the kept ones into ``views/``. Section 2.5 gives
-the views that changed against release 1.0.1.
+The layout of release 1.2 is in ``build/ptc/final``. ``make views``
+writes the views from it into ``build/ptc/views/``, and
+``make views-commit`` copies the kept ones into ``views/``. Section 2.6
+gives the views that changed against release 1.1, and section 2.5 those
+that release 1.1 changed against release 1.0.1.
 
 2.1 Layout and abstract
 -----------------------
 
-The outline is 301.86 x 202.77 um (read-back, run 11), the die that the
+The outline is 301.86 x 202.77 um (read-back, run 12), the die that the
 specification fixes in section 7.1. The abstract is a ``CLASS BLOCK``
 macro that obstructs every layer from M1 to M9 over the whole outline, so
 the top routes nothing across the block and reaches it only at its pins.
@@ -182,8 +201,10 @@ does any hard macro. Where the top sets a global derate, it excepts the
 instance of ``ptc`` from it (section 8.1). The port arcs pass through no
 SRAM, so the 10% derate of the SRAMs' typical views does not enter them.
 
-Two attributes of the writer's own, ``behind_joint_inputs`` and
-``ways_through``, stand in the models as written. The timer ignores them.
+One attribute of the writer's own, ``ways_through``, stands in the
+models as written. The timer ignores it. The models of release 1.1 also
+carried ``behind_joint_inputs``, which those of release 1.2 no longer
+carry (section 2.6).
 
 2.3 Netlist and parasitics
 --------------------------
@@ -221,18 +242,18 @@ each corner in a session of its own. TT is not held.
 ======  ======  ====================================================  ===============================================================
 Mode    Corner  ``clk``                                               ``pclk``
 ======  ======  ====================================================  ===============================================================
-func    SS      ``u_blend.colour_delay[3][13]$_DFF_P_``               ``u_apb_regs.staged_flat[646]$_DFF_P_``
-func    FF      ``u_ring.u_camera.g_staging[3].data_q[203]$_DFF_P_``  ``u_apb_regs.g_branch[1].u_reset_fanout.reset_out[17]$_DFF_P_``
-shift   SS      ``u_blend.colour_delay[3][13]$_DFF_P_``               ``u_apb_regs.staged_flat[646]$_DFF_P_``
-shift   FF      ``u_ring.u_camera.g_staging[3].data_q[203]$_DFF_P_``  ``u_apb_regs.g_branch[1].u_reset_fanout.reset_out[17]$_DFF_P_``
+func    SS      ``u_row_setup.row[741]$_DFF_P_``                      ``u_apb_regs.staged_flat[535]$_DFF_P_``
+func    FF      ``u_row_setup.row[79]$_DFF_P_``                       ``u_apb_regs.staged_flat[125]$_DFF_P_``
+shift   SS      ``u_row_setup.row[741]$_DFF_P_``                      ``u_apb_regs.staged_flat[535]$_DFF_P_``
+shift   FF      ``u_row_setup.row[79]$_DFF_P_``                       ``u_apb_regs.staged_flat[125]$_DFF_P_``
 ======  ======  ====================================================  ===============================================================
 
-These are the registers of release 1.1, found on the netlist and
-parasitics of the ECO's layout. Those of release 1.0.1 were
-``u_row_setup.coefficient[0][6]$_DFFE_PP_`` and
-``u_apb_regs.staged_flat[50]$_DFF_P_`` at SS, and
-``u_geometry.tile_right[2]$_DFFE_PP__clone3`` and
-``u_apb_regs.staged_flat[481]$_DFF_P_`` at FF.
+These are the registers of release 1.2, found on the netlist and
+parasitics of its final layout (run 12). Those of release 1.1 were
+``u_blend.colour_delay[3][13]$_DFF_P_`` and
+``u_apb_regs.staged_flat[646]$_DFF_P_`` at SS, and
+``u_ring.u_camera.g_staging[3].data_q[203]$_DFF_P_`` and
+``u_apb_regs.g_branch[1].u_reset_fanout.reset_out[17]$_DFF_P_`` at FF.
 
 Both modes pick the same registers, since the mean is taken over
 every register in both. In release 1.0 the ``shift`` registers were
@@ -242,9 +263,10 @@ only, for the reason below.
 
 **Scan enable in shift mode.** The block's ``shift.sdc`` holds ``scan_en``
 and ``scan_mode`` at 1 at their ports. ``scan_en`` drives the SE pin of
-all 9,634 scan flops and the test enable SE of the 12 clock gates, and
-nothing else. The kit's clock gates (``ICGx*``) give GCLK three arcs from
-CLK: a falling-only arc under the condition ``(ENA) + (!ENA * SE)``, a
+all 9,637 scan flops and the test enable SE of the 22 clock gates, ten of
+them the SRAMs' (section 2.6), and nothing else (capture check, run 12).
+The kit's clock gates (``ICGx*``) give GCLK three arcs from CLK: a
+falling-only arc under the condition ``(ENA) + (!ENA * SE)``, a
 falling-only arc under ``(!ENA * !SE)``, and an arc for both edges without
 a condition. With SE held at 1 the first condition is true whatever the
 enable, and the timer then takes the conditional arc and drops the
@@ -278,17 +300,19 @@ hand-off file gives exactly the slack of the block's own constraints at SS
 and FF, for every path group and every port (section 9.1).
 
 Sign-off extracts its own parasitics, so it picks other registers on the
-same layout. On the ECO's layout it picked
-``u_row_setup.coefficient[0][17]$_DFFE_PP_`` for ``clk`` at SS in both
-modes (run 11), and on the layout of release 1.0
-``u_geometry.ray_y_s2[17]$_DFFE_PP__clone1`` (run 8). On the hand-off
-netlist and SPEF of release 1.0 the clock reached sign-off's ``clk``
-register up to 3.9 ps earlier or later than the register of the hand-off
-file at SS, and up to 3.0 ps at FF, and the ``pclk`` registers of both
+same layout. On the layout of release 1.2 it picked
+``u_ring.g_bank[1].u_bank.held_word[66]$_DFF_P_`` for ``clk`` at SS in
+both modes (run 12), on the ECO's layout of release 1.1
+``u_row_setup.coefficient[0][17]$_DFFE_PP_`` (run 11), and on the layout
+of release 1.0 ``u_geometry.ray_y_s2[17]$_DFFE_PP__clone1`` (run 8). On
+the hand-off netlist and SPEF of release 1.0 the clock reached sign-off's
+``clk`` register up to 3.9 ps earlier or later than the register of the
+hand-off file at SS, and up to 3.0 ps at FF, and the ``pclk`` registers of both
 differed by less than 0.1 ps in early arrival (timer trials of release
-1.0). These differences were not measured again on the ECO's layout. Port
-slacks from the hand-off files can differ from sign-off's by that much,
-beyond the difference between the two extractions.
+1.0). These differences were not measured again on the layouts of
+release 1.1 and 1.2. Port slacks from the hand-off files can differ from
+sign-off's by that much, beyond the difference between the two
+extractions.
 
 2.5 Changes in release 1.1
 --------------------------
@@ -327,6 +351,84 @@ from the ECO's layout. A top that used release 1.0.1 therefore takes the
 new models, constraints and chain file, and keeps its floorplan and its
 abstract. The scan patterns change with the chains, to 628 shift cycles a
 load.
+
+2.6 Changes in release 1.2
+--------------------------
+
+Release 1.2 keeps the function of release 1.1. ``FALLBACK`` is now
+written in the RTL, and function, ports, latency, throughput and every
+testbench output are those of release 1.1, cycle for cycle
+(specification, section 10.1). The layout is built anew from the RTL, with
+a new placement, clock tree and repair, so every figure that comes from
+the layout has changed.
+
+**SRAM clocks.** Each SRAM wrapper gates its macro's clock with the
+block's clock gate, ``ICGx1_ASAP7_75t_R``. The gate is enabled by the net
+that drives the macro's chip enable and takes ``scan_en`` as its test
+enable, as the block's other gates do, so in ``shift`` mode every macro is
+clocked as before. The gate drives a clock buffer that serves that SRAM
+alone, in the channel beside the macro, and not the macro's pin. The
+clock tree balances the macro's pin against the registers
+(specification, sections 7.5 and 10.1). A check of the final layout
+found each of the ten SRAM clock pins on such a buffer behind its gate
+(run 12). The pins keep their lead on the mean register arrival, which
+eases the SRAMs' hold time. The arrivals at the SRAM pins in the final
+layout, extracted, are compared below in ps with the mean arrival at the
+registers (clock skew check of run 12).
+
+==========================================  =============  =============
+Figure                                      SS             FF
+==========================================  =============  =============
+Mean of the SRAM pins, ahead                18.2           9.9
+Nine SRAM pins, each ahead                  13.4 to 27.1   2.9 to 18.9
+Ring bank 1, macro 0, behind                3.1            1.6
+Skew of ``clk``, with a bound of 44.7       42.4           28.8
+==========================================  =============  =============
+
+Ring bank 1, macro 0, lay 22.5 ps ahead on placement estimates, beyond the
+22 ps at which the clock tree stage gives an SRAM its spacer back, and so
+it lags slightly (clock tree log of run 12). The skew at both corners runs
+from the pin of ring bank 2, macro 1, the one furthest ahead. The block
+now holds 22 clock gates, 12 on register groups and 10 on the SRAMs. None
+of this changes what the top sees at the ports.
+
+**Power.** The block draws 30.30 mW on the workload at TT, 43.3 mA from
+each rail, against 60.10 mW in release 1.1 (section 7.2). The static drops
+stay at 0.14% and 0.13% of the supply, as in release 1.1.
+
+**Timing models.** The models are written with the router timing the
+inputs of a gate one at a time, as the sign-off timer does (Tools of the
+ptc Flow, section 2). Release 1.1's models were written with the router
+timing inputs that carry one signal as switching together, and kept up to
+16.3 ps of pessimism on the early arcs of the ready outputs (run 11). The
+read-back of release 1.2 finds every arc within 1.11 ps of flat timing on
+the pessimistic side and 0.23 ps on the optimistic side (section 9.3). The
+models have the same arcs and derates as those of release 1.1.
+
+**Unchanged.** The ports, the outline of 301.86 x 202.77 um, the pins,
+their order, the abstract and the supply pins are those of release 1.1.
+``ptc.lef`` and ``pin_order.txt`` are equal byte for byte to those of
+release 1.1, commit 053da01. The kept views of release 1.2 are compared
+with those of release 1.1 below.
+
+=====================  ===========================================================
+File                   Against release 1.1
+=====================  ===========================================================
+``ptc.lef``            equal byte for byte
+``pin_order.txt``      equal byte for byte
+``ptc_func.sdc``       equal except for the four reference registers (section 2.4)
+``ptc_shift.sdc``      equal except for the four reference registers (section 2.4)
+``ptc_ss.lib``         written again from the new layout, with the same arcs
+``ptc_ff.lib``         written again from the new layout, with the same arcs
+``ptc_shift_ss.lib``   written again from the new layout, with the same arcs
+``ptc_shift_ff.lib``   written again from the new layout, with the same arcs
+``scan_chains.txt``    new chain lengths and flops (section 6.1)
+=====================  ===========================================================
+
+The GDS, the netlist and the parasitics are written from the new layout.
+A top that used release 1.1 therefore takes the new models, constraints
+and chain file, and keeps its floorplan and its abstract. The scan
+patterns change with the chains, and a load still takes 628 shift cycles.
 
 3 Pins
 ======
@@ -414,22 +516,23 @@ APB                ``apb_*``                              2.5 ns       2.5 ns
 -------------------
 
 The insertion delay of each clock, from its port to the clock pins of the
-registers and SRAMs, is given below in ps (read-back of run 11, flat
-timing without a driver at the clock port, with the 5% derates). The SRAM
-clock pins hang on the register tree. The models give the same delays,
-derated, as the clock tree path arcs of the clock pins, and match these
-within 0.11 ps (section 9.3). On the layout of release 1.0, with the
-block's ``BUFx4_ASAP7_75t_L`` at the clock port, ``clk`` reached 289.5 to
-370.7 ps at SS, the least at the clock pin of a mesh macro (timer trials).
-That case was not timed again on the ECO's layout.
+registers and SRAMs, is given below in ps (read-back of run 12, flat
+timing without a driver at the clock port, with the 5% derates). Each
+SRAM clock pin hangs on the register tree behind its clock gate and its
+buffer (section 2.6). The models give the same delays, derated, as the
+clock tree path arcs of the clock pins, and match these within 0.09 ps
+(section 9.3). On the layout of release 1.0, with the block's
+``BUFx4_ASAP7_75t_L`` at the clock port, ``clk`` reached 289.5 to 370.7 ps
+at SS, the least at the clock pin of a mesh macro (timer trials). That
+case was not timed again on the layouts of release 1.1 and 1.2.
 
 =========  ======  =========  =========
 Clock      Corner  Least      Most
 =========  ======  =========  =========
-``clk``    SS      263.2      344.0
-``clk``    FF      148.7      200.8
-``pclk``   SS      195.6      245.0
-``pclk``   FF      113.3      141.8
+``clk``    SS      255.1      343.4
+``clk``    FF      140.6      193.7
+``pclk``   SS      160.2      190.1
+``pclk``   FF      92.9       112.2
 =========  ======  =========  =========
 
 5 Resets and Ready Ports
@@ -446,15 +549,15 @@ registers are reset synchronously below the synchronizer.
 the combinational arcs of the models. The block's constraints bound the
 path from each reset to its ready outputs to one period of the domain's
 clock (893 ps and 5 ns), without a hold check. The longest of these paths
-are given below in ps (read-back of run 11, flat timing in ``func``
+are given below in ps (read-back of run 12, flat timing in ``func``
 mode).
 
 ==================================  ======  ======
 Path                                SS      FF
 ==================================  ======  ======
-``rst_n`` to ``cam_ready``          267.0   145.2
-``rst_n`` to ``mesh_ready``         315.2   177.8
-``presetn`` to ``apb_pready``       563.3   275.2
+``rst_n`` to ``cam_ready``          269.6   154.6
+``rst_n`` to ``mesh_ready``         295.2   175.1
+``presetn`` to ``apb_pready``       540.7   259.3
 ==================================  ======  ======
 
 After a release the ready outputs stay low until the logic behind the port
@@ -484,14 +587,15 @@ A capture is one rising edge of each clock with ``scan_en`` at 0 and
 times this state on the final layout, and ``scan_en`` must change at least
 5 ns before the next rising edge of either clock (Barmouth-PTC Port
 Interface, section 10.4). The check passed at SS and FF on the layout of
-release 1.0 in run 8 and on the ECO's layout in run 11. Capture at the
-functional periods is not timed.
+release 1.0 in run 8, on the ECO's layout in run 11 and on the layout of
+release 1.2 in run 12. Capture at the functional periods is not timed.
 The tester holds ``rst_n`` and ``presetn`` high through shift and capture.
 
 Chains 0 and 1 shift on ``pclk`` and chains 2 to 15 on ``clk``, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
-the ECO's final layout are given below, as ``scan_chains.txt`` gives
-them. The shift simulation of run 11 passed on the same 16 chains. Every
+the final layout of release 1.2 are given below, as ``scan_chains.txt``
+gives them. The shift simulation of run 12 passed on the same 16 chains,
+with 217,010 checks at the scan outputs and none failed. Every
 load takes 628 shift cycles, the length of the longest chain, with both
 clocks running, so the ``pclk`` chains take 202 padding bits ahead of
 their data.
@@ -500,17 +604,24 @@ their data.
 Chains         Clock     Flops   Scan output
 =============  ========  ======  =============================
 0, 1           ``pclk``  426     as shifted in
-2 to 5         ``clk``   628     as shifted in
-6 to 15        ``clk``   627     inverted
+2, 3, 5 to 15  ``clk``   628     as shifted in
+4              ``clk``   621     inverted
 =============  ========  ======  =============================
 
-The 16 chains hold 9,634 flops, 852 of them on ``pclk``. The ASAP7 scan
+The 16 chains hold 9,637 flops, 852 of them on ``pclk``. The ASAP7 scan
 flop drives the next scan input from its inverted output, so a bit is
 inverted at every flop that it passes, and a chain of odd length shows the
 complement of its input at its scan output.
 
-The ECO put its 70 new registers into the chains and kept every flop of
-release 1.0.1 in its chain and in its order. In release 1.0.1 the
+No chain starts on the first stage of a synchronizer, whose data input
+crosses clocks and which would have no hold check in ``func`` mode with
+a constant at its scan input. The layout flow moved
+``u_apb_regs.clear_mask[2]$_DFFE_PP_`` to the head of chain 0, ahead of
+``u_apb_regs.u_core_sync.first_stage[5]$_DFF_P_`` (run 12).
+
+The chains of release 1.2 are stitched anew on its placement. In release
+1.1 the ``pclk`` chains held 426 flops each, chains 2 to 5 held 628 and
+chains 6 to 15 held 627, 9,634 flops in all. In release 1.0.1 the
 ``pclk`` chains held 409 flops each, chains 2 and 5 to 15 held 625, chain
 3 held 624 and chain 4 held 622, 9,564 flops in all, and a load took 625
 shift cycles.
@@ -554,30 +665,46 @@ SRAM macros through M5 straps over their M4 supply pins.
 The block's power on the testbench workload, in ``func`` mode at TT
 (0.7 V) over 24.8 us, and its static drop with each rail fed evenly over
 the whole length of its M9 stripes are given below, from the sign-off of
-the ECO's layout (run 11). The current is the mean over the workload, the
-power divided by the supply.
+the layout of release 1.2 (run 12). The current is the mean over the
+workload, the power divided by the supply.
 
 =======  ========  ========  ===========  ===================================================
 Net      Current   Power     Static drop  Worst point (um)
 =======  ========  ========  ===========  ===================================================
-``VDD``  85.9 mA   60.10 mW  0.995 mV     ``clkbuf_0_macro_clock4515`` at (263.8, 85.6)
-``VSS``  85.9 mA   60.10 mW  0.898 mV     ``u_row_setup.u_mesh_store.g_bank[0].u_sram.u_macro``
-                                          at (101.0, 22.9)
+``VDD``  43.3 mA   30.30 mW  0.948 mV     ``_076100_`` at (161.3, 89.4)
+``VSS``  43.3 mA   30.30 mW  0.938 mV     ``_059136_`` at (56.7, 70.2)
 =======  ========  ========  ===========  ===================================================
 
-The drops are 0.14% and 0.13% of the supply, as in release 1.0 (run 8).
-Of the 60.10 mW, 44.3 mW is in the SRAM macros, 8.0 mW in the registers,
-4.0 mW in the other logic and 3.8 mW in the clock trees, with 1.3 mW of
-leakage. Release 1.0 drew 60.06 mW (run 8). The SRAMs' share
-includes 12.8 mW that the specification gives the macros beyond their
-Liberty (1.5 mW for each ring macro and 0.4 mW for each mesh macro).
+The drops are 0.14% and 0.13% of the supply, as in release 1.1 (run 11).
+The power is split below by kind of cell (run 12), with release 1.1's
+split for comparison (run 11). Leakage is part of each figure and is
+also given on its own.
+
+=======================  ===========  ===========
+Part                     Release 1.2  Release 1.1
+=======================  ===========  ===========
+SRAM macros              14.61 mW     44.33 mW
+Registers                8.00 mW      7.98 mW
+Other logic              4.11 mW      3.96 mW
+Clock trees              3.58 mW      3.84 mW
+**Total**                30.30 mW     60.10 mW
+Leakage, in the above    1.36 mW      1.32 mW
+=======================  ===========  ===========
+
+The SRAM macros account for 29.72 mW of the fall of 29.80 mW, since each
+is now clocked only in its access cycles (section 2.6). The specification
+estimated 30.47 mW before the layout was built (Barmouth-PTC Passthrough
+Compositor, section 10.2). Release 1.0 drew 60.06 mW (run 8). The
+SRAMs' share includes 12.8 mW that the specification gives the macros
+beyond their Liberty (1.5 mW for each ring macro and 0.4 mW for each mesh
+macro).
 
 The specification allows 2% of each rail (14 mV at 0.7 V) from the bumps
 to the cells. Static drops add from level to level, so the SoC's grid and
-bumps may take 13.0 mV on ``VDD`` and 13.1 mV on ``VSS`` up to the
-block's stripes. The block's figure assumes the supply ideal along every
-stripe. Drop along the stripes from the SoC's feed points, on M9 at about
-0.4 ohm a square, falls in the SoC's share.
+bumps may take 13.0 mV on either rail up to the block's stripes. The
+block's figure assumes the supply ideal along every stripe. Drop along
+the stripes from the SoC's feed points, on M9 at about 0.4 ohm a square,
+falls in the SoC's share.
 
 8 Timing at the Top
 ===================
@@ -603,7 +730,7 @@ for example ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
 on the instance, and likewise for ``-cell_check``. Derated a second time,
 the early clock-to-output arcs would come out about 5% early and the late
 ones 5% late, which costs the top margin but hides no miss. No extra
-margin is owed on any arc: every arc of the four models is within 0.22 ps
+margin is owed on any arc: every arc of the four models is within 0.23 ps
 of flat timing on the optimistic side (section 9.3).
 
 In its functional mode the top holds ``scan_en`` and ``scan_mode`` at 0
@@ -632,9 +759,10 @@ section 2.4 inside the block: it holds the enable at the scan flops, as
 ``make readback`` reads the views as an integrator reads them, with the
 router for the abstract and the timer (``sta``) for the rest, one mode and
 corner a session, and fails on any miss. It reads the views of release
-1.1, those of the ECO's layout. The figures below are from run 11, which
+1.2, those of its final layout. The figures below are from run 12, which
 passed: the constraints, the register count, the abstract and all four
-models. Release 1.0.1's figures are in its release run, run 10.
+models. Release 1.1's figures are in its release run, run 11, and release
+1.0.1's in run 10.
 
 9.1 Constraints and untimed registers
 -------------------------------------
@@ -650,20 +778,21 @@ compared.
 ======  ======  =======  ========  ========  =======  =======
 Mode    Corner  Check    Own       Hand-off  Figures  Unequal
 ======  ======  =======  ========  ========  =======  =======
-func    SS      setup      20.653    20.653      595        0
-func    SS      hold       25.658    25.658      595        0
-func    FF      setup     308.164   308.164      594        0
-func    FF      hold        6.315     6.315      594        0
-shift   SS      setup    5740.774  5740.774      643        0
-shift   SS      hold       25.658    25.658      643        0
-shift   FF      setup    6374.003  6374.003      643        0
-shift   FF      hold        6.315     6.315      643        0
+func    SS      setup      28.334    28.334      595        0
+func    SS      hold       31.473    31.473      595        0
+func    FF      setup     302.171   302.171      594        0
+func    FF      hold       10.716    10.716      594        0
+shift   SS      setup    6024.935  6024.935      643        0
+shift   SS      hold       31.473    31.473      643        0
+shift   FF      setup    6509.812  6509.812      643        0
+shift   FF      hold       10.716    10.716      643        0
 ======  ======  =======  ========  ========  =======  =======
 
-Each session compares 10 figures more than in release 1.0.1, the setup
-and hold slacks of ``apb_pwdata[25]`` to ``apb_pwdata[29]``, which
-``FALLBACK`` reads. The ``shift`` sessions of release 1.0 compared 605
-figures, before the registers behind the clock gates had paths in both.
+Each session compares the same figures as in release 1.1. Release 1.1
+compared 10 figures more than release 1.0.1, the setup and hold slacks of
+``apb_pwdata[25]`` to ``apb_pwdata[29]``, which ``FALLBACK`` reads. The
+``shift`` sessions of release 1.0 compared 605 figures, before the
+registers behind the clock gates had paths in both.
 
 The same sessions count the untimed registers. Every register and SRAM
 macro of the netlist is counted; its inputs other than the clock that are
@@ -676,18 +805,21 @@ of untimed registers above zero fails the read-back.
 ======  ======  ===========  =========  =======  =============
 Mode    Corner  Constraints  Registers  Untimed  Hold released
 ======  ======  ===========  =========  =======  =============
-func    SS      own              9,648        0              2
-func    SS      hand-off         9,648        0              2
-func    FF      own              9,648        0              2
-func    FF      hand-off         9,648        0              2
-shift   SS      own              9,648        0              2
-shift   SS      hand-off         9,648        0              2
-shift   FF      own              9,648        0              2
-shift   FF      hand-off         9,648        0              2
+func    SS      own              9,651        0              2
+func    SS      hand-off         9,651        0              2
+func    FF      own              9,651        0              2
+func    FF      hand-off         9,651        0              2
+shift   SS      own              9,651        0              2
+shift   SS      hand-off         9,651        0              2
+shift   FF      own              9,651        0              2
+shift   FF      hand-off         9,651        0              2
 ======  ======  ===========  =========  =======  =============
 
-The count is 70 above release 1.0.1's 9,578, the registers that the ECO
-adds.
+The count is 3 above release 1.1's 9,648. Both hold the 9,150 registers
+of synthesis and the ten SRAM macros, and the layout of release 1.2 holds
+491 register copies where release 1.1 kept the 488 of release 1.0.
+Release 1.1's count was 70 above release 1.0.1's 9,578, the registers
+that the ECO added.
 
 The two registers released from hold are the first stages of the reset
 synchronizers, ``u_core_reset_sync.release_stage[0]`` and
@@ -696,11 +828,11 @@ whose only other input is the asynchronous reset. Their recovery checks
 are timed.
 
 These slacks are on the hand-off SPEF. Sign-off's own extraction gave
-+27.8 ps of setup at SS and +8.1 ps of hold at FF on the same layout (run
-11), the hold in both modes on the path from the input ``apb_pwdata[25]``
-to the data input of ``u_apb_regs.staged_flat[717]$_DFF_P_``, a register
-that the ECO adds. The hand-off files give the same path for the worst
-hold at SS and FF.
++35.7 ps of setup at SS and +10.6 ps of hold at FF on the same layout (run
+12). The worst hold, in both modes and at every corner, is on the scan
+path from ``u_geometry.u_reciprocal.reciprocal[20]$_DFF_P_`` to the scan
+input of ``u_geometry.v_part_s9[2][10]$_DFF_P_``. The hand-off files give
+the same end point for the worst hold at SS and FF.
 
 9.2 Abstract
 ------------
@@ -708,8 +840,8 @@ hold at SS and FF.
 ``ptc.lef`` is read with the kit's technology LEF into a small top that
 places the block once in R0 and once in MY. Every signal pin must lie on
 the edge and in the order that ``pin_order.txt`` gives, in R0 at its
-listed position, and in MY mirrored. The result of run 11 is given
-below, the same as that of release 1.0.1.
+listed position, and in MY mirrored. The result of run 12 is given
+below, the same as that of release 1.1 and release 1.0.1.
 
 =====  =====  =====  =====  =====  =================================
 Place  North  West   South  East   Order
@@ -750,40 +882,45 @@ optimistic and the most pessimistic arc of each model.
 Figure         func SS     func FF     shift SS    shift FF
 =============  ==========  ==========  ==========  ==========
 compared            1,178       1,178       1,274       1,274
-setup             +11.848      +5.496     +11.849      +5.495
-hold              +10.869      +5.886     +10.869      +5.886
-late               +6.582      +3.000      +5.697      +2.600
-early             -16.329      -8.366      -6.699      -3.744
-reset arcs         +5.705      +2.880      +5.873      +2.976
-insertion          -0.104      +0.056      -0.104      +0.056
-optimistic          0.216       0.165       0.216       0.164
-pessimistic        16.329       8.366      11.849       5.886
+setup              +0.515      +0.171      +0.515      +0.172
+hold               -0.226      -0.135      +0.238      -0.168
+late               +1.107      +0.623      +1.107      +0.623
+early              -0.435      -0.219      -0.435      -0.221
+reset arcs         +0.608      +0.226      +0.629      +0.230
+insertion          -0.082      -0.043      -0.082      -0.043
+optimistic          0.226       0.135       0.226       0.168
+pessimistic         1.107       0.623       1.107       0.623
 =============  ==========  ==========  ==========  ==========
 
 The compared line counts the port figures that both sides give, as in
-release 1.0.1, and leaves out the four insertion delays. Each model
-compares 20 figures more than in release 1.0.1, the setup and hold arcs of
-``apb_pwdata[25]`` to ``apb_pwdata[29]`` for each edge.
+release 1.1, and leaves out the four insertion delays. Each model
+compares the same figures as in release 1.1, which compared 20 more than
+release 1.0.1, the setup and hold arcs of ``apb_pwdata[25]`` to
+``apb_pwdata[29]`` for each edge.
 
-All four models passed, with no arc optimistic by more than 0.22 ps and
-none of the flat figures missing. The most optimistic arcs are the hold
-arc of ``apb_pwdata[16]`` at SS and the setup arc of ``mesh_data[23]`` at
-FF. The largest setup differences are on ``apb_paddr``, the largest hold
-differences on ``apb_penable``, and the largest early ones on
-``cam_ready`` and ``mesh_ready``, all pessimistic. The early ones come
-from the model writer, which times the inputs of a gate that carry one
-signal as switching together, where the timer takes them one by one: the
-ready outputs are driven through such gates (the models mark them
-``behind_joint_inputs``). Written with the inputs taken one by one, the
-early rising arc of ``cam_ready`` in the ``ptc_ss.lib`` of release 1.0.1
-came out 16.3 ps later, the whole difference to flat timing (timer
-trials). The same arc of release 1.1 is 16.3 ps early against flat
-timing, and was not written again the other way. The writer's default
-was kept, since its early arcs err on the safe side. The models give some
-figures that the flat side lacks, which the read-back lists and does not
-judge: early arcs of ``scan_out`` in ``func`` mode, hold arcs of the
-resets, which the block's constraints release, and in ``shift`` mode a
-setup arc of ``presetn``, which the constraints bound by a maximum delay.
+All four models passed, with no arc optimistic by more than 0.23 ps or
+pessimistic by more than 1.11 ps, and none of the flat figures missing.
+The most optimistic arcs are hold arcs: that of ``apb_pwdata[1]`` at SS in
+both modes, of ``apb_paddr[4]`` in ``func`` mode at FF and of
+``scan_in[14]`` in ``shift`` mode at FF. The most pessimistic are the late
+arcs of ``scan_out[4]`` at SS and of ``scan_out[6]`` at FF. The largest
+setup differences are on ``apb_paddr``, the largest early ones on
+``apb_prdata[3]`` and ``scan_out[3]``, and the largest reset arc
+differences on the path from ``presetn`` to ``apb_pready`` at SS and from
+``rst_n`` to ``cam_ready`` at FF, all pessimistic.
+
+The models of release 1.2 are written with the router timing the inputs
+of a gate one at a time, as the timer does (Tools of the ptc Flow,
+section 2). Release 1.1's models were written with the router's default,
+which times the inputs of a gate that carry one signal as switching
+together. The ready outputs are driven through such gates, and the early
+arcs of ``cam_ready`` and ``mesh_ready`` came out up to 16.3 ps early
+against flat timing (run 11). The early arcs of the three ready outputs
+now lie within 0.39 ps of flat timing. The models give some figures that
+the flat side lacks, which the read-back lists and does not judge: early
+arcs of ``scan_out`` in ``func`` mode, hold arcs of the resets, which the
+block's constraints release, and setup arcs of ``presetn``, which the
+constraints bound by a maximum delay.
 
 **The miss of release 1.0.** The read-back of release 1.0 found the
 earliest change of ``apb_pready`` after ``pclk`` 1.1 ps later in
@@ -822,7 +959,8 @@ Each comparison of the read-back was seen to fail on a damaged copy of
 the views of release 1.0.1 (``make readback READBACK_VIEWS=...
 READBACK_DIR=...``), with the netlist, the parasitics and the abstract of
 that release. The damaged copies were not made again from the views of
-release 1.1.
+release 1.1 or of release 1.2, so this part of the read-back was not
+repeated on the views that release 1.2 hands off.
 
 - With the ``ptc_shift.sdc`` of release 1.0, which holds ``scan_en`` at
   its port: 4,195 registers untimed in ``shift`` mode at SS and at FF, and
@@ -848,21 +986,23 @@ The figures below rest on estimates, which are given with their source.
 - The SRAM macros have a typical view only. Their timing is derated by 10%
   at every corner, and their power at TT comes from that view and from the
   specification's macro power of 1.5 mW for each ring macro and 0.4 mW for
-  each mesh macro (run 11). None of the ten hold paths that the sign-off
-  report of run 11 gives at FF, the five worst of each clock (8.1 ps to
-  14.8 ps), ends on an SRAM pin.
+  each mesh macro (run 12). A macro's clock power comes from its Liberty
+  for the cycles in which the workload clocks it. None of the ten hold
+  paths that the sign-off report of run 12 gives at FF, the five worst of
+  each clock (10.6 ps to 16.7 ps), ends on an SRAM pin.
 - The static drop assumes each rail ideal along the whole length of its
-  M9 stripes (run 11).
+  M9 stripes (run 12).
 - The power runs the testbench workload at TT without cell delays, so
-  glitch power is left out (run 11).
+  glitch power is left out (run 12).
 - The DRC deck of the sign-off run checked 126 of the die's 630 windows of
-  the ECO's layout in run 11, as of the layout of release 1.0 in run 8,
-  with no violation. The other windows were not checked.
-- The models were written by the router's delay calculation, which
-  differs from the timer's by up to 16.3 ps on one port arc, on the
-  pessimistic side, where it times gate inputs that carry one signal as
-  switching together, and by at most 0.22 ps on the optimistic side
-  (section 9.3, read-back of run 11).
+  the layout of release 1.2 in run 12, as of the ECO's layout in run 11
+  and of the layout of release 1.0 in run 8, with no violation. The other
+  windows were not checked.
+- The models were written by the router's delay calculation, timing the
+  inputs of a gate one at a time as the timer does. It differs from the
+  timer's by up to 1.11 ps on one port arc on the pessimistic side, and
+  by at most 0.23 ps on the optimistic side (section 9.3, read-back of
+  run 12).
 - The models' derates on their delay and clock tree path arcs are applied
   by the script that writes the views, from the constraints' 5% (section
   2.2).
