@@ -195,7 +195,8 @@ The rounds below came before the release run.
   and failed on its copy stage's, so it is the copies together with the
   gated SRAM clocks that the check cannot pair. Release 1.1's final
   netlist, with copies and without the gates, passes it with the same
-  command. The item is listed as a 'tool:' row in ``signoff/pending``,
+  command, and a trial with four times the tools' time-outs
+  (``patience = 4``) failed as before. The item is listed as a 'tool:' row in ``signoff/pending``,
   and the equivalence check of the synthesized netlist against the RTL
   (``make synth-equivalence``) stands in, with sign-off's own comparison
   of the final netlist with the synthesized one.
