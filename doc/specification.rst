@@ -1174,3 +1174,150 @@ with a new placement, clock tree and repair, and its 15.77 mW can move with
 them. The sign-off goal on ``power_mw`` is the estimate plus a margin of
 10% of that rest, 1.58 mW, so at most **32.05 mW**. The SRAMs' part follows
 from the workload's counts and the Liberty alone, and carries no margin.
+
+11 Release 1.3: Spare Cells
+===========================
+
+11.1 Purpose and mix
+--------------------
+
+A block that has gone to the mask shop is changed, where it can be, in its
+metal layers alone, by rewiring cells that are already placed. Release 1.3
+adds unused cells for such later fixes of the block's function. They stand
+in islands on a regular grid over the standard-cell rows, and each island
+holds the cells that a metal-only fix of this block is expected to need: a
+gate or two on an enable, a select or a reset term, a polarity, one more
+register bit, and a buffer or delay cell for a path that the fix lengthens
+or shortens. The RTL, ports, pins, outline, macro plan, power grid and
+floorplan are those of release 1.2.
+
+Each island holds the following 16 cells, all in RVT.
+
+====================================  ======  ======================================
+Cell                                  Count   Name in the island
+====================================  ======  ======================================
+NAND2x2, NOR2x2, INVx2                2 each  ``nand2_0``, ``nand2_1``, and so on
+AOI21x1, OAI21x1, XOR2x2, AO22x2      1 each  ``aoi21``, ``oai21``, ``xor2``, ``ao22``
+BUFx4, HB1xp67 (hold delay)           1 each  ``buf``, ``delay``
+SDFHx1 scan flop                      2       ``flop_0``, ``flop_1``
+TIELOx1, TIEHIx1                      1 each  ``tielo``, ``tiehi``
+====================================  ======  ======================================
+
+A cell is named ``spare_NN_`` followed by its name in the island, where NN
+is the island's number. The kit has no multiplexer, so AO22 stands in for
+one. The x2 gates drive a long wire at half the delay of x1 (section 11.2),
+and AOI21 and OAI21 come no larger than x1 in the kit.
+
+Spare gates and ties carry dont_touch, so that timing repair neither sizes
+nor removes them. The inputs of the NAND and OAI gates are on the island's
+tie-high net, and every other gate input and each flop's data input on its
+tie-low net. Gate outputs are left open. Spare flops are not dont_touch,
+since a dont_touch flop stops the clock tree builder. Each takes its clock
+from the ungated tree, ``scan_en`` on its scan enable, and its scan input
+from the chain of its clock, which it joins when the chains are stitched
+by location. The two flops of an island are stitched next to each other,
+``flop_0`` first, and never at a chain's head or end, so that a used pair
+can serve as a synchronizer without moving the chain, and no chain starts
+on a register whose inputs are all constant in ``func`` mode. A spare flop
+has no reset, so a fix that uses it builds the reset into its data input,
+as the block's synchronous resets are built. Timing repair may size a
+spare flop up (SDFHx2) where the scan hop that it drives is long, as it
+sizes the block's other scan flops.
+
+11.2 Distance and pitch
+-----------------------
+
+A spare costs its wires as well as its own delay. Where a fix puts a spare
+gate into a path, the path's driver takes a wire to the island and the
+spare drives a wire back, each as long as the Manhattan distance from the
+change to the island. The figures below are those of the kit's RVT
+libraries at SS for an input slew of 40 ps, with the load slope between
+2.88 and 11.52 fF, as ``scripts/spare_budget.py`` prints them. Signal wire
+costs 0.173 fF/um in the layout's wire model, 4.33 fF over 25 um.
+
+=========  ==========  ==================  ==============
+Cell       Slope       Delay at 2.88 fF    Input
+=========  ==========  ==================  ==============
+NAND2x1    5.40 ps/fF  35.9 ps             0.93 fF
+NAND2x2    2.80 ps/fF  27.4 ps             1.79 fF
+NOR2x2     2.88 ps/fF  27.9 ps             1.81 fF
+INVx2      2.96 ps/fF  24.4 ps             1.11 fF
+AOI21x1    5.38 ps/fF  34.8 ps             1.03 fF
+XOR2x2     3.05 ps/fF  55.2 ps             0.85 fF
+AO22x2     3.07 ps/fF  49.3 ps             0.47 fF
+BUFx4      1.78 ps/fF  49.4 ps             0.51 fF
+=========  ==========  ==================  ==============
+
+With an x1 driver ahead of the spare and an x2 spare, a spare at distance
+d costs (5.40 + 2.80) ps/fF x 0.173 fF/um = 1.42 ps for each um of d over a
+gate in place. The budget of that wire is 5% of the period, 44.7 ps, the
+share that section 7.5 gives skew, which allows 31.4 um. The grid pitch is
+therefore 30 um: a row point lies at most half a pitch from the nearest
+grid point in x and in y, so within 30 um, and at that distance a spare
+costs 42.6 ps of wire. The own spare check holds every row point of the
+final layout within 30 um of an island.
+
+A fix that adds a NAND2x2 at the full distance lengthens its path by about
+27 + 43 = 70 ps at SS. In run 12, 22,941 of the 22,972 setup endpoints in
+``func`` mode at SS had more than 72 ps of slack. The 31 that had less are
+in the bilinear filter (25, down to +35.7 ps), row setup (3) and geometry
+(3). A fix there takes a spare within about 10 um, or its BUFx4 to drive
+the long wire (1.78 ps/fF), or goes to the base layers. The APB registers,
+the shadow registers and every path of ``pclk`` have over 300 ps of slack,
+and hold is eased by any spare, since a spare adds delay.
+
+11.3 Islands
+------------
+
+The grid divides the core (297.54 x 198.45 um) into 10 x 7 cells of
+29.75 x 28.35 um, one point at the centre of each, so no row point lies
+more than 29.05 um from its cell's centre. An island stands on two rows at
+its point where both rows are free there. A point that falls on a macro,
+its halo or the strip of 6 um in front of an SRAM's pin edge is dropped
+where the other islands still cover its cell's row points. Otherwise it
+moves, within its cell, to the free place on a 1 um lattice that brings
+the farthest of those row points nearest. The rows in front of the SRAM
+pins hold each SRAM's clock buffer and the hold padding of its inputs, so
+the strip is kept clear. The flow finds rows, macros, halos and pin edges
+by query (``flow/spares.tcl``), after the first global placement.
+
+On the floorplan of section 7, 42 points fall on free rows and 28 on
+macros, halos or pin strips. Of these, 4 move (beside the two mesh macros,
+off their north and their pinned edges), and 24 are dropped, which leaves
+
+=============================  ============
+Item                           Count
+=============================  ============
+Islands                        46
+Spare cells                    736
+Spare flops on ``clk``         88
+Spare flops on ``pclk``        4
+Cell area                      101.9 um2
+Largest row point distance     28.9 um
+=============================  ============
+
+The two islands nearest the centroid of the ``pclk`` registers, in the
+north-west, take their flops on ``pclk``. The spares add 1.4% to the cell
+count and 0.17 points to the utilization on the fixed outline. The spare
+flops' clock pins and their share of the tree add about 0.1 mW to the
+power on the workload, inside the goal of 32.05 mW (section 10.2). The
+clock tree balances the spare flops with the other registers, and the
+chains keep the 5% balance rule with them.
+
+11.4 SRAM clock leads
+---------------------
+
+In release 1.2 the clock tree stage restored an SRAM's spacer when its lead
+on placement estimates exceeded 22 ps. One spacer is worth about 20 ps,
+routing moves a lead by up to 5 ps and registers reach up to 18 ps past
+their mean, so an estimate between about 22 and 25 ps passes neither with
+the spacer nor without it, and one SRAM ended 3.1 ps behind the mean. The
+spacer ahead of each gate is therefore decided again in the ECO round, on
+extracted wires at SS. An SRAM whose lead lies outside 3 to 20 ps gets the
+buffer from a ladder of BUFx2 to BUFx16f in RVT and LVT, about 2 to 5 ps
+apart, that brings its lead nearest 11.5 ps: as a new spacer ahead of its
+gate if it leads too far, as its spacer if it trails, or in place of its
+own buffer if it trails without a spacer. A spacer that cannot bring the
+lead up to 3 ps is removed. The lead and skew checks run on the final
+layout, after that round, and every SRAM clock pin must lead the mean
+register arrival at SS and at FF.
