@@ -419,8 +419,8 @@ readback: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRA
 # sign-off read (synth for the synthesized netlist)
 CHECK_STAGE ?= place
 
-# Floorplan and scan targets that every landing is held to
-CI_CHECKS := utilization outline pins keepouts macros layers chains
+# Floorplan, scan and spare-cell targets that every landing is held to
+CI_CHECKS := utilization outline pins keepouts macros layers chains spares
 
 ci-flow: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	mkdir -p $(BUILD)/checks

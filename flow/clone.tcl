@@ -337,7 +337,8 @@ foreach entry $left {
 # ----------------------------------------------------------------------------
 
 # A copy is stitched in behind the nearest chain element of its clock, but
-# never between the two stages of a synchronizer nor at a chain's end. Only
+# never between the two stages of a synchronizer or the two spare flops of
+# an island, nor at a chain's end. Only
 # chains below the even share of their clock take copies, so that the
 # chains stay balanced.
 set elements {}
@@ -348,7 +349,8 @@ dict for {chain names} $chains {
   dict incr clock_length $clock [llength $names]
   dict incr clock_chains $clock
   foreach name [lrange $names 0 end-1] {
-    if {[regexp $sync_first_pattern $name]} {
+    if {[regexp $sync_first_pattern $name]
+        || [regexp $spare_pattern $name -> island kind index] && $kind eq "flop" && $index eq "0"} {
       continue
     }
     lassign [[$block findInst $name] getLocation] x y

@@ -21,6 +21,12 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source [file join $flow_dir spares.tcl]
+
+# ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
 
@@ -69,6 +75,20 @@ foreach inst [$block getInsts] {
   dict set paired [$second getName] ""
 }
 
+# The two spare flops of an island are stitched together too, first 0, then 1.
+proc is_spare_pair {name} {
+  return [expr {[regexp $::spare_pattern $name -> island kind index] && $kind eq "flop" && $index eq "0"}]
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[is_spare_pair $name]} {
+    regsub {_0$} $name _1 twin
+    dict set paired $name $twin
+    dict set paired $twin ""
+  }
+}
+
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
     continue
@@ -115,13 +135,30 @@ foreach clock [dict keys $flops_by_clock] {
 # so that it starts and ends at the south end of its strip. Only strips that
 # reach the south edge end near the scan pins. The pclk registers lie in the
 # north-west, so the pclk chains end far north of theirs.
+#
+# A spare pair never starts or ends a chain: its flops take only constants in
+# func mode, so as a head it would be an untimed register. The nearest unit
+# of another kind takes its place.
 proc snake {units} {
   set by_x  [lsort -integer -index 0 $units]
   set half  [expr {[llength $by_x] / 2}]
   set north [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
+  set order [concat $north $south]
+
+  set first 0
+  while {[is_spare_pair [lindex $order $first 2 0]]} {
+    incr first
+  }
+  set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+  set last [expr {[llength $order] - 1}]
+  while {[is_spare_pair [lindex $order $last 2 0]]} {
+    incr last -1
+  }
+  set order [linsert [lreplace $order $last $last] end [lindex $order $last]]
+
   set names {}
-  foreach unit [concat $north $south] {
+  foreach unit $order {
     lappend names {*}[lindex $unit 2]
   }
   return $names

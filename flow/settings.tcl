@@ -263,6 +263,37 @@ set dont_use_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Island mix as kind, master and count. A kind of one cell is named
+# spare_ISLAND_KIND, a kind of two spare_ISLAND_KIND_INDEX.
+set spare_cells {
+  nand2  NAND2x2_ASAP7_75t_R   2
+  nor2   NOR2x2_ASAP7_75t_R    2
+  inv    INVx2_ASAP7_75t_R     2
+  aoi21  AOI21x1_ASAP7_75t_R   1
+  oai21  OAI21x1_ASAP7_75t_R   1
+  xor2   XOR2x2_ASAP7_75t_R    1
+  ao22   AO22x2_ASAP7_75t_R    1
+  buf    BUFx4_ASAP7_75t_R     1
+  delay  HB1xp67_ASAP7_75t_R   1
+  flop   SDFHx1_ASAP7_75t_R    2
+  tielo  TIELOx1_ASAP7_75t_R   1
+  tiehi  TIEHIx1_ASAP7_75t_R   1
+}
+set spare_pattern        {^spare_(\d+)_([a-z0-9]+)(?:_(\d))?$}
+# Grid pitch and the largest Manhattan distance from a row point to the
+# nearest island (specification, spare cells)
+set spare_pitch          30.0
+set spare_distance       30.0
+# Islands keep this far from an SRAM's pin edge, where its clock buffer
+# and the hold padding of its inputs stand
+set spare_pin_clearance  6.0
+# Islands nearest the APB registers whose flops are clocked from pclk
+set spare_pclk_islands   2
+
+# ----------------------------------------------------------------------------
 # Clone
 # ----------------------------------------------------------------------------
 

@@ -163,3 +163,122 @@ proc damage_sram_clocks {} {
     }
   }
 }
+
+# Changes to a spare cell or its tie net lift dont_touch for the moment.
+proc with_touch {objects script} {
+  set held [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  uplevel 1 $script
+  foreach object $objects was $held {
+    $object setDoNotTouch $was
+  }
+}
+
+# Five islands damaged at once: a NAND2 input moved onto a register output,
+# an XOR2 removed, the two flops swapped in the chain, dont_touch cleared on
+# a NOR2 and the whole island moved into the pin strip of a macro
+proc damage_spares {} {
+  set block [ord::get_db_block]
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $::spare_pattern [$inst getName] -> island]} {
+      dict lappend islands $island $inst
+    }
+  }
+  if {[dict size $islands] < 5} {
+    error "the layout has [dict size $islands] spare islands, five are needed"
+  }
+  lassign [lsort [dict keys $islands]] first second third fourth fifth
+
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && ![regexp $::spare_pattern [$inst getName]]} {
+      set logic_net [[$inst findITerm QN] getNet]
+      break
+    }
+  }
+  set nand [$block findInst spare_${first}_nand2_0]
+  set pin  [$nand findITerm A]
+  with_touch [list $nand [$pin getNet]] {
+    $pin disconnect
+    $pin connect $logic_net
+  }
+  puts "[$nand getName]/A moved onto [$logic_net getName]"
+
+  set xor  [$block findInst spare_${second}_xor2]
+  set nets {}
+  foreach iterm [$xor getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  $xor setDoNotTouch 0
+  with_touch [lsort -unique $nets] {
+    odb::dbInst_destroy $xor
+  }
+  puts "spare_${second}_xor2 removed"
+
+  set names [list spare_${third}_flop_0 spare_${third}_flop_1]
+  set chain ""
+  dict for {number order} $::chains {
+    set position [lsearch -exact $order [lindex $names 0]]
+    if {$position >= 0} {
+      set chain $number
+      break
+    }
+  }
+  if {$chain eq "" || [lindex $order $position+1] ne [lindex $names 1] || $position + 2 >= [llength $order]} {
+    error "the flops of island $third are not in sequence inside a chain"
+  }
+  set next   [lindex $order $position+2]
+  set inputs [lmap name [concat $names $next] {[$block findInst $name] findITerm SI}]
+  set old    [lmap input $inputs {$input getNet}]
+  foreach input $inputs {
+    $input disconnect
+  }
+  [lindex $inputs 0] connect [lindex $old 2]
+  [lindex $inputs 1] connect [lindex $old 0]
+  [lindex $inputs 2] connect [lindex $old 1]
+  dict set ::chains $chain [lreplace $order $position $position+1 [lindex $names 1] [lindex $names 0]]
+  puts "flops of island $third swapped in chain $chain"
+
+  [$block findInst spare_${fourth}_nor2_0] setDoNotTouch 0
+  puts "spare_${fourth}_nor2_0 no longer dont_touch"
+
+  # The island is stacked one cell a row inside the strip, 3 um off the pin
+  # edge and so clear of the halo.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set macro $inst
+      break
+    }
+  }
+  set box   [$macro getBBox]
+  set edges [dict create]
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set gaps [list west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+      south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]]
+    dict incr edges [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+  }
+  set edge  [lindex [lsort -integer -decreasing -stride 2 -index 1 $edges] 0]
+  set dbu   [$block getDbUnitsPerMicron]
+  set row   [[[lindex [$block getRows] 0] getSite] getHeight]
+  set offset 0
+  foreach inst [dict get $islands $fifth] {
+    set width [[$inst getMaster] getWidth]
+    switch $edge {
+      east  {set location [list [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMin] + $offset}]]}
+      west  {set location [list [expr {[$box xMin] - 3 * $dbu - $width}] [expr {[$box yMin] + $offset}]]}
+      north {set location [list [expr {[$box xMin] + $offset}] [expr {[$box yMax] + 3 * $dbu}]]}
+      south {set location [list [expr {[$box xMin] + $offset}] [expr {[$box yMin] - 3 * $dbu - $row}]]}
+    }
+    $inst setLocation {*}$location
+    incr offset [expr {$edge in {east west} ? $row : $width}]
+  }
+  puts "island $fifth moved to the $edge pin edge of [$macro getName]"
+}

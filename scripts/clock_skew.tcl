@@ -183,6 +183,10 @@ foreach clock {clk pclk} {
     foreach entry $macro_pins {
       lassign $entry name time
       puts [format "  %-58s %8.1f  %+6.1f" $name $time [expr {$time - $mean}]]
+      # The SRAMs' input hold margins count on the pin's lead.
+      if {$time >= $mean} {
+        fault [format "%s trails the mean register arrival by %.1f ps at %s" $name [expr {$time - $mean}] $corner]
+      }
     }
     unset macro_pins
   }
