@@ -10,8 +10,7 @@ Barmouth-PTC Design Review
 ==========
 
 The implementation plan was reviewed against the block implementation
-specification before design work began, by readers who had no part in the
-plan. Each finding below was fixed in the plan, and no target was relaxed.
+specification before design work began. Each finding below was fixed in the plan, and no target was relaxed.
 The findings are listed below with the failing case, its severity, the fix
 as the design now has it, the test or run that covers it, and its status.
 
@@ -241,9 +240,9 @@ no target was relaxed. Where it passed, the design was left as it was.
 
 The scan chains were rebalanced after run 7 (two ``pclk`` chains and
 fourteen ``clk`` chains in place of one ``pclk`` chain of 818 flops). The
-change was read for faults against the specification and the interface by
-a reader who had no part in it and saw only those documents and the
-change. The reader ran nothing. Each finding below was then turned into a
+change was read for faults against the specification and the interface,
+from those documents and the change alone, without running anything. Each
+finding below was then turned into a
 test, a run or a document change on the layout built at commit 5e7f5fa,
 which holds the new chains.
 
@@ -501,3 +500,110 @@ workload on the final netlist, and it fell from 60.10 mW to 30.30 mW
 against the estimate of 30.47 mW (specification, section 10.2). The fold
 of release 1.1's change left every expected output as it was, and
 ``fallback`` is the twelfth bench run.
+
+6 Release 1.3 Change
+====================
+
+The plan to add spare cells was read for faults before design work began,
+in one reading across ordinary operation, limits, mode changes and the
+budgets. Each finding below was fixed in the plan, and no requirement was
+relaxed. The runs named are those of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The clock tree stage restores an SRAM's spacer when its lead on
+       placement estimates exceeds 22 ps. One spacer is worth about 20 ps,
+       routing moves a lead by up to 5 ps and registers reach 18 ps past
+       their mean, so a lead between about 22 and 25 ps passes neither
+       with the spacer nor without it. Ring bank 1, macro 0 ended 3.1 ps
+       behind the mean in release 1.2.
+     - medium
+     - The ECO round decides the spacer and the SRAM's clock buffers on
+       extracted wires, timing each choice at SS and at FF, to a lead of
+       3 to 20 ps at SS and at least 3 ps at FF (specification, section
+       11.4). The lead and skew checks run on the final layout.
+     - The own clock skew check on the final layout at SS and FF, which
+       now faults an SRAM pin that trails the register mean. It fails on
+       a copy with four small buffers ahead of one SRAM's clock buffer.
+     - fixed; the ECO round changed nine of the ten SRAM clock paths,
+       and every SRAM pin leads the register mean by 11.5 to 19.6 ps at
+       SS and 4.6 to 6.2 ps at FF; skew 38.0 ps at SS and 24.2 ps at FF
+       (run 13)
+   * - S2
+     - 25 um of signal wire is 4.3 fF, and NAND2x1 at SS loses about
+       5.1 ps/fF, so a spare 25 um away adds about 50 ps over a gate in
+       place, and 70 ps at the 35 um distance of a 35.4 um grid, against a
+       worst setup slack of +35.7 ps.
+     - medium
+     - x2 gates and BUFx4 in each island. The pitch is derived from a
+       wire budget of 44.7 ps with the kit's Liberty slopes and Manhattan
+       distance, which gives 30 um, and the specification names the
+       stages that have the slack for a spare at that distance
+       (specification, section 11.2).
+     - The specification's derivation (``scripts/spare_budget.py``) and
+       the own spare check's distance rule (every row point within 30 um
+       of an island), which fails on a copy with one island moved away.
+     - fixed; 30 um pitch from a 44.7 ps wire budget at 1.42 ps/um,
+       largest row point distance 29.65 um on the final layout (run 13)
+   * - S3
+     - The ECO round moves the first flop that is not a synchronizer
+       stage to the head of chain 0. A spare there has its data input on
+       a tie and its scan input and enable held in ``func`` mode, so all
+       its inputs are constant and the read-back counts it as untimed.
+     - medium
+     - The island's two flops are stitched together, never at a chain's
+       head or end, and the head move and the register copies step over
+       them. The own check requires a timed data input on every chain
+       head.
+     - The own spare check and ``make readback``.
+     - fixed; no spare at a chain's head or end, every chain head with
+       a timed data input, no register untimed in the read-back's eight
+       sessions (run 13)
+   * - S4
+     - Stitched by location, an island's two ``pclk`` flops are not
+       adjacent, so a synchronizer built from them has its first stage
+       feeding another flop's scan input, which the crossings check
+       refuses.
+     - low
+     - The pair is stitched adjacent, ``flop_0`` ahead of ``flop_1``. A
+       change that uses one flop alone or moves one to another clock
+       rewires scan in metal and says so (integration notes, section 11).
+     - The own spare check (each flop beside its twin in the chain order
+       and in the netlist), which fails on a copy with one pair swapped.
+     - fixed; all 46 pairs adjacent, ``flop_0`` ahead of ``flop_1``, in
+       the chain order and the netlist (run 13)
+   * - S5
+     - A 35.4 um grid over the core has 48 points. Moving the 21 that fall
+       on macros or halos keeps all 48 (768 cells, 96 flops), and 14 land
+       in the first rows beyond a pin edge, where each SRAM's clock buffer
+       and its inputs' hold padding go.
+     - low
+     - Points on macros are dropped where the other islands cover their
+       cell's rows, otherwise moved to a free row clear of a pin edge by
+       at least 6 um, and the count comes from the grid actually used.
+     - The own spare check (no island on a macro, its halo or the 6 um
+       strip in front of a pin edge), which fails on a copy with one
+       island moved into a strip, and the specification's count.
+     - fixed; 42 of the 70 grid points on free rows, 4 moved and 24
+       dropped, which gives 46 islands and 736 cells, none in a pin strip
+       (run 13)
+
+The reading also found the points below sound, and each was run. The
+chains keep the 5% balance rule with the spare flops, the spares add
+about 0.1 to 0.2 mW on the workload and about 0.17 points of utilization,
+the kit has AO22, the tie cells and the HB delay cells, spare flops in a
+chain's middle are timed through their scan inputs, the stage-balance,
+fanout and copy scripts leave spares alone, and equivalence and sign-off
+need no entry for them. In run 13 the chains were 428 and 631 to 634 flops long (4.3% over
+the mean), the spare cells drew 0.12 mW, the spares took 0.17 points of
+utilization, and both equivalence checks passed with no entry
+for them.

@@ -16,50 +16,62 @@ n + 31 and sampled by the display pipeline at edge n + 32. It is the flat
 block ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` and two ``fakeram_256x64`` SRAM macros inside, and the
 SoC places one instance per eye. The display pipeline takes the block as a
-hard macro. The views of release 1.2 are written from the final layout of
+hard macro. The views of release 1.3 are written from the final layout of
 the flow into ``build/ptc/views/``, and the views that are small enough
 are also kept in ``views/`` under version control.
 
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
-Release 1.2 is a new base, built from RTL to GDS in one flow with no
-engineering change order (ECO) stage. The ``FALLBACK`` colour register
-that release 1.1 added by an ECO is now part of the RTL, with the same
-function. Each SRAM wrapper gates its macro's clock, so that a macro is
-clocked only in the cycles in which it is accessed, and the power on the
-workload falls to about half of release 1.1's. The ports, the outline,
-the pins, their order, the abstract and the supply pins are those of
-release 1.1, and the timing models are written in a way that follows the
-timer more closely (section 2.6). Release 1.2 holds the layout in
-``build/ptc/final``.
+Release 1.3 adds spare cells, so that a later fix of the block's function
+can be made in its metal layers alone. It is a new build of the sources of
+release 1.2: the RTL, the testbench, the ports, the pins, their order, the
+outline, the macro plan, the power grid and the floorplan are unchanged.
+The spares stand in 46 islands of 16 cells on a 30 um grid over the
+standard-cell rows (section 11). The layout flow also decides each SRAM's
+clock spacer and buffers after routing, on extracted wires at SS and at
+FF, so that every SRAM clock pin leads the mean register arrival at both
+corners (section 2.7). The abstract and the supply pins are those of
+release 1.2, and ``ptc.lef`` and ``pin_order.txt`` are equal byte for byte
+to those of release 1.2, commit 454c028. Release 1.3 holds the layout in
+``build/ptc/final`` and is named by its commit, 3210a94.
 
 Sign-off's comparison of the final netlist's registers with the RTL is
-left open in release 1.2. With the SRAM clocks gated, it pairs none of
-the layout's 491 register copies with their originals and leaves 2,009
-registers unmatched (run 12). The same RTL passes the check on the
-netlists of the floorplan and of the placement, which hold no copies
-(Run 12: Release 1.2, section 5). Two proofs stand in for it: the
-synthesized netlist is proved equal to the RTL, and the final netlist
-equal to the synthesized one (run 12).
+still open. With the SRAM clocks gated, it pairs none of the layout's 491
+register copies with their originals and leaves 2,005 registers unmatched
+and 184 undecided (run 13). Pairing stops first at the held words of the
+ring banks, whose cones hold the bank's copies of ``fresh`` and
+``fresh_macro``, the read data of its two SRAMs and their clock gates, and
+at registers that only copies feed. No copy drives an SRAM pin or a gate
+enable. Two proofs stand in for the comparison: the synthesized netlist is
+proved equal to the RTL, and the final netlist equal to the synthesized
+one (run 13). While this item stays open, ``signoff run --release`` does
+not sign off release 1.3, as it did not sign off release 1.2. Release 1.1
+(commit 053da01, run 11) is the last release that gave SIGNOFF PASS under
+``--release``.
 
 The earlier releases are given here as history. Release 1.0 (commit
 16580b3) holds the layout of the closure flow. Its release run, run 9,
 built it again from a clean clone and gave the same final DEF as run 8,
 and ``signoff run --release`` passed. Release 1.0.1 keeps that layout and
-writes its views again (commit 3f4d870, run 10): timing models that
-carry the block's derates, models of ``shift`` mode, and ``shift``
-constraints that a timer with the kit's Liberty as it stands reads whole.
-The top then needs no derate on the ``ptc`` cell, no extra hold margin
-and no flat timing of scan shift. Release 1.1 (commit 053da01) adds the
-``FALLBACK`` colour register by an ECO on the layout of release 1.0.1,
-which adds 70 registers and 438 cells in all and moves none of the
-released cells, and takes its views from the ECO's layout (section 2.5).
+writes its views again (commit 3f4d870, run 10): timing models that carry
+the block's derates, models of ``shift`` mode, and ``shift`` constraints
+that a timer with the kit's Liberty as it stands reads whole. The top then
+needs no derate on the ``ptc`` cell, no extra hold margin and no flat
+timing of scan shift. Release 1.1 (commit 053da01) adds the ``FALLBACK``
+colour register by an engineering change order (ECO) on the layout of
+release 1.0.1, which adds 70 registers and 438 cells in all and moves none
+of the released cells, and takes its views from the ECO's layout (section
+2.5). Release 1.2 (commit 454c028, run 12) is a new base built from the
+RTL in one flow with no ECO stage, with ``FALLBACK`` in the RTL and each
+SRAM's clock gated by its wrapper, so that a macro is clocked only in the
+cycles in which it is accessed and the power on the workload falls to
+about half (section 2.6).
 
-The figures in these notes come from the final layout of release 1.2,
+The figures in these notes come from the final layout of release 1.3,
 which keeps the fixed outline, the two ``pclk`` and fourteen ``clk`` scan
 chains, the SRAM pin margins in the constraints and the clock tree
-structure of release 1.0, with a clock gate and a buffer of its own ahead
+structure of release 1.0, with a clock gate and buffers of its own ahead
 of each SRAM clock pin. Each figure names the run that made it, from the
 runs below.
 
@@ -92,13 +104,15 @@ run 12     the release run of release 1.2 from a clean clone with an empty
            views, its sign-off and the own checks, ``make readback`` on
            the views of that layout (section 9), and
            ``signoff run signoff/ptc.toml --release``
+run 13     the release run of release 1.3 from a clean clone of commit
+           3210a94 with an empty build folder, with the same steps as run 12
 =========  ==================================================================
 
 2 Views
 =======
 
 The views are listed below. All are written from the final layout of
-release 1.2, and those marked kept are also committed in ``views/``. The
+release 1.3, and those marked kept are also committed in ``views/``. The
 sign-off run holds the kept copies equal to the ones just built, and
 ``make signoff`` builds the views ahead of it. Each kept file names
 the script that wrote it in its first lines. Every view reads without the
@@ -123,16 +137,17 @@ File                   Kept  Contents
 ``scan_chains.txt``    yes   scan chains, and their flops in shift order
 =====================  ====  ========================================================
 
-The layout of release 1.2 is in ``build/ptc/final``. ``make views``
+The layout of release 1.3 is in ``build/ptc/final``. ``make views``
 writes the views from it into ``build/ptc/views/``, and
-``make views-commit`` copies the kept ones into ``views/``. Section 2.6
-gives the views that changed against release 1.1, and section 2.5 those
-that release 1.1 changed against release 1.0.1.
+``make views-commit`` copies the kept ones into ``views/``. Section 2.7
+gives the views that changed against release 1.2, section 2.6 those that
+release 1.2 changed against release 1.1, and section 2.5 those that
+release 1.1 changed against release 1.0.1.
 
 2.1 Layout and abstract
 -----------------------
 
-The outline is 301.86 x 202.77 um (read-back, run 12), the die that the
+The outline is 301.86 x 202.77 um (read-back, run 13), the die that the
 specification fixes in section 7.1. The abstract is a ``CLASS BLOCK``
 macro that obstructs every layer from M1 to M9 over the whole outline, so
 the top routes nothing across the block and reaches it only at its pins.
@@ -203,8 +218,8 @@ SRAM, so the 10% derate of the SRAMs' typical views does not enter them.
 
 One attribute of the writer's own, ``ways_through``, stands in the
 models as written. The timer ignores it. The models of release 1.1 also
-carried ``behind_joint_inputs``, which those of release 1.2 no longer
-carry (section 2.6).
+carried ``behind_joint_inputs``, which those of release 1.2 and 1.3 no
+longer carry (section 2.6).
 
 2.3 Netlist and parasitics
 --------------------------
@@ -212,7 +227,8 @@ carry (section 2.6).
 The netlist instantiates the kit's cells in LVT, RVT and SLVT and the two
 SRAM masters. Fill, decap and tap cells have no timing view and are left
 out, so the netlist links in a timer with the kit's Liberty and the SRAM
-views alone. The SPEF is extracted with the kit's rules, of which ASAP7
+views alone. The spare cells are in the netlist and the parasitics under
+their own names (section 11). The SPEF is extracted with the kit's rules, of which ASAP7
 has one set, so it serves both corners.
 
 2.4 Constraints
@@ -242,14 +258,17 @@ each corner in a session of its own. TT is not held.
 ======  ======  ====================================================  ===============================================================
 Mode    Corner  ``clk``                                               ``pclk``
 ======  ======  ====================================================  ===============================================================
-func    SS      ``u_row_setup.row[741]$_DFF_P_``                      ``u_apb_regs.staged_flat[535]$_DFF_P_``
-func    FF      ``u_row_setup.row[79]$_DFF_P_``                       ``u_apb_regs.staged_flat[125]$_DFF_P_``
-shift   SS      ``u_row_setup.row[741]$_DFF_P_``                      ``u_apb_regs.staged_flat[535]$_DFF_P_``
-shift   FF      ``u_row_setup.row[79]$_DFF_P_``                       ``u_apb_regs.staged_flat[125]$_DFF_P_``
+func    SS      ``u_row_setup.row[282]$_DFF_P_``                      ``u_apb_regs.g_branch[2].u_reset_fanout.reset_out[17]$_DFF_P_``
+func    FF      ``u_ring.g_bank[2].u_bank.address_q[0]$_DFF_P_``      ``u_apb_regs.staged_flat[2]$_DFF_P_``
+shift   SS      ``u_row_setup.row[282]$_DFF_P_``                      ``u_apb_regs.g_branch[2].u_reset_fanout.reset_out[17]$_DFF_P_``
+shift   FF      ``u_ring.g_bank[2].u_bank.address_q[0]$_DFF_P_``      ``u_apb_regs.staged_flat[2]$_DFF_P_``
 ======  ======  ====================================================  ===============================================================
 
-These are the registers of release 1.2, found on the netlist and
-parasitics of its final layout (run 12). Those of release 1.1 were
+These are the registers of release 1.3, found on the netlist and
+parasitics of its final layout (run 13). Those of release 1.2 were
+``u_row_setup.row[741]$_DFF_P_`` and ``u_apb_regs.staged_flat[535]$_DFF_P_``
+at SS, and ``u_row_setup.row[79]$_DFF_P_`` and
+``u_apb_regs.staged_flat[125]$_DFF_P_`` at FF. Those of release 1.1 were
 ``u_blend.colour_delay[3][13]$_DFF_P_`` and
 ``u_apb_regs.staged_flat[646]$_DFF_P_`` at SS, and
 ``u_ring.u_camera.g_staging[3].data_q[203]$_DFF_P_`` and
@@ -263,8 +282,9 @@ only, for the reason below.
 
 **Scan enable in shift mode.** The block's ``shift.sdc`` holds ``scan_en``
 and ``scan_mode`` at 1 at their ports. ``scan_en`` drives the SE pin of
-all 9,637 scan flops and the test enable SE of the 22 clock gates, ten of
-them the SRAMs' (section 2.6), and nothing else (capture check, run 12).
+all 9,729 scan flops, the 92 spare flops among them, and the test enable
+SE of the 22 clock gates, ten of them the SRAMs' (section 2.6), and
+nothing else (capture check, run 13).
 The kit's clock gates (``ICGx*``) give GCLK three arcs from CLK: a
 falling-only arc under the condition ``(ENA) + (!ENA * SE)``, a
 falling-only arc under ``(!ENA * !SE)``, and an arc for both edges without
@@ -300,9 +320,11 @@ hand-off file gives exactly the slack of the block's own constraints at SS
 and FF, for every path group and every port (section 9.1).
 
 Sign-off extracts its own parasitics, so it picks other registers on the
-same layout. On the layout of release 1.2 it picked
-``u_ring.g_bank[1].u_bank.held_word[66]$_DFF_P_`` for ``clk`` at SS in
-both modes (run 12), on the ECO's layout of release 1.1
+same layout. On the layout of release 1.3 it picked
+``u_ring.tap_left[24]$_DFF_P_`` for ``clk`` at SS in both modes (run 13),
+on the layout of release 1.2
+``u_ring.g_bank[1].u_bank.held_word[66]$_DFF_P_`` (run 12), on the ECO's
+layout of release 1.1
 ``u_row_setup.coefficient[0][17]$_DFFE_PP_`` (run 11), and on the layout
 of release 1.0 ``u_geometry.ray_y_s2[17]$_DFFE_PP__clone1`` (run 8). On
 the hand-off netlist and SPEF of release 1.0 the clock reached sign-off's
@@ -310,7 +332,7 @@ the hand-off netlist and SPEF of release 1.0 the clock reached sign-off's
 hand-off file at SS, and up to 3.0 ps at FF, and the ``pclk`` registers of both
 differed by less than 0.1 ps in early arrival (timer trials of release
 1.0). These differences were not measured again on the layouts of
-release 1.1 and 1.2. Port slacks from the hand-off files can differ from
+release 1.1, 1.2 and 1.3. Port slacks from the hand-off files can differ from
 sign-off's by that much, beyond the difference between the two
 extractions.
 
@@ -430,6 +452,94 @@ A top that used release 1.1 therefore takes the new models, constraints
 and chain file, and keeps its floorplan and its abstract. The scan
 patterns change with the chains, and a load still takes 628 shift cycles.
 
+2.7 Changes in release 1.3
+--------------------------
+
+Release 1.3 keeps the RTL and the testbench of release 1.2, so function,
+ports, latency, throughput and every testbench output are those of
+release 1.2, cycle for cycle. The layout is built anew on the same
+floorplan, with 736 spare cells in 46 islands that are placed after the
+first global placement (section 11), and with a new placement, clock
+tree and repair around them, so every figure that comes from the layout
+has changed. The 92 spare flops join the scan chains (section 6.1) and
+count among the registers that the read-back times (section 9.1).
+
+**SRAM clock leads.** In release 1.2 the clock tree stage decided on
+placement estimates whether an SRAM kept the spacer ahead of its clock
+gate, and ring bank 1, macro 0, ended 3.1 ps behind the mean register
+arrival at SS (section 2.6). The layout flow now decides each SRAM's
+clock path again after routing, on extracted wires, and times each
+choice at SS and at FF. An SRAM whose lead lies outside 3 to 20 ps at SS,
+or under 3 ps at FF, gets a spacer ahead of its gate or loses one, and
+its spacer and buffers are then sized towards a lead of 11.5 ps at SS and
+of at least 5 ps at FF (specification, section 11.4). In run 13 this
+changed the clock paths of nine of the ten SRAMs, of which three trailed
+the mean before. Every SRAM clock pin of the final layout now leads the
+mean register arrival at both corners, and the skew check faults a pin
+that trails it.
+
+The figures of release 1.2 (run 12) and release 1.3 (run 13) are compared
+below in ps. Slacks are those of the sign-off report in ``func`` mode, the
+skew and the leads those of the clock skew check on the final layout, and
+the SRAM pin slacks those of the worst paths into the SRAM inputs on
+sign-off's parasitics, which include the SRAM margins of section 4.1.
+
+======================================  ============  ============  ============  ============
+Figure                                  SS, 1.2       SS, 1.3       FF, 1.2       FF, 1.3
+======================================  ============  ============  ============  ============
+Setup slack                             +35.7         +38.5         +302.3        +303.1
+Hold slack                              +31.2         +33.0         +10.6         +7.2
+Skew of ``clk``, with a bound of 44.7   42.4          38.0          28.8          24.2
+SRAM pins, lead on the registers        -3.1 to 27.1  11.5 to 19.6  -1.6 to 18.9  4.6 to 6.2
+SRAM pins, mean lead                    18.2          15.4          9.9           5.2
+SRAM pins, setup slack                  +233.0        +258.1        +526.1        +546.5
+SRAM pins, hold slack                   +91.3         +93.3         +17.1         +7.2
+======================================  ============  ============  ============  ============
+
+A negative lead is a pin behind the mean. The skew at SS now runs from the
+pin of ring bank 1, macro 0, the one furthest ahead, to a held-word
+register of ring bank 0, and at FF between two registers. With the leads
+at FF now about 5 ps where they were up to 18.9 ps, the SRAMs keep less
+hold margin at FF. The worst hold path of the block at FF, +7.2 ps, now
+ends on a write data pin of mesh macro 0 (section 10). None of this
+changes what the top sees at the ports.
+
+**Power.** The block draws 30.53 mW on the workload at TT, 43.6 mA from
+each rail, against 30.30 mW in release 1.2 (section 7.2). The static drops
+are 0.18% and 0.14% of the supply, where they were 0.14% and 0.13%.
+
+**Timing models.** The models are written as in release 1.2 and have the
+same arcs and derates. The read-back of release 1.3 finds every arc
+within 1.13 ps of flat timing on the pessimistic side and 0.29 ps on the
+optimistic side (section 9.3).
+
+**Unchanged.** The ports, the outline of 301.86 x 202.77 um, the pins,
+their order, the abstract and the supply pins are those of release 1.2.
+``ptc.lef`` and ``pin_order.txt`` are equal byte for byte to those of
+release 1.2, commit 454c028. The kept views of release 1.3 are compared
+with those of release 1.2 below.
+
+=====================  ===========================================================
+File                   Against release 1.2
+=====================  ===========================================================
+``ptc.lef``            equal byte for byte
+``pin_order.txt``      equal byte for byte
+``ptc_func.sdc``       equal except for the four reference registers (section 2.4)
+``ptc_shift.sdc``      equal except for the four reference registers (section 2.4)
+``ptc_ss.lib``         written again from the new layout, with the same arcs
+``ptc_ff.lib``         written again from the new layout, with the same arcs
+``ptc_shift_ss.lib``   written again from the new layout, with the same arcs
+``ptc_shift_ff.lib``   written again from the new layout, with the same arcs
+``scan_chains.txt``    new chain lengths and flops, the spare flops among them
+                       (section 6.1)
+=====================  ===========================================================
+
+The GDS, the netlist and the parasitics are written from the new layout
+and hold the spare cells. A top that used release 1.2 therefore takes the
+new models, constraints and chain file, and keeps its floorplan and its
+abstract. The scan patterns change with the chains, and a load now takes
+634 shift cycles.
+
 3 Pins
 ======
 
@@ -516,23 +626,24 @@ APB                ``apb_*``                              2.5 ns       2.5 ns
 -------------------
 
 The insertion delay of each clock, from its port to the clock pins of the
-registers and SRAMs, is given below in ps (read-back of run 12, flat
+registers and SRAMs, is given below in ps (read-back of run 13, flat
 timing without a driver at the clock port, with the 5% derates). Each
 SRAM clock pin hangs on the register tree behind its clock gate and its
-buffer (section 2.6). The models give the same delays, derated, as the
+buffers (sections 2.6 and 2.7), and the spare flops hang on the ungated
+tree as registers do. The models give the same delays, derated, as the
 clock tree path arcs of the clock pins, and match these within 0.09 ps
 (section 9.3). On the layout of release 1.0, with the block's
 ``BUFx4_ASAP7_75t_L`` at the clock port, ``clk`` reached 289.5 to 370.7 ps
 at SS, the least at the clock pin of a mesh macro (timer trials). That
-case was not timed again on the layouts of release 1.1 and 1.2.
+case was not timed again on the layouts of release 1.1, 1.2 and 1.3.
 
 =========  ======  =========  =========
 Clock      Corner  Least      Most
 =========  ======  =========  =========
-``clk``    SS      255.1      343.4
-``clk``    FF      140.6      193.7
-``pclk``   SS      160.2      190.1
-``pclk``   FF      92.9       112.2
+``clk``    SS      263.7      346.5
+``clk``    FF      150.1      199.7
+``pclk``   SS      169.2      198.3
+``pclk``   FF      97.7       116.0
 =========  ======  =========  =========
 
 5 Resets and Ready Ports
@@ -549,15 +660,15 @@ registers are reset synchronously below the synchronizer.
 the combinational arcs of the models. The block's constraints bound the
 path from each reset to its ready outputs to one period of the domain's
 clock (893 ps and 5 ns), without a hold check. The longest of these paths
-are given below in ps (read-back of run 12, flat timing in ``func``
+are given below in ps (read-back of run 13, flat timing in ``func``
 mode).
 
 ==================================  ======  ======
 Path                                SS      FF
 ==================================  ======  ======
-``rst_n`` to ``cam_ready``          269.6   154.6
-``rst_n`` to ``mesh_ready``         295.2   175.1
-``presetn`` to ``apb_pready``       540.7   259.3
+``rst_n`` to ``cam_ready``          261.3   147.4
+``rst_n`` to ``mesh_ready``         301.9   172.4
+``presetn`` to ``apb_pready``       539.1   259.9
 ==================================  ======  ======
 
 After a release the ready outputs stay low until the logic behind the port
@@ -587,44 +698,51 @@ A capture is one rising edge of each clock with ``scan_en`` at 0 and
 times this state on the final layout, and ``scan_en`` must change at least
 5 ns before the next rising edge of either clock (Barmouth-PTC Port
 Interface, section 10.4). The check passed at SS and FF on the layout of
-release 1.0 in run 8, on the ECO's layout in run 11 and on the layout of
-release 1.2 in run 12. Capture at the functional periods is not timed.
+release 1.0 in run 8, on the ECO's layout in run 11, on the layout of
+release 1.2 in run 12 and on the layout of release 1.3 in run 13.
+Capture at the functional periods is not timed.
 The tester holds ``rst_n`` and ``presetn`` high through shift and capture.
 
 Chains 0 and 1 shift on ``pclk`` and chains 2 to 15 on ``clk``, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
-the final layout of release 1.2 are given below, as ``scan_chains.txt``
-gives them. The shift simulation of run 12 passed on the same 16 chains,
-with 217,010 checks at the scan outputs and none failed. Every
-load takes 628 shift cycles, the length of the longest chain, with both
-clocks running, so the ``pclk`` chains take 202 padding bits ahead of
-their data.
+the final layout of release 1.3 are given below, as ``scan_chains.txt``
+gives them. The shift simulation of run 13 passed on the same 16 chains,
+with 219,082 checks at the scan outputs and none failed. Every load takes
+634 shift cycles, the length of the longest chain, with both clocks
+running, so the ``pclk`` chains take 206 padding bits ahead of their data.
 
 =============  ========  ======  =============================
 Chains         Clock     Flops   Scan output
 =============  ========  ======  =============================
-0, 1           ``pclk``  426     as shifted in
-2, 3, 5 to 15  ``clk``   628     as shifted in
-4              ``clk``   621     inverted
+0, 1           ``pclk``  428     as shifted in
+2, 3, 5 to 15  ``clk``   634     as shifted in
+4              ``clk``   631     inverted
 =============  ========  ======  =============================
 
-The 16 chains hold 9,637 flops, 852 of them on ``pclk``. The ASAP7 scan
+The 16 chains hold 9,729 flops, 856 of them on ``pclk``. Of these, 92
+are the spare flops, two from each island, four of them on ``pclk``. The
+two flops of an island stand next to each other in their chain, ``flop_0``
+first, and never at a chain's head or end (section 11). The ASAP7 scan
 flop drives the next scan input from its inverted output, so a bit is
 inverted at every flop that it passes, and a chain of odd length shows the
 complement of its input at its scan output.
 
 No chain starts on the first stage of a synchronizer, whose data input
 crosses clocks and which would have no hold check in ``func`` mode with
-a constant at its scan input. The layout flow moved
+a constant at its scan input, or on a spare flop, whose inputs are all
+constant in ``func`` mode. The layout flow moved
 ``u_apb_regs.clear_mask[2]$_DFFE_PP_`` to the head of chain 0, ahead of
-``u_apb_regs.u_core_sync.first_stage[5]$_DFF_P_`` (run 12).
+``u_apb_regs.u_core_sync.first_stage[5]$_DFF_P_`` (run 13), as in release
+1.2.
 
-The chains of release 1.2 are stitched anew on its placement. In release
-1.1 the ``pclk`` chains held 426 flops each, chains 2 to 5 held 628 and
-chains 6 to 15 held 627, 9,634 flops in all. In release 1.0.1 the
-``pclk`` chains held 409 flops each, chains 2 and 5 to 15 held 625, chain
-3 held 624 and chain 4 held 622, 9,564 flops in all, and a load took 625
-shift cycles.
+The chains of release 1.3 are stitched anew on its placement, with the
+spare flops. In release 1.2 the ``pclk`` chains held 426 flops each,
+chains 2, 3 and 5 to 15 held 628 and chain 4 held 621, 9,637 flops in all,
+and a load took 628 shift cycles. In release 1.1 the ``pclk`` chains held
+426 flops each, chains 2 to 5 held 628 and chains 6 to 15 held 627, 9,634
+flops in all. In release 1.0.1 the ``pclk`` chains held 409 flops each,
+chains 2 and 5 to 15 held 625, chain 3 held 624 and chain 4 held 622,
+9,564 flops in all, and a load took 625 shift cycles.
 
 6.2 Chain order
 ---------------
@@ -665,43 +783,48 @@ SRAM macros through M5 straps over their M4 supply pins.
 The block's power on the testbench workload, in ``func`` mode at TT
 (0.7 V) over 24.8 us, and its static drop with each rail fed evenly over
 the whole length of its M9 stripes are given below, from the sign-off of
-the layout of release 1.2 (run 12). The current is the mean over the
+the layout of release 1.3 (run 13). The current is the mean over the
 workload, the power divided by the supply.
 
 =======  ========  ========  ===========  ===================================================
 Net      Current   Power     Static drop  Worst point (um)
 =======  ========  ========  ===========  ===================================================
-``VDD``  43.3 mA   30.30 mW  0.948 mV     ``_076100_`` at (161.3, 89.4)
-``VSS``  43.3 mA   30.30 mW  0.938 mV     ``_059136_`` at (56.7, 70.2)
+``VDD``  43.6 mA   30.53 mW  1.272 mV     ``clkbuf_leaf_14_clk`` at (245.4, 93.7)
+``VSS``  43.6 mA   30.53 mW  0.969 mV     ``clkbuf_leaf_14_clk`` at (245.4, 93.4)
 =======  ========  ========  ===========  ===================================================
 
-The drops are 0.14% and 0.13% of the supply, as in release 1.1 (run 11).
-The power is split below by kind of cell (run 12), with release 1.1's
-split for comparison (run 11). Leakage is part of each figure and is
-also given on its own.
+The drops are 0.18% and 0.14% of the supply, against 0.14% and 0.13% in
+release 1.2 (run 12). Both worst points are now at one clock buffer of
+the ``clk`` tree. The power is split below by kind of cell (run 13), with
+release 1.2's split for comparison (run 12). Leakage is part of each
+figure and is also given on its own.
 
 =======================  ===========  ===========
-Part                     Release 1.2  Release 1.1
+Part                     Release 1.3  Release 1.2
 =======================  ===========  ===========
-SRAM macros              14.61 mW     44.33 mW
-Registers                8.00 mW      7.98 mW
-Other logic              4.11 mW      3.96 mW
-Clock trees              3.58 mW      3.84 mW
-**Total**                30.30 mW     60.10 mW
-Leakage, in the above    1.36 mW      1.32 mW
+SRAM macros              14.61 mW     14.61 mW
+Registers                8.04 mW      8.00 mW
+Other logic              4.05 mW      4.11 mW
+Clock trees              3.84 mW      3.58 mW
+**Total**                30.53 mW     30.30 mW
+Leakage, in the above    1.33 mW      1.36 mW
 =======================  ===========  ===========
 
-The SRAM macros account for 29.72 mW of the fall of 29.80 mW, since each
-is now clocked only in its access cycles (section 2.6). The specification
-estimated 30.47 mW before the layout was built (Barmouth-PTC Passthrough
-Compositor, section 10.2). Release 1.0 drew 60.06 mW (run 8). The
-SRAMs' share includes 12.8 mW that the specification gives the macros
-beyond their Liberty (1.5 mW for each ring macro and 0.4 mW for each mesh
-macro).
+The power rises by 0.24 mW, mostly in the clock trees, which now also
+clock the 92 spare flops. The spare cells themselves draw 0.12 mW on the
+workload, nearly all of it in the flops, whose clocks run while their
+data inputs and the gates' inputs stay on their ties. The sign-off goal of
+32.05 mW (Barmouth-PTC Passthrough Compositor, section 10.2) holds. In
+release 1.2 the SRAM macros accounted for 29.72 mW of the fall of
+29.80 mW from release 1.1's 60.10 mW (run 11), since each is clocked only
+in its access cycles (section 2.6). Release 1.0 drew 60.06 mW (run 8).
+The SRAMs' share includes 12.8 mW that the specification gives the
+macros beyond their Liberty (1.5 mW for each ring macro and 0.4 mW for
+each mesh macro).
 
 The specification allows 2% of each rail (14 mV at 0.7 V) from the bumps
 to the cells. Static drops add from level to level, so the SoC's grid and
-bumps may take 13.0 mV on either rail up to the block's stripes. The
+bumps may take 12.7 mV on either rail up to the block's stripes. The
 block's figure assumes the supply ideal along every stripe. Drop along
 the stripes from the SoC's feed points, on M9 at about 0.4 ohm a square,
 falls in the SoC's share.
@@ -730,7 +853,7 @@ for example ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
 on the instance, and likewise for ``-cell_check``. Derated a second time,
 the early clock-to-output arcs would come out about 5% early and the late
 ones 5% late, which costs the top margin but hides no miss. No extra
-margin is owed on any arc: every arc of the four models is within 0.23 ps
+margin is owed on any arc: every arc of the four models is within 0.29 ps
 of flat timing on the optimistic side (section 9.3).
 
 In its functional mode the top holds ``scan_en`` and ``scan_mode`` at 0
@@ -759,10 +882,10 @@ section 2.4 inside the block: it holds the enable at the scan flops, as
 ``make readback`` reads the views as an integrator reads them, with the
 router for the abstract and the timer (``sta``) for the rest, one mode and
 corner a session, and fails on any miss. It reads the views of release
-1.2, those of its final layout. The figures below are from run 12, which
+1.3, those of its final layout. The figures below are from run 13, which
 passed: the constraints, the register count, the abstract and all four
-models. Release 1.1's figures are in its release run, run 11, and release
-1.0.1's in run 10.
+models. Release 1.2's figures are in its release run, run 12, release
+1.1's in run 11 and release 1.0.1's in run 10.
 
 9.1 Constraints and untimed registers
 -------------------------------------
@@ -778,14 +901,14 @@ compared.
 ======  ======  =======  ========  ========  =======  =======
 Mode    Corner  Check    Own       Hand-off  Figures  Unequal
 ======  ======  =======  ========  ========  =======  =======
-func    SS      setup      28.334    28.334      595        0
-func    SS      hold       31.473    31.473      595        0
-func    FF      setup     302.171   302.171      594        0
-func    FF      hold       10.716    10.716      594        0
-shift   SS      setup    6024.935  6024.935      643        0
-shift   SS      hold       31.473    31.473      643        0
-shift   FF      setup    6509.812  6509.812      643        0
-shift   FF      hold       10.716    10.716      643        0
+func    SS      setup      28.084    28.084      595        0
+func    SS      hold       32.588    32.588      595        0
+func    FF      setup     299.209   299.209      594        0
+func    FF      hold        8.510     8.510      594        0
+shift   SS      setup    6064.569  6064.569      643        0
+shift   SS      hold       32.588    32.588      643        0
+shift   FF      setup    6518.063  6518.063      643        0
+shift   FF      hold        8.510     8.510      643        0
 ======  ======  =======  ========  ========  =======  =======
 
 Each session compares the same figures as in release 1.1. Release 1.1
@@ -805,19 +928,19 @@ of untimed registers above zero fails the read-back.
 ======  ======  ===========  =========  =======  =============
 Mode    Corner  Constraints  Registers  Untimed  Hold released
 ======  ======  ===========  =========  =======  =============
-func    SS      own              9,651        0              2
-func    SS      hand-off         9,651        0              2
-func    FF      own              9,651        0              2
-func    FF      hand-off         9,651        0              2
-shift   SS      own              9,651        0              2
-shift   SS      hand-off         9,651        0              2
-shift   FF      own              9,651        0              2
-shift   FF      hand-off         9,651        0              2
+func    SS      own              9,743        0              2
+func    SS      hand-off         9,743        0              2
+func    FF      own              9,743        0              2
+func    FF      hand-off         9,743        0              2
+shift   SS      own              9,743        0              2
+shift   SS      hand-off         9,743        0              2
+shift   FF      own              9,743        0              2
+shift   FF      hand-off         9,743        0              2
 ======  ======  ===========  =========  =======  =============
 
-The count is 3 above release 1.1's 9,648. Both hold the 9,150 registers
-of synthesis and the ten SRAM macros, and the layout of release 1.2 holds
-491 register copies where release 1.1 kept the 488 of release 1.0.
+The count is 92 above release 1.2's 9,651, the spare flops. Both hold
+the 9,150 registers of synthesis, the ten SRAM macros and 491 register
+copies, where release 1.1 kept the 488 of release 1.0 and counted 9,648.
 Release 1.1's count was 70 above release 1.0.1's 9,578, the registers
 that the ECO added.
 
@@ -828,11 +951,15 @@ whose only other input is the asynchronous reset. Their recovery checks
 are timed.
 
 These slacks are on the hand-off SPEF. Sign-off's own extraction gave
-+35.7 ps of setup at SS and +10.6 ps of hold at FF on the same layout (run
-12). The worst hold, in both modes and at every corner, is on the scan
-path from ``u_geometry.u_reciprocal.reciprocal[20]$_DFF_P_`` to the scan
-input of ``u_geometry.v_part_s9[2][10]$_DFF_P_``. The hand-off files give
-the same end point for the worst hold at SS and FF.
++38.5 ps of setup at SS and +7.2 ps of hold at FF on the same layout (run
+13). The worst hold at SS, in both modes, ends at the scan input of
+``u_geometry.q_y_scaled_delay[8][27]$_DFF_P_``, and the worst hold at FF,
+in both modes, at the write data pin ``wd_in[2]`` of mesh macro 0, whose
+hold check carries the SRAM margin of 20 ps (section 4.1). The hand-off
+files give the same end points. Sign-off's extraction puts its worst
+hold at the same two end points, on the paths from
+``u_geometry.v_part_s9[1][5]$_DFF_P_`` and from
+``u_row_setup.u_mesh_store.write_data[2]$_DFF_P_``.
 
 9.2 Abstract
 ------------
@@ -840,8 +967,8 @@ the same end point for the worst hold at SS and FF.
 ``ptc.lef`` is read with the kit's technology LEF into a small top that
 places the block once in R0 and once in MY. Every signal pin must lie on
 the edge and in the order that ``pin_order.txt`` gives, in R0 at its
-listed position, and in MY mirrored. The result of run 12 is given
-below, the same as that of release 1.1 and release 1.0.1.
+listed position, and in MY mirrored. The result of run 13 is given
+below, the same as that of release 1.2, 1.1 and 1.0.1.
 
 =====  =====  =====  =====  =====  =================================
 Place  North  West   South  East   Order
@@ -882,41 +1009,44 @@ optimistic and the most pessimistic arc of each model.
 Figure         func SS     func FF     shift SS    shift FF
 =============  ==========  ==========  ==========  ==========
 compared            1,178       1,178       1,274       1,274
-setup              +0.515      +0.171      +0.515      +0.172
-hold               -0.226      -0.135      +0.238      -0.168
-late               +1.107      +0.623      +1.107      +0.623
-early              -0.435      -0.219      -0.435      -0.221
-reset arcs         +0.608      +0.226      +0.629      +0.230
-insertion          -0.082      -0.043      -0.082      -0.043
-optimistic          0.226       0.135       0.226       0.168
-pessimistic         1.107       0.623       1.107       0.623
+setup              +0.320      +0.283      +0.319      +0.282
+hold               -0.243      +0.208      -0.243      +0.208
+late               +1.134      +0.521      +1.134      +0.521
+early              -0.474      -0.178      -0.549      -0.218
+reset arcs         +0.561      +0.116      +0.574      +0.176
+insertion          -0.092      +0.062      -0.092      +0.062
+optimistic          0.293       0.158       0.294       0.158
+pessimistic         1.134       0.521       1.134       0.521
 =============  ==========  ==========  ==========  ==========
 
 The compared line counts the port figures that both sides give, as in
 release 1.1, and leaves out the four insertion delays. Each model
-compares the same figures as in release 1.1, which compared 20 more than
+compares the same figures as in release 1.1 and 1.2. Release 1.1 compared
+20 more than
 release 1.0.1, the setup and hold arcs of ``apb_pwdata[25]`` to
 ``apb_pwdata[29]`` for each edge.
 
-All four models passed, with no arc optimistic by more than 0.23 ps or
-pessimistic by more than 1.11 ps, and none of the flat figures missing.
-The most optimistic arcs are hold arcs: that of ``apb_pwdata[1]`` at SS in
-both modes, of ``apb_paddr[4]`` in ``func`` mode at FF and of
-``scan_in[14]`` in ``shift`` mode at FF. The most pessimistic are the late
-arcs of ``scan_out[4]`` at SS and of ``scan_out[6]`` at FF. The largest
-setup differences are on ``apb_paddr``, the largest early ones on
-``apb_prdata[3]`` and ``scan_out[3]``, and the largest reset arc
-differences on the path from ``presetn`` to ``apb_pready`` at SS and from
-``rst_n`` to ``cam_ready`` at FF, all pessimistic.
+All four models passed, with no arc optimistic by more than 0.29 ps or
+pessimistic by more than 1.13 ps, and none of the flat figures missing.
+The most optimistic arcs are setup arcs: that of ``apb_pwdata[0]`` at SS
+and that of ``mesh_data[45]`` at FF, in both modes. The most pessimistic
+are the late arcs of ``scan_out[13]`` at SS and of ``scan_out[6]`` at FF.
+The largest setup differences are on ``mesh_data[9]`` at SS and
+``apb_paddr[10]`` at FF, the largest early ones on ``mesh_ready`` at SS,
+``apb_prdata[3]`` in ``func`` mode at FF and ``scan_out[5]`` in ``shift``
+mode at FF, and the largest reset arc differences on the path from
+``presetn`` to ``apb_pready`` at SS and from ``rst_n`` to ``mesh_ready``
+at FF, all pessimistic. The largest hold difference at SS, on
+``mesh_data[9]``, is optimistic by 0.24 ps.
 
-The models of release 1.2 are written with the router timing the inputs
-of a gate one at a time, as the timer does (Tools of the ptc Flow,
+The models of release 1.2 and 1.3 are written with the router timing the
+inputs of a gate one at a time, as the timer does (Tools of the ptc Flow,
 section 2). Release 1.1's models were written with the router's default,
 which times the inputs of a gate that carry one signal as switching
 together. The ready outputs are driven through such gates, and the early
 arcs of ``cam_ready`` and ``mesh_ready`` came out up to 16.3 ps early
 against flat timing (run 11). The early arcs of the three ready outputs
-now lie within 0.39 ps of flat timing. The models give some figures that
+now lie within 0.55 ps of flat timing (run 13). The models give some figures that
 the flat side lacks, which the read-back lists and does not judge: early
 arcs of ``scan_out`` in ``func`` mode, hold arcs of the resets, which the
 block's constraints release, and setup arcs of ``presetn``, which the
@@ -959,8 +1089,8 @@ Each comparison of the read-back was seen to fail on a damaged copy of
 the views of release 1.0.1 (``make readback READBACK_VIEWS=...
 READBACK_DIR=...``), with the netlist, the parasitics and the abstract of
 that release. The damaged copies were not made again from the views of
-release 1.1 or of release 1.2, so this part of the read-back was not
-repeated on the views that release 1.2 hands off.
+release 1.1, 1.2 or 1.3, so this part of the read-back was not repeated
+on the views that release 1.3 hands off.
 
 - With the ``ptc_shift.sdc`` of release 1.0, which holds ``scan_en`` at
   its port: 4,195 registers untimed in ``shift`` mode at SS and at FF, and
@@ -986,23 +1116,162 @@ The figures below rest on estimates, which are given with their source.
 - The SRAM macros have a typical view only. Their timing is derated by 10%
   at every corner, and their power at TT comes from that view and from the
   specification's macro power of 1.5 mW for each ring macro and 0.4 mW for
-  each mesh macro (run 12). A macro's clock power comes from its Liberty
-  for the cycles in which the workload clocks it. None of the ten hold
-  paths that the sign-off report of run 12 gives at FF, the five worst of
-  each clock (10.6 ps to 16.7 ps), ends on an SRAM pin.
+  each mesh macro (run 13). A macro's clock power comes from its Liberty
+  for the cycles in which the workload clocks it. Of the ten hold paths
+  that the sign-off report of run 13 gives at FF, the five worst of each
+  clock (7.2 ps to 17.5 ps), four end on write data pins of the mesh
+  macros (7.2 ps to 11.3 ps), beyond the SRAM hold margin of 20 ps. In
+  run 12 none of the ten ended on an SRAM pin. The SRAM pins' hold at FF
+  therefore rests on the typical view more than it did in release 1.2.
 - The static drop assumes each rail ideal along the whole length of its
-  M9 stripes (run 12).
+  M9 stripes (run 13).
 - The power runs the testbench workload at TT without cell delays, so
-  glitch power is left out (run 12).
+  glitch power is left out (run 13).
 - The DRC deck of the sign-off run checked 126 of the die's 630 windows of
-  the layout of release 1.2 in run 12, as of the ECO's layout in run 11
-  and of the layout of release 1.0 in run 8, with no violation. The other
-  windows were not checked.
+  the layout of release 1.3 in run 13, as of the layout of release 1.2 in
+  run 12, of the ECO's layout in run 11 and of the layout of release 1.0
+  in run 8, with no violation. The other windows were not checked.
 - The models were written by the router's delay calculation, timing the
   inputs of a gate one at a time as the timer does. It differs from the
-  timer's by up to 1.11 ps on one port arc on the pessimistic side, and
-  by at most 0.23 ps on the optimistic side (section 9.3, read-back of
-  run 12).
+  timer's by up to 1.13 ps on one port arc on the pessimistic side, and
+  by at most 0.29 ps on the optimistic side (section 9.3, read-back of
+  run 13).
 - The models' derates on their delay and clock tree path arcs are applied
   by the script that writes the views, from the constraints' 5% (section
   2.2).
+
+11 Spare Cells
+==============
+
+11.1 Islands
+------------
+
+Release 1.3 holds 736 spare cells, placed and routed to ties but unused,
+so that a later fix of the block's function can be made in its metal
+layers alone. They stand in 46 islands of 16 cells. The core is divided
+into 10 x 7 grid cells of 29.75 x 28.35 um, and an island stands on two
+rows at the centre of each grid cell where both rows are free. Of the 70
+centres, 42 fall on free rows. Of the 28 that fall on a macro, its halo or
+the 6 um strip in front of an SRAM's pin edge, 24 are dropped, since the
+other islands reach every row point of their grid cell, and 4 move
+within their grid cell, beside the two mesh macros (islands 04, 05, 10
+and 11). Every row point of the final layout lies within 30 um of an
+island, measured as Manhattan distance, and the largest distance is
+29.65 um, near the east edge at (299.70, 172.40) um (own spare check, run
+13). The specification derives the pitch and the grid (Barmouth-PTC
+Passthrough Compositor, sections 11.2 and 11.3).
+
+The islands are given below with the centre of their cells, measured
+from the lower left corner of the outline, and the clock of their flops
+(own spare check, run 13). Islands 31 and 32, the two nearest the
+centroid of the ``pclk`` registers, take their flops on ``pclk``, and
+every other island on ``clk``.
+
+======  ========  ========  ========  ======  ========  ========  ========
+Island    x (um)    y (um)  Clock     Island    x (um)    y (um)  Clock
+======  ========  ========  ========  ======  ========  ========  ========
+00         46.21     16.49  ``clk``   23        254.50    101.52  ``clk``
+01        135.43     16.55  ``clk``   24         46.21    129.89  ``clk``
+02        165.22     16.49  ``clk``   25        105.90    129.85  ``clk``
+03        254.49     16.49  ``clk``   26        135.54    129.95  ``clk``
+04        118.37     16.94  ``clk``   27        165.20    129.80  ``clk``
+05        182.62     16.76  ``clk``   28        194.98    129.90  ``clk``
+06         46.21     44.84  ``clk``   29        254.49    129.89  ``clk``
+07        135.47     44.82  ``clk``   30         46.16    158.19  ``clk``
+08        165.21     44.79  ``clk``   31        105.87    158.22  ``pclk``
+09        254.49     44.84  ``clk``   32        135.49    158.30  ``pclk``
+10        102.36     47.00  ``clk``   33        165.22    158.24  ``clk``
+11        203.62     49.97  ``clk``   34        194.98    158.22  ``clk``
+12         46.29     73.00  ``clk``   35        254.49    158.24  ``clk``
+13        105.72     73.07  ``clk``   36         16.45    186.59  ``clk``
+14        135.64     73.20  ``clk``   37         46.21    186.59  ``clk``
+15        165.33     73.07  ``clk``   38         75.92    186.55  ``clk``
+16        194.99     73.07  ``clk``   39        105.72    186.59  ``clk``
+17        254.49     73.15  ``clk``   40        135.47    186.59  ``clk``
+18         46.22    101.62  ``clk``   41        165.22    186.59  ``clk``
+19        105.75    101.54  ``clk``   42        194.98    186.59  ``clk``
+20        135.47    101.45  ``clk``   43        224.73    186.57  ``clk``
+21        165.16    101.49  ``clk``   44        254.49    186.59  ``clk``
+22        194.98    101.52  ``clk``   45        284.24    186.59  ``clk``
+======  ========  ========  ========  ======  ========  ========  ========
+
+11.2 Cells and names
+--------------------
+
+Every island holds the cells below, all in RVT (``_ASAP7_75t_R``). A cell
+is named ``spare_NN_`` followed by its name in the island, where NN is the
+island's number, for example ``spare_07_nand2_1`` or ``spare_31_flop_0``.
+The island's two tie nets are ``spare_NN_low`` and ``spare_NN_high``. The
+flops, the NAND and NOR gates and the low tie stand on the lower of the
+island's two rows, and the other cells on the upper one.
+
+=================  =====  ========================  =================================
+Cell               Count  Name in the island        Inputs or output
+=================  =====  ========================  =================================
+``NAND2x2``        2      ``nand2_0``, ``nand2_1``  ``spare_NN_high``
+``NOR2x2``         2      ``nor2_0``, ``nor2_1``    ``spare_NN_low``
+``INVx2``          2      ``inv_0``, ``inv_1``      ``spare_NN_low``
+``AOI21x1``        1      ``aoi21``                 ``spare_NN_low``
+``OAI21x1``        1      ``oai21``                 ``spare_NN_high``
+``XOR2x2``         1      ``xor2``                  ``spare_NN_low``
+``AO22x2``         1      ``ao22``                  ``spare_NN_low``
+``BUFx4``          1      ``buf``                   ``spare_NN_low``
+``HB1xp67``        1      ``delay``                 ``spare_NN_low``
+``SDFHx1``         2      ``flop_0``, ``flop_1``    D on ``spare_NN_low``, scan as
+                                                    below
+``TIELOx1``        1      ``tielo``                 drives ``spare_NN_low``
+``TIEHIx1``        1      ``tiehi``                 drives ``spare_NN_high``
+=================  =====  ========================  =================================
+
+The kit has no multiplexer, so ``AO22x2`` stands in for one. ``HB1xp67`` is
+the kit's hold delay cell, and ``BUFx4`` drives a long wire. Repair sized
+six spare flops up to ``SDFHx2``, each the ``flop_1`` of its island
+(islands 00, 05, 11, 28, 34 and 45), where the scan hop that it drives
+is long. The others are ``SDFHx1``. The final netlist gives the master of
+every spare.
+
+The gate outputs are open. The gates, the ties and the two tie nets carry
+dont_touch, so timing repair neither sizes nor removes them. The
+spare flops do not, since a dont_touch flop stops the clock tree builder.
+Each spare flop takes its clock from the ungated tree of ``clk`` or
+``pclk``, ``scan_en`` on its scan enable, and its place in a chain of its
+clock. Its inverted output ``QN`` drives the next scan input of the chain.
+The own spare check holds every island of the final layout to this mix,
+these names, ties, open outputs, dont_touch settings, clocks and chain
+places.
+
+11.3 Using the spares
+---------------------
+
+A metal-only fix uses a spare gate by cutting the inputs that it needs
+from the island's tie net and wiring them to the new nets, and by wiring
+the gate's open output to its loads. Inputs that the fix does not use
+stay on their tie. The NAND and OAI inputs are tied high and every other
+input low, so each gate left on its ties drives a constant.
+
+A spare flop has no reset. A fix that uses one builds the reset into its
+data input, as the block's synchronous resets are built. The two flops of
+an island stand next to each other in their chain, ``flop_0`` first, with
+the scan input of ``flop_1`` on the ``QN`` of ``flop_0``, and never at a
+chain's head or end. A used pair can therefore serve as a two-flop
+synchronizer without moving the chain. A fix that uses one flop of a
+pair alone, or puts a flop on another clock, rewires the scan chain in
+metal: the pair's neighbours in the chain are reconnected, so the chain
+lengths and ``scan_chains.txt`` change, and the fix's ECO must say so.
+Every chain holds flops of one clock only (section 6.1).
+
+A spare costs its wires as well as its own delay. With an x1 driver
+ahead of it and an x2 spare, a spare at a distance d from the change
+costs 1.42 ps of wire for each um of d at SS, so a spare 30 um away costs
+about 43 ps of wire, and a ``NAND2x2`` there lengthens its path by about
+70 ps (Barmouth-PTC Passthrough Compositor, section 11.2). A fix on a path
+with less setup slack than that at SS takes a nearer spare, uses the
+island's ``BUFx4`` to drive the long wire, or goes to the base layers. Hold is eased by any
+spare, since a spare adds delay.
+
+A metal-only fix changes no port, pin, outline or pin order, so the top
+keeps the abstract, the floorplan and the pin order of release 1.3. The
+models, the constraints and the chain file are written again from the
+fixed layout. The first metal-only change is planned as a job of its own,
+whose sign-off holds a frozen table that keeps the base layers of
+release 1.3.

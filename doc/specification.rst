@@ -676,7 +676,8 @@ SRAM leads the mean register arrival by about one buffer delay (20 ps at
 SS, 12 ps at FF). The lead eases the 50 ps hold time of the SRAM inputs.
 The tree balances an SRAM's chain less closely than a register leaf, so an
 SRAM left more than 22 ps ahead on placement estimates gets its spacer
-back. Leaf clusters are at most 20 um across, so that no leaf drives sinks
+back, and the ECO round decides each SRAM's clock path again on extracted
+wires (section 11.4). Leaf clusters are at most 20 um across, so that no leaf drives sinks
 on both sides of a ring macro. The port registers share one ungated
 branch, so that they meet the port skew limit. ``pclk`` has a small tree in
 the north-west. Integrated clock gates (ICGx1) gate the register groups
@@ -1312,12 +1313,15 @@ on placement estimates exceeded 22 ps. One spacer is worth about 20 ps,
 routing moves a lead by up to 5 ps and registers reach up to 18 ps past
 their mean, so an estimate between about 22 and 25 ps passes neither with
 the spacer nor without it, and one SRAM ended 3.1 ps behind the mean. The
-spacer ahead of each gate is therefore decided again in the ECO round, on
-extracted wires at SS. An SRAM whose lead lies outside 3 to 20 ps gets the
-buffer from a ladder of BUFx2 to BUFx16f in RVT and LVT, about 2 to 5 ps
-apart, that brings its lead nearest 11.5 ps: as a new spacer ahead of its
-gate if it leads too far, as its spacer if it trails, or in place of its
-own buffer if it trails without a spacer. A spacer that cannot bring the
-lead up to 3 ps is removed. The lead and skew checks run on the final
-layout, after that round, and every SRAM clock pin must lead the mean
-register arrival at SS and at FF.
+clock tree stage keeps that rule as a first guess, and the ECO round
+decides each SRAM's clock path again on extracted wires. An SRAM whose
+lead lies outside 3 to 20 ps at SS, or under 3 ps at FF, gets a spacer
+ahead of its gate if it leads too far, or loses its spacer if it trails
+and that helps. Its spacer and the buffers between gate and pin then take,
+one at a time, the buffer from a ladder of BUFx2 to BUFx16f in RVT and
+LVT, about 2 to 5 ps apart, that brings its leads nearest 11.5 ps at SS
+and at least 5 ps at FF. One that still trails loses the tree's buffer
+between its gate and its own buffer. Each choice is timed at SS and at
+FF. The lead and skew checks run on the final layout, after that round,
+and every SRAM clock pin must lead the mean register arrival at SS and at
+FF.

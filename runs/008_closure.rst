@@ -170,8 +170,8 @@ Chain 15 held all 818 ``pclk`` flops, against about 584 in each ``clk``
 chain. Chains 0 and 1 now hold the ``pclk`` flops (409 each) and chains 2
 to 15 the ``clk`` flops (622 to 625), so the longest chain is 625 against
 a mean of 597.8, 4.6% over it (limit 5%). The change was read for faults
-by a reader who had no part in it (design review, section 3, R16 to R25),
-and each finding was turned into a test or run. The chain check holds the
+from the documents and the change alone (design review, section 3, R16 to
+R25), and each finding was turned into a test or run. The chain check holds the
 5% rule, one clock a chain, whole synchronizer pairs and each scan port's
 clock in the shift constraints. The scan shift simulation passed 215,704
 checks, and a new capture check times capture (``scan_en`` 0,
