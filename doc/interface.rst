@@ -41,8 +41,8 @@ Port                   Dir  Width  Clock   Edge   Function
 ``px_in_vsync``        in   1      clk     north  rendered vertical sync, active high
 ``px_out_rgb``         out  30     clk     north  composited pixel
 ``px_out_de``          out  1      clk     north  composited data enable
-``px_out_hsync``       out  1      clk     north  composited horizontal sync
-``px_out_vsync``       out  1      clk     north  composited vertical sync
+``px_out_hsync``       out  1      clk     north  composited horizontal sync (section 7.7)
+``px_out_vsync``       out  1      clk     north  composited vertical sync (section 7.7)
 ``cam_data``           in   64     clk     north  two camera pixels
 ``cam_sof``            in   1      clk     north  first beat of a camera frame
 ``cam_valid``          in   1      clk     north  camera beat offered
@@ -341,6 +341,8 @@ Register      Bits   Name              Access  Function
 ============  =====  ================  ======  ====================================================
 ``CTRL``      0      ``ENABLE``        RW      staged enable of the block
 \             1      ``COMMIT``        RW      write 1 to commit, reads 1 while a commit is pending
+\             2      ``HSYNC_INVERT``  RW      staged: 1 inverts ``px_out_hsync`` (release 1.4)
+\             3      ``VSYNC_INVERT``  RW      staged: 1 inverts ``px_out_vsync`` (release 1.4)
 ``STATUS``    0      ``COLUMN_CLAMP``  RW1C    a pixel's ``u`` was below 0 or above 1,023
 \             1      ``ROW_CLAMP``     RW1C    a pixel's ``v0`` or ``v1`` was moved by the clamp
 \             2      ``BAND_EMPTY``    RW1C    a pixel found no valid camera row
@@ -355,8 +357,10 @@ Register      Bits   Name              Access  Function
 
 ``COLUMN_CLAMP``, ``ROW_CLAMP`` and ``BAND_EMPTY`` are set only by pixels
 with ``px_in_de`` high while the block is enabled. A write to ``CTRL``
-stores bit 0 in the staged ``ENABLE``, and when bit 1 is 1 it also raises a
-commit, which then carries the ``ENABLE`` just written.
+stores bit 0 in the staged ``ENABLE`` and bits 3:2 in the staged sync
+polarity, and when bit 1 is 1 it also raises a commit, which then carries
+the bits just written. Release 1.3 ignored bits 3:2 and read them as 0.
+Software that wrote 1 there now inverts a sync (section 7.7).
 
 7.2 Coefficient registers
 -------------------------
@@ -447,6 +451,34 @@ active one, which the core goes on using. ``rst_n`` alone clears the
 active copy with the rest of the active set, which disables the block, and
 keeps the staged copy, which the next commit applies.
 
+7.7 Sync polarity
+-----------------
+
+The output syncs are active high with ``HSYNC_INVERT`` and
+``VSYNC_INVERT`` at 0, as in release 1.3. A 1 inverts that sync at the
+output register, so the syncs stay registered and the latency stays 32
+cycles. Both bits are staged and committed with the rest of the set
+(section 7.4), and are read back staged.
+
+A polarity committed at edge V first applies to the output register that
+edge V + 1 loads. The output edges V + 1 to V + 29 carry the last 29
+cycles of the frame before in the new polarity, and edge V + 30 puts out
+the first cycle of the frame that V starts, vertical sync included. A sync
+whose polarity changes moves at edge V + 1 to the inactive level of its new
+polarity, which a panel still set to the old polarity takes as a sync. To
+change the polarity without a false frame start, stop the panel
+controller's timing input, write ``CTRL`` with the new bits and
+``COMMIT``, wait until ``CTRL.COMMIT`` reads 0, then set the controller's
+polarity and restart it. It locks on the next vertical sync.
+
+``presetn`` alone clears the staged bits and keeps the active ones, which
+stay applied. ``rst_n`` alone clears the active bits and keeps the staged
+ones. While ``rst_n`` is asserted both syncs are 0, which an active-low
+panel reads as both asserted, and after it the syncs are active high
+until software commits again. Writing ``CTRL`` with ``COMMIT`` set and the
+same bits restores the polarity at the next vsync, so keep an active-low
+panel's timing input stopped from a core reset until that commit is taken.
+
 8 Resets
 ========
 
@@ -475,7 +507,7 @@ below.
    * - ``px_out_*``
      - Pixels in flight may still leave until the reset has reached the
        output registers through the tree. From then until release they are
-       0.
+       0, also for a sync set to active low (section 7.7).
      - Unaffected.
    * - ``apb_pready``
      - Unaffected.
@@ -483,8 +515,8 @@ below.
        the APB domain's control registers have left reset.
    * - Registers
      - Active registers and status bits take their reset values, so the
-       block is disabled. Staged registers keep their values and can be
-       written and read.
+       block is disabled and the syncs are active high. Staged registers
+       keep their values and can be written and read.
      - The commit request is reset at the first ``pclk`` edge of the reset
        and the staged set two cycles later. Status bits are held in the core
        and are kept.

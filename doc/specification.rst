@@ -1325,3 +1325,256 @@ between its gate and its own buffer. Each choice is timed at SS and at
 FF. The lead and skew checks run on the final layout, after that round,
 and every SRAM clock pin must lead the mean register arrival at SS and at
 FF.
+
+
+12 Release 1.4: Output Sync Polarity
+====================================
+
+12.1 Function
+-------------
+
+A panel controller that takes active-low syncs needs the block's output
+syncs inverted. Release 1.4 adds two staged bits to ``CTRL``: bit 2
+``HSYNC_INVERT`` and bit 3 ``VSYNC_INVERT``. Each output sync is its
+delayed sync exclusive-ORed with its active bit ahead of the output
+register, so the outputs stay registered, the latency stays 32 cycles and
+the throughput one pixel a cycle. The input syncs, edge V, row setup,
+``px_out_de`` and the pixel are unchanged. With both bits at 0 the block
+behaves as release 1.3 at every port. Software that wrote 1 to bit 2 or 3
+of ``CTRL`` in release 1.3, where the bits were ignored and read 0, now
+inverts a sync and reads the bit back as 1.
+
+The bits are staged like ``ENABLE``. A write of ``CTRL`` stores bits 3:2
+beside ``ENABLE``, and is refused with ``apb_pslverr`` while a commit is
+pending, changing nothing. A read of ``CTRL`` returns the staged bits in
+bits 3:2. The staged bits are copied into their active copies at edge V
+with the rest of the staged set. Each reset alone acts on the two copies
+as given below.
+
+=============  ==============================  ==============================
+Reset          Staged bits                     Active bits
+=============  ==============================  ==============================
+``presetn``    0, with the staged set          kept, and still applied
+``rst_n``      kept, and read back             0, with the active set
+=============  ==============================  ==============================
+
+12.2 Timing of a polarity change
+--------------------------------
+
+The active bits load at edge V, the edge at which the core copies the
+staged set (interface, section 7.4). The output registers take the
+delayed syncs of stage 30 and load at stage 31, so the register that edge
+V + 1 loads is the first that carries the new polarity. The delayed sync
+that it takes was sampled at the input 30 cycles before that edge, so the
+output edges V + 1 to V + 29 carry the last 29 cycles of the frame before
+in the new polarity, and edge V + 30 puts out the first cycle of the
+frame that V starts, vertical sync included. Where the polarity of a
+sync changes, its output changes level at edge V + 1 while the delayed
+sync is inactive, and so moves to the inactive level of the new polarity
+29 cycles before that frame's first sync.
+
+To a panel that still reads the old polarity that level change is a sync,
+and a frame start if it is the vertical one. An integrator therefore
+changes the polarity while the panel controller ignores the syncs: stop
+its timing input, write ``CTRL`` with the new bits and ``COMMIT``, wait
+until ``CTRL.COMMIT`` reads 0 (the copy at edge V has then happened), set
+the controller's polarity and restart it. It locks on the next vertical
+sync, the first of which in the new polarity comes at edge V + 30 at the
+earliest.
+
+A core reset alone (``rst_n``) clears the output registers, so both syncs
+are held at 0 while it lasts, which an active-low panel takes as both
+syncs asserted. After it the active bits are 0 and the syncs come out
+active high until software commits again. The staged bits are kept, so a
+write of ``CTRL`` with ``COMMIT`` set and the same bits restores the
+polarity at the next edge V. An integrator holds an active-low panel's
+timing input off from a core reset until that commit has been taken. An
+APB reset alone leaves the active bits and the output polarity as they
+are. The staged bits are then 0, and a later commit applies them unless
+software writes them again first.
+
+12.3 The change on spare cells
+------------------------------
+
+Release 1.4 is made as a mask change would be made on a block taped out:
+in the metal layers of release 1.3's layout (section 11), with its spare
+cells, and with every cell, filler and tap in its place. Release 1.3's
+RTL, testbench and constraints stay as they are, and the change is a
+patch applied to a copy of them. The kit has no multiplexer and no spare
+flop has a reset, so each hold, load and reset is built from AO22,
+inverter and NAND or NOR gates in front of a flop's data input, and every
+flop stores its true value. The patch uses nets of release 1.3's netlist,
+found by query from the registers they feed:
+
+==========================  ==========================================================
+Net                         Found as
+==========================  ==========================================================
+CTRL write and its inverse  the load and hold terms of the AO33 at the data input of
+                            ``ENABLE`` (``u_apb_regs.staged_flat[0]``)
+CTRL read decode            the two other inputs of the OA332 term that reads
+                            ``ENABLE`` into ``apb_prdata[0]``
+Read leaf                   QN of ``u_apb_regs.g_branch[2].u_reset_fanout.reset_out[17]``,
+                            which masks ``apb_prdata[10:0]``
+Staged leaf                 QN of ``u_apb_regs.u_fallback_fanout.reset_out[2]``,
+                            the last ``FALLBACK`` leaf
+Write data                  the uninverted net of the ``apb_pwdata[3:2]`` input trees
+                            nearest ``ENABLE``
+Copy enable                 the enable of the active set's clock gate, that is the
+                            copy at edge V or the control leaf
+Control leaf                the uninverted core control leaf
+                            (``u_shadow.u_reset_fanout_high.reset_out[15]``) at that
+                            gate's enable
+Delayed syncs               QN of ``u_blend.sync_delay[30][2:1]``, at the NOR2 reset
+                            gates of the output registers
+==========================  ==========================================================
+
+The staged bits take the last ``FALLBACK`` leaf of the APB tree, which
+masks 8 bits and drives 5 loads with the change, and the active bits take
+the core control leaf, which drives 13. Every other leaf of the staged and
+active sets drives 23 or 24 loads already, and a metal-only change cannot
+add a copy. The read-back term takes the read leaf of bits 10:0, at 19
+loads with it. The spare flops keep their clocks (``pclk`` in islands 31
+and 32, ``clk`` elsewhere, section 11.3), their names, places and chain
+positions, so the chains, scan ports and the views' scan chains do not
+change. The cells were taken by ``flow/polarity.tcl``, each from the
+island nearest its anchor that still has a free cell of its kind: the
+active bits near the active set's gate enable first, since they are timed
+on ``clk``, then the output gates near the output registers, then the
+staged bits near ``ENABLE`` and the read-back near ``apb_prdata[3:2]``.
+The change uses 26 spare cells: 4 flops and 22 gates.
+
+====================  ======  =================  ======================================
+Spare                 Island  Change             Function
+====================  ======  =================  ======================================
+``spare_25_flop_0``   25      ``active_h``       active ``HSYNC_INVERT``
+``spare_25_flop_1``   25      ``active_v``       active ``VSYNC_INVERT``
+``spare_31_flop_0``   31      ``staged_h``       staged ``HSYNC_INVERT``
+``spare_31_flop_1``   31      ``staged_v``       staged ``VSYNC_INVERT``
+``spare_25_inv_0``    25      ``copy_n``         inverted copy enable
+``spare_25_nor2_0``   25      ``load_h``         staged bit masked by the control leaf
+``spare_25_nor2_1``   25      ``load_v``         staged bit masked by the control leaf
+``spare_25_inv_1``    25      ``active_h_q``     active bit, uninverted
+``spare_26_inv_0``    26      ``active_v_q``     active bit, uninverted
+``spare_25_ao22``     25      ``active_h_d``     load or hold of the active bit
+``spare_26_ao22``     26      ``active_v_d``     load or hold of the active bit
+``spare_39_xor2``     39      ``hsync_out``      delayed hsync XOR active bit
+``spare_40_xor2``     40      ``vsync_out``      delayed vsync XOR active bit
+``spare_31_inv_0``    31      ``staged_leaf``    FALLBACK leaf 2, uninverted
+``spare_31_nor2_0``   31      ``write_load``     CTRL write, leaf low
+``spare_31_nor2_1``   31      ``write_hold``     no CTRL write, leaf low
+``spare_31_inv_1``    31      ``staged_h_q``     staged bit, uninverted
+``spare_32_inv_0``    32      ``staged_v_q``     staged bit, uninverted
+``spare_31_ao22``     31      ``staged_h_d``     write or hold of the staged bit
+``spare_32_ao22``     32      ``staged_v_d``     write or hold of the staged bit
+``spare_32_nor2_0``   32      ``read_select``    CTRL read in the setup phase
+``spare_32_nand2_0``  32      ``read_open_n``    read term with the read leaf, inverted
+``spare_32_inv_1``    32      ``read_next_2_n``  old read data bit 2, inverted
+``spare_40_inv_0``    40      ``read_next_3_n``  old read data bit 3, inverted
+``spare_32_oai21``    32      ``read_2``         new read data bit 2
+``spare_31_oai21``    31      ``read_3``         new read data bit 3
+====================  ======  =================  ======================================
+
+Every new connection is listed below with its Manhattan distance from
+driver to load, its wire delay in the model of section 11.2 (the driver's
+load slope times 0.173 fF/um, with 5.40 ps/fF for drivers of x1
+strength), the worst setup slack at SS through the load pin, and the
+number of loads on the net. For a net behind a register the last column
+gives that register's loads through buffers and inverters, as the own
+fanout check counts them. The slack is timed with the change in place on
+placement estimates of every wire (``make polarity-plan``), before the
+route. The ``clk`` paths keep more than 220 ps and the ``pclk`` paths more
+than 1.4 ns, so no wire needs a ``BUFx4`` repeater, and hold is only eased
+by the added delay.
+
+========================================  =================  =============  =========  ==========  =========  ==============
+Input                                     Signal             Distance (um)  Wire (ps)  Slack (ps)  Net loads  Register loads
+========================================  =================  =============  =========  ==========  =========  ==============
+``spare_25_flop_0/D``                     ``active_h_d``     3.4            1.8        244.0       1          -
+``spare_25_flop_1/D``                     ``active_v_d``     28.4           15.1       223.4       1          -
+``spare_31_flop_0/D``                     ``staged_h_d``     1.5            0.8        1688.7      1          -
+``spare_31_flop_1/D``                     ``staged_v_d``     28.2           15.0       1661.3      1          -
+``spare_25_inv_0/A``                      ``copy_enable``    11.7           10.9       223.4       4          -
+``spare_25_nor2_0/A``                     ``staged_h_n``     30.6           28.6       574.2       4          4
+``spare_25_nor2_0/B``                     ``control_leaf``   13.5           12.6       512.8       5          13
+``spare_25_nor2_1/A``                     ``staged_v_n``     30.3           28.3       515.2       4          4
+``spare_25_nor2_1/B``                     ``control_leaf``   14.1           13.1       462.3       5          13
+``spare_25_inv_1/A``                      ``active_h_n``     5.2            4.9        536.3       2          3
+``spare_26_inv_0/A``                      ``active_v_n``     25.6           23.9       462.8       2          3
+``spare_25_ao22/A1``                      ``copy_enable``    13.7           12.8       301.2       4          -
+``spare_25_ao22/A2``                      ``load_h``         1.9            0.9        512.8       1          -
+``spare_25_ao22/B1``                      ``copy_n``         2.1            1.1        244.0       2          -
+``spare_25_ao22/B2``                      ``active_h_q``     1.8            0.9        614.4       2          3
+``spare_26_ao22/A1``                      ``copy_enable``    43.0           40.2       275.3       4          -
+``spare_26_ao22/A2``                      ``load_v``         30.6           15.3       462.3       1          -
+``spare_26_ao22/B1``                      ``copy_n``         32.5           16.6       223.4       2          -
+``spare_26_ao22/B2``                      ``active_v_q``     3.3            1.7        537.9       2          3
+``spare_39_xor2/A``                       ``hsync_n``        17.3           16.2       585.5       2          2
+``spare_39_xor2/B``                       ``active_h_q``     58.0           29.7       536.3       2          3
+``spare_40_xor2/A``                       ``vsync_n``        32.7           30.5       549.9       2          2
+``spare_40_xor2/B``                       ``active_v_q``     58.8           30.1       462.8       2          3
+``spare_31_inv_0/A``                      ``staged_leaf_n``  15.4           14.4       4640.9      4          5
+``spare_31_nor2_0/A``                     ``ctrl_hold``      20.7           19.4       1752.2      3          -
+``spare_31_nor2_0/B``                     ``staged_leaf``    1.8            0.9        4640.9      2          5
+``spare_31_nor2_1/A``                     ``ctrl_load``      20.0           18.6       1661.3      3          -
+``spare_31_nor2_1/B``                     ``staged_leaf``    2.3            1.2        4641.4      2          5
+``spare_31_inv_1/A``                      ``staged_h_n``     3.1            2.9        4682.3      4          4
+``spare_32_inv_0/A``                      ``staged_v_n``     26.1           24.4       4659.0      4          4
+``spare_31_ao22/A1``                      ``write_load``     1.6            0.8        1783.7      2          -
+``spare_31_ao22/A2``                      ``write_data_2``   22.2           20.8       1998.9      23         -
+``spare_31_ao22/B1``                      ``write_hold``     1.1            0.5        1688.7      2          -
+``spare_31_ao22/B2``                      ``staged_h_q``     2.6            1.4        4682.3      1          4
+``spare_32_ao22/A1``                      ``write_load``     31.0           15.5       1752.2      2          -
+``spare_32_ao22/A2``                      ``write_data_3``   23.0           21.4       2043.8      23         -
+``spare_32_ao22/B1``                      ``write_hold``     30.5           15.2       1661.3      2          -
+``spare_32_ao22/B2``                      ``staged_v_q``     2.6            1.4        4659.0      1          4
+``spare_32_nor2_0/A``                     ``read_select_a``  30.2           28.2       1860.3      34         -
+``spare_32_nor2_0/B``                     ``read_select_b``  28.2           26.4       1783.1      5          -
+``spare_32_nand2_0/A``                    ``read_select``    1.3            0.7        1783.1      1          -
+``spare_32_nand2_0/B``                    ``read_leaf_n``    30.2           28.2       4624.3      3          19
+``spare_32_inv_1/A``                      ``read_next_2``    19.7           18.4       1531.4      1          -
+``spare_40_inv_0/A``                      ``read_next_3``    31.5           29.4       1431.0      1          -
+``spare_32_oai21/A1``                     ``read_open_n``    1.7            0.8        1797.8      2          -
+``spare_32_oai21/A2``                     ``staged_h_n``     28.6           26.7       4654.4      4          4
+``spare_32_oai21/B``                      ``read_next_2_n``  0.9            0.5        1531.4      1          -
+``spare_31_oai21/A1``                     ``read_open_n``    30.2           14.6       1783.1      2          -
+``spare_31_oai21/A2``                     ``staged_v_n``     4.1            3.8        4646.5      4          4
+``spare_31_oai21/B``                      ``read_next_3_n``  57.8           29.6       1431.0      1          -
+``_081345_/A``                            ``hsync_out``      18.0           9.5        536.3       1          -
+``_081347_/A``                            ``vsync_out``      33.3           17.6       462.8       1          -
+``u_apb_regs.apb_prdata\[2\]$_DFF_P_/D``  ``read_2``         20.6           19.2       1531.4      1          -
+``u_apb_regs.apb_prdata\[3\]$_DFF_P_/D``  ``read_3``         26.8           25.1       1431.0      1          -
+========================================  =================  =============  =========  ==========  =========  ==============
+
+12.4 Metal only
+---------------
+
+The change reconnects pins of existing cells and nothing else. The
+rewired nets are routed in a session of their own, read from the DEF, in
+which every other net, clock and supply nets included, is held as special
+wires with its present shapes, and their wiring is spliced into the
+patched DEF, so every other net keeps its wires and vias exactly. Signals
+route on M2 to M7, so M8, M9 and their vias do not change. The change
+rewires the 48 nets below.
+
+==============================  =====  ===========================================================
+Kind                            Count  Nets
+==============================  =====  ===========================================================
+New outputs of spare gates      22     ``polarity_*``, one a gate of the table above
+Spare flop outputs, new loads   4      ``spare_25_flop_0_scan_out``, ``spare_25_flop_1_scan_out``,
+                                       ``spare_31_flop_0_scan_out``, ``spare_31_flop_1_scan_out``
+Tie nets that lose pins         8      ``spare_25_low``, ``spare_26_low``, ``spare_31_low``,
+                                       ``spare_31_high``, ``spare_32_low``, ``spare_32_high``,
+                                       ``spare_39_low``, ``spare_40_low``
+Existing nets, new loads        10     CTRL write and hold, both read decode nets, read leaf,
+                                       staged leaf, write data 2 and 3, copy enable,
+                                       control leaf
+Nets cut by an inserted gate    4      the delayed hsync and vsync at the output reset gates, and
+                                       the old next read data of ``apb_prdata[2]`` and ``[3]``
+==============================  =====  ===========================================================
+
+The staged spare flops are new endpoints of paths from ``presetn``,
+since the ``CTRL`` write carries the APB reset, so the patch adds them to
+the ``presetn`` bound and its hold exception in its copy of the
+constraints. The bound between ``pclk`` and ``clk`` already covers the
+path from the staged to the active bits, which the commit qualifies as it
+does the rest of the set.
