@@ -26,7 +26,9 @@ else
 RTL_FILES := $(wildcard rtl/ptc_pkg.sv) $(filter-out rtl/ptc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-FUNC_SDC := constraints/func.sdc
+# The constraints are read from a patched copy for release 1.4's layout.
+CONSTRAINTS_DIR ?= constraints
+FUNC_SDC        := $(CONSTRAINTS_DIR)/func.sdc
 
 # --------------------------------------------------------------------------
 # Kit
@@ -188,7 +190,8 @@ FINISH_INPUT ?= route
 # empty, the round extracts the routed database itself.
 ECO_PARASITICS ?=
 
-SHIFT_SDC := constraints/shift.sdc
+SHIFT_SDC := $(CONSTRAINTS_DIR)/shift.sdc
+export PTC_SHIFT_SDC := $(SHIFT_SDC)
 
 # The router also times the fast corner, in every threshold voltage that
 # repair may use.
@@ -219,9 +222,19 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb flow/settings.tcl flow/
 	mkdir -p $(@D)
 	PTC_ROUTE_STEP=detail $(call run_router,flow/route.tcl,$(@D)/route.log)
 
+# The polarity change of release 1.4 takes its final layout from its own
+# routing session, with no fill stage (see below).
+POLARITY_BUILD := build/polarity
+
+ifeq ($(BUILD),$(POLARITY_BUILD))
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).def flow/settings.tcl flow/polarity_finish.tcl
+	mkdir -p $(@D)
+	$(call run_router,flow/polarity_finish.tcl,$(@D)/finish.log)
+else
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/$(FINISH_INPUT)/$(DESIGN).odb flow/settings.tcl flow/finish.tcl
 	mkdir -p $(@D)
 	PTC_FINISH_FROM=$(FINISH_INPUT) $(call run_router,flow/finish.tcl,$(@D)/finish.log)
+endif
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $(GDS_OPTIONS) --def $< --output $@ 2>&1 | tee $(@D)/gds.log
@@ -238,7 +251,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # Hand-off views
 # --------------------------------------------------------------------------
 
-.PHONY: views-commit readback
+.PHONY: views-commit views-save readback readback-views
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(BUILD)/views_run
@@ -295,10 +308,10 @@ REFERENCES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	$(VIEWS_RUN)/references_$(mode)_$(corner).txt))
 
 $(REFERENCES) &: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef flow/handoff_sdc.tcl \
-		$(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES))) $(OPEN_GATE_LIBRARIES)
+		$(addprefix $(CONSTRAINTS_DIR)/,$(addsuffix .sdc,$(VIEW_MODES))) $(OPEN_GATE_LIBRARIES)
 	status=0; \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-		PTC_SDC_STEP=resolve PTC_SDC_SOURCE=constraints/$(mode).sdc PTC_TOP=$(DESIGN) \
+		PTC_SDC_STEP=resolve PTC_SDC_SOURCE=$(CONSTRAINTS_DIR)/$(mode).sdc PTC_TOP=$(DESIGN) \
 		PTC_VIEW_LIBRARIES="$(OWN_LIBRARIES_$(corner))" PTC_VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
 		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
 		PTC_SDC_REFERENCES=$(VIEWS_RUN)/references_$(mode)_$(corner).txt \
@@ -308,7 +321,7 @@ $(REFERENCES) &: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef flow/hando
 		rm -f $(REFERENCES); fi; \
 	exit $$status
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(REFERENCES) flow/handoff_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(REFERENCES) flow/handoff_sdc.tcl
 	PTC_SDC_STEP=assemble PTC_SDC_SOURCE=$< PTC_TOP=$(DESIGN) PTC_SDC_OUTPUT=$@ \
 		PTC_SDC_REFERENCES_SS=$(VIEWS_RUN)/references_$*_SS.txt \
 		PTC_SDC_REFERENCES_FF=$(VIEWS_RUN)/references_$*_FF.txt \
@@ -350,8 +363,12 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
 	cp $< $@
 
 # After the last layout run, the views just built replace the committed
-# ones: make views-commit, then commit views/.
-views-commit: views
+# ones: make views-commit, then commit views/. The committed views are
+# release 1.4's, made from the polarity change's layout.
+views-commit:
+	$(POLARITY_MAKE) views-save
+
+views-save: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/
 
@@ -384,8 +401,12 @@ readback_timer = PTC_READBACK_STEP=$(1) PTC_READBACK_CORNER=$(2) \
 # The block's own constraints are timed with the copies of the kit's
 # libraries that read the clock gates as sign-off does, and the hand-off
 # files, the flat side of the models and the models with the kit's
-# libraries as they stand, as an integrator reads them.
-readback: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
+# libraries as they stand, as an integrator reads them. make readback
+# reads release 1.4's views, those of the polarity change's layout.
+readback:
+	$(POLARITY_MAKE) readback-views
+
+readback-views: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
 	rm -rf $(READBACK_DIR)
 	mkdir -p $(READBACK_DIR)
 	failed=""; \
@@ -395,7 +416,7 @@ readback: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRA
 		$(call readback_timer,slack,$(corner),slack_$(mode)_$(constraints)_$(corner), \
 			$(if $(filter own,$(constraints)),$(OWN_LIBRARIES_$(corner)),$(VIEW_LIBRARIES_$(corner))), \
 			PTC_READBACK_MODE=$(mode) PTC_READBACK_SDC=$(constraints) \
-			PTC_READBACK_OWN_SDC=constraints/$(mode).sdc) & ))) \
+			PTC_READBACK_OWN_SDC=$(CONSTRAINTS_DIR)/$(mode).sdc) & ))) \
 	wait; \
 	PTC_READBACK_STEP=compare PTC_READBACK_MODES="$(VIEW_MODES)" PTC_READBACK_CORNERS="$(VIEW_CORNERS)" \
 		$(READBACK_SESSION) tclsh scripts/readback_timing.tcl || failed="$$failed slack"; \
@@ -467,7 +488,7 @@ ci:
 
 # Layout pictures drawn by OpenROAD itself, which reads the DEF: the placed
 # cells for the run records, and the final layout with its routing and grid
-picture: doc/images/placed.png doc/images/final.png
+picture: doc/images/placed.png doc/images/final.png doc/images/polarity.png
 
 doc/images/placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=place PTC_PICTURE=$(BUILD)/place/$(DESIGN).png \
@@ -478,6 +499,16 @@ doc/images/final.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=final PTC_PICTURE=$(BUILD)/final/$(DESIGN).png \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	convert $(BUILD)/final/$(DESIGN).png -resize 700x -colors 64 $@
+
+# Release 1.4's layout with its used spares circled in red
+doc/images/polarity.png: $(POLARITY_BUILD)/final/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PTC_BUILD=$(POLARITY_BUILD) PTC_PICTURE_STAGE=final \
+		PTC_PICTURE=$(POLARITY_BUILD)/final/$(DESIGN).png \
+		PTC_PICTURE_CELLS=$(POLARITY_BUILD)/final/used_spares.txt \
+		openroad -no_splash -exit flow/picture.tcl > $(POLARITY_BUILD)/final/picture.log 2>&1
+	convert $(POLARITY_BUILD)/final/$(DESIGN).png -fill none -stroke red -strokewidth 4 \
+		-draw "$$(cat $(POLARITY_BUILD)/final/$(DESIGN).mvg)" \
+		-resize 900x -colors 64 $@
 
 
 # --------------------------------------------------------------------------
@@ -491,17 +522,18 @@ SIGNOFF_CORES ?= 8
 # Layout checks of the finished block, beyond the floorplan and scan ones
 FINAL_CHECKS := $(CI_CHECKS) stages vt fanout sram_clocks
 
-# The whole sign-off run and every own check run on the final layout, and
-# the target fails at the end if any of them failed. The views are built
-# before the run, which holds the committed ones equal to them. The run's
+# The whole sign-off run and every own check run on release 1.3's final
+# layout, and then on the polarity change's (release 1.4), and the target
+# fails at the end if any of them failed. Release 1.4's views are built
+# before its run, which holds the committed ones equal to them. The runs'
 # figures are written to runs/signoff.csv, which is committed after a run
 # that moves them.
 signoff:
 	$(MAKE) eco
 	status=0; \
-	$(MAKE) views || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) polarity-signoff || status=1; \
 	exit $$status
 
 own-checks: $(BUILD)/final/$(DESIGN).odb
@@ -531,6 +563,59 @@ synth-equivalence:
 
 clean:
 	rm -rf $(BUILD)
+
+# --------------------------------------------------------------------------
+# Release 1.4: output sync polarity on spare cells
+# --------------------------------------------------------------------------
+
+.PHONY: polarity polarity-plan
+
+# The change rewires release 1.3's final layout in its own build folder. It
+# reads the patched copy of the sources, which the section at the end of
+# this file makes.
+BASE_BUILD      := build/$(DESIGN)
+POLARITY_DESIGN := $(POLARITY_BUILD)/design.json
+POLARITY_SDC    := $(POLARITY_BUILD)/src/constraints/func.sdc
+POLARITY_MAKE    = $(MAKE) BUILD=$(POLARITY_BUILD) DESIGN_JSON=$(POLARITY_DESIGN) \
+	CONSTRAINTS_DIR=$(POLARITY_BUILD)/src/constraints
+
+# $(call polarity_step,STEP,LOG)
+polarity_step = PTC_BUILD=$(POLARITY_BUILD) PTC_ECO_BASE=$(BASE_BUILD)/final PTC_POLARITY_STEP=$(1) \
+	PTC_POLARITY_SDC=$(POLARITY_SDC) $(call run_router,flow/polarity.tcl,$(2))
+
+# Mapping, distances and slack of the change, printed without saving
+polarity-plan: $(BASE_BUILD)/final/$(DESIGN).odb $(POLARITY_DESIGN)
+	mkdir -p $(POLARITY_BUILD)/patch
+	$(call polarity_step,plan,$(POLARITY_BUILD)/patch/plan.log)
+	cat $(POLARITY_BUILD)/patch/mapping.txt
+
+$(POLARITY_BUILD)/patch/$(DESIGN).odb: $(BASE_BUILD)/final/$(DESIGN).odb $(POLARITY_DESIGN) \
+		flow/settings.tcl flow/polarity.tcl
+	mkdir -p $(@D)
+	$(call polarity_step,edit,$(@D)/polarity.log)
+
+$(POLARITY_BUILD)/reroute/$(DESIGN).def: $(POLARITY_BUILD)/patch/$(DESIGN).odb flow/settings.tcl \
+		flow/polarity_route.tcl
+	mkdir -p $(@D)
+	PTC_BUILD=$(POLARITY_BUILD) $(call run_router,flow/polarity_route.tcl,$(@D)/route.log)
+
+$(POLARITY_BUILD)/route/$(DESIGN).def: $(POLARITY_BUILD)/reroute/$(DESIGN).def flow/splice_def.py
+	mkdir -p $(@D)
+	python3 flow/splice_def.py --patched $(POLARITY_BUILD)/patch/$(DESIGN).def --routed $< \
+		--nets $(POLARITY_BUILD)/patch/rerouted_nets.txt --output $@
+
+# The change's layout, GDS and views, and the synthesized patched netlist
+polarity: $(POLARITY_DESIGN) $(BASE_BUILD)/final/$(DESIGN).odb
+	$(POLARITY_MAKE) synth gds views
+
+.PHONY: polarity-signoff
+
+# Sign-off of the change's layout with every own check of the base
+polarity-signoff: polarity
+	status=0; \
+	signoff run signoff/$(DESIGN)_polarity.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(POLARITY_MAKE) own-checks || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Reports

@@ -202,6 +202,54 @@ proc island_cells {island {kinds {}}} {
 }
 
 # ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+# A metal-only change lists the spares that it rewired beside its database
+# (PTC_USED_SPARES names another list). A listed spare is exempt from the
+# ties and the open output, and keeps its dont_touch and its chain place.
+set used_file [setting PTC_USED_SPARES $build_dir/$check_stage/used_spares.txt]
+set used_spares {}
+if {[file exists $used_file]} {
+  set list_file [open $used_file]
+  foreach line [split [string trim [read $list_file]] \n] {
+    set name [lindex [split $line] 0]
+    if {$name eq ""} {
+      continue
+    }
+    if {[$block findInst $name] eq "NULL" || ![regexp $spare_pattern $name]} {
+      fault "used spare $name of $used_file is no spare cell of the layout"
+      continue
+    }
+    lappend used_spares $name
+  }
+  close $list_file
+  puts "[llength $used_spares] spares listed as used in $used_file"
+}
+
+proc is_used {inst} {
+  return [expr {[$inst getName] in $::used_spares}]
+}
+
+# A listed spare must be rewired: some input off its island's ties.
+foreach name $used_spares {
+  set inst [$block findInst $name]
+  set rewired 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {SE SI CLK}} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      set rewired 1
+    }
+  }
+  if {!$rewired} {
+    fault "$name is listed as used but all its inputs are still tied"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Ties, open outputs and dont_touch
 # ----------------------------------------------------------------------------
 
@@ -214,6 +262,9 @@ dict for {island kinds} $islands {
   }
   set tied_pins {}
   foreach inst [island_cells $island $gate_kinds] {
+    if {[is_used $inst]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         lappend tied_pins $iterm
@@ -221,7 +272,9 @@ dict for {island kinds} $islands {
     }
   }
   foreach inst [island_cells $island flop] {
-    lappend tied_pins [$inst findITerm D]
+    if {![is_used $inst]} {
+      lappend tied_pins [$inst findITerm D]
+    }
   }
 
   foreach iterm $tied_pins {
@@ -259,6 +312,9 @@ dict for {island kinds} $islands {
   }
 
   foreach inst [island_cells $island $gate_kinds] {
+    if {[is_used $inst]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue

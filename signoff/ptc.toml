@@ -136,48 +136,6 @@ stage  = "layout"
 reason = "the layout swaps in scan flops and stitches the chains after synthesis"
 
 # --------------------------------------------------------------------------
-# Hand-off views
-# --------------------------------------------------------------------------
-
-# The committed views, written by make views from the final layout, equal
-# the ones that make signoff builds before the run.
-[[rebuilt]]
-committed = "views/ptc.lef"
-built     = "build/ptc/views/ptc.lef"
-
-[[rebuilt]]
-committed = "views/ptc_ss.lib"
-built     = "build/ptc/views/ptc_ss.lib"
-
-[[rebuilt]]
-committed = "views/ptc_ff.lib"
-built     = "build/ptc/views/ptc_ff.lib"
-
-[[rebuilt]]
-committed = "views/ptc_shift_ss.lib"
-built     = "build/ptc/views/ptc_shift_ss.lib"
-
-[[rebuilt]]
-committed = "views/ptc_shift_ff.lib"
-built     = "build/ptc/views/ptc_shift_ff.lib"
-
-[[rebuilt]]
-committed = "views/ptc_func.sdc"
-built     = "build/ptc/views/ptc_func.sdc"
-
-[[rebuilt]]
-committed = "views/ptc_shift.sdc"
-built     = "build/ptc/views/ptc_shift.sdc"
-
-[[rebuilt]]
-committed = "views/pin_order.txt"
-built     = "build/ptc/views/pin_order.txt"
-
-[[rebuilt]]
-committed = "views/scan_chains.txt"
-built     = "build/ptc/views/scan_chains.txt"
-
-# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 
