@@ -477,6 +477,7 @@ early: $(EARLY_INPUT)
 # placed layout.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	$(MAKE) polarity-function
 	$(MAKE) unit-sram-clock
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
@@ -674,3 +675,35 @@ capture-check: $(BUILD)/final/$(DESIGN).odb
 	$(call capture_run,SS) || status=1; \
 	$(call capture_run,FF) || status=1; \
 	exit $$status
+
+# ---- release 1.4 patched sources (begin)
+# --------------------------------------------------------------------------
+# Release 1.4: patched copy of the sources
+# --------------------------------------------------------------------------
+
+.PHONY: polarity-source polarity-function
+
+# The patch applies to a copy of the RTL, testbench, model, cases and
+# constraints in the build folder, whose design description names the
+# copied files from the project root.
+POLARITY_BUILD  := build/polarity
+POLARITY_SOURCE := $(POLARITY_BUILD)/src
+POLARITY_PATCH  := eco/polarity.patch
+POLARITY_TREES  := rtl tb model tests constraints
+
+polarity-source: $(POLARITY_BUILD)/design.json
+
+$(POLARITY_BUILD)/design.json: $(POLARITY_PATCH) design.json scripts/relocate_design.py \
+		$(shell find $(POLARITY_TREES) -type f 2>/dev/null)
+	rm -rf $(POLARITY_SOURCE)
+	mkdir -p $(POLARITY_SOURCE)
+	cp -r $(POLARITY_TREES) design.json $(POLARITY_SOURCE)/
+	patch --quiet --forward --batch -p1 -d $(POLARITY_SOURCE) < $(POLARITY_PATCH)
+	python3 scripts/relocate_design.py $(POLARITY_SOURCE)/design.json $(POLARITY_SOURCE) > $@.tmp
+	mv $@.tmp $@
+
+# Sign-off's function checks of the patched sources, which every landing runs
+polarity-function: $(POLARITY_BUILD)/design.json
+	signoff run signoff/ptc_polarity.toml --only lock,design,bench,coverage,mutants \
+		--out $(POLARITY_BUILD)/signoff-function
+# ---- release 1.4 patched sources (end)
