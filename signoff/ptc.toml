@@ -127,6 +127,101 @@ names  = ["apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field is wider than 30 bits, and the upper bits of a write are ignored"
 
 # --------------------------------------------------------------------------
+# Register copies
+# --------------------------------------------------------------------------
+
+# The layout copies these 209 registers to keep the 24-load rule
+# (runs/clones.rst). With the SRAM clocks gated, the register comparison
+# pairs none of the 491 copies with its register, so what the registers
+# feed rests on the random runs. make synth-equivalence proves the
+# synthesized netlist equal to the RTL, and equiv the final netlist equal
+# to the synthesized one.
+[[retimed]]
+registers = [
+  "u_blend.weight_delay[16][0]", "u_blend.weight_delay[16][10]", "u_blend.weight_delay[16][1]",
+  "u_blend.weight_delay[16][2]", "u_blend.weight_delay[16][3]", "u_blend.weight_delay[16][4]",
+  "u_blend.weight_delay[16][5]", "u_blend.weight_delay[16][6]", "u_blend.weight_delay[16][7]",
+  "u_blend.weight_delay[16][8]", "u_blend.weight_delay[16][9]", "u_filter.fv_q[0]",
+  "u_filter.lower_pair_q", "u_filter.upper_pair_q", "u_filter.valid_q", "u_geometry.depth_s2[0]",
+  "u_geometry.depth_s2[8]", "u_geometry.dv_s10[11]", "u_geometry.dv_s10[13]",
+  "u_geometry.dv_s10[3]", "u_geometry.dv_s10[5]", "u_geometry.dv_s10[7]", "u_geometry.dv_s10[9]",
+  "u_geometry.first_s1", "u_geometry.q_x_scaled_delay[8][0]", "u_geometry.q_x_scaled_delay[8][10]",
+  "u_geometry.q_x_scaled_delay[8][11]", "u_geometry.q_x_scaled_delay[8][12]",
+  "u_geometry.q_x_scaled_delay[8][13]", "u_geometry.q_x_scaled_delay[8][14]",
+  "u_geometry.q_x_scaled_delay[8][15]", "u_geometry.q_x_scaled_delay[8][16]",
+  "u_geometry.q_x_scaled_delay[8][17]", "u_geometry.q_x_scaled_delay[8][18]",
+  "u_geometry.q_x_scaled_delay[8][19]", "u_geometry.q_x_scaled_delay[8][1]",
+  "u_geometry.q_x_scaled_delay[8][20]", "u_geometry.q_x_scaled_delay[8][21]",
+  "u_geometry.q_x_scaled_delay[8][22]", "u_geometry.q_x_scaled_delay[8][23]",
+  "u_geometry.q_x_scaled_delay[8][24]", "u_geometry.q_x_scaled_delay[8][25]",
+  "u_geometry.q_x_scaled_delay[8][26]", "u_geometry.q_x_scaled_delay[8][27]",
+  "u_geometry.q_x_scaled_delay[8][2]", "u_geometry.q_x_scaled_delay[8][3]",
+  "u_geometry.q_x_scaled_delay[8][4]", "u_geometry.q_x_scaled_delay[8][5]",
+  "u_geometry.q_x_scaled_delay[8][6]", "u_geometry.q_x_scaled_delay[8][7]",
+  "u_geometry.q_x_scaled_delay[8][8]", "u_geometry.q_x_scaled_delay[8][9]",
+  "u_geometry.q_y_scaled_delay[8][0]", "u_geometry.q_y_scaled_delay[8][10]",
+  "u_geometry.q_y_scaled_delay[8][11]", "u_geometry.q_y_scaled_delay[8][12]",
+  "u_geometry.q_y_scaled_delay[8][13]", "u_geometry.q_y_scaled_delay[8][14]",
+  "u_geometry.q_y_scaled_delay[8][15]", "u_geometry.q_y_scaled_delay[8][16]",
+  "u_geometry.q_y_scaled_delay[8][17]", "u_geometry.q_y_scaled_delay[8][18]",
+  "u_geometry.q_y_scaled_delay[8][19]", "u_geometry.q_y_scaled_delay[8][1]",
+  "u_geometry.q_y_scaled_delay[8][20]", "u_geometry.q_y_scaled_delay[8][21]",
+  "u_geometry.q_y_scaled_delay[8][22]", "u_geometry.q_y_scaled_delay[8][23]",
+  "u_geometry.q_y_scaled_delay[8][24]", "u_geometry.q_y_scaled_delay[8][25]",
+  "u_geometry.q_y_scaled_delay[8][26]", "u_geometry.q_y_scaled_delay[8][27]",
+  "u_geometry.q_y_scaled_delay[8][2]", "u_geometry.q_y_scaled_delay[8][3]",
+  "u_geometry.q_y_scaled_delay[8][4]", "u_geometry.q_y_scaled_delay[8][5]",
+  "u_geometry.q_y_scaled_delay[8][6]", "u_geometry.q_y_scaled_delay[8][7]",
+  "u_geometry.q_y_scaled_delay[8][8]", "u_geometry.q_y_scaled_delay[8][9]",
+  "u_geometry.ray_x_s2[12]", "u_geometry.ray_x_s2[13]", "u_geometry.ray_x_s2[14]",
+  "u_geometry.ray_x_s2[15]", "u_geometry.ray_x_s2[16]", "u_geometry.ray_x_s2[17]",
+  "u_geometry.ray_x_s2[18]", "u_geometry.ray_x_s2[19]", "u_geometry.ray_x_s2[20]",
+  "u_geometry.ray_x_s2[21]", "u_geometry.ray_x_s2[22]", "u_geometry.ray_x_s2[23]",
+  "u_geometry.ray_x_s2[24]", "u_geometry.ray_x_s2[25]", "u_geometry.ray_x_s2[26]",
+  "u_geometry.ray_x_s2[27]", "u_geometry.ray_x_s2[28]", "u_geometry.ray_x_s2[29]",
+  "u_geometry.ray_x_s2[30]", "u_geometry.ray_x_s2[31]", "u_geometry.ray_x_s2[32]",
+  "u_geometry.ray_x_s2[33]", "u_geometry.ray_y_s2[12]", "u_geometry.ray_y_s2[13]",
+  "u_geometry.ray_y_s2[14]", "u_geometry.ray_y_s2[15]", "u_geometry.ray_y_s2[16]",
+  "u_geometry.ray_y_s2[17]", "u_geometry.ray_y_s2[18]", "u_geometry.ray_y_s2[19]",
+  "u_geometry.ray_y_s2[20]", "u_geometry.ray_y_s2[21]", "u_geometry.ray_y_s2[22]",
+  "u_geometry.ray_y_s2[23]", "u_geometry.ray_y_s2[24]", "u_geometry.ray_y_s2[25]",
+  "u_geometry.ray_y_s2[26]", "u_geometry.ray_y_s2[27]", "u_geometry.ray_y_s2[28]",
+  "u_geometry.ray_y_s2[29]", "u_geometry.ray_y_s2[30]", "u_geometry.ray_y_s2[31]",
+  "u_geometry.ray_y_s2[32]", "u_geometry.ray_y_s2[33]", "u_geometry.ray_z_s2[12]",
+  "u_geometry.ray_z_s2[13]", "u_geometry.ray_z_s2[14]", "u_geometry.ray_z_s2[15]",
+  "u_geometry.ray_z_s2[16]", "u_geometry.ray_z_s2[17]", "u_geometry.ray_z_s2[18]",
+  "u_geometry.ray_z_s2[19]", "u_geometry.ray_z_s2[20]", "u_geometry.ray_z_s2[21]",
+  "u_geometry.ray_z_s2[22]", "u_geometry.ray_z_s2[23]", "u_geometry.ray_z_s2[24]",
+  "u_geometry.ray_z_s2[25]", "u_geometry.ray_z_s2[26]", "u_geometry.ray_z_s2[27]",
+  "u_geometry.ray_z_s2[28]", "u_geometry.ray_z_s2[29]", "u_geometry.ray_z_s2[30]",
+  "u_geometry.ray_z_s2[31]", "u_geometry.ray_z_s2[32]", "u_geometry.ray_z_s2[33]",
+  "u_geometry.tile[0]", "u_geometry.tile[1]", "u_geometry.tile[2]", "u_geometry.tile[3]",
+  "u_geometry.tile[4]", "u_geometry.tile_right[0]", "u_geometry.tile_right[1]",
+  "u_geometry.tile_right[2]", "u_geometry.tile_right[3]", "u_geometry.tile_right[4]",
+  "u_geometry.u_reciprocal.q_z_s4[27]", "u_geometry.u_reciprocal.reciprocal[0]",
+  "u_geometry.u_reciprocal.reciprocal[4]", "u_geometry.u_reciprocal.reciprocal[8]",
+  "u_geometry.u_reciprocal.scale_s5[0]", "u_geometry.u_reciprocal.scale_s5[1]",
+  "u_geometry.u_reciprocal.scale_s5[2]", "u_geometry.u_reciprocal.scale_s5[3]",
+  "u_geometry.u_reciprocal.scale_s5[4]", "u_geometry.valid_pipe[1]", "u_geometry.weight_s1[3]",
+  "u_geometry.weight_s1[5]", "u_ring.fu[0]", "u_ring.g_bank[0].u_bank.fresh",
+  "u_ring.g_bank[0].u_bank.fresh_macro", "u_ring.g_bank[1].u_bank.fresh",
+  "u_ring.g_bank[1].u_bank.fresh_macro", "u_ring.g_bank[2].u_bank.fresh",
+  "u_ring.g_bank[2].u_bank.fresh_macro", "u_ring.g_bank[3].u_bank.fresh",
+  "u_ring.g_bank[3].u_bank.fresh_macro", "u_ring.left_parity_q[0]", "u_ring.left_parity_q[1]",
+  "u_row_setup.issue_a[0]", "u_row_setup.issue_a[10]", "u_row_setup.issue_a[11]",
+  "u_row_setup.issue_a[12]", "u_row_setup.issue_a[13]", "u_row_setup.issue_a[14]",
+  "u_row_setup.issue_a[15]", "u_row_setup.issue_a[16]", "u_row_setup.issue_a[17]",
+  "u_row_setup.issue_a[18]", "u_row_setup.issue_a[19]", "u_row_setup.issue_a[1]",
+  "u_row_setup.issue_a[20]", "u_row_setup.issue_a[21]", "u_row_setup.issue_a[22]",
+  "u_row_setup.issue_a[23]", "u_row_setup.issue_a[24]", "u_row_setup.issue_a[2]",
+  "u_row_setup.issue_a[3]", "u_row_setup.issue_a[4]", "u_row_setup.issue_a[5]",
+  "u_row_setup.issue_a[6]", "u_row_setup.issue_a[7]", "u_row_setup.issue_a[8]",
+  "u_row_setup.issue_a[9]", "u_row_setup.row[227]", "u_row_setup.row[250]", "u_row_setup.row[273]",
+  "u_row_setup.row[59]", "u_row_setup.weight_y[0]"
+]
+reason = "the layout copies these registers after placement to keep the 24-load rule, and the comparison pairs no copy with its register once the SRAM clocks are gated"
+
+# --------------------------------------------------------------------------
 # Scan insertion
 # --------------------------------------------------------------------------
 [[inserted]]
