@@ -460,12 +460,14 @@ output register, so the syncs stay registered and the latency stays 32
 cycles. Both bits are staged and committed with the rest of the set
 (section 7.4), and are read back staged.
 
-A polarity committed at edge V first applies to the output register that
-edge V + 1 loads. The output edges V + 1 to V + 29 carry the last 29
-cycles of the frame before in the new polarity, and edge V + 30 puts out
-the first cycle of the frame that V starts, vertical sync included. A sync
-whose polarity changes moves at edge V + 1 to the inactive level of its new
-polarity, which a panel still set to the old polarity takes as a sync. To
+A polarity committed at the vsync sampled at edge V loads the active
+bits at edge V + 1 and first applies to the output register that edge
+V + 2 loads. The output registers loaded at edges V + 2 to V + 30 carry
+the last 29 cycles of the frame before in the new polarity, and edge
+V + 31 loads the first cycle of the frame that V starts, vertical sync
+included. A sync whose polarity changes moves at edge V + 2 to the
+inactive level of its new polarity, which a panel still set to the old
+polarity takes as a sync. To
 change the polarity without a false frame start, stop the panel
 controller's timing input, write ``CTRL`` with the new bits and
 ``COMMIT``, wait until ``CTRL.COMMIT`` reads 0, then set the controller's
@@ -537,7 +539,10 @@ below.
      - Unaffected.
 
 After ``rst_n`` is released, ``px_out_*`` stay 0 until the first pixels
-sampled after the release reach the output registers. From then on the
+sampled after the release reach the output registers. The one exception
+is an inverted sync: a commit still pending across the reset and taken
+at a vsync in those cycles puts that sync at 1, its inactive level
+(section 7.7). From then on the
 output is the input delayed by exactly 32 cycles. Pixels sampled while the
 core is in reset are not delivered.
 

@@ -149,7 +149,8 @@ sampled at ``px_in_*`` from edge A - 28 to edge B + 3 are dropped, so
 ``px_out_de`` stays 0 where they would have left. The output registers
 load 0 at edge A + 3 and hold it until the first pixel sampled at edge
 B + 4 or later reaches them, so the display pipeline samples 0 at
-``px_out_*`` from edge A + 4 to edge B + 35. ``cam_ready`` and
+``px_out_*`` from edge A + 4 to edge B + 35, except an inverted output
+sync after a commit taken in that window (section 12.2). ``cam_ready`` and
 ``mesh_ready`` are first high after edge B + 5,
 so the first beat can be accepted at edge B + 6. The APB reset behaves in
 the same way in the ``pclk`` domain: ``apb_pready`` falls with ``presetn``
@@ -1361,17 +1362,18 @@ Reset          Staged bits                     Active bits
 12.2 Timing of a polarity change
 --------------------------------
 
-The active bits load at edge V, the edge at which the core copies the
-staged set (interface, section 7.4). The output registers take the
-delayed syncs of stage 30 and load at stage 31, so the register that edge
-V + 1 loads is the first that carries the new polarity. The delayed sync
-that it takes was sampled at the input 30 cycles before that edge, so the
-output edges V + 1 to V + 29 carry the last 29 cycles of the frame before
-in the new polarity, and edge V + 30 puts out the first cycle of the
-frame that V starts, vertical sync included. Where the polarity of a
-sync changes, its output changes level at edge V + 1 while the delayed
-sync is inactive, and so moves to the inactive level of the new polarity
-29 cycles before that frame's first sync.
+Edge V is the edge that first samples ``px_in_vsync`` high (interface,
+section 5.2). The copy of a commit taken at that vsync loads the active
+bits at edge V + 1, with the rest of the active set. The output registers
+take the delayed syncs of stage 30, so the register that edge V + 2 loads
+is the first that carries the new polarity. The output registers that
+edges V + 2 to V + 30 load carry the syncs sampled at edges V - 29 to
+V - 1, the last 29 cycles of the frame before, in the new polarity, and
+edge V + 31 loads the first cycle of the frame that V starts, its
+vertical sync included, 32 cycles after it was sampled. Where the polarity
+of a sync changes, its output changes level at edge V + 2 while the
+delayed sync is inactive, and so moves to the inactive level of the new
+polarity 29 cycles before that frame's first sync.
 
 To a panel that still reads the old polarity that level change is a sync,
 and a frame start if it is the vertical one. An integrator therefore
@@ -1379,13 +1381,17 @@ changes the polarity while the panel controller ignores the syncs: stop
 its timing input, write ``CTRL`` with the new bits and ``COMMIT``, wait
 until ``CTRL.COMMIT`` reads 0 (the copy at edge V has then happened), set
 the controller's polarity and restart it. It locks on the next vertical
-sync, the first of which in the new polarity comes at edge V + 30 at the
-earliest.
+sync, the first of which in the new polarity leaves the block at edge
+V + 31 at the earliest.
 
 A core reset alone (``rst_n``) clears the output registers, so both syncs
 are held at 0 while it lasts, which an active-low panel takes as both
 syncs asserted. After it the active bits are 0 and the syncs come out
-active high until software commits again. The staged bits are kept, so a
+active high until software commits again. A commit still pending across
+the reset is taken at the first vsync after it, and if that comes within
+about 32 cycles of the release, the cleared sync stages leave at the
+inactive level of the new polarity, which is 1 for an inverted sync,
+before the first pixels sampled after the release reach the outputs. The staged bits are kept, so a
 write of ``CTRL`` with ``COMMIT`` set and the same bits restores the
 polarity at the next edge V. An integrator holds an active-low panel's
 timing input off from a core reset until that commit has been taken. An
