@@ -13,7 +13,35 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/route/$design_name.def
+# The DEF writer lists the supply pins first, and the database keeps the
+# order in which it reads them, which the abstract follows. The database is
+# read from a copy with the supply pins after the signal pins, as release
+# 1.3's database holds them, so the abstract keeps its pin order.
+set def_file [open $build_dir/route/$design_name.def]
+set lines [split [read $def_file] \n]
+close $def_file
+set first [lsearch -regexp $lines {^PINS }]
+set last  [lsearch -regexp $lines {^END PINS}]
+set supply {}
+set signal {}
+set entry  {}
+foreach line [lrange $lines [expr {$first + 1}] [expr {$last - 1}]] {
+  lappend entry $line
+  if {[string match {*;} [string trimright $line]]} {
+    if {[regexp {\+ USE (POWER|GROUND)} [join $entry " "]]} {
+      lappend supply {*}$entry
+    } else {
+      lappend signal {*}$entry
+    }
+    set entry {}
+  }
+}
+set reordered [concat [lrange $lines 0 $first] $signal $supply [lrange $lines $last end]]
+set def_file [open $stage_dir/reordered.def w]
+puts -nonewline $def_file [join $reordered \n]
+close $def_file
+read_def $stage_dir/reordered.def
+file delete $stage_dir/reordered.def
 set block [ord::get_db_block]
 
 set list_file [open $build_dir/patch/dont_touch.txt]
