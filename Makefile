@@ -609,14 +609,30 @@ $(POLARITY_BUILD)/route/$(DESIGN).def: $(POLARITY_BUILD)/reroute/$(DESIGN).def f
 polarity: $(POLARITY_DESIGN) $(BASE_BUILD)/final/$(DESIGN).odb
 	$(POLARITY_MAKE) synth gds views
 
-.PHONY: polarity-signoff
+.PHONY: polarity-signoff polarity-def-change polarity-locked-bench
 
-# Sign-off of the change's layout with every own check of the base
+# Sign-off of the change's layout with every own check of the base, the
+# DEF against release 1.3's, and release 1.3's locked bench on the change's
+# netlists
 polarity-signoff: polarity
 	status=0; \
 	signoff run signoff/$(DESIGN)_polarity.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(POLARITY_MAKE) own-checks || status=1; \
+	$(MAKE) polarity-def-change || status=1; \
+	$(MAKE) polarity-locked-bench || status=1; \
 	exit $$status
+
+# Every net but the change's list keeps its DEF entry, wires and vias
+# included, and every other section of the DEF is unchanged.
+polarity-def-change: $(POLARITY_BUILD)/final/$(DESIGN).def
+	mkdir -p $(POLARITY_BUILD)/checks
+	python3 scripts/check_def_change.py --start $(BASE_BUILD)/final/$(DESIGN).def --final $< \
+		--nets $(POLARITY_BUILD)/final/rerouted_nets.txt | tee $(POLARITY_BUILD)/checks/def_change.log
+
+# The bench of release 1.3, locked, on the synthesized patched RTL and the
+# change's final netlist (gatesim). Its cases write 0 to CTRL bits 3:2.
+polarity-locked-bench: $(POLARITY_BUILD)/final/$(DESIGN).def
+	signoff run signoff/$(DESIGN)_polarity_locked.toml --only gatesim --out $(POLARITY_BUILD)/signoff-locked
 
 # --------------------------------------------------------------------------
 # Reports

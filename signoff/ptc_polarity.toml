@@ -55,11 +55,12 @@ reason = "commit acknowledge, a four-phase level into the two-flop synchronizer 
 
 # In the layout the polarity bits are spare flops: the staged ones in
 # island 31 on pclk, the active ones in island 25 on clk (specification,
-# section 12.3). The synthesized netlist keeps their RTL names.
+# section 12.3). The crossings are judged on the final netlist, where the
+# RTL names of the polarity bits do not occur.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs.staged_flat", "u_apb_regs.sync_invert", "spare_31_flop_0", "spare_31_flop_1"]
-to     = ["u_shadow.active_flat", "u_shadow.active_sync_invert", "spare_25_flop_0", "spare_25_flop_1"]
+from   = ["u_apb_regs.staged_flat", "spare_31_flop_0", "spare_31_flop_1"]
+to     = ["u_shadow.active_flat", "spare_25_flop_0", "spare_25_flop_1"]
 reason = "staged set and sync polarity, refused to writes while a commit is pending and copied only at the synchronized request, through the active clock gate or the polarity bits' load enable"
 
 # Status and its clear
@@ -109,7 +110,7 @@ reason = "mesh_ready as driven, sampled for the beat count, which the core reset
 scheme = "other"
 from   = ["presetn"]
 to     = ["u_apb_regs.commit_request", "u_apb_regs.clear_request", "u_apb_regs.clear_mask", "u_apb_regs.staged_flat",
-          "u_apb_regs.sync_invert", "spare_31_flop_0", "spare_31_flop_1"]
+          "spare_31_flop_0", "spare_31_flop_1"]
 modes  = ["func"]
 reason = "requests reset and a write in flight blocked by the assertion, with the staged set, the polarity bits and the mask reset by the tree two edges later"
 
