@@ -629,6 +629,14 @@ polarity-def-change: $(POLARITY_BUILD)/final/$(DESIGN).def
 	python3 scripts/check_def_change.py --start $(BASE_BUILD)/final/$(DESIGN).def --final $< \
 		--nets $(POLARITY_BUILD)/final/rerouted_nets.txt | tee $(POLARITY_BUILD)/checks/def_change.log
 
+# Layers of the GDS whose shapes the change moves, the masks that a respin
+# needs, against release 1.3's GDS (about 20 minutes)
+.PHONY: polarity-masks
+polarity-masks: $(POLARITY_BUILD)/final/$(DESIGN).gds $(BASE_BUILD)/final/$(DESIGN).gds
+	mkdir -p $(POLARITY_BUILD)/reports
+	$(KLAYOUT_PYTHON) scripts/changed_layers.py $(BASE_BUILD)/final/$(DESIGN).gds $< \
+		| tee $(POLARITY_BUILD)/reports/changed_layers.txt
+
 # The bench of release 1.3, locked, on the synthesized patched RTL and the
 # change's final netlist (gatesim). Its cases write 0 to CTRL bits 3:2.
 polarity-locked-bench: $(POLARITY_BUILD)/final/$(DESIGN).def
