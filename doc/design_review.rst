@@ -607,3 +607,109 @@ need no entry for them. In run 13 the chains were 428 and 631 to 634 flops long 
 the mean), the spare cells drew 0.12 mW, the spares took 0.17 points of
 utilization, and both equivalence checks passed with no entry
 for them.
+
+7 Release 1.4 Change
+====================
+
+The plan to make the output sync polarity programmable in the metal
+layers of release 1.3's layout was read for faults before design work
+began, in one reading across ordinary operation, limits, resets and mode
+changes, and the budgets. Each finding below was fixed in the plan, and no
+requirement was relaxed. The runs named are those of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The router moves neighbouring wires and clock trunks in an
+       incremental route, and can stop on nets that the change never
+       touched. The rerouted-net goal then fails, the clock tree check
+       still passes on a moved trunk, and the SRAM leads of 4.6 to 6.2 ps
+       at FF can be lost with no buffer swap allowed to restore them.
+     - high
+     - The changed nets are routed in a session of their own from the
+       DEF, with every other net, clock nets included, held as special
+       wires, and their wiring is spliced into the patched DEF. The list
+       of rerouted nets counts the tie nets that lose pins and the nets
+       cut by an inserted gate. Leads, skew and FF hold are measured again
+       on the change's extraction.
+     - ``[frozen]`` with the rerouted-net goal (M8, M9, V7 and V8 held
+       whole), the own DEF comparison with release 1.3 (``make
+       polarity-def-change``, which fails on a list with one net left
+       off), and the own clock skew check and sign-off's slack check at
+       SS and FF on the change's layout.
+     - fixed; 48 nets rerouted against a goal of 48, every other net's DEF
+       entry unchanged, M8, M9, V7 and V8 whole; SRAM leads 11.6 to 19.7 ps
+       at SS and 4.6 to 6.3 ps at FF, skew 38.0 and 24.2 ps, hold at FF
+       +7.2 ps, as in release 1.3 (run 14)
+   * - P2
+     - The ``CTRL`` write carries the APB reset, so a staged spare flop's
+       data input is an endpoint of ``presetn``, which the locked
+       constraints bound only to the staged set's own registers, and the
+       crossing entries name only the staged and active sets.
+     - high
+     - The patch adds the two staged spare flops to the ``presetn`` bound
+       and its hold exception in its copy of the constraints, which the
+       change's flow, sign-off modes and hand-off constraints read, and
+       the change's configuration adds them, and the active spare flops,
+       to the staged set's crossing entries.
+     - Sign-off's constrained and crossings checks on the change's
+       configuration.
+     - fixed; constrained and crossings pass on the change's layout; the
+       first run failed crossings on the polarity bits' RTL names, which
+       the final netlist does not hold (run 14)
+   * - P3
+     - The bench already has twelve runs, the most that sign-off's design
+       check takes, so a polarity run of its own fails the change's
+       configuration.
+     - medium
+     - The new cases go into the ``commit``, ``reset_core`` and
+       ``reset_apb`` runs of the patched copy, and the locked runs are
+       run on the change's netlists.
+     - Sign-off's bench, gatesim, coverage and mutants on the change's
+       configuration, and release 1.3's locked bench on the change's
+       netlists (``make polarity-locked-bench``).
+     - fixed; twelve runs pass on the RTL and in gatesim, mutants 29 of 30
+       and 20 of 20, coverage 680 of 680 lines, and the locked bench
+       passes on both netlists (run 14)
+   * - P4
+     - Each active leaf of the shadow set masks 23 bits and a scan hop,
+       and a staged leaf can hold 23 loads, so one or two more bits break
+       the 24-load rule, and a metal-only change cannot copy a leaf.
+     - medium
+     - The specification's connection list gives each tapped driver's
+       load count and names leaves with room: the last ``FALLBACK`` leaf
+       of the APB tree for the staged bits and the core control leaf for
+       the active bits (specification, section 12.3).
+     - The own fanout check on the change's layout, which counts through
+       buffers and inverters.
+     - fixed; the staged leaf drives 5 loads, the control leaf 13 and the
+       read leaf 19, and no register drives more than 24 (run 14)
+   * - P5
+     - Every spare gate, tie cell and tie net carries dont_touch, and the
+       database refuses to connect or disconnect a pin of such a cell or
+       net, so the change stops at its first edit, and lifting it for
+       good fails the spare check.
+     - low
+     - The change lifts dont_touch from the cells and nets that it edits
+       for the edit alone and sets it again before the database is
+       written, and carries the marks into the final database.
+     - The own spare check on the change's layout, which takes the list
+       of used spares, holds dont_touch on used and unused spares alike
+       and fails on a list with a used spare left off.
+     - fixed; 26 spares listed as used, dont_touch on all 644 spare gates
+       and ties and the 92 tie nets, and the check failed on a list with
+       one used gate left off (run 14)
+
+Three points were taken from the reading into the plan and checked: the
+read-back term goes in at the data inputs of the ``apb_prdata``
+registers, which load in the setup phase, the exclusive OR stands ahead of
+the output register's reset gate, so that a core reset still gives 0, and
+the mutants of the patched lines are sign-off's own on the patched RTL.

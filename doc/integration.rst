@@ -16,12 +16,21 @@ n + 31 and sampled by the display pipeline at edge n + 32. It is the flat
 block ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` and two ``fakeram_256x64`` SRAM macros inside, and the
 SoC places one instance per eye. The display pipeline takes the block as a
-hard macro. The views of release 1.3 are written from the final layout of
-the flow into ``build/ptc/views/``, and the views that are small enough
-are also kept in ``views/`` under version control.
+hard macro. The views of release 1.4 are written from the final layout of
+its metal-only change into ``build/polarity/views/``, and the views that
+are small enough are also kept in ``views/`` under version control.
 
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
+
+Release 1.4 makes the polarity of each output sync programmable with
+``CTRL`` bits 2 and 3 (Barmouth-PTC Port Interface, section 7.7). It is a
+change in the metal layers of release 1.3's layout, made with 26 of its
+spare cells, with every cell, filler and tap of release 1.3 in its place
+(section 2.8). The abstract, the pin order and the scan chains are those
+of release 1.3, byte for byte, and the models and constraints are written
+again from the changed layout. Release 1.4 is named by its commit and
+run 14, given in the README.
 
 Release 1.3 adds spare cells, so that a later fix of the block's function
 can be made in its metal layers alone. It is a new build of the sources of
@@ -36,19 +45,14 @@ release 1.2, and ``ptc.lef`` and ``pin_order.txt`` are equal byte for byte
 to those of release 1.2, commit 454c028. Release 1.3 holds the layout in
 ``build/ptc/final`` and is named by its commit, 3210a94.
 
-Sign-off's comparison of the final netlist's registers with the RTL is
-still open. With the SRAM clocks gated, it pairs none of the layout's 491
-register copies with their originals and leaves 2,005 registers unmatched
-and 184 undecided (run 13). Pairing stops first at the held words of the
-ring banks, whose cones hold the bank's copies of ``fresh`` and
-``fresh_macro``, the read data of its two SRAMs and their clock gates, and
-at registers that only copies feed. No copy drives an SRAM pin or a gate
-enable. Two proofs stand in for the comparison: the synthesized netlist is
-proved equal to the RTL, and the final netlist equal to the synthesized
-one (run 13). While this item stays open, ``signoff run --release`` does
-not sign off release 1.3, as it did not sign off release 1.2. Release 1.1
-(commit 053da01, run 11) is the last release that gave SIGNOFF PASS under
-``--release``.
+Sign-off's comparison of the final netlist's registers with the RTL was
+open in releases 1.2 and 1.3: with the SRAM clocks gated, it paired none
+of the layout's 491 register copies with their originals and left 2,005
+registers unmatched (run 13), so ``signoff run --release`` did not sign
+off those releases. From run 14 on, the 209 registers that the layout
+copies are listed to the comparison as moved by the back end, what they
+feed rests on its random runs, and the comparison passes on the layouts
+of release 1.3 and release 1.4 (section 2.8).
 
 The earlier releases are given here as history. Release 1.0 (commit
 16580b3) holds the layout of the closure flow. Its release run, run 9,
@@ -106,7 +110,17 @@ run 12     the release run of release 1.2 from a clean clone with an empty
            ``signoff run signoff/ptc.toml --release``
 run 13     the release run of release 1.3 from a clean clone of commit
            3210a94 with an empty build folder, with the same steps as run 12
+run 14     the release run of release 1.4 from a clean clone of commit
+           91e79dd with an empty build folder: ``make signoff``, which
+           builds release 1.3's layout and its sign-off and then the
+           polarity change with its sign-off and own checks, ``make
+           readback`` on the views of the change's layout, and
+           ``signoff run signoff/ptc_polarity.toml --release``
 =========  ==================================================================
+
+Figures that the change does not move are those of release 1.3 (run 13).
+Section 2.8 gives the figures that run 14 measured again on the change's
+layout.
 
 2 Views
 =======
@@ -539,6 +553,75 @@ and hold the spare cells. A top that used release 1.2 therefore takes the
 new models, constraints and chain file, and keeps its floorplan and its
 abstract. The scan patterns change with the chains, and a load now takes
 634 shift cycles.
+
+2.8 Changes in release 1.4
+--------------------------
+
+Release 1.4 adds two staged bits to ``CTRL``: bit 2 ``HSYNC_INVERT`` and
+bit 3 ``VSYNC_INVERT``. Each inverts its output sync at the output
+register, so the syncs stay registered and the latency stays 32 cycles.
+With both bits at 0 the block behaves as release 1.3 at every port.
+Software that wrote 1 to these bits in release 1.3, where they were
+ignored, now inverts a sync. The bits are committed with the rest of the
+staged set, and a committed polarity first reaches the output register
+that edge V + 2 loads, 29 cycles ahead of the first cycle of the frame
+that V starts (Barmouth-PTC Port Interface, section 7.7). That section
+also gives how to change the polarity without a false frame start, and
+what a core reset alone does to an active-low panel until software
+commits again.
+
+The change was made in the metal layers of release 1.3's final layout,
+as a respin of its masks would make it: 26 spare cells (4 flops and 22
+gates) were rewired, and no cell was added, removed, moved or resized. The
+48 rewired nets were routed with every other net held, so every other
+net keeps its wires and vias, and the layers M1 to M7 and V1 to V6
+changed, V7, M8, V8, M9 and every base layer did not (run 14). Section
+11.4 lists the spares that the change uses and those that remain.
+
+The figures of release 1.3 (run 13) and release 1.4 (run 14) are compared
+below in ps, measured as in section 2.7.
+
+======================================  ============  ============  ============  ============
+Figure                                  SS, 1.3       SS, 1.4       FF, 1.3       FF, 1.4
+======================================  ============  ============  ============  ============
+Setup slack                             +38.5         +38.5         +303.1        +303.9
+Hold slack                              +33.0         +33.0         +7.2          +7.2
+Skew of ``clk``, with a bound of 44.7   38.0          38.0          24.2          24.2
+SRAM pins, lead on the registers        11.5 to 19.6  11.6 to 19.7  4.6 to 6.2    4.6 to 6.3
+SRAM pins, setup slack                  +258.1        +258.1        +546.5        +546.5
+SRAM pins, hold slack                   +93.3         +93.3         +7.2          +7.2
+======================================  ============  ============  ============  ============
+
+The block draws 30.54 mW on the workload at TT, and the static drop is
+0.18% of the supply, as in release 1.3. The worst ``shift`` setup path now
+runs from ``apb_psel`` into the read-back of ``CTRL`` and keeps 5.98 ns.
+
+**Timing at the top.** The new bits add loads to ``apb_pwdata[3:2]`` and
+paths from the APB ports to the read data, all inside ``pclk``, and the
+models carry them. The two staged spare flops join the ``presetn`` bound
+of the constraints. The kept views of release 1.4 are compared with those
+of release 1.3 below.
+
+=====================  ===========================================================
+File                   Against release 1.3
+=====================  ===========================================================
+``ptc.lef``            equal byte for byte
+``pin_order.txt``      equal byte for byte
+``scan_chains.txt``    equal byte for byte: the used spare flops keep their
+                       places in the chains
+``ptc_func.sdc``       the ``presetn`` bound of the staged spare flops, and new
+                       reference registers (section 2.4)
+``ptc_shift.sdc``      new reference registers (section 2.4)
+``ptc_ss.lib``         written again from the changed layout, with the same arcs
+``ptc_ff.lib``         written again from the changed layout, with the same arcs
+``ptc_shift_ss.lib``   written again from the changed layout, with the same arcs
+``ptc_shift_ff.lib``   written again from the changed layout, with the same arcs
+=====================  ===========================================================
+
+A top that used release 1.3 keeps its floorplan, its abstract and its
+scan chain file, and takes the new models and constraints, the GDS, the
+netlist and the parasitics. Test patterns are generated again, since the
+capture logic of the changed registers differs.
 
 3 Pins
 ======
@@ -1275,3 +1358,35 @@ models, the constraints and the chain file are written again from the
 fixed layout. The first metal-only change is planned as a job of its own,
 whose sign-off holds a frozen table that keeps the base layers of
 release 1.3.
+
+11.4 Spares used by release 1.4
+-------------------------------
+
+Release 1.4 uses 26 spares in six islands, and 710 remain. A used spare
+keeps its name, its place, its dont_touch setting and, for a flop, its
+chain place. The change's list of used spares stands beside its final
+database (``build/polarity/final/used_spares.txt``), and the own spare
+check takes it. The islands that the change touched are given below, and
+every other island is whole.
+
+======  ===============================================  ================================
+Island  Used                                             Left
+======  ===============================================  ================================
+25      ``flop_0``, ``flop_1``, ``inv_0``, ``inv_1``,    ``nand2_0``, ``nand2_1``,
+        ``nor2_0``, ``nor2_1``, ``ao22``                 ``aoi21``, ``oai21``, ``xor2``,
+                                                         ``buf``, ``delay``
+26      ``inv_0``, ``ao22``                              10 gates and both flops
+31      ``flop_0``, ``flop_1``, ``inv_0``, ``inv_1``,    ``nand2_0``, ``nand2_1``,
+        ``nor2_0``, ``nor2_1``, ``ao22``, ``oai21``      ``aoi21``, ``xor2``, ``buf``,
+                                                         ``delay``
+32      ``inv_0``, ``inv_1``, ``nor2_0``, ``nand2_0``,   ``nand2_1``, ``nor2_1``,
+        ``ao22``, ``oai21``                              ``aoi21``, ``xor2``, ``buf``,
+                                                         ``delay``, both flops
+39      ``xor2``                                         11 gates and both flops
+40      ``inv_0``, ``xor2``                              10 gates and both flops
+======  ===============================================  ================================
+
+Both ``pclk`` flops of island 31 now hold the staged bits, so a later
+change that needs a ``pclk`` flop takes the pair of island 32. The tie
+nets of the six islands keep the inputs that are left, and every row point
+still lies within 29.65 um of an island.

@@ -31,4 +31,5 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 11     053da01  release     27.8          0        8.1 FF    0         0      7,997       ``011_release.rst``
 12     454c028  release     35.7          0        10.6 FF   0         0      8,033       ``012_release.rst``
 13     3210a94  release     38.5          0        7.2 FF    0         0      8,276       ``013_release.rst``
+14     91e79dd  release     38.5          0        7.2 FF    0         0      8,276       ``014_release.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
