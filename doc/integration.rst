@@ -1172,8 +1172,12 @@ Each comparison of the read-back was seen to fail on a damaged copy of
 the views of release 1.0.1 (``make readback READBACK_VIEWS=...
 READBACK_DIR=...``), with the netlist, the parasitics and the abstract of
 that release. The damaged copies were not made again from the views of
-release 1.1, 1.2 or 1.3, so this part of the read-back was not repeated
-on the views that release 1.3 hands off.
+release 1.1, 1.2 or 1.3. On release 1.4's views two of the damages below
+were made again: a copy with the hold arcs of ``scan_in[2]`` in
+``ptc_shift_ss.lib`` and of ``apb_psel`` in ``ptc_ss.lib`` each lowered by
+20 ps failed the ``func`` SS and ``shift`` SS model steps, with arcs
+20.1 ps and 20.2 ps optimistic, and passed the others. The damage to the
+``shift`` constraints was not made again.
 
 - With the ``ptc_shift.sdc`` of release 1.0, which holds ``scan_en`` at
   its port: 4,195 registers untimed in ``shift`` mode at SS and at FF, and

@@ -268,6 +268,13 @@ throughput to one pixel a cycle, the die to 61,210 um2 and the change to
 no added, removed, moved or resized cell and 48 rerouted nets.
 ``signoff/pending`` is empty, so nothing was open.
 
+After the run, ``make readback`` was run on a copy of release 1.4's views
+with the hold arcs of ``scan_in[2]`` (``ptc_shift_ss.lib``) and
+``apb_psel`` (``ptc_ss.lib``) each lowered by 20 ps, on the working build
+whose final DEF equals run 14's. It failed, as it should, in the
+``func`` SS and ``shift`` SS model steps (20.1 and 20.2 ps optimistic)
+and passed the rest.
+
 Release 1.4 is signed off, and is named by its commit, 91e79dd.
 
 8 Before and After
