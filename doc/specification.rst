@@ -560,7 +560,9 @@ Staged registers are reset to 0 by ``presetn``, and active registers by
 Offset   Name                Access  Function
 =======  ==================  ======  ===============================================
 0x000    ``CTRL``            RW      bit 0 ``ENABLE`` (staged), bit 1 ``COMMIT``
-                                     (write 1 to commit, reads 1 while pending)
+                                     (write 1 to commit, reads 1 while pending),
+                                     bits 3:2 ``VSYNC_INVERT``, ``HSYNC_INVERT``
+                                     (staged, release 1.4, section 12)
 0x004    ``STATUS``          RW1C    bit 0 ``COLUMN_CLAMP``, bit 1 ``ROW_CLAMP``,
                                      bit 2 ``BAND_EMPTY``, bit 3 ``MESH_KEPT``,
                                      bit 4 ``SETUP_LATE``
