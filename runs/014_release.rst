@@ -74,9 +74,8 @@ Spare                 Island  Change             Function
 ====================  ======  =================  ======================================
 
 The change uses 26 of the 736 spares, in islands 25, 26, 31, 32, 39 and
-40, and 710 remain. The staged bits load 5 of the last ``FALLBACK``
-leaf's loads, the active bits 13 of the core control leaf's and the read
-term 19 of the read leaf's. The own fanout check found no register over
+40, and 710 remain. With the change, the last ``FALLBACK`` leaf drives 5
+loads, the core control leaf 13 and the read leaf 19. The own fanout check found no register over
 24 loads on the change's layout. The equiv check proved the change's
 netlist equal to the synthesized patched RTL at its first run, so the
 nets found by query carry the functions the mapping takes them for.
