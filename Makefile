@@ -26,7 +26,7 @@ else
 RTL_FILES := $(wildcard rtl/ptc_pkg.sv) $(filter-out rtl/ptc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-# The constraints are read from a patched copy for release 1.4's layout.
+# Folder of the block's own constraints
 CONSTRAINTS_DIR ?= constraints
 FUNC_SDC        := $(CONSTRAINTS_DIR)/func.sdc
 
@@ -140,11 +140,14 @@ $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/settings.tcl flo
 	mkdir -p $(@D)
 	$(call run_router,flow/scan_stitch.tcl,$(@D)/stitch.log)
 
-# The record of the copies is kept in runs/.
-$(BUILD)/clone/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/settings.tcl flow/clone.tcl $(FUNC_SDC)
+# The record of the copies is kept in runs/, and the register comparison's
+# list of copied registers in signoff/$(DESIGN).toml is written from it.
+$(BUILD)/clone/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/settings.tcl flow/clone.tcl $(FUNC_SDC) \
+		scripts/retimed_list.py
 	mkdir -p $(@D)
 	$(call run_router,flow/clone.tcl,$(@D)/clone.log)
 	cp $(@D)/clones.rst runs/clones.rst
+	python3 scripts/retimed_list.py write --config signoff/$(DESIGN).toml --copies runs/clones.rst
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/clone/$(DESIGN).odb flow/settings.tcl flow/cts.tcl $(FUNC_SDC) \
 		constraints/shift.sdc
@@ -222,19 +225,9 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb flow/settings.tcl flow/
 	mkdir -p $(@D)
 	PTC_ROUTE_STEP=detail $(call run_router,flow/route.tcl,$(@D)/route.log)
 
-# The polarity change of release 1.4 takes its final layout from its own
-# routing session, with no fill stage (see below).
-POLARITY_BUILD := build/polarity
-
-ifeq ($(BUILD),$(POLARITY_BUILD))
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).def flow/settings.tcl flow/polarity_finish.tcl
-	mkdir -p $(@D)
-	$(call run_router,flow/polarity_finish.tcl,$(@D)/finish.log)
-else
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/$(FINISH_INPUT)/$(DESIGN).odb flow/settings.tcl flow/finish.tcl
 	mkdir -p $(@D)
 	PTC_FINISH_FROM=$(FINISH_INPUT) $(call run_router,flow/finish.tcl,$(@D)/finish.log)
-endif
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $(GDS_OPTIONS) --def $< --output $@ 2>&1 | tee $(@D)/gds.log
@@ -251,7 +244,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # Hand-off views
 # --------------------------------------------------------------------------
 
-.PHONY: views-commit views-save readback readback-views
+.PHONY: views-commit readback readback-views
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(BUILD)/views_run
@@ -363,12 +356,8 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
 	cp $< $@
 
 # After the last layout run, the views just built replace the committed
-# ones: make views-commit, then commit views/. The committed views are
-# release 1.4's, made from the polarity change's layout.
-views-commit:
-	$(POLARITY_MAKE) views-save
-
-views-save: views
+# ones: make views-commit, then commit views/.
+views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/
 
@@ -402,9 +391,8 @@ readback_timer = PTC_READBACK_STEP=$(1) PTC_READBACK_CORNER=$(2) \
 # libraries that read the clock gates as sign-off does, and the hand-off
 # files, the flat side of the models and the models with the kit's
 # libraries as they stand, as an integrator reads them. make readback
-# reads release 1.4's views, those of the polarity change's layout.
-readback:
-	$(POLARITY_MAKE) readback-views
+# reads the views of the base build.
+readback: readback-views
 
 readback-views: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
 	rm -rf $(READBACK_DIR)
@@ -477,7 +465,6 @@ early: $(EARLY_INPUT)
 # placed layout.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
-	$(MAKE) polarity-function
 	$(MAKE) unit-sram-clock
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
@@ -489,7 +476,7 @@ ci:
 
 # Layout pictures drawn by OpenROAD itself, which reads the DEF: the placed
 # cells for the run records, and the final layout with its routing and grid
-picture: doc/images/placed.png doc/images/final.png doc/images/polarity.png
+picture: doc/images/placed.png doc/images/final.png
 
 doc/images/placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=place PTC_PICTURE=$(BUILD)/place/$(DESIGN).png \
@@ -500,16 +487,6 @@ doc/images/final.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PTC_PICTURE_STAGE=final PTC_PICTURE=$(BUILD)/final/$(DESIGN).png \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	convert $(BUILD)/final/$(DESIGN).png -resize 700x -colors 64 $@
-
-# Release 1.4's layout with its used spares circled in red
-doc/images/polarity.png: $(POLARITY_BUILD)/final/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PTC_BUILD=$(POLARITY_BUILD) PTC_PICTURE_STAGE=final \
-		PTC_PICTURE=$(POLARITY_BUILD)/final/$(DESIGN).png \
-		PTC_PICTURE_CELLS=$(POLARITY_BUILD)/final/used_spares.txt \
-		openroad -no_splash -exit flow/picture.tcl > $(POLARITY_BUILD)/final/picture.log 2>&1
-	convert $(POLARITY_BUILD)/final/$(DESIGN).png -fill none -stroke red -strokewidth 4 \
-		-draw "$$(cat $(POLARITY_BUILD)/final/$(DESIGN).mvg)" \
-		-resize 900x -colors 64 $@
 
 
 # --------------------------------------------------------------------------
@@ -523,18 +500,17 @@ SIGNOFF_CORES ?= 8
 # Layout checks of the finished block, beyond the floorplan and scan ones
 FINAL_CHECKS := $(CI_CHECKS) stages vt fanout sram_clocks
 
-# The whole sign-off run and every own check run on release 1.3's final
-# layout, and then on the polarity change's (release 1.4), and the target
-# fails at the end if any of them failed. Release 1.4's views are built
-# before its run, which holds the committed ones equal to them. The runs'
+# The whole sign-off run and every own check run on the final layout, and
+# the target fails at the end if any of them failed. The views are built
+# before the run, which holds the committed ones equal to them. The run's
 # figures are written to runs/signoff.csv, which is committed after a run
 # that moves them.
 signoff:
 	$(MAKE) eco
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) polarity-signoff || status=1; \
 	exit $$status
 
 own-checks: $(BUILD)/final/$(DESIGN).odb
@@ -550,13 +526,27 @@ own-checks: $(BUILD)/final/$(DESIGN).odb
 	$(MAKE) SCAN_STAGE=final scan-check || failed="$$failed scan-check"; \
 	$(MAKE) XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v xcheck || failed="$$failed xcheck"; \
 	$(MAKE) synth-equivalence || failed="$$failed synth-equivalence"; \
+	$(MAKE) retimed-check || failed="$$failed retimed-check"; \
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed" >&2; exit 1; fi
+
+# The register comparison's list of copied registers against the build's
+# copy list and the copies in the final DEF, in both directions.
+# RETIMED_CONFIG can name a damaged copy of the configuration, which must
+# fail.
+.PHONY: retimed-check
+RETIMED_CONFIG ?= signoff/$(DESIGN).toml
+
+retimed-check: $(BUILD)/final/$(DESIGN).def
+	mkdir -p $(BUILD)/checks
+	python3 scripts/retimed_list.py check --config $(RETIMED_CONFIG) --copies $(BUILD)/clone/clones.rst \
+		--def $< | tee $(BUILD)/checks/retimed.log
 
 # The synthesized netlist against the RTL. With the SRAM clocks gated,
 # sign-off's register comparison of the final netlist with the RTL pairs
-# none of the register copies (signoff/pending), so this proof and
-# sign-off's own comparison of the final netlist with the synthesized one
-# stand in for it.
+# none of the register copies, which signoff/ptc.toml lists under
+# [[retimed]], so what the copied registers feed rests on its random runs.
+# This proof and sign-off's own comparison of the final netlist with the
+# synthesized one cover that part.
 .PHONY: synth-equivalence
 
 synth-equivalence:
@@ -564,83 +554,6 @@ synth-equivalence:
 
 clean:
 	rm -rf $(BUILD)
-
-# --------------------------------------------------------------------------
-# Release 1.4: output sync polarity on spare cells
-# --------------------------------------------------------------------------
-
-.PHONY: polarity polarity-plan
-
-# The change rewires release 1.3's final layout in its own build folder. It
-# reads the patched copy of the sources, which the section at the end of
-# this file makes.
-BASE_BUILD      := build/$(DESIGN)
-POLARITY_DESIGN := $(POLARITY_BUILD)/design.json
-POLARITY_SDC    := $(POLARITY_BUILD)/src/constraints/func.sdc
-POLARITY_MAKE    = $(MAKE) BUILD=$(POLARITY_BUILD) DESIGN_JSON=$(POLARITY_DESIGN) \
-	CONSTRAINTS_DIR=$(POLARITY_BUILD)/src/constraints
-
-# $(call polarity_step,STEP,LOG)
-polarity_step = PTC_BUILD=$(POLARITY_BUILD) PTC_ECO_BASE=$(BASE_BUILD)/final PTC_POLARITY_STEP=$(1) \
-	PTC_POLARITY_SDC=$(POLARITY_SDC) $(call run_router,flow/polarity.tcl,$(2))
-
-# Mapping, distances and slack of the change, printed without saving
-polarity-plan: $(BASE_BUILD)/final/$(DESIGN).odb $(POLARITY_DESIGN)
-	mkdir -p $(POLARITY_BUILD)/patch
-	$(call polarity_step,plan,$(POLARITY_BUILD)/patch/plan.log)
-	cat $(POLARITY_BUILD)/patch/mapping.txt
-
-$(POLARITY_BUILD)/patch/$(DESIGN).odb: $(BASE_BUILD)/final/$(DESIGN).odb $(POLARITY_DESIGN) \
-		flow/settings.tcl flow/polarity.tcl
-	mkdir -p $(@D)
-	$(call polarity_step,edit,$(@D)/polarity.log)
-
-$(POLARITY_BUILD)/reroute/$(DESIGN).def: $(POLARITY_BUILD)/patch/$(DESIGN).odb flow/settings.tcl \
-		flow/polarity_route.tcl
-	mkdir -p $(@D)
-	PTC_BUILD=$(POLARITY_BUILD) $(call run_router,flow/polarity_route.tcl,$(@D)/route.log)
-
-$(POLARITY_BUILD)/route/$(DESIGN).def: $(POLARITY_BUILD)/reroute/$(DESIGN).def flow/splice_def.py
-	mkdir -p $(@D)
-	python3 flow/splice_def.py --patched $(POLARITY_BUILD)/patch/$(DESIGN).def --routed $< \
-		--nets $(POLARITY_BUILD)/patch/rerouted_nets.txt --output $@
-
-# The change's layout, GDS and views, and the synthesized patched netlist
-polarity: $(POLARITY_DESIGN) $(BASE_BUILD)/final/$(DESIGN).odb
-	$(POLARITY_MAKE) synth gds views
-
-.PHONY: polarity-signoff polarity-def-change polarity-locked-bench
-
-# Sign-off of the change's layout with every own check of the base, the
-# DEF against release 1.3's, and release 1.3's locked bench on the change's
-# netlists
-polarity-signoff: polarity
-	status=0; \
-	signoff run signoff/$(DESIGN)_polarity.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(POLARITY_MAKE) own-checks || status=1; \
-	$(MAKE) polarity-def-change || status=1; \
-	$(MAKE) polarity-locked-bench || status=1; \
-	exit $$status
-
-# Every net but the change's list keeps its DEF entry, wires and vias
-# included, and every other section of the DEF is unchanged.
-polarity-def-change: $(POLARITY_BUILD)/final/$(DESIGN).def
-	mkdir -p $(POLARITY_BUILD)/checks
-	python3 scripts/check_def_change.py --start $(BASE_BUILD)/final/$(DESIGN).def --final $< \
-		--nets $(POLARITY_BUILD)/final/rerouted_nets.txt | tee $(POLARITY_BUILD)/checks/def_change.log
-
-# Layers of the GDS whose shapes the change moves, the masks that a respin
-# needs, against release 1.3's GDS (about 20 minutes)
-.PHONY: polarity-masks
-polarity-masks: $(POLARITY_BUILD)/final/$(DESIGN).gds $(BASE_BUILD)/final/$(DESIGN).gds
-	mkdir -p $(POLARITY_BUILD)/reports
-	$(KLAYOUT_PYTHON) scripts/changed_layers.py $(BASE_BUILD)/final/$(DESIGN).gds $< \
-		| tee $(POLARITY_BUILD)/reports/changed_layers.txt
-
-# The bench of release 1.3, locked, on the synthesized patched RTL and the
-# change's final netlist (gatesim). Its cases write 0 to CTRL bits 3:2.
-polarity-locked-bench: $(POLARITY_BUILD)/final/$(DESIGN).def
-	signoff run signoff/$(DESIGN)_polarity_locked.toml --only gatesim --out $(POLARITY_BUILD)/signoff-locked
 
 # --------------------------------------------------------------------------
 # Reports
@@ -700,34 +613,3 @@ capture-check: $(BUILD)/final/$(DESIGN).odb
 	$(call capture_run,FF) || status=1; \
 	exit $$status
 
-# ---- release 1.4 patched sources (begin)
-# --------------------------------------------------------------------------
-# Release 1.4: patched copy of the sources
-# --------------------------------------------------------------------------
-
-.PHONY: polarity-source polarity-function
-
-# The patch applies to a copy of the RTL, testbench, model, cases and
-# constraints in the build folder, whose design description names the
-# copied files from the project root.
-POLARITY_BUILD  := build/polarity
-POLARITY_SOURCE := $(POLARITY_BUILD)/src
-POLARITY_PATCH  := eco/polarity.patch
-POLARITY_TREES  := rtl tb model tests constraints
-
-polarity-source: $(POLARITY_BUILD)/design.json
-
-$(POLARITY_BUILD)/design.json: $(POLARITY_PATCH) design.json scripts/relocate_design.py \
-		$(shell find $(POLARITY_TREES) -type f 2>/dev/null)
-	rm -rf $(POLARITY_SOURCE)
-	mkdir -p $(POLARITY_SOURCE)
-	cp -r $(POLARITY_TREES) design.json $(POLARITY_SOURCE)/
-	patch --quiet --forward --batch -p1 -d $(POLARITY_SOURCE) < $(POLARITY_PATCH)
-	python3 scripts/relocate_design.py $(POLARITY_SOURCE)/design.json $(POLARITY_SOURCE) > $@.tmp
-	mv $@.tmp $@
-
-# Sign-off's function checks of the patched sources, which every landing runs
-polarity-function: $(POLARITY_BUILD)/design.json
-	signoff run signoff/ptc_polarity.toml --only lock,design,bench,coverage,mutants \
-		--out $(POLARITY_BUILD)/signoff-function
-# ---- release 1.4 patched sources (end)

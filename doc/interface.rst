@@ -341,8 +341,8 @@ Register      Bits   Name              Access  Function
 ============  =====  ================  ======  ====================================================
 ``CTRL``      0      ``ENABLE``        RW      staged enable of the block
 \             1      ``COMMIT``        RW      write 1 to commit, reads 1 while a commit is pending
-\             2      ``HSYNC_INVERT``  RW      staged: 1 inverts ``px_out_hsync`` (release 1.4)
-\             3      ``VSYNC_INVERT``  RW      staged: 1 inverts ``px_out_vsync`` (release 1.4)
+\             2      ``HSYNC_INVERT``  RW      staged: 1 inverts ``px_out_hsync``
+\             3      ``VSYNC_INVERT``  RW      staged: 1 inverts ``px_out_vsync``
 ``STATUS``    0      ``COLUMN_CLAMP``  RW1C    a pixel's ``u`` was below 0 or above 1,023
 \             1      ``ROW_CLAMP``     RW1C    a pixel's ``v0`` or ``v1`` was moved by the clamp
 \             2      ``BAND_EMPTY``    RW1C    a pixel found no valid camera row
@@ -359,8 +359,9 @@ Register      Bits   Name              Access  Function
 with ``px_in_de`` high while the block is enabled. A write to ``CTRL``
 stores bit 0 in the staged ``ENABLE`` and bits 3:2 in the staged sync
 polarity, and when bit 1 is 1 it also raises a commit, which then carries
-the bits just written. Release 1.3 ignored bits 3:2 and read them as 0.
-Software that wrote 1 there now inverts a sync (section 7.7).
+the bits just written. Bits 3:2 are mapped from release 1.4. Release 1.3
+ignores them and reads them as 0, so software that wrote 1 there inverts
+a sync from release 1.4 on (section 7.7).
 
 7.2 Coefficient registers
 -------------------------
@@ -455,10 +456,10 @@ keeps the staged copy, which the next commit applies.
 -----------------
 
 The output syncs are active high with ``HSYNC_INVERT`` and
-``VSYNC_INVERT`` at 0, as in release 1.3. A 1 inverts that sync at the
-output register, so the syncs stay registered and the latency stays 32
-cycles. Both bits are staged and committed with the rest of the set
-(section 7.4), and are read back staged.
+``VSYNC_INVERT`` at 0. A 1 inverts that sync at the output register, so
+the syncs stay registered and the latency stays 32 cycles. Both bits are
+staged and committed with the rest of the set (section 7.4), and are read
+back staged.
 
 A polarity committed at the vsync sampled at edge V loads the active
 bits at edge V + 1 and first applies to the output register that edge

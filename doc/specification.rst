@@ -562,7 +562,7 @@ Offset   Name                Access  Function
 0x000    ``CTRL``            RW      bit 0 ``ENABLE`` (staged), bit 1 ``COMMIT``
                                      (write 1 to commit, reads 1 while pending),
                                      bits 3:2 ``VSYNC_INVERT``, ``HSYNC_INVERT``
-                                     (staged, release 1.4, section 12)
+                                     (staged, section 12)
 0x004    ``STATUS``          RW1C    bit 0 ``COLUMN_CLAMP``, bit 1 ``ROW_CLAMP``,
                                      bit 2 ``BAND_EMPTY``, bit 3 ``MESH_KEPT``,
                                      bit 4 ``SETUP_LATE``
@@ -1192,8 +1192,8 @@ in islands on a regular grid over the standard-cell rows, and each island
 holds the cells that a metal-only fix of this block is expected to need: a
 gate or two on an enable, a select or a reset term, a polarity, one more
 register bit, and a buffer or delay cell for a path that the fix lengthens
-or shortens. The RTL, ports, pins, outline, macro plan, power grid and
-floorplan are those of release 1.2.
+or shortens. Release 1.3 kept the RTL, ports, pins, outline, macro plan,
+power grid and floorplan of release 1.2.
 
 Each island holds the following 16 cells, all in RVT.
 
@@ -1308,6 +1308,10 @@ power on the workload, inside the goal of 32.05 mW (section 10.2). The
 clock tree balances the spare flops with the other registers, and the
 chains keep the 5% balance rule with them.
 
+All 736 spares are unused on the layout of release 1.5. Release 1.4 used
+26 of them for the sync polarity bits, which release 1.5 holds in its RTL
+(section 12.4).
+
 11.4 SRAM clock leads
 ---------------------
 
@@ -1330,22 +1334,23 @@ and every SRAM clock pin must lead the mean register arrival at SS and at
 FF.
 
 
-12 Release 1.4: Output Sync Polarity
-====================================
+12 Output Sync Polarity
+=======================
 
 12.1 Function
 -------------
 
 A panel controller that takes active-low syncs needs the block's output
-syncs inverted. Release 1.4 adds two staged bits to ``CTRL``: bit 2
+syncs inverted. Two staged bits of ``CTRL`` set their polarity: bit 2
 ``HSYNC_INVERT`` and bit 3 ``VSYNC_INVERT``. Each output sync is its
 delayed sync exclusive-ORed with its active bit ahead of the output
 register, so the outputs stay registered, the latency stays 32 cycles and
 the throughput one pixel a cycle. The input syncs, edge V, row setup,
-``px_out_de`` and the pixel are unchanged. With both bits at 0 the block
-behaves as release 1.3 at every port. Software that wrote 1 to bit 2 or 3
-of ``CTRL`` in release 1.3, where the bits were ignored and read 0, now
-inverts a sync and reads the bit back as 1.
+``px_out_de`` and the pixel do not depend on the bits. With both bits at
+0 the output syncs are active high, and the block behaves at every port as
+release 1.3 did. The bits were added in release 1.4, and software that
+wrote 1 to bits 3:2 before then, when they were ignored and read 0,
+inverts a sync with them and reads the bit back as 1.
 
 The bits are staged like ``ENABLE``. A write of ``CTRL`` stores bits 3:2
 beside ``ENABLE``, and is refused with ``apb_pslverr`` while a commit is
@@ -1401,188 +1406,57 @@ APB reset alone leaves the active bits and the output polarity as they
 are. The staged bits are then 0, and a later commit applies them unless
 software writes them again first.
 
-12.3 The change on spare cells
-------------------------------
+12.3 Implementation
+-------------------
 
-Release 1.4 is made as a mask change would be made on a block taped out:
-in the metal layers of release 1.3's layout (section 11), with its spare
-cells, and with every cell, filler and tap in its place. Release 1.3's
-RTL, testbench and constraints stay as they are, and the change is a
-patch applied to a copy of them. The kit has no multiplexer and no spare
-flop has a reset, so each hold, load and reset is built from AO22,
-inverter and NAND or NOR gates in front of a flop's data input, and every
-flop stores its true value. The patch uses nets of release 1.3's netlist,
-found by query from the registers they feed:
+The bits are two registers of the RTL, outside the staged and active
+sets, and each clears from a leaf of its domain's reset tree. Bit 0 of each register is the hsync's and bit 1 the vsync's. The
+registers are given below.
 
-==========================  ==========================================================
-Net                         Found as
-==========================  ==========================================================
-CTRL write and its inverse  the load and hold terms of the AO33 at the data input of
-                            ``ENABLE`` (``u_apb_regs.staged_flat[0]``)
-CTRL read decode            the two other inputs of the OA332 term that reads
-                            ``ENABLE`` into ``apb_prdata[0]``
-Read leaf                   QN of ``u_apb_regs.g_branch[2].u_reset_fanout.reset_out[17]``,
-                            which masks ``apb_prdata[10:0]``
-Staged leaf                 QN of ``u_apb_regs.u_fallback_fanout.reset_out[2]``,
-                            the last ``FALLBACK`` leaf
-Write data                  the uninverted net of the ``apb_pwdata[3:2]`` input trees
-                            nearest ``ENABLE``
-Copy enable                 the enable of the active set's clock gate, that is the
-                            copy at edge V or the control leaf
-Control leaf                the uninverted core control leaf
-                            (``u_shadow.u_reset_fanout_high.reset_out[15]``) at that
-                            gate's enable
-Delayed syncs               QN of ``u_blend.sync_delay[30][2:1]``, at the NOR2 reset
-                            gates of the output registers
-==========================  ==========================================================
+===============================  ========  ==================================  ==========================================
+Register                         Clock     Loaded with                         Cleared by
+===============================  ========  ==================================  ==========================================
+``u_apb_regs.sync_invert``       ``pclk``  ``apb_pwdata[3:2]``, at a ``CTRL``  the last ``FALLBACK`` leaf of the APB tree
+                                           write that is not refused
+``u_shadow.active_sync_invert``  ``clk``   the staged bits, at the copy        the core control leaf
+===============================  ========  ==================================  ==========================================
 
-The staged bits take the last ``FALLBACK`` leaf of the APB tree, which
-masks 8 bits and drives 5 loads with the change, and the active bits take
-the core control leaf, which drives 13. Every other leaf of the staged and
-active sets drives 23 or 24 loads already, and a metal-only change cannot
-add a copy. The read-back term takes the read leaf of bits 10:0, at 19
-loads with it. The spare flops keep their clocks (``pclk`` in islands 31
-and 32, ``clk`` elsewhere, section 11.3), their names, places and chain
-positions, so the chains, scan ports and the views' scan chains do not
-change. The cells were taken by ``flow/polarity.tcl``, each from the
-island nearest its anchor that still has a free cell of its kind: the
-active bits near the active set's gate enable first, since they are timed
-on ``clk``, then the output gates near the output registers, then the
-staged bits near ``ENABLE`` and the read-back near ``apb_prdata[3:2]``.
-The change uses 26 spare cells: 4 flops and 22 gates.
+The staged register loads with ``ENABLE`` and is read back in bits 3:2 of
+``CTRL``. The last ``FALLBACK`` leaf masks 8 bits (section 9.3), so it
+takes the two bits without a new leaf, and it stands at the depth of the
+other staged leaves, so the bits clear with the staged set. The active
+register is clocked by ``clk`` itself, outside the clock gate of the
+active set. It loads only at the copy or while the control leaf is
+asserted, which clears it with the active set. In ``u_blend`` each delayed
+sync of stage 30 is exclusive-ORed with its active bit ahead of its output
+register. The output registers' reset takes precedence over the XOR, so
+both syncs are 0 during a core reset whatever the bits hold.
 
-====================  ======  =================  ======================================
-Spare                 Island  Change             Function
-====================  ======  =================  ======================================
-``spare_25_flop_0``   25      ``active_h``       active ``HSYNC_INVERT``
-``spare_25_flop_1``   25      ``active_v``       active ``VSYNC_INVERT``
-``spare_31_flop_0``   31      ``staged_h``       staged ``HSYNC_INVERT``
-``spare_31_flop_1``   31      ``staged_v``       staged ``VSYNC_INVERT``
-``spare_25_inv_0``    25      ``copy_n``         inverted copy enable
-``spare_25_nor2_0``   25      ``load_h``         staged bit masked by the control leaf
-``spare_25_nor2_1``   25      ``load_v``         staged bit masked by the control leaf
-``spare_25_inv_1``    25      ``active_h_q``     active bit, uninverted
-``spare_26_inv_0``    26      ``active_v_q``     active bit, uninverted
-``spare_25_ao22``     25      ``active_h_d``     load or hold of the active bit
-``spare_26_ao22``     26      ``active_v_d``     load or hold of the active bit
-``spare_39_xor2``     39      ``hsync_out``      delayed hsync XOR active bit
-``spare_40_xor2``     40      ``vsync_out``      delayed vsync XOR active bit
-``spare_31_inv_0``    31      ``staged_leaf``    FALLBACK leaf 2, uninverted
-``spare_31_nor2_0``   31      ``write_load``     CTRL write, leaf low
-``spare_31_nor2_1``   31      ``write_hold``     no CTRL write, leaf low
-``spare_31_inv_1``    31      ``staged_h_q``     staged bit, uninverted
-``spare_32_inv_0``    32      ``staged_v_q``     staged bit, uninverted
-``spare_31_ao22``     31      ``staged_h_d``     write or hold of the staged bit
-``spare_32_ao22``     32      ``staged_v_d``     write or hold of the staged bit
-``spare_32_nor2_0``   32      ``read_select``    CTRL read in the setup phase
-``spare_32_nand2_0``  32      ``read_open_n``    read term with the read leaf, inverted
-``spare_32_inv_1``    32      ``read_next_2_n``  old read data bit 2, inverted
-``spare_40_inv_0``    40      ``read_next_3_n``  old read data bit 3, inverted
-``spare_32_oai21``    32      ``read_2``         new read data bit 2
-``spare_31_oai21``    31      ``read_3``         new read data bit 3
-====================  ======  =================  ======================================
+``presetn`` reaches the staged bits through the ``CTRL`` write strobe
+without a clock edge, so the ``presetn`` bound of ``func`` mode and its
+hold exception (section 7.7) name their data inputs in the same list as
+the staged set. The endpoint counts of section 7.7 were taken at commit
+dbf3732, before the bits were in the RTL, and do not include them. The
+bound of ``shift`` mode names no endpoints and covers the bits as it
+stands. The bound from ``pclk`` to ``clk`` covers the path from the staged
+to the active bits, which the commit qualifies as it does for the rest of
+the set.
 
-Every new connection is listed below with its Manhattan distance from
-driver to load, its wire delay in the model of section 11.2 (the driver's
-load slope times 0.173 fF/um, with 5.40 ps/fF for drivers of x1
-strength), the worst setup slack at SS through the load pin, and the
-number of loads on the net. For a net behind a register the last column
-gives that register's loads through buffers and inverters, as the own
-fanout check counts them. The slack is timed with the change in place on
-placement estimates of every wire (``make polarity-plan``), before the
-route. The ``clk`` paths keep more than 220 ps and the ``pclk`` paths more
-than 1.4 ns, so no wire needs a ``BUFx4`` repeater, and hold is only eased
-by the added delay.
+12.4 Release 1.4's metal-only change
+------------------------------------
 
-========================================  =================  =============  =========  ==========  =========  ==============
-Input                                     Signal             Distance (um)  Wire (ps)  Slack (ps)  Net loads  Register loads
-========================================  =================  =============  =========  ==========  =========  ==============
-``spare_25_flop_0/D``                     ``active_h_d``     3.4            1.8        244.0       1          -
-``spare_25_flop_1/D``                     ``active_v_d``     28.4           15.1       223.4       1          -
-``spare_31_flop_0/D``                     ``staged_h_d``     1.5            0.8        1688.7      1          -
-``spare_31_flop_1/D``                     ``staged_v_d``     28.2           15.0       1661.3      1          -
-``spare_25_inv_0/A``                      ``copy_enable``    11.7           10.9       223.4       4          -
-``spare_25_nor2_0/A``                     ``staged_h_n``     30.6           28.6       574.2       4          4
-``spare_25_nor2_0/B``                     ``control_leaf``   13.5           12.6       512.8       5          13
-``spare_25_nor2_1/A``                     ``staged_v_n``     30.3           28.3       515.2       4          4
-``spare_25_nor2_1/B``                     ``control_leaf``   14.1           13.1       462.3       5          13
-``spare_25_inv_1/A``                      ``active_h_n``     5.2            4.9        536.3       2          3
-``spare_26_inv_0/A``                      ``active_v_n``     25.6           23.9       462.8       2          3
-``spare_25_ao22/A1``                      ``copy_enable``    13.7           12.8       301.2       4          -
-``spare_25_ao22/A2``                      ``load_h``         1.9            0.9        512.8       1          -
-``spare_25_ao22/B1``                      ``copy_n``         2.1            1.1        244.0       2          -
-``spare_25_ao22/B2``                      ``active_h_q``     1.8            0.9        614.4       2          3
-``spare_26_ao22/A1``                      ``copy_enable``    43.0           40.2       275.3       4          -
-``spare_26_ao22/A2``                      ``load_v``         30.6           15.3       462.3       1          -
-``spare_26_ao22/B1``                      ``copy_n``         32.5           16.6       223.4       2          -
-``spare_26_ao22/B2``                      ``active_v_q``     3.3            1.7        537.9       2          3
-``spare_39_xor2/A``                       ``hsync_n``        17.3           16.2       585.5       2          2
-``spare_39_xor2/B``                       ``active_h_q``     58.0           29.7       536.3       2          3
-``spare_40_xor2/A``                       ``vsync_n``        32.7           30.5       549.9       2          2
-``spare_40_xor2/B``                       ``active_v_q``     58.8           30.1       462.8       2          3
-``spare_31_inv_0/A``                      ``staged_leaf_n``  15.4           14.4       4640.9      4          5
-``spare_31_nor2_0/A``                     ``ctrl_hold``      20.7           19.4       1752.2      3          -
-``spare_31_nor2_0/B``                     ``staged_leaf``    1.8            0.9        4640.9      2          5
-``spare_31_nor2_1/A``                     ``ctrl_load``      20.0           18.6       1661.3      3          -
-``spare_31_nor2_1/B``                     ``staged_leaf``    2.3            1.2        4641.4      2          5
-``spare_31_inv_1/A``                      ``staged_h_n``     3.1            2.9        4682.3      4          4
-``spare_32_inv_0/A``                      ``staged_v_n``     26.1           24.4       4659.0      4          4
-``spare_31_ao22/A1``                      ``write_load``     1.6            0.8        1783.7      2          -
-``spare_31_ao22/A2``                      ``write_data_2``   22.2           20.8       1998.9      23         -
-``spare_31_ao22/B1``                      ``write_hold``     1.1            0.5        1688.7      2          -
-``spare_31_ao22/B2``                      ``staged_h_q``     2.6            1.4        4682.3      1          4
-``spare_32_ao22/A1``                      ``write_load``     31.0           15.5       1752.2      2          -
-``spare_32_ao22/A2``                      ``write_data_3``   23.0           21.4       2043.8      23         -
-``spare_32_ao22/B1``                      ``write_hold``     30.5           15.2       1661.3      2          -
-``spare_32_ao22/B2``                      ``staged_v_q``     2.6            1.4        4659.0      1          4
-``spare_32_nor2_0/A``                     ``read_select_a``  30.2           28.2       1860.3      34         -
-``spare_32_nor2_0/B``                     ``read_select_b``  28.2           26.4       1783.1      5          -
-``spare_32_nand2_0/A``                    ``read_select``    1.3            0.7        1783.1      1          -
-``spare_32_nand2_0/B``                    ``read_leaf_n``    30.2           28.2       4624.3      3          19
-``spare_32_inv_1/A``                      ``read_next_2``    19.7           18.4       1531.4      1          -
-``spare_40_inv_0/A``                      ``read_next_3``    31.5           29.4       1431.0      1          -
-``spare_32_oai21/A1``                     ``read_open_n``    1.7            0.8        1797.8      2          -
-``spare_32_oai21/A2``                     ``staged_h_n``     28.6           26.7       4654.4      4          4
-``spare_32_oai21/B``                      ``read_next_2_n``  0.9            0.5        1531.4      1          -
-``spare_31_oai21/A1``                     ``read_open_n``    30.2           14.6       1783.1      2          -
-``spare_31_oai21/A2``                     ``staged_v_n``     4.1            3.8        4646.5      4          4
-``spare_31_oai21/B``                      ``read_next_3_n``  57.8           29.6       1431.0      1          -
-``_081345_/A``                            ``hsync_out``      18.0           9.5        536.3       1          -
-``_081347_/A``                            ``vsync_out``      33.3           17.6       462.8       1          -
-``u_apb_regs.apb_prdata\[2\]$_DFF_P_/D``  ``read_2``         20.6           19.2       1531.4      1          -
-``u_apb_regs.apb_prdata\[3\]$_DFF_P_/D``  ``read_3``         26.8           25.1       1431.0      1          -
-========================================  =================  =============  =========  ==========  =========  ==============
+Release 1.4 made the function as a mask change would be made on a block
+already taped out, in the metal layers of release 1.3's layout (section
+11) and with every cell, filler and tap in its place. Release 1.3's RTL,
+testbench and constraints stayed as they were, and the change was kept as
+a patch to a copy of them. It used 26 spare cells (4 flops and 22 gates
+in islands 25, 26, 31, 32, 39 and 40) and rewired 48 nets, which were
+routed with every other net held, so M8, M9 and their vias did not
+change. The
+staged bits took the last ``FALLBACK`` leaf and the active bits the core
+control leaf, the leaves that the RTL of section 12.3 uses. The mapping,
+the figures of the change and its sign-off are recorded in the run record
+of run 14, and release 1.4 stays buildable from its own commit, 91e79dd.
 
-12.4 Metal only
----------------
-
-The change reconnects pins of existing cells and nothing else. The
-rewired nets are routed in a session of their own, read from the DEF, in
-which every other net, clock and supply nets included, is held as special
-wires with its present shapes, and their wiring is spliced into the
-patched DEF, so every other net keeps its wires and vias exactly. Signals
-route on M2 to M7, so M8, M9 and their vias do not change. The change
-rewires the 48 nets below.
-
-==============================  =====  ===========================================================
-Kind                            Count  Nets
-==============================  =====  ===========================================================
-New outputs of spare gates      22     ``polarity_*``, one a gate of the table above
-Spare flop outputs, new loads   4      ``spare_25_flop_0_scan_out``, ``spare_25_flop_1_scan_out``,
-                                       ``spare_31_flop_0_scan_out``, ``spare_31_flop_1_scan_out``
-Tie nets that lose pins         8      ``spare_25_low``, ``spare_26_low``, ``spare_31_low``,
-                                       ``spare_31_high``, ``spare_32_low``, ``spare_32_high``,
-                                       ``spare_39_low``, ``spare_40_low``
-Existing nets, new loads        10     CTRL write and hold, both read decode nets, read leaf,
-                                       staged leaf, write data 2 and 3, copy enable,
-                                       control leaf
-Nets cut by an inserted gate    4      the delayed hsync and vsync at the output reset gates, and
-                                       the old next read data of ``apb_prdata[2]`` and ``[3]``
-==============================  =====  ===========================================================
-
-The staged spare flops are new endpoints of paths from ``presetn``,
-since the ``CTRL`` write carries the APB reset, so the patch adds them to
-the ``presetn`` bound and its hold exception in its copy of the
-constraints. The bound between ``pclk`` and ``clk`` already covers the
-path from the staged to the active bits, which the commit qualifies as it
-does the rest of the set.
+From release 1.5 the bits are registers of the RTL, the layout is built
+from that RTL on a new base, and all 736 spare cells are unused.

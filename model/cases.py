@@ -223,7 +223,7 @@ class Builder:
             if name in registers and registers[name] != previous.get(name):
                 self.s.write(pclk, address, registers[name])
                 pclk += 2
-        self.s.write(pclk, CTRL, registers["ENABLE"] | (2 if commit else 0))
+        self.s.write(pclk, CTRL, model.control_value(registers, commit))
         return pclk + 2
 
     def program(self, pclk, registers, commit=True):
@@ -234,7 +234,7 @@ class Builder:
                 continue
             self.s.write(pclk, address, registers[name])
             pclk += 2
-        self.s.write(pclk, CTRL, registers["ENABLE"] | (2 if commit else 0))
+        self.s.write(pclk, CTRL, model.control_value(registers, commit))
         return pclk + 2
 
 
@@ -270,9 +270,19 @@ def write_case(name, stimulus, result, root=OUTPUT):
         for _, values in result.pixels:
             padded = list(values) + [0] * (4 - len(values))
             handle.write(f"{len(values):x} " + " ".join(f"{value & 0x3FFFFFFF:08x}" for value in padded) + "\n")
+    # A run that changes the sync polarity lists the changes in polarity.hex
+    # and announces them in an eleventh field of config.hex.
+    polarity_file = os.path.join(folder, "polarity.hex")
+    if result.polarity:
+        with open(polarity_file, "w") as handle:
+            handle.writelines(f"{edge:x} {value & 1:x} {value >> 1:x}\n" for edge, value in result.polarity)
+    elif os.path.exists(polarity_file):
+        os.remove(polarity_file)
     with open(os.path.join(folder, "config.hex"), "w") as handle:
         fields = (s.cycles, model.PCLK_PERIOD, model.CLK_PERIOD, model.CLK_START, model.PCLK_START,
                   len(result.pixels), len(s.camera), len(s.mesh), len(s.apb), len(s.resets))
+        if result.polarity:
+            fields += (len(result.polarity),)
         handle.write(" ".join(f"{field:x}" for field in fields) + "\n")
 
 
@@ -440,8 +450,16 @@ def case_mesh(rng):
     return b.finish()
 
 
+def inverted(registers, hsync, vsync):
+    """A register set with HSYNC_INVERT and VSYNC_INVERT."""
+    registers = dict(registers)
+    registers["HSYNC_INVERT"] = hsync
+    registers["VSYNC_INVERT"] = vsync
+    return registers
+
+
 def case_commit(rng):
-    """Commits, refused writes, register reads, status read and clear."""
+    """Commits, refused writes, register reads, status read and clear, sync polarity."""
     b = Builder(60000, rng)
     s = b.s
     s.reset(20, 0, 1)
@@ -450,18 +468,26 @@ def case_commit(rng):
     second = synthetic(0.7, 0.4, -3.0, 1.0, motion_u=5.0, rows=4)
     third = synthetic(0.3, 0.6, 1000.0, 9.0, tilt=0.02, rows=4)
     b.camera(40, 8)
-    vsyncs = [4600, 6400, 8200, 10000, 11800, 13600]
+    vsyncs = [4600, 6400, 8200, 10000, 11800, 13600, 15400]
     for vsync in vsyncs:
         b.frame(vsync, 4, 128, 120)
 
-    # commit A, then a refused write and reads while it is pending
-    pclk = b.program(10, first.registers())
+    # sync polarity (hsync, vsync): (1, 0) from V0, (0, 1) from V1, (1, 1)
+    # from V2, kept by commit C and by the disable at V5, (0, 0) from V6
+    first_registers = inverted(first.registers(), 1, 0)
+    second_registers = inverted(second.registers(), 0, 1)
+    third_registers = inverted(third.registers(), 1, 1)
+
+    # commit A, then refused writes and reads while it is pending
+    pclk = b.program(10, first_registers)
     s.write(pclk + 1, 0x020, 0x12345)
     s.read(pclk + 4, CTRL)
     s.read(pclk + 7, 0x020)
     s.read(pclk + 10, INFO)
     s.read(pclk + 13, 0x300)
     s.write(pclk + 16, 0x3FC, 0xFFFFFFFF)
+    s.write(pclk + 19, CTRL, 0xA)
+    s.read(pclk + 22, CTRL)
 
     # after the copy: every geometry register read back, status after a frame of column clamps
     pclk = pclk_of(vsyncs[0] + 200)
@@ -471,8 +497,15 @@ def case_commit(rng):
             continue
         pclk += 2
         s.read(pclk, address)
-    pclk = b.program(pclk_of(vsyncs[0] + 600), second.registers())
+    pclk = b.program(pclk_of(vsyncs[0] + 600), second_registers)
     s.read(pclk_of(vsyncs[1] - 300), STATUS)
+
+    # both bits set by a commit of CTRL alone, taken at V2; a write that
+    # would clear them is refused
+    pclk = pclk_of(vsyncs[1] + 300)
+    s.write(pclk, CTRL, model.control_value(inverted(second_registers, 1, 1), commit=True))
+    s.write(pclk + 3, CTRL, 0x3)
+    s.read(pclk + 6, CTRL)
 
     # frame B has column clamps: read, clear, a second write refused, read again
     pclk = pclk_of(vsyncs[2] - 400)
@@ -481,22 +514,30 @@ def case_commit(rng):
     s.write(pclk + 5, STATUS, 0x1F)
     s.read(pclk + 20, STATUS)
 
-    # commit C lands on a vsync: either frame may take it
-    pclk = b.program_changes(pclk_of(vsyncs[2] + 400), third.registers(), second.registers(), commit=False)
+    # commit C lands on a vsync: either frame may take it, and it keeps the
+    # polarity, which the output syncs can show in one way only
+    pclk = b.program_changes(pclk_of(vsyncs[2] + 400), third_registers, second_registers, commit=False)
     land = pclk_of(vsyncs[3]) - 1
-    s.write(land, CTRL, 3)
+    s.write(land, CTRL, model.control_value(third_registers, commit=True))
     s.read(pclk_of(vsyncs[4] + 200), CTRL)
 
-    # disable at V5
-    s.write(pclk_of(vsyncs[4] + 300), CTRL, 2)
+    # disable at V5 with both syncs still inverted
+    disabled = dict(third_registers, ENABLE=0)
+    s.write(pclk_of(vsyncs[4] + 300), CTRL, model.control_value(disabled, commit=True))
     s.read(pclk_of(vsyncs[5] + 300), STATUS)
     s.write(pclk_of(vsyncs[5] + 300) + 3, STATUS, 0x1F)
     s.read(pclk_of(vsyncs[5] + 300) + 30, STATUS)
+
+    # both bits cleared at V6 with the block disabled
+    pclk = pclk_of(vsyncs[5] + 300) + 40
+    s.write(pclk, CTRL, 0x2)
+    s.read(pclk + 3, CTRL)
+    s.read(pclk_of(vsyncs[6] + 200), CTRL)
     return b.finish()
 
 
 def case_reset_core(rng):
-    """rst_n alone in mid-traffic, with a commit pending across it (R4, R5, R8)."""
+    """rst_n alone in mid-traffic, with a commit pending across it (R4, R5, R8) and both syncs inverted."""
     b = Builder(60000, rng)
     s = b.s
     s.reset(20, 0, 1)
@@ -504,12 +545,17 @@ def case_reset_core(rng):
     first = synthetic(0.6, 0.4, 1010.0, 2.0, parallax=3.0, rows=4)
     second = synthetic(0.5, 0.3, 200.0, 1.5, parallax=-2.0, motion_u=3.0, rows=4)
     second.depth_default = int(round(0.7 * 4096))
-    b.program(10, first.registers())
+
+    # both syncs inverted from V0, cleared by rst_n, and vsync alone inverted
+    # by the commit pending across it
+    first_registers = inverted(first.registers(), 1, 1)
+    second_registers = inverted(second.registers(), 0, 1)
+    b.program(10, first_registers)
     b.mesh(40, envelope.random_mesh(rng, "edges"))
     b.camera(40, 6)
     start = 3400
     b.frame(start, 4, 128, 120)
-    pclk = b.program_changes(pclk_of(start + 600), second.registers(), first.registers())
+    pclk = b.program_changes(pclk_of(start + 600), second_registers, first_registers)
     s.read(pclk_of(start + 1250), STATUS)
 
     # camera and mesh beats in every cycle up to the release, new frames from the release on
@@ -540,11 +586,12 @@ def case_reset_core(rng):
     b.frame(vsync, 4, 128, 120)
     b.frame(vsync + 1200, 4, 128, 120)
     s.read(pclk_of(vsync + 2600), STATUS)
+    s.read(pclk_of(vsync + 2600) + 2, CTRL)
     return b.finish()
 
 
 def case_reset_apb(rng):
-    """presetn alone in mid-traffic cancels a pending commit (R5, R8)."""
+    """presetn alone in mid-traffic cancels a pending commit (R5, R8) and keeps the active sync polarity."""
     b = Builder(60000, rng)
     s = b.s
     s.reset(20, 0, 1)
@@ -552,14 +599,20 @@ def case_reset_apb(rng):
     first = synthetic(0.5, 0.5, 400.0, 2.0, rows=8)
     second = synthetic(0.4, 0.5, 40.0, 3.0, rows=8)
     third = synthetic(0.45, 0.45, 700.0, 2.5, tilt=0.01, rows=8)
-    b.program(10, first.registers())
+
+    # hsync inverted from V0 until commit C changes it to vsync at V2
+    first_registers = inverted(first.registers(), 1, 0)
+    second_registers = inverted(second.registers(), 0, 1)
+    third_registers = inverted(third.registers(), 0, 1)
+    b.program(10, first_registers)
     b.camera(40, 8)
     vsyncs = [4400, 7000, 9600]
     for vsync in vsyncs:
         b.frame(vsync, 8, 128, 160)
 
     # commit B is pending when presetn arrives in mid-frame
-    pclk = b.program_changes(pclk_of(vsyncs[0] + 400), second.registers(), first.registers())
+    pclk = b.program_changes(pclk_of(vsyncs[0] + 400), second_registers, first_registers)
+    s.read(pclk + 4, CTRL)
     assert_pclk = pclk + 20
     release = assert_pclk + 8
     s.reset(assert_pclk, 1, 0)
@@ -571,7 +624,7 @@ def case_reset_apb(rng):
     s.read(release + 12, 0x100)
 
     # program C after the reset, applied at V2 (V1 keeps A)
-    b.program(pclk_of(vsyncs[1] + 300), third.registers())
+    b.program(pclk_of(vsyncs[1] + 300), third_registers)
     s.read(pclk_of(vsyncs[2] + 1200), CTRL)
     return b.finish()
 

@@ -49,6 +49,11 @@ SYNC_TIME = 3 * CLK_PERIOD
 # edge after it.
 FILTER_STAGES = 4
 
+# The active sync polarity loads at the edge after vsync edge V, so the
+# output registers apply it from edge V + POLARITY_DELAY on. A core reset
+# clears it at edge A + RESET_ENTRY, with the output registers.
+POLARITY_DELAY = 2
+
 # With A the first edge after rst_n falls and B the first after it rises,
 # the core's control registers are reset at A + RESET_ENTRY and leave reset
 # at B + RESET_EXIT. apb_pready is first high after edge P + APB_RESET_EXIT
@@ -119,7 +124,20 @@ def read_value(value):
 def reset_set(formats=FORMATS):
     values = {name: 0 for name, _, _ in register_map(formats).values()}
     values["ENABLE"] = 0
+    values["HSYNC_INVERT"] = 0
+    values["VSYNC_INVERT"] = 0
     return values
+
+
+def control_value(registers, commit=False):
+    """CTRL as written or read: ENABLE, COMMIT, HSYNC_INVERT and VSYNC_INVERT."""
+    return (registers["ENABLE"] | (2 if commit else 0) | (registers.get("HSYNC_INVERT", 0) << 2)
+            | (registers.get("VSYNC_INVERT", 0) << 3))
+
+
+def polarity(registers):
+    """Sync polarity of a register set, bit 0 hsync and bit 1 vsync."""
+    return registers.get("HSYNC_INVERT", 0) | (registers.get("VSYNC_INVERT", 0) << 1)
 
 
 # ----------------------------------------------------------------------------
@@ -202,6 +220,7 @@ class Result:
         self.events = []        # (earliest ps, latest ps, bit, certain)
         self.commits = []
         self.late_rows = 0
+        self.polarity = []      # (first output edge, polarity), at each change
 
 
 # ----------------------------------------------------------------------------
@@ -318,6 +337,8 @@ class ApbDomain:
                         err = 1
                     elif address == CTRL:
                         staged["ENABLE"] = transfer["data"] & 1
+                        staged["HSYNC_INVERT"] = (transfer["data"] >> 2) & 1
+                        staged["VSYNC_INVERT"] = (transfer["data"] >> 3) & 1
                         if transfer["data"] & 2:
                             last_commit = {"time": time, "cycle": access, "set": dict(staged),
                                            "vsyncs": self.commit_vsyncs(time + SYNC_TIME),
@@ -338,7 +359,7 @@ class ApbDomain:
                     err = 1
             else:
                 if address == CTRL:
-                    rdata = staged["ENABLE"] | (2 if pending == "yes" else 0)
+                    rdata = control_value(staged, pending == "yes")
                     if pending == "maybe":
                         mask &= ~2
                 elif address == STATUS:
@@ -447,12 +468,14 @@ class Core:
         ready_from = 0
         last_awaited = False
         events = result.events
+        self.polarity_from = []
 
         for c in range(cycles):
             # reset: samples up to B + RESET_EXIT - 2 never reach the raster
             if in_windows(c, self.windows, RESET_EXIT - 1):
                 if not in_reset:
                     self.resets.append(c)
+                    self.polarity_from.append((c + RESET_ENTRY + 1, 0))
                 in_reset = True
                 self.clear()
                 previous_de = 0
@@ -480,6 +503,7 @@ class Core:
                 vsync_edge = c
                 if c in self.commits_at:
                     self.active = dict(self.commits_at[c])
+                    self.polarity_from.append((c + POLARITY_DELAY, polarity(self.active)))
                 if self.mesh_complete:
                     self.mesh_active, self.mesh_idle = self.mesh_idle, None
                     self.mesh_complete = False
@@ -798,8 +822,19 @@ def status_expectation(time, events, clears, core_windows):
     return value, mask
 
 
+def polarity_changes(points, cycles):
+    """Output edges at which the sync polarity changes, from (edge, polarity) in edge order."""
+    changes = []
+    current = 0
+    for edge, value in points:
+        if edge < cycles and value != current:
+            changes.append((edge, value))
+            current = value
+    return changes
+
+
 def run(stimulus, formats=FORMATS, recip=RECIP):
-    """Expected outputs of a run: pixel alternatives and APB responses."""
+    """Expected outputs of a run: pixel alternatives, APB responses and sync polarity."""
     result = Result()
     check_resets(stimulus)
     core_windows = reset_windows(stimulus.resets, 0, stimulus.cycles)
@@ -812,6 +847,7 @@ def run(stimulus, formats=FORMATS, recip=RECIP):
     options = [[(edge, commit["set"]) for edge in commit["vsyncs"][:2]] or [None]
                for commit in commits]
     passes = []
+    polarities = []
     for choice in itertools.product(*options):
         commits_at = {}
         for item in choice:
@@ -822,7 +858,14 @@ def run(stimulus, formats=FORMATS, recip=RECIP):
         core.run(partial)
         expected_pixels(core, partial)
         passes.append(partial)
+        polarities.append(polarity_changes(core.polarity_from, stimulus.cycles))
         result.late_rows = partial.late_rows
+
+    # the output syncs have one expected value a cycle, so a commit whose
+    # vsync is uncertain must leave the polarity as it is
+    if any(other != polarities[0] for other in polarities[1:]):
+        raise ValueError("a commit that may be copied at either of two vsyncs changes the sync polarity")
+    result.polarity = polarities[0]
 
     # merge the passes
     first = passes[0]

@@ -204,6 +204,56 @@ def test_fallback_sample():
     assert any(event[2] == model.STATUS_BITS["BAND_EMPTY"] for event in result.events)
 
 
+def test_sync_polarity():
+    """HSYNC_INVERT and VSYNC_INVERT read back, apply from V + 2, stay through presetn and clear with rst_n."""
+    b = cases.Builder(8000, np.random.default_rng(6))
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    registers = cases.inverted(cases.synthetic(0.5, 0.5, 100.0, 1.0, rows=4).registers(), 1, 0)
+    pclk = b.program(10, registers)
+    s.read(pclk, model.CTRL)
+    s.write(pclk + 2, model.CTRL, 0xB)
+    s.read(pclk + 4, model.CTRL)
+    b.frame(1000, 1, 32, 100)
+
+    # vsync alone inverted at V1, then presetn clears the staged bits only
+    s.write(cases.pclk_of(1300), model.CTRL, 0xB)
+    b.frame(2000, 1, 32, 100)
+    s.reset(cases.pclk_of(2400), 1, 0)
+    s.reset(cases.pclk_of(2400) + 8, 1, 1)
+    s.read(cases.pclk_of(2400) + 20, model.CTRL)
+    b.frame(3000, 1, 32, 100)
+
+    # rst_n clears the active bits with the output registers at A + 3
+    s.reset(3600, 0, 0)
+    s.reset(3616, 0, 1)
+    result = model.run(b.finish())
+
+    assert result.polarity == [(1002, 1), (2002, 2), (3604, 0)]
+    ctrl = [(transfer["write"], rdata, err) for transfer, (_, rdata, err, _) in zip(s.apb, result.apb)
+            if transfer["addr"] == model.CTRL]
+    assert ctrl == [(1, 0, 0), (0, 0x7, 0), (1, 0, 1), (0, 0x7, 0), (1, 0, 0), (0, 0, 0)], ctrl
+
+
+def test_model_rejects_uncertain_polarity():
+    """A commit that may be copied at either of two vsyncs must not change the sync polarity."""
+    b = cases.Builder(8000, np.random.default_rng(6))
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    b.program(10, cases.synthetic(0.5, 0.5, 100.0, 1.0, rows=4).registers())
+    b.frame(1000, 1, 32, 100)
+    s.write(cases.pclk_of(3000) - 1, model.CTRL, 0x7)
+    b.frame(3000, 1, 32, 100)
+    b.frame(4000, 1, 32, 100)
+    try:
+        model.run(b.finish())
+    except ValueError:
+        return
+    raise AssertionError("a polarity change on a commit of uncertain vsync was accepted")
+
+
 def test_case_files_current():
     """The committed reset_core case is what the generator writes now."""
     with tempfile.TemporaryDirectory() as folder:
@@ -212,7 +262,7 @@ def test_case_files_current():
         result = model.run(stimulus)
         cases.write_case("reset_core", stimulus, result, folder)
         for name in ("pixels.hex", "camera.hex", "mesh.hex", "apb.hex", "resets.hex", "expected.hex",
-                     "config.hex"):
+                     "config.hex", "polarity.hex"):
             with open(os.path.join(folder, "reset_core", name)) as fresh, \
                     open(os.path.join(ROOT, "tests", "cases", "reset_core", name)) as committed:
                 assert fresh.read() == committed.read(), name

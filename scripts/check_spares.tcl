@@ -206,7 +206,8 @@ proc island_cells {island {kinds {}}} {
 # ----------------------------------------------------------------------------
 
 # A metal-only change lists the spares that it rewired beside its database
-# (PTC_USED_SPARES names another list). A listed spare is exempt from the
+# (PTC_USED_SPARES names another list). A layout without that list uses
+# none. A listed spare is exempt from the
 # ties and the open output, and keeps its dont_touch and its chain place.
 set used_file [setting PTC_USED_SPARES $build_dir/$check_stage/used_spares.txt]
 set used_spares {}
@@ -225,6 +226,8 @@ if {[file exists $used_file]} {
   }
   close $list_file
   puts "[llength $used_spares] spares listed as used in $used_file"
+} else {
+  puts "no list of used spares at $used_file: every spare is held unused"
 }
 
 proc is_used {inst} {
@@ -678,6 +681,7 @@ if {$island_count > 0} {
   set numbers [lsort [dict keys $islands]]
   puts "islands: $island_count ([lindex $numbers 0] to [lindex $numbers end])"
   puts "spare cells: [llength $spare_insts], [format %.2f $spare_area] um2"
+  puts "spares used: [llength $used_spares], unused: [expr {[llength $spare_insts] - [llength $used_spares]}]"
   puts "spare flops by clock: [join [lmap {clock count} $flops_by_clock {string cat "$clock $count"}] {, }]"
   puts [format "largest distance: %.2f um, limit %.1f um" $farthest $spare_distance]
 } else {

@@ -18,6 +18,7 @@ module blend_tb #(
   logic        rendered_hsync;
   logic        rendered_vsync;
   logic [29:0] camera;
+  logic [1:0]  sync_invert;
   logic [29:0] px_out_rgb;
   logic        px_out_de;
   logic        px_out_hsync;
@@ -34,6 +35,7 @@ module blend_tb #(
     .rendered_hsync (rendered_hsync),
     .rendered_vsync (rendered_vsync),
     .camera         (camera),
+    .sync_invert    (sync_invert),
     .px_out_rgb     (px_out_rgb),
     .px_out_de      (px_out_de),
     .px_out_hsync   (px_out_hsync),
@@ -46,6 +48,7 @@ module blend_tb #(
 
   logic [39:0] rgba_history  [CYCLES];
   logic [2:0]  sync_history  [CYCLES];
+  logic [1:0]  invert_history [CYCLES];
   logic [29:0] camera_history [CYCLES];
   logic        reset_history [CYCLES];
   int          errors;
@@ -113,6 +116,7 @@ module blend_tb #(
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       rgba_history[cycle]   = pick_rgba(cycle);
       sync_history[cycle]   = 3'($urandom);
+      invert_history[cycle] = 2'($urandom);
       camera_history[cycle] = pick_camera(cycle);
       reset_history[cycle]  = (cycle < 40) || (cycle >= 1500 && cycle < 1516) || (cycle == 2600);
     end
@@ -122,6 +126,7 @@ module blend_tb #(
     rendered_hsync = 1'b0;
     rendered_vsync = 1'b0;
     camera         = '0;
+    sync_invert    = 2'b00;
     reset          = 1'b1;
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
@@ -129,13 +134,16 @@ module blend_tb #(
       #0.1;
 
       // Check the outputs that the pixel sampled 31 edges ago launched, which
-      // the display pipeline samples at the next edge
+      // the display pipeline samples at the next edge. The syncs take the
+      // polarity held before this edge, also where a delay stage cleared
+      // them, and only the output registers' own reset gives 0.
       if (cycle >= OUTPUT_STAGE + 41) begin
         int          pixel;
         logic [29:0] expected_rgb;
         logic [2:0]  expected_sync;
         pixel         = cycle - OUTPUT_STAGE;
         expected_sync = dropped(pixel) ? 3'b000 : sync_history[pixel];
+        expected_sync = reset_history[cycle - 1] ? 3'b000 : expected_sync ^ {invert_history[cycle - 1], 1'b0};
         expected_rgb  = expected_sync[0] ? blend_pixel(rgba_history[pixel], camera_history[pixel]) : 30'd0;
         checked++;
         if ({px_out_vsync, px_out_hsync, px_out_de} !== expected_sync || px_out_rgb !== expected_rgb) begin
@@ -152,6 +160,7 @@ module blend_tb #(
       {rendered_vsync, rendered_hsync, rendered_de} = sync_history[cycle];
       rendered_rgba = rgba_history[cycle];
       camera        = (cycle >= CAMERA_STAGE) ? camera_history[cycle - CAMERA_STAGE] : 30'd0;
+      sync_invert   = invert_history[cycle];
       reset         = (cycle + 1 < CYCLES) ? reset_history[cycle + 1] : 1'b0;
     end
 

@@ -71,6 +71,7 @@ module registers_tb;
   logic [31:0] staged_pose0 [ptc_pkg::POSE_COUNT];
   logic [31:0] staged_pose1 [ptc_pkg::POSE_COUNT];
   logic [29:0] staged_fallback;
+  logic [1:0]  staged_sync_invert;
 
   logic        active_enable;
   logic [24:0] active_tau_base;
@@ -83,6 +84,7 @@ module registers_tb;
   logic [31:0] active_pose0 [ptc_pkg::POSE_COUNT];
   logic [31:0] active_pose1 [ptc_pkg::POSE_COUNT];
   logic [29:0] active_fallback;
+  logic [1:0]  active_sync_invert;
 
   ptc_reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -137,7 +139,8 @@ module registers_tb;
     .staged_depth_default (staged_depth_default),
     .staged_pose0         (staged_pose0),
     .staged_pose1         (staged_pose1),
-    .staged_fallback      (staged_fallback)
+    .staged_fallback      (staged_fallback),
+    .staged_sync_invert   (staged_sync_invert)
   );
 
   ptc_shadow u_shadow (
@@ -158,6 +161,7 @@ module registers_tb;
     .staged_pose0         (staged_pose0),
     .staged_pose1         (staged_pose1),
     .staged_fallback      (staged_fallback),
+    .staged_sync_invert   (staged_sync_invert),
     .active_enable        (active_enable),
     .active_tau_base      (active_tau_base),
     .active_tau_step      (active_tau_step),
@@ -169,6 +173,7 @@ module registers_tb;
     .active_pose0         (active_pose0),
     .active_pose1         (active_pose1),
     .active_fallback      (active_fallback),
+    .active_sync_invert   (active_sync_invert),
     .column_clamp         (column_clamp),
     .row_clamp            (row_clamp),
     .band_empty           (band_empty),
@@ -453,6 +458,19 @@ module registers_tb;
     apb_check(12'h008, 32'h0000_2010, 1'b0);
     check_staged_set();
 
+    // HSYNC_INVERT and VSYNC_INVERT alone and together, upper bits ignored
+    apb_write(12'h000, 32'h0000_0004, 1'b0);
+    apb_check(12'h000, 32'h0000_0004, 1'b0);
+    expect_value("staged polarity, hsync", 32'(staged_sync_invert), 32'h1);
+    apb_write(12'h000, 32'h0000_0008, 1'b0);
+    apb_check(12'h000, 32'h0000_0008, 1'b0);
+    expect_value("staged polarity, vsync", 32'(staged_sync_invert), 32'h2);
+    apb_write(12'h000, 32'hFFFF_FFFD, 1'b0);
+    apb_check(12'h000, 32'h0000_000D, 1'b0);
+    apb_write(12'h000, 32'h0000_0000, 1'b0);
+    apb_check(12'h000, 32'h0000_0000, 1'b0);
+    expect_value("staged polarity cleared by a write", 32'(staged_sync_invert), 32'h0);
+
     // ------------------------------------------------------------------------
     // Commit at vsync
     // ------------------------------------------------------------------------
@@ -477,6 +495,27 @@ module registers_tb;
     pulse_vsync();
     #50;
     expect_value("no copy without request", 32'(copies), 32'd1);
+
+    // Both polarity bits committed, a write that would change them refused,
+    // then hsync alone
+    apb_write(12'h000, 32'h0000_000F, 1'b0);
+    apb_check(12'h000, 32'h0000_000F, 1'b0);
+    apb_write(12'h000, 32'h0000_0001, 1'b1);
+    apb_check(12'h000, 32'h0000_000F, 1'b0);
+    expect_value("staged polarity kept by a refused write", 32'(staged_sync_invert), 32'h3);
+    #100;
+    expect_value("active polarity before vsync", 32'(active_sync_invert), 32'h0);
+    pulse_vsync();
+    wait_commit_done();
+    expect_value("active polarity after commit", 32'(active_sync_invert), 32'h3);
+    apb_check(12'h000, 32'h0000_000D, 1'b0);
+    apb_write(12'h000, 32'h0000_0007, 1'b0);
+    #100;
+    pulse_vsync();
+    wait_commit_done();
+    expect_value("active polarity, hsync alone", 32'(active_sync_invert), 32'h1);
+    apb_check(12'h000, 32'h0000_0005, 1'b0);
+    expect_value("copies with the polarity commits", 32'(copies), 32'd3);
 
     // ------------------------------------------------------------------------
     // Status set and clear
@@ -517,7 +556,7 @@ module registers_tb;
     // APB reset with a commit pending
     // ------------------------------------------------------------------------
     write_staged_set(3);
-    apb_write(12'h000, 32'h0000_0002, 1'b0);
+    apb_write(12'h000, 32'h0000_000E, 1'b0);
     @(negedge pclk);
     presetn = 1'b0;
     #0.1;
@@ -527,14 +566,17 @@ module registers_tb;
     expect_value("request at the first edge", 32'(commit_request), 32'd0);
     expect_value("staged set kept at the first edge", 32'(staged_tau_base), model_value[12'h010]);
     expect_value("staged FALLBACK kept at the first edge", 32'(staged_fallback), model_value[12'h02C]);
+    expect_value("staged polarity kept at the first edge", 32'(staged_sync_invert), 32'h3);
     @(posedge pclk);
     #0.1;
     expect_value("staged set kept at the second edge", 32'(staged_tau_base), model_value[12'h010]);
     expect_value("staged FALLBACK kept at the second edge", 32'(staged_fallback), model_value[12'h02C]);
+    expect_value("staged polarity kept at the second edge", 32'(staged_sync_invert), 32'h3);
     @(posedge pclk);
     #0.1;
     expect_value("staged set at the third edge", 32'(staged_tau_base), 32'd0);
     expect_value("staged FALLBACK at the third edge", 32'(staged_fallback), 32'd0);
+    expect_value("staged polarity at the third edge", 32'(staged_sync_invert), 32'd0);
     repeat (3) @(posedge pclk);
     presetn = 1'b1;
     clear_model();
@@ -542,8 +584,9 @@ module registers_tb;
     apb_check(12'h000, 32'h0000_0000, 1'b0);
     pulse_vsync();
     #50;
-    expect_value("cancelled commit", 32'(copies), 32'd1);
+    expect_value("cancelled commit", 32'(copies), 32'd3);
     expect_value("enable kept under APB reset", 32'(active_enable), 32'd1);
+    expect_value("active polarity kept under APB reset", 32'(active_sync_invert), 32'h1);
     apb_check(12'h004, 32'h0000_001F, 1'b0);
 
     // Transfers begun at each pclk cycle of the release
@@ -579,7 +622,9 @@ module registers_tb;
     // Staged values differ from the active ones, which must clear on one edge
     apb_write(12'h010, 32'h0155_AAAA, 1'b0);
     apb_write(12'h02C, 32'h2AAA_5555, 1'b0);
+    apb_write(12'h000, 32'h0000_0008, 1'b0);
     expect_value("active set held before core reset", 32'(active_fallback != '0 && active_tau_base != '0), 32'd1);
+    expect_value("active polarity held before core reset", 32'(active_sync_invert), 32'h1);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (16) begin
@@ -587,15 +632,19 @@ module registers_tb;
       #0.1;
       expect_value("active FALLBACK clears with the active set", 32'(active_fallback == '0),
                    32'(active_tau_base == '0));
+      expect_value("active polarity clears with the active set", 32'(active_sync_invert == '0),
+                   32'(active_tau_base == '0));
     end
     rst_n = 1'b1;
     clear_model();
     #20;
     check_active_set("after core reset", 1'b0);
+    expect_value("active polarity after core reset", 32'(active_sync_invert), 32'h0);
+    apb_check(12'h000, 32'h0000_0008, 1'b0);
     apb_check(12'h004, 32'h0000_0000, 1'b0);
 
     write_staged_set(4);
-    apb_write(12'h000, 32'h0000_0003, 1'b0);
+    apb_write(12'h000, 32'h0000_000B, 1'b0);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (16) @(posedge clk);
@@ -605,6 +654,7 @@ module registers_tb;
     pulse_vsync();
     wait_commit_done();
     check_active_set("commit across core reset", 1'b1);
+    expect_value("active polarity of the commit across core reset", 32'(active_sync_invert), 32'h2);
 
     // ------------------------------------------------------------------------
     // Scan mode bypasses the synchronizers
