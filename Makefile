@@ -573,6 +573,65 @@ macro-paths: $(BUILD)/final/$(DESIGN).odb
 	done
 
 # --------------------------------------------------------------------------
+# Census of the cells that the layout adds
+# --------------------------------------------------------------------------
+
+.PHONY: census census-timing
+
+# Every cell of the final layout by the stage and step that added it, and
+# each stage's hold slack and SRAM leads on its own wires against
+# sign-off's extraction, whose folder CENSUS_PARASITICS names. The power
+# of each class comes from CENSUS_POWER, a per-instance report on the
+# workload, where it is given.
+CENSUS_DIR        := $(BUILD)/census
+CENSUS_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+CENSUS_POWER      ?= build/signoff/$(DESIGN)/power/instances.tsv
+CENSUS_LEFS       := $(foreach vt,$(GDS_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Readings as name, stage and wires. Each hold repair stage is read at its
+# end on its own wires, and the final layout on the placement and global
+# routing estimates too, which gives each estimate's error on one netlist.
+# The last is sign-off's, whose SPEF file follows the corner.
+CENSUS_READINGS := \
+	cts:cts:placement \
+	grt:grt:global_routing \
+	eco_start:route:$(BUILD)/eco/leads.spef \
+	eco_end:eco:$(BUILD)/eco/$(DESIGN).spef \
+	final_placement:final:placement \
+	final_groute:final:global_routing \
+	signoff:final:$(CENSUS_PARASITICS)/CORNER.spef
+
+census_reading_names = $(subst $(space),$(comma),$(strip $(foreach reading,$(CENSUS_READINGS), \
+	$(word 1,$(subst :, ,$(reading)))=$(word 1,$(subst :, ,$(reading))))))
+
+# $(call census_session,READING,MODE,CORNER)
+census_session = PTC_CENSUS_STAGE=$(word 2,$(subst :, ,$(1))) \
+	PTC_CENSUS_WIRES=$(subst CORNER,$(3),$(word 3,$(subst :, ,$(1)))) \
+	PTC_CENSUS_MODE=$(2) PTC_CENSUS_CORNER=$(3) \
+	PTC_CENSUS_OUT=$(CENSUS_DIR)/$(word 1,$(subst :, ,$(1)))_$(2)_$(3) \
+	$(ROUTER) -exit -no_splash -threads 1 \
+	-log $(CENSUS_DIR)/$(word 1,$(subst :, ,$(1)))_$(2)_$(3).log scripts/census_timing.tcl > /dev/null
+
+# The sessions run eight at a time, one thread each.
+CENSUS_JOBS := 8
+
+census-timing: $(BUILD)/final/$(DESIGN).odb
+	rm -rf $(CENSUS_DIR)
+	mkdir -p $(CENSUS_DIR)
+	( $(foreach reading,$(CENSUS_READINGS),$(foreach mode,func shift,$(foreach corner,SS FF, \
+		echo '$(call census_session,$(reading),$(mode),$(corner))'; ))) ) > $(CENSUS_DIR)/sessions.sh
+	if ! xargs -P $(CENSUS_JOBS) -I SESSION sh -c SESSION < $(CENSUS_DIR)/sessions.sh; then \
+		echo "a census session failed: see $(CENSUS_DIR)" >&2; exit 1; fi
+
+census: census-timing
+	python3 scripts/census.py --build $(BUILD) $(addprefix --lef ,$(CENSUS_LEFS)) \
+		$(if $(CENSUS_POWER),--power $(CENSUS_POWER)) --json $(CENSUS_DIR)/cells.json \
+		| tee $(CENSUS_DIR)/cells.txt
+	python3 scripts/census_report.py --dir $(CENSUS_DIR) --readings "$(census_reading_names)" \
+		| tee $(CENSUS_DIR)/timing.txt
+
+# --------------------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------------------
 
