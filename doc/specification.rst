@@ -1452,11 +1452,177 @@ testbench and constraints stayed as they were, and the change was kept as
 a patch to a copy of them. It used 26 spare cells (4 flops and 22 gates
 in islands 25, 26, 31, 32, 39 and 40) and rewired 48 nets, which were
 routed with every other net held, so M8, M9 and their vias did not
-change. The
-staged bits took the last ``FALLBACK`` leaf and the active bits the core
+change. The staged bits took the last ``FALLBACK`` leaf and the active bits the core
 control leaf, the leaves that the RTL of section 12.3 uses. The mapping,
 the figures of the change and its sign-off are recorded in the run record
 of run 14, and release 1.4 stays buildable from its own commit, 91e79dd.
 
 From release 1.5 the bits are registers of the RTL, the layout is built
 from that RTL on a new base, and all 736 spare cells are unused.
+
+13 Release 1.5: Cells Added by the Layout
+=========================================
+
+Release 1.3's layout added 13,446 cells to its synthesized netlist, 2,068
+more than release 1.2 beyond the 736 spares, and its repairs worked to
+round margins. Release 1.5 counts those cells on a new base of the folded
+RTL, removes the classes whose cause can be removed, and derives each
+repair margin from measurement. Function, ports, pin order and positions,
+outline, macro plan, power grid, floorplan, spare islands and every
+target stay.
+
+13.1 Census
+-----------
+
+The census build is the layout of commit e8ddb91, the folded sources with
+release 1.4's flow settings unchanged, made from an empty build folder.
+Its sign-off run passed 28 checks and failed only ``rebuilt`` (no views
+were written) and ``record`` (the figures moved from release 1.4's). It
+gave 42,462 synthesized and 53,599 placed cells, so the layout added
+11,137 cells, with a cell area of 8,029.3 um2 and 30.364 mW on the
+workload. ``make census`` charges each cell to the first stage whose DEF
+holds it and to a class by the name that the step gave it, and takes each
+cell's power from sign-off's instance table. The classes are given below.
+
+=======  ============================================  =====  ========  ========
+Stage    Class                                         Cells  um2       mW
+=======  ============================================  =====  ========  ========
+stitch   spare cells                                     736    102.03    0.1214
+stitch   setup repair in timing-driven placement       1,782    138.23    0.5896
+place    port buffers                                    291     23.97    0.1317
+place    tie cells                                       140      6.12    0.0000
+place    setup repair                                    190     13.81    0.0777
+place    design repair (slew 41, fanout 2)                43      4.18    0.0040
+clone    register copies                                 488    183.11    0.7003
+clone    inverters behind the copies                     646     32.35    0.0976
+clone    design repair (slew)                             23      2.58    0.0018
+cts      clock trees                                     696    115.69    3.6057
+cts      setup repair                                    169     12.99    0.0151
+cts      hold repair, ``func`` mode at SS                288     27.79    0.0817
+cts      hold repair, ``shift`` mode at SS                41      4.10    0.0108
+grt      design repair (slew)                             11      0.90    0.0000
+grt      hold repair, both modes at SS and FF          5,664    461.05    0.1632
+eco      SRAM lead step                                    2      0.29    0.0092
+eco      hold repair, both modes at SS and FF            492     35.95    0.0331
+=======  ============================================  =====  ========  ========
+
+The stages also removed 565 synthesized cells, which the new cells
+outnumber by the 11,137. No cell of the census comes from a repair
+against crosstalk: no instance carries such a name and no log names such
+a cure. The hold cells are 6,485 of the 11,137, and they serve the
+endpoints below.
+
+=====================================  ==========
+Endpoints behind the hold cells        Hold cells
+=====================================  ==========
+SRAM inputs                            3,279
+scan hops                              2,266
+register to register                   848
+other logic                            92
+=====================================  ==========
+
+At the SRAM inputs nearly every hold cell stands on write data, few on
+address or enable pins, and ring banks 2 and 3 take the most (492 to 541
+cells a macro, against 157 to 509 in banks 0 and 1 and about 100 a mesh
+macro). Of the 9,714 scan
+hops, 4,959 join two flops of one clock leaf and carry 11 hold cells, and
+4,755 join flops of different leaves and carry 2,222. The chains were
+stitched by location before the tree was built, so the skew between
+leaves falls on half of the hops. The setup repair of the timing-driven
+placement put 322 of its cells on paths from input ports and the rest
+across the die, and the 696 tree cells draw 3.61 mW, the largest power of any class.
+
+13.2 Hold movement and SRAM leads
+---------------------------------
+
+Each stage that repairs hold was timed at its end on its own wires, and
+the final layout on the same estimates, one mode and corner a session,
+against sign-off's extraction of the final layout (``make census``). The
+worst hold slack of each group at FF in ``func`` mode is given below;
+``shift`` mode reads the same within 1.5 ps. At SS no group comes within
+20 ps of failing at sign-off (worst 24.9 ps, on a scan hop).
+
+======================  ==========  ==============  =================  ========
+Group                   Clock tree  Global routing  ECO round (start)  Sign-off
+======================  ==========  ==============  =================  ========
+register to register    +2.8        +12.7           +2.0               +17.0
+SRAM inputs             -18.4       +3.0            +5.3               +13.4
+scan hops               -6.8        +9.8            +3.2               +10.0
+======================  ==========  ==============  =================  ========
+
+A stage's worst slack moves by the repairs that follow it, so the error
+of each estimate is taken on one netlist: the final layout on the
+placement estimate, on global routes and on the ECO round's own
+extraction, against sign-off's. Over the endpoints that an estimate holds
+under 25 ps at FF, sign-off's slack less the estimate's is given below
+(tenth percentile and least).
+
+======================  ================  ================  ================
+Group                   Placement         Global routes     ECO extraction
+======================  ================  ================  ================
+register to register    -1.9 / -6.5       -3.5 / -5.5       -1.1 / -2.0
+SRAM inputs             +0.6 / -9.0       -3.2 / -9.2       -3.2 / -5.5
+scan hops               -1.4 / -5.6       -1.7 / -8.6       -1.0 / -2.8
+======================  ================  ================  ================
+
+The SRAM leads moved between the stages as given below, at FF (SS in
+parentheses), in ps ahead of the register mean. The clock tree stage
+restored no spacer in the census.
+
+====================  ==============  ==============  ==============  ==============
+SRAM                  Clock tree      Global routing  ECO round       Sign-off
+====================  ==============  ==============  ==============  ==============
+ring bank 0, macro 0  5.2 (16.6)      6.3 (19.7)      3.3 (12.1)      0.8 (8.4)
+ring bank 0, macro 1  3.9 (16.1)      8.8 (25.4)      4.6 (16.6)      3.2 (14.1)
+ring bank 1, macro 0  5.2 (16.6)      6.1 (19.6)      3.8 (12.5)      1.3 (8.9)
+ring bank 1, macro 1  3.4 (15.2)      7.4 (23.2)      4.1 (15.8)      2.8 (13.5)
+ring bank 2, macro 0  8.1 (19.8)      -5.7 (7.4)      4.8 (16.2)      5.2 (16.6)
+ring bank 2, macro 1  9.4 (21.1)      3.8 (17.6)      10.3 (21.9)     5.3 (16.1)
+ring bank 3, macro 0  7.0 (18.7)      -6.9 (6.1)      3.6 (15.0)      4.0 (15.3)
+ring bank 3, macro 1  8.6 (20.4)      3.1 (17.0)      9.6 (21.2)      4.5 (15.0)
+mesh bank 0           10.1 (16.4)     7.9 (18.6)      12.0 (19.1)     11.8 (18.3)
+mesh bank 1           8.9 (15.3)      10.3 (21.3)     11.0 (19.0)     11.1 (18.4)
+====================  ==============  ==============  ==============  ==============
+
+From the clock tree stage to sign-off an SRAM lost up to 4.5 ps of lead at
+FF (ring bank 0, macro 0), and from global routing up to 5.6 ps (ring bank
+0, macro 1). The global routes also read ring banks 2 and 3, macro 0, 6 to
+7 ps behind the mean at FF, 11 to 12 ps later than sign-off, and the
+repair padded those macros' inputs for it, which is where the SRAM input
+hold cells gather.
+
+13.3 Goals
+----------
+
+The goals count only the classes whose cause is removed (section 13.4).
+A margin change is counted as nothing. The figures removed are those of
+the census, taken as follows.
+
+- Scan hops across leaves. Taken in leaf order on the census' clock tree,
+  the chains cross leaves 963 times in place of 4,755. The hold cells of
+  those hops scale with the crossings, from 2,222 to 450, which removes
+  1,772 cells, 142.4 um2 and 0.055 mW.
+- Hold chains. A chain of two or more hold buffers whose delay at FF is
+  within the 35 ps of one delay cell becomes one delay cell. Outside the
+  scan hops the census has 69 such chains, which removes 79 cells,
+  5.7 um2 and 0.010 mW.
+
+The goals below add a stated margin to what remains, for a new placement
+and clock tree that the census cannot foretell, and keep under the floors
+of 11,378 added cells (release 1.2's 10,642 and the 736 spares) and
+30.42 mW (release 1.2's 30.30 mW and the spare flops' 0.12 mW).
+
+=========================  ========  =========  =========  ======  ========
+Figure                     Census    Removed    Remains    Margin  Goal
+=========================  ========  =========  =========  ======  ========
+added cells                11,137    1,851      9,286      5%      9,750
+cell area (um2)            8,029.3   148.1      7,881.2    1%      7,960
+power on the workload (mW) 30.364    0.065      30.299     0.1     30.40
+=========================  ========  =========  =========  ======  ========
+
+The added cells are a formula goal, ``placed_cells - synth_cells``, in the
+sign-off configuration, beside ``cell_area_um2`` and ``power_mw``. They
+were set before the release build. Six trial builds of changed flows
+(one stopped at the clock tree stage) had run in scratch folders by then,
+for the judgements of section 13.4, and none of their figures entered the
+goals.
