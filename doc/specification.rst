@@ -1626,3 +1626,77 @@ were set before the release build. Six trial builds of changed flows
 (one stopped at the clock tree stage) had run in scratch folders by then,
 for the judgements of section 13.4, and none of their figures entered the
 goals.
+
+13.4 Causes and fixes
+---------------------
+
+Each class that the flow can shrink was traced to its cause and changed
+there. Trial builds on the census placement judged the changes, and the
+release run measures them (section 13.5).
+
+- Scan hops across leaves. After the tree is built, the clock tree stage
+  takes each chain's flops leaf by leaf, in the order in which the chain
+  first reached each leaf and in chain order within a leaf. A chain keeps
+  its flops, its two ends, each synchronizer's two stages and each
+  island's two spare flops, so its length and its ends do not change. On
+  the census' tree the crossings fall from 4,755 to 963, and the scan
+  wire from 32.1 mm to 28.6 mm. The scan chain view changes with it.
+- Hold padding with buffers. The cells that no repair may use include the
+  kit's delay cells (``HB1xp67`` to ``HB4xp67``), so the repair padded with
+  BUFx2 and BUFx4, whose delays at FF were 16.4 and 20.1 ps (median), two or
+  three to an endpoint. The hold repairs, and no other step, may now use
+  the delay cells in RVT. On one placement with the other changes in, the
+  hold cells fell from 5,174 with buffers alone to 3,713, and setup on the
+  ECO round's extraction from +33.6 ps to +22.5 ps, so the delay cells
+  give up 11 ps of setup, which the target leaves to spare.
+- Hold at FF before routing. The clock tree stage repaired hold at SS
+  alone, so the SRAM inputs (-18.4 ps at FF) were padded on global routes,
+  whose estimate read two SRAMs 11 to 12 ps later than sign-off did. The
+  stage now repairs hold in both modes at SS and FF.
+- Round margins. The margin of each stage comes from section 13.2, at FF,
+  the corner that binds, over the three groups. Before the ECO round it
+  covers the tenth percentile of the estimate's optimism, and leaves the
+  rest to the round, which reads extracted wires. The round's own margin
+  covers the largest error of its extraction. A stage repairs all modes
+  and corners with one margin, so the FF value stands for SS and for
+  ``shift`` mode, whose derived values are smaller.
+
+  ===================  =====  ===========================================  ======
+  Stage                Was    Derivation                                   Margin
+  ===================  =====  ===========================================  ======
+  clock tree           20 SS  placement estimate, tenth percentile 1.9 ps  2
+  global routing       10     global routes, tenth percentile 3.5 ps       4
+  ECO round            5      own extraction, largest 5.5 ps               6
+  ===================  =====  ===========================================  ======
+
+- SRAM leads (design review, A1). The leads stay decided in the ECO round
+  on extracted wires, and the round repairs hold after its lead step. The
+  clock tree stage sizes a spacer that it restores from BUFx2 to BUFx10, to
+  the lead nearest 11.5 ps at SS and never under 3 ps on its estimate, so
+  that no SRAM is left behind the register mean, and it names any SRAM
+  that the tree leaves behind. Until the ECO round the SRAM inputs carry a
+  further hold margin for the lead that the round may take, 5 ps at the
+  clock tree stage and 6 ps on global routes, over the 4.5 and 5.6 ps that
+  section 13.2 measured. Run 13 left every spacer to the ECO round, for
+  683 fewer buffers but setup at SS of +5.8 ps against +27.4 ps, so the
+  spacers stay with the clock tree stage.
+- Design repair margins. The kit's limits are 320 ps of slew and each
+  pin's capacitance. Over the 300 worst pins sign-off read slews up to
+  1.19 times and loads up to 1.05 times the global routes' estimate, and
+  1.014 and 1.00 times the ECO round's extraction, so the margins are 16%
+  and 5% on global routes (were 20% and 10%) and 2% and 1% in the round
+  (were 20% and 10%).
+- Crosstalk. The census has no cell of a repair against crosstalk. The
+  router's cures of nets that neighbours disturb (resets, SRAM inputs and
+  wires over the macros) size cells by default. A trial with them off gave
+  +16.3 ps of setup at placement against +22.8 ps, and -0.7 ps after
+  detailed routing against +22.6 ps, so setup needs them and they stay.
+- Recovery of area and power. The router's power recovery after the setup
+  repair of the clock tree stage changed no cell (31,527 um2 before and
+  after), because that repair already sizes every cell for slack and area
+  before routing. The flow has no recovery step.
+
+The spare cells, the register copies and their inverters, the port
+buffers, the tie cells, the clock trees and the setup and design repairs
+stay, since the targets need them: the spare rule, the 24-load rule, a
+buffer at each switching port, and setup and slew at sign-off.

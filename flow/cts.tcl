@@ -107,6 +107,145 @@ foreach name $spacers {
 }
 
 # ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree stood, so half of
+# their hops join flops of different leaves, and the skew between leaves
+# then needs hold buffers on those hops at FF. Within each chain the flops
+# are taken leaf by leaf, in the order in which the chain first reached
+# each leaf, and in chain order within a leaf. The two ends of a chain, the
+# two stages of a synchronizer and the two spare flops of an island stay as
+# they are.
+proc clock_leaf {name} {
+  set net [[[$::block findInst $name] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc flop_distance {first second} {
+  lassign [[$::block findInst $first] getLocation] x1 y1
+  lassign [[$::block findInst $second] getLocation] x2 y2
+  return [expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / [$::block getDbUnitsPerMicron]}]
+}
+
+proc chain_figures {names} {
+  set crossings 0
+  set length 0.0
+  foreach first [lrange $names 0 end-1] second [lrange $names 1 end] {
+    if {[clock_leaf $first] ne [clock_leaf $second]} {
+      incr crossings
+    }
+    set length [expr {$length + [flop_distance $first $second]}]
+  }
+  return [list $crossings $length]
+}
+
+# A buffer or inverter left with no load once a scan input moves goes, with
+# any that fed only it.
+proc remove_unloaded_repeater {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)x} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+    return
+  }
+  set input_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$input_net ne "NULL"} {
+    remove_unloaded_repeater $input_net
+  }
+}
+
+proc scan_source_net {name} {
+  set iterm [[$::block findInst $name] findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "${name}_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set total_before {0 0.0}
+set total_after  {0 0.0}
+set released {}
+dict for {chain names} $chains {
+  set units {}
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set name [lindex $names $index]
+    if {[regexp $sync_first_pattern $name]
+        || ([regexp $spare_pattern $name -> island kind spare_index] && $kind eq "flop" && $spare_index eq "0")} {
+      lappend units [lrange $names $index [expr {$index + 1}]]
+      incr index
+    } else {
+      lappend units [list $name]
+    }
+  }
+
+  set leaf_order {}
+  set by_leaf [dict create]
+  foreach unit [lrange $units 1 end-1] {
+    set leaf [clock_leaf [lindex $unit 0]]
+    if {![dict exists $by_leaf $leaf]} {
+      lappend leaf_order $leaf
+    }
+    dict lappend by_leaf $leaf $unit
+  }
+  set ordered [list [lindex $units 0]]
+  foreach leaf $leaf_order {
+    lappend ordered {*}[dict get $by_leaf $leaf]
+  }
+  lappend ordered [lindex $units end]
+  set new_names [concat {*}$ordered]
+  if {[llength $new_names] != [llength $names] || [lsort $new_names] ne [lsort $names]} {
+    error "chain $chain lost or gained flops in the leaf order"
+  }
+
+  set before [chain_figures $names]
+  set after  [chain_figures $new_names]
+  puts [format "chain %2d: %4d flops, leaf crossings %4d -> %4d, scan wire %.0f -> %.0f um" \
+    $chain [llength $names] {*}[lrange $before 0 0] {*}[lrange $after 0 0] [lindex $before 1] [lindex $after 1]]
+  set total_before [list [expr {[lindex $total_before 0] + [lindex $before 0]}] [expr {[lindex $total_before 1] + [lindex $before 1]}]]
+  set total_after  [list [expr {[lindex $total_after 0] + [lindex $after 0]}] [expr {[lindex $total_after 1] + [lindex $after 1]}]]
+
+  foreach previous [lrange $new_names 0 end-1] name [lrange $new_names 1 end] {
+    set scan_input [[$block findInst $name] findITerm SI]
+    set source [scan_source_net $previous]
+    set old_net [$scan_input getNet]
+    if {$old_net eq $source} {
+      continue
+    }
+    $scan_input disconnect
+    $scan_input connect $source
+    if {$old_net ne "NULL"} {
+      lappend released [$old_net getName]
+    }
+  }
+  dict set chains $chain $new_names
+}
+foreach net_name [lsort -unique $released] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    remove_unloaded_repeater $net
+  }
+}
+puts [format "scan order by leaf: leaf crossings %d -> %d, scan wire %.0f -> %.0f um" \
+  [lindex $total_before 0] [lindex $total_after 0] [lindex $total_before 1] [lindex $total_after 1]]
+
+# ----------------------------------------------------------------------------
 # Timing after the tree
 # ----------------------------------------------------------------------------
 
@@ -134,10 +273,12 @@ proc register_mean_arrival {} {
 
 # The tree builder balances each SRAM's chain less closely than a register
 # leaf, so a few SRAMs come out a spacer's delay or more ahead of the rest.
-# Those get their spacer back, which keeps every SRAM within the skew bound
-# of the register tree. Where the SRAM buffer hangs on its clock gate, the
-# spacer goes ahead of the gate's clock pin, so that the gate keeps to
-# driving the one buffer.
+# Those get a spacer back ahead of their gate, which keeps every SRAM within
+# the skew bound of the register tree. A full spacer could put its SRAM
+# behind the mean, where the hold repair below would pad the SRAM's inputs
+# for a lead that the ECO round then restores, so the spacer is sized on
+# the estimate to bring the lead nearest the target without falling under
+# the window.
 set mean_arrival [register_mean_arrival]
 set restored 0
 foreach inst $macros {
@@ -151,15 +292,40 @@ foreach inst $macros {
     if {[string match ICG* [get_property $driver ref_name]]} {
       set driver_input CLK
     }
-    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [get_name $driver]/$driver_input] \
+    set spacer [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [get_name $driver]/$driver_input] \
       -location [list [expr {double([$driver_box xMin]) / $dbu}] [expr {double([$driver_box yMin]) / $dbu}]] \
-      -buffer_name macro_clock_spacer -net_name macro_clock_spacer
+      -buffer_name macro_clock_spacer -net_name macro_clock_spacer]
+    estimate_parasitics -placement
+    set best ""
+    set best_cost ""
+    foreach master $macro_spacer_ladder {
+      replace_cell $spacer $master
+      set sized_lead [expr {[register_mean_arrival] - [clock_arrival $pin]}]
+      set cost [expr {abs($sized_lead - $macro_lead_target)}]
+      if {$sized_lead < $macro_lead_low} {
+        set cost [expr {$cost + 1000.0}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $master
+        set best_cost $cost
+        set best_lead $sized_lead
+      }
+    }
+    replace_cell $spacer $best
     incr restored
-    puts [format "  %-62s %.1f ps ahead, spacer restored" [$inst getName] $lead]
+    puts [format "  %-62s %.1f ps ahead, spacer %s restored, %.1f ps ahead" [$inst getName] $lead $best $best_lead]
   }
 }
 puts "$restored SRAM clock spacers restored"
 estimate_parasitics -placement
+
+set mean_arrival [register_mean_arrival]
+foreach inst $macros {
+  set lead [expr {$mean_arrival - [clock_arrival [get_pins [$inst getName]/clk]]}]
+  if {$lead < 0.0} {
+    puts [format "  %-62s %.1f ps behind the mean after the tree" [$inst getName] [expr {-$lead}]]
+  }
+}
 
 report_clock_latency
 report_worst_slack -max
@@ -168,25 +334,41 @@ report_worst_slack -min
 report_tns -min
 
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
-# Hold in shift mode
+# Hold in both modes at both corners
 # ----------------------------------------------------------------------------
 
-# The shift constraints replace the functional ones for one more hold
-# repair, which adds the paths of the reset bypass and the scan ports. The
-# functional mode is then set up again with a scene of its own.
-set_mode shift
-read_sdc $shift_sdc_file
+# Hold is repaired in the functional and the shift mode at SS and FF, as
+# sign-off times it, since the binding hold is at FF. The shift constraints
+# add the paths of the reset bypass and the scan ports. The SRAM inputs
+# carry a further margin for the lead that the ECO round may take from
+# them. The mean arrivals above are read before the scenes are defined,
+# because the timer mixes corners in a pin's arrival once there are several.
+foreach library [setting PTC_FAST_LIBRARIES ""] {
+  read_liberty $library
+}
+proc read_constraints {} {
+  read_sdc -mode func  $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {[dict get $::sram_hold_uncertainty $mode] + $::sram_hold_margin_cts}] \
+      [get_pins *u_sram.u_macro/clk]
+  }
+  set_mode func
+}
+read_constraints
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [liberty_files $timing_corner]
+  define_scene ${mode}_fast -mode $mode -liberty [concat [setting PTC_FAST_LIBRARIES ""] $macro_libs]
+}
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin
 
-set_mode func
-read_sdc $sdc_file
-define_scene func -mode func -liberty [liberty_files $timing_corner]
-estimate_parasitics -placement
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin_cts
+set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
 # Legalization

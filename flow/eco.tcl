@@ -404,16 +404,19 @@ dict for {chain names} $chains {
 puts "$moved_heads chain heads moved off synchronizers"
 
 # As at global routing, the scan controls are freed for the design repair,
-# and the margins cover sign-off's slow corner.
+# and the margins cover how much heavier sign-off's extraction reads slews
+# and loads than the round's own.
 set scan_control_ports {scan_en scan_mode}
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports $scan_control_ports]
 }
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin $slew_margin_eco -cap_margin $cap_margin_eco
 read_constraints
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin_eco
+set_dont_use $hold_cells
 detailed_placement
 
 # Cells that are left in the old list at the end were removed by the repair.

@@ -38,9 +38,16 @@ set corner_libraries [dict create \
 # moved the input budgets by up to 36 ps.
 set shift_sdc_file [file normalize [setting PTC_SHIFT_SDC $project_dir/constraints/shift.sdc]]
 set ::clock_tree_built 1
+# Until the ECO round the SRAM inputs carry a further hold margin for the
+# lead that the round may take from them.
 proc read_constraints {} {
   read_sdc -mode func  $::sdc_file
   read_sdc -mode shift $::shift_sdc_file
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {[dict get $::sram_hold_uncertainty $mode] + $::sram_hold_margin_grt}] \
+      [get_pins *u_sram.u_macro/clk]
+  }
 }
 
 read_constraints
@@ -112,26 +119,27 @@ if {$route_step eq "global"} {
   # The scan controls are constants in both modes, and the repair passes by
   # nets under case analysis, though sign-off holds them to the slew limit.
   # They are freed for the design repair and held again with the
-  # constraints. The margins cover sign-off's slow corner, which extracts
-  # heavier wires than this estimate.
+  # constraints. The margins cover how much heavier sign-off's extraction
+  # reads slews and loads than this estimate.
   set scan_control_ports {scan_en scan_mode}
   foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports $scan_control_ports]
   }
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin $slew_margin_grt -cap_margin $cap_margin_grt
   read_constraints
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
 
-  # Hold is repaired past the constraints' own uncertainty, because the
-  # estimate from global routes read fast-corner hold up to 12 ps better
-  # than extraction after detailed routing did.
+  # Hold is repaired past the constraints' own uncertainty by the margin
+  # that covers the global routes' error against sign-off's extraction.
   estimate_parasitics -global_routing
   read_constraints
   repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin 10
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin_grt
+  set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt

@@ -336,12 +336,46 @@ set macro_clock_spacers 1
 set macro_clock_lead_limit 22
 
 set clock_buffer        BUFx10_ASAP7_75t_R
+# A restored spacer takes the size of this ladder that brings its SRAM
+# nearest the target lead at SS on the estimate, never under the low end
+set macro_spacer_ladder {
+  BUFx2_ASAP7_75t_R  BUFx3_ASAP7_75t_R  BUFx4_ASAP7_75t_R  BUFx5_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R  BUFx10_ASAP7_75t_R
+}
+set macro_lead_target   11.5
+set macro_lead_low      3.0
 set clock_max_skew      30
 # A leaf cluster must not span a ring macro (33.25 um wide). One that took
 # sinks on both sides of it drove 42 um of wire over the macro and put its
 # registers 20 ps behind the mean once routed.
 set clock_cluster_diameter 20
-set hold_margin         20
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Margins past the constraints' uncertainty at each stage that repairs hold,
+# in both modes at SS and FF, from the census of the specification
+set hold_margin_cts     2
+set hold_margin_grt     4
+set hold_margin_eco     6
+# Further margin of the SRAM inputs before the ECO round, which moves the
+# SRAM clock leads, on top of the hold uncertainty that the constraints give
+# the SRAM clock pins in each mode
+set sram_hold_margin_cts 5
+set sram_hold_margin_grt 6
+set sram_hold_uncertainty {func 20 shift 20}
+# Design repair margins in percent of the kit's slew and load limits, from
+# the census: sign-off read slews up to 1.19 times and loads up to 1.05
+# times the global routing estimate, and 1.014 and 1.00 times the ECO
+# round's own extraction
+set slew_margin_grt     16
+set cap_margin_grt      5
+set slew_margin_eco     2
+set cap_margin_eco      1
+# The kit's delay cells, which hold repair may use and no other step
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set shift_sdc_file      [file normalize [setting PTC_SHIFT_SDC $project_dir/constraints/shift.sdc]]
 
 # Registers on the paths of the port register ports, as timing cells. The
