@@ -83,12 +83,12 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_row_setup.row[99]$_DFF_P_/CLK}
-        pclk {u_apb_regs.g_branch[1].u_reset_fanout.reset_out[0]$_DFF_P_/CLK}
+        clk {u_geometry.ray_x_s2[11]$_DFFE_PP_/CLK}
+        pclk {u_apb_regs.staged_flat[131]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_geometry.u_reciprocal.mantissa_s5[16]$_DFF_P_/CLK}
-        pclk {u_apb_regs.staged_flat[100]$_DFF_P_/CLK}
+        clk {u_geometry.u_reciprocal.zeros_s7[0]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[459]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
 set core [list -clock clk -reference_pin [get_pins [dict get $ptc_reference clk]]]
@@ -161,7 +161,8 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_ends
 # presetn is asynchronous. It clears both stages of its synchronizer and
 # also enters the reset gate behind them, so it reaches the first registers
 # of the APB reset tree, the commit and clear requests, the clear mask, the
-# staged set and apb_pready without a clock edge. Those paths are bounded to
+# staged set, the sync polarity bits of CTRL (which it reaches through the
+# write strobe) and apb_pready without a clock edge. Those paths are bounded to
 # one APB clock period. The gate's scan bypass input is left out, as for
 # rst_n.
 set apb_reset_ends [concat [get_pins {u_apb_reset_sync.release_stage*/RESETN
@@ -169,20 +170,12 @@ set apb_reset_ends [concat [get_pins {u_apb_reset_sync.release_stage*/RESETN
                                       u_apb_regs.commit_request*/D
                                       u_apb_regs.clear_request*/D
                                       u_apb_regs.clear_mask*/D
-                                      u_apb_regs.staged_flat*/D}] \
+                                      u_apb_regs.staged_flat*/D
+                                      u_apb_regs.sync_invert*/D}] \
                            [get_ports apb_pready]]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn] -to $apb_reset_ends
 # presetn has no fixed phase to pclk, so it has no hold check.
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_ends
-
-# The sync polarity bits of CTRL reach the same bound through the write
-# strobe. In the layout they are the two spare flops of island 31, and
-# each netlist holds only one of the two names, hence -quiet.
-set polarity_reset_ends [get_pins -quiet {u_apb_regs.sync_invert*/D
-                                          spare_31_flop_0/D
-                                          spare_31_flop_1/D}]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn] -to $polarity_reset_ends
-set_false_path -hold -from [get_ports presetn] -to $polarity_reset_ends
 
 # --------------------------------------------------------------------------
 # Clock domain crossings
