@@ -713,3 +713,98 @@ read-back term goes in at the data inputs of the ``apb_prdata``
 registers, which load in the setup phase, the exclusive OR stands ahead of
 the output register's reset gate, so that a core reset still gives 0, and
 the mutants of the patched lines are sign-off's own on the patched RTL.
+
+8 Release 1.5 Recovery
+======================
+
+The plan to recover the area and power of the cells that the layout adds,
+on a new base with release 1.4's function in the sources, was read in one
+reading against the run records of releases 1.2 to 1.4 and the flow, for
+a change that removes cells and retunes repair margins on a closed block.
+Each finding below was fixed in the plan, and no requirement was relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - The first hold repair runs on estimates at the clock tree stage,
+       while the SRAM leads are decided on extracted wires in the ECO
+       round, which moved them by -12.0 to +21.2 ps at SS and -9.1 to
+       +9.3 ps in run 13. Setting the leads earlier rests them on
+       estimates that miss by about 5 ps, as much as the FF leads, and
+       leaving every spacer to the ECO round cost setup.
+     - high
+     - The leads stay decided in the ECO round, with its hold repair after
+       the lead step. The clock tree stage sizes a restored spacer from
+       the estimate so that no SRAM is left behind the mean, and the SRAM
+       inputs carry a margin for the lead movement that the census
+       measured until the ECO round (specification, section 13.4).
+     - The census' lead table, the own lead and skew checks, and
+       sign-off's hold at FF in run 15.
+     - fixed; no SRAM behind the mean after the tree, leads 13.0 to
+       19.3 ps at SS and 3.2 to 12.1 ps at FF, skew 34.2 and 26.0 ps,
+       hold at FF +10.4 ps and at the SRAM pins +20.8 ps (run 15)
+   * - A2
+     - The folded RTL is release 1.4's patched RTL, which synthesizes to
+       about 42,500 cells, so an absolute floor of placed cells leaves
+       about 900 cells of release 1.3's excess in place, and a power floor
+       of release 1.4's own figure is met by the unchanged flow.
+     - medium
+     - A formula goal on the cells that the layout adds, with the floor at
+       11,378, and power at most 30.42 mW, with tighter goals from the
+       census.
+     - Sign-off's goals check in run 15.
+     - fixed; 8,397 cells added against 9,750, 7,719.7 um2 against
+       7,960 and 30.10 mW against 30.40 mW, goals passed (run 15)
+   * - A3
+     - Global routing read FF hold up to 12 ps better than extraction in
+       run 4, more than its 10 ps margin, and the clock tree stage timed SS
+       alone while FF binds, so a margin derived at SS moves the misses to
+       later stages.
+     - medium
+     - Margins per stage from the census' measured movement at the binding
+       corner, FF timed at the clock tree stage, a margin larger than
+       before where the measurement says so (ECO round, 5 to 6 ps), and no
+       saving counted from a margin in advance.
+     - The census and sign-off's hold in both modes at FF in run 15.
+     - fixed; margins of 2, 4 and 6 ps and SRAM margins of 5 and 6 ps
+       (specification, section 13.4), hold +10.4 ps at FF and +31.4 ps
+       at SS in both modes (run 15)
+   * - A4
+     - The nine ``[[rebuilt]]`` entries lived in the metal-only change's
+       configuration, which the fold removes, so release 1.4's models and
+       hand-off constraints (with ``-quiet`` lines naming spare flops)
+       would pass as release 1.5's.
+     - medium
+     - The entries move into the base configuration, pointed at the base
+       build's views. ``make views-commit`` and ``make readback`` take the
+       base build, and every view is written again.
+     - Sign-off's rebuilt check and ``make readback`` in run 15.
+     - fixed; rebuilt 9 of 9, and make readback passed on release
+       1.5's views (run 15)
+   * - A5
+     - The register comparison's ``[[retimed]]`` list names RTL registers,
+       which exist whether or not the layout copies them, so a stale entry
+       passes unseen, and a new copy missing from the list fails the
+       comparison with about 2,000 registers unmatched.
+     - low
+     - The list is written from the clone stage's copy list by
+       ``scripts/retimed_list.py``, and ``make retimed-check`` fails when
+       the list, the copy list and the final DEF's copies differ in either
+       direction.
+     - ``make retimed-check`` in ``make signoff``, and sign-off's rtl check
+       in run 15.
+     - fixed; the check passed on 488 copies of 209 registers and
+       failed on a list with one register left off and on one with an
+       extra register, and sign-off's rtl check passed (run 15)
+
+The reading also noted that the router's repair can buffer against
+crosstalk, which no limit asks for. The census counts such cells as a class
+of their own and found none (specification, section 13.1).

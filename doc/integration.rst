@@ -16,21 +16,27 @@ n + 31 and sampled by the display pipeline at edge n + 32. It is the flat
 block ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` and two ``fakeram_256x64`` SRAM macros inside, and the
 SoC places one instance per eye. The display pipeline takes the block as a
-hard macro. The views of release 1.4 are written from the final layout of
-its metal-only change into ``build/polarity/views/``, and the views that
-are small enough are also kept in ``views/`` under version control.
+hard macro. The views of release 1.5 are written from its final layout in
+``build/ptc/final`` into ``build/ptc/views/``, and the views that are
+small enough are also kept in ``views/`` under version control.
 
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
-Release 1.4 makes the polarity of each output sync programmable with
-``CTRL`` bits 2 and 3 (Barmouth-PTC Port Interface, section 7.7). It is a
-change in the metal layers of release 1.3's layout, made with 26 of its
-spare cells, with every cell, filler and tap of release 1.3 in its place
-(section 2.8). The abstract, the pin order and the scan chains are those
-of release 1.3, byte for byte, and the models and constraints are written
-again from the changed layout. Release 1.4 is named by its commit and
-run 14, given in the README.
+Release 1.5 writes the sync polarity of release 1.4 (``CTRL`` bit 2
+``HSYNC_INVERT`` and bit 3 ``VSYNC_INVERT``) in the RTL and builds the
+layout anew on a new base, with a flow that removes cells that the layout
+added (Barmouth-PTC Passthrough Compositor, section 13). Function, ports,
+pin order and positions, outline, macro plan, power grid, floorplan and
+spare islands are those of release 1.4. All 736 spare cells are unused
+again (section 11.4). The abstract and the pin order are those of release
+1.4 byte for byte, and the models, the constraints and the scan chain
+file are written again from the new layout (section 2.9). Release 1.5 is
+named by its commit, 93020bd, and its release run, run 15.
+
+Release 1.4 (commit 91e79dd, run 14) made the polarity of each output
+sync programmable (Barmouth-PTC Port Interface, section 7.7) in the metal
+layers of release 1.3's layout, with 26 of its spare cells (section 2.8).
 
 Release 1.3 adds spare cells, so that a later fix of the block's function
 can be made in its metal layers alone. It is a new build of the sources of
@@ -42,8 +48,8 @@ clock spacer and buffers after routing, on extracted wires at SS and at
 FF, so that every SRAM clock pin leads the mean register arrival at both
 corners (section 2.7). The abstract and the supply pins are those of
 release 1.2, and ``ptc.lef`` and ``pin_order.txt`` are equal byte for byte
-to those of release 1.2, commit 454c028. Release 1.3 holds the layout in
-``build/ptc/final`` and is named by its commit, 3210a94.
+to those of release 1.2, commit 454c028. Release 1.3 is named by its
+commit, 3210a94.
 
 Sign-off's comparison of the final netlist's registers with the RTL was
 open in releases 1.2 and 1.3: with the SRAM clocks gated, it paired none
@@ -72,7 +78,7 @@ SRAM's clock gated by its wrapper, so that a macro is clocked only in the
 cycles in which it is accessed and the power on the workload falls to
 about half (section 2.6).
 
-The figures in these notes come from the final layout of release 1.3,
+The figures in these notes come from the final layout of release 1.5,
 which keeps the fixed outline, the two ``pclk`` and fourteen ``clk`` scan
 chains, the SRAM pin margins in the constraints and the clock tree
 structure of release 1.0, with a clock gate and buffers of its own ahead
@@ -116,17 +122,23 @@ run 14     the release run of release 1.4 from a clean clone of commit
            polarity change with its sign-off and own checks, ``make
            readback`` on the views of the change's layout, and
            ``signoff run signoff/ptc_polarity.toml --release``
+census     the layout of commit e8ddb91 with release 1.4's flow, from which
+           Barmouth-PTC Passthrough Compositor, section 13, counts the
+           cells that the layout adds
+run 15     the release run of release 1.5 from a clean clone of commit
+           93020bd with an empty build folder, with the same steps as run 12
 =========  ==================================================================
 
-Figures that the change does not move are those of release 1.3 (run 13).
-Section 2.8 gives the figures that run 14 measured again on the change's
-layout.
+Section 2.9 compares the figures of run 15 with those of run 14. Where
+run 15 gives no figure, these notes keep that of release 1.3 (run 13) or
+release 1.4 (run 14). Such a figure describes the layout of its own
+release, which an earlier flow built, and is marked with its run.
 
 2 Views
 =======
 
 The views are listed below. All are written from the final layout of
-release 1.3, and those marked kept are also committed in ``views/``. The
+release 1.5, and those marked kept are also committed in ``views/``. The
 sign-off run holds the kept copies equal to the ones just built, and
 ``make signoff`` builds the views ahead of it. Each kept file names
 the script that wrote it in its first lines. Every view reads without the
@@ -151,12 +163,11 @@ File                   Kept  Contents
 ``scan_chains.txt``    yes   scan chains, and their flops in shift order
 =====================  ====  ========================================================
 
-The layout of release 1.3 is in ``build/ptc/final``. ``make views``
+The layout of release 1.5 is in ``build/ptc/final``. ``make views``
 writes the views from it into ``build/ptc/views/``, and
-``make views-commit`` copies the kept ones into ``views/``. Section 2.7
-gives the views that changed against release 1.2, section 2.6 those that
-release 1.2 changed against release 1.1, and section 2.5 those that
-release 1.1 changed against release 1.0.1.
+``make views-commit`` copies the kept ones into ``views/``. Section 2.9
+gives the views that changed against release 1.4. Sections 2.5 to 2.8
+give those that each earlier release changed against the one before.
 
 2.1 Layout and abstract
 -----------------------
@@ -232,8 +243,8 @@ SRAM, so the 10% derate of the SRAMs' typical views does not enter them.
 
 One attribute of the writer's own, ``ways_through``, stands in the
 models as written. The timer ignores it. The models of release 1.1 also
-carried ``behind_joint_inputs``, which those of release 1.2 and 1.3 no
-longer carry (section 2.6).
+carried ``behind_joint_inputs``, which the models of release 1.2 and later
+no longer carry (section 2.6).
 
 2.3 Netlist and parasitics
 --------------------------
@@ -272,16 +283,24 @@ each corner in a session of its own. TT is not held.
 ======  ======  ====================================================  ===============================================================
 Mode    Corner  ``clk``                                               ``pclk``
 ======  ======  ====================================================  ===============================================================
-func    SS      ``u_row_setup.row[282]$_DFF_P_``                      ``u_apb_regs.g_branch[2].u_reset_fanout.reset_out[17]$_DFF_P_``
-func    FF      ``u_ring.g_bank[2].u_bank.address_q[0]$_DFF_P_``      ``u_apb_regs.staged_flat[2]$_DFF_P_``
-shift   SS      ``u_row_setup.row[282]$_DFF_P_``                      ``u_apb_regs.g_branch[2].u_reset_fanout.reset_out[17]$_DFF_P_``
-shift   FF      ``u_ring.g_bank[2].u_bank.address_q[0]$_DFF_P_``      ``u_apb_regs.staged_flat[2]$_DFF_P_``
+func    SS      ``u_geometry.ray_x_s2[11]$_DFFE_PP_``                 ``u_apb_regs.staged_flat[131]$_DFF_P_``
+func    FF      ``u_geometry.u_reciprocal.zeros_s7[0]$_DFF_P_``       ``u_apb_regs.staged_flat[459]$_DFF_P_``
+shift   SS      ``u_geometry.ray_x_s2[11]$_DFFE_PP_``                 ``u_apb_regs.staged_flat[131]$_DFF_P_``
+shift   FF      ``u_geometry.u_reciprocal.zeros_s7[0]$_DFF_P_``       ``u_apb_regs.staged_flat[459]$_DFF_P_``
 ======  ======  ====================================================  ===============================================================
 
-These are the registers of release 1.3, found on the netlist and
-parasitics of its final layout (run 13). Those of release 1.2 were
-``u_row_setup.row[741]$_DFF_P_`` and ``u_apb_regs.staged_flat[535]$_DFF_P_``
-at SS, and ``u_row_setup.row[79]$_DFF_P_`` and
+These are the registers of release 1.5, found on the netlist and
+parasitics of its final layout, as its hand-off files name them. Those of
+release 1.4 were ``u_row_setup.row[99]$_DFF_P_`` and
+``u_apb_regs.g_branch[1].u_reset_fanout.reset_out[0]$_DFF_P_`` at SS, and
+``u_geometry.u_reciprocal.mantissa_s5[16]$_DFF_P_`` and
+``u_apb_regs.staged_flat[100]$_DFF_P_`` at FF. Those of release 1.3 were
+``u_row_setup.row[282]$_DFF_P_`` and
+``u_apb_regs.g_branch[2].u_reset_fanout.reset_out[17]$_DFF_P_`` at SS, and
+``u_ring.g_bank[2].u_bank.address_q[0]$_DFF_P_`` and
+``u_apb_regs.staged_flat[2]$_DFF_P_`` at FF (run 13). Those of release
+1.2 were ``u_row_setup.row[741]$_DFF_P_`` and
+``u_apb_regs.staged_flat[535]$_DFF_P_`` at SS, and ``u_row_setup.row[79]$_DFF_P_`` and
 ``u_apb_regs.staged_flat[125]$_DFF_P_`` at FF. Those of release 1.1 were
 ``u_blend.colour_delay[3][13]$_DFF_P_`` and
 ``u_apb_regs.staged_flat[646]$_DFF_P_`` at SS, and
@@ -296,9 +315,11 @@ only, for the reason below.
 
 **Scan enable in shift mode.** The block's ``shift.sdc`` holds ``scan_en``
 and ``scan_mode`` at 1 at their ports. ``scan_en`` drives the SE pin of
-all 9,729 scan flops, the 92 spare flops among them, and the test enable
-SE of the 22 clock gates, ten of them the SRAMs' (section 2.6), and
-nothing else (capture check, run 13).
+every scan flop, 9,730 in release 1.5 with the 92 spare flops among them
+(section 6.1), and the test enable SE of the clock gates, ten of them the
+SRAMs' (section 2.6). On the layout of release 1.3 it drove the 9,729 scan
+flops and 22 clock gates of that layout and nothing else (capture check,
+run 13).
 The kit's clock gates (``ICGx*``) give GCLK three arcs from CLK: a
 falling-only arc under the condition ``(ENA) + (!ENA * SE)``, a
 falling-only arc under ``(!ENA * !SE)``, and an arc for both edges without
@@ -346,7 +367,7 @@ the hand-off netlist and SPEF of release 1.0 the clock reached sign-off's
 hand-off file at SS, and up to 3.0 ps at FF, and the ``pclk`` registers of both
 differed by less than 0.1 ps in early arrival (timer trials of release
 1.0). These differences were not measured again on the layouts of
-release 1.1, 1.2 and 1.3. Port slacks from the hand-off files can differ from
+release 1.1 to 1.5. Port slacks from the hand-off files can differ from
 sign-off's by that much, beyond the difference between the two
 extractions.
 
@@ -623,6 +644,92 @@ scan chain file, and takes the new models and constraints, the GDS, the
 netlist and the parasitics. Test patterns are generated again, since the
 capture logic of the changed registers differs.
 
+2.9 Changes in release 1.5
+--------------------------
+
+Release 1.5 keeps the function of release 1.4. The sync polarity bits,
+which release 1.4 built from spare cells in the metal layers, are now
+written in the RTL (``u_apb_regs.sync_invert``). Function, ports, pin
+order and positions, outline, macro plan, power grid, floorplan and spare
+islands are those of release 1.4. The layout is built anew on a new base,
+with a flow that removes cells that the layout added (Barmouth-PTC
+Passthrough Compositor, section 13), so every figure that comes from the
+layout has changed. The layout adds 8,397 cells to the 42,462 of
+synthesis, where release 1.4's layout added 13,446 to 43,225. All 736
+spare cells are unused again, where release 1.4 used 26 (section 11.4).
+
+**Scan chains.** The chains are stitched on the new placement, and once
+the clock tree is built, each chain's flops are taken leaf by leaf
+(section 6.2). The reordering keeps each chain's length, scan ports and
+synchronizer pairs. The chains cross clock leaves at 963 hops, where
+those of the census build crossed them at 4,755, and the hold cells on
+scan hops fall from the census build's 2,266 to 551 (run 15). The longest
+chain holds 634 flops, as in release 1.4, so a load still takes 634 shift
+cycles.
+
+The figures of release 1.4 (run 14) and release 1.5 (run 15) are compared
+below. The slacks, the skew and the leads are measured as in section 2.7.
+
+======================================  ================  ================
+Figure                                  Release 1.4       Release 1.5
+======================================  ================  ================
+Setup slack at SS                       +38.5 ps          +30.2 ps
+Hold slack at FF                        +7.2 ps           +10.4 ps
+SRAM pins, setup slack at SS            +258.1 ps         +210.2 ps
+SRAM pins, hold slack at FF             +7.2 ps           +20.8 ps
+Clock skew at SS, with a bound of 44.7  38.0 ps           34.2 ps
+Clock skew at FF, with a bound of 44.7  24.2 ps           26.0 ps
+SRAM pins, lead at SS                   11.6 to 19.7 ps   13.0 to 19.3 ps
+SRAM pins, lead at FF                   4.6 to 6.3 ps     3.2 to 12.1 ps
+Synthesized cells                       43,225            42,462
+Placed cells                            56,671            50,859
+Cell area                               8,276.5 um2       7,719.7 um2
+Utilization                             54.5%             53.6%
+SLVT share of cells                     5.0%              8.5%
+Spare cells used                        26 of 736         0 of 736
+Power on the workload                   30.54 mW          30.10 mW
+======================================  ================  ================
+
+Every SRAM clock pin leads the mean register arrival at both corners. The
+worst hold path at FF now ends on a scan hop, and the SRAM inputs keep
++20.8 ps of hold slack at FF where release 1.4 kept +7.2 ps. Setup in ``shift`` mode is
+positive. The registers at the ports are clocked within 10.0 ps of the
+mean register arrival at SS and within 7.4 ps at FF (section 4.2). The
+static drop stays within its limit (section 7.2).
+
+**Timing at the top.** Nothing changes at the ports. The constraints
+bound the paths from ``presetn`` to the polarity bits as before, and now
+name their RTL registers. The kept views of release 1.5 are compared with
+those of release 1.4 below.
+
+=====================  ===========================================================
+File                   Against release 1.4
+=====================  ===========================================================
+``ptc.lef``            equal byte for byte
+``pin_order.txt``      equal byte for byte
+``ptc_func.sdc``       the ``presetn`` bound and its hold exception name
+                       ``u_apb_regs.sync_invert*/D`` in the list of the staged
+                       set, without ``-quiet``, where release 1.4 named the
+                       spare flops ``spare_31_flop_0`` and ``spare_31_flop_1``
+                       with ``-quiet``, and new reference registers (section
+                       2.4)
+``ptc_shift.sdc``      new reference registers (section 2.4)
+``ptc_ss.lib``         written again from the new layout, with the same arcs
+``ptc_ff.lib``         written again from the new layout, with the same arcs
+``ptc_shift_ss.lib``   written again from the new layout, with the same arcs
+``ptc_shift_ff.lib``   written again from the new layout, with the same arcs
+``scan_chains.txt``    new lengths from the new placement and flops taken leaf
+                       by leaf, with the same scan ports (sections 6.1 and 6.2)
+=====================  ===========================================================
+
+The GDS, the netlist and the parasitics are written from the new layout.
+A top that used release 1.4 keeps its floorplan and its abstract, and
+takes the new models and constraints. A top that shifts patterns must
+take the new ``scan_chains.txt``, and test patterns are generated again
+for the new chains, with the same shift length of 634 cycles. ``make
+readback`` passed on the views of release 1.5 in run 15, with every arc
+within the read-back's tolerances (section 9.3).
+
 3 Pins
 ======
 
@@ -705,20 +812,26 @@ Depth mesh         ``mesh_*``                             400 ps       400 ps
 APB                ``apb_*``                              2.5 ns       2.5 ns
 =================  =====================================  ===========  ============
 
+The budgets count from the mean register arrival. In release 1.5 the
+registers at the ports are clocked within 10.0 ps of that mean at SS and
+within 7.4 ps at FF (run 15).
+
 4.3 Insertion delay
 -------------------
 
 The insertion delay of each clock, from its port to the clock pins of the
-registers and SRAMs, is given below in ps (read-back of run 13, flat
-timing without a driver at the clock port, with the 5% derates). Each
-SRAM clock pin hangs on the register tree behind its clock gate and its
-buffers (sections 2.6 and 2.7), and the spare flops hang on the ungated
-tree as registers do. The models give the same delays, derated, as the
-clock tree path arcs of the clock pins, and match these within 0.09 ps
-(section 9.3). On the layout of release 1.0, with the block's
+registers and SRAMs, is given below in ps for the layout of release 1.3
+(read-back of run 13, flat timing without a driver at the clock port, with
+the 5% derates). Each SRAM clock pin hangs on the register tree behind its
+clock gate and its buffers (sections 2.6 and 2.7), and the spare flops
+hang on the ungated tree as registers do. The models give these delays,
+derated, as the clock tree path arcs of the clock pins, and in run 13
+they matched the flat ones within 0.09 ps (section 9.3). These notes give
+no such table for release 1.5, whose models carry its own delays in those
+arcs. On the layout of release 1.0, with the block's
 ``BUFx4_ASAP7_75t_L`` at the clock port, ``clk`` reached 289.5 to 370.7 ps
 at SS, the least at the clock pin of a mesh macro (timer trials). That
-case was not timed again on the layouts of release 1.1, 1.2 and 1.3.
+case was not timed again on the layouts of release 1.1 to 1.5.
 
 =========  ======  =========  =========
 Clock      Corner  Least      Most
@@ -743,8 +856,8 @@ registers are reset synchronously below the synchronizer.
 the combinational arcs of the models. The block's constraints bound the
 path from each reset to its ready outputs to one period of the domain's
 clock (893 ps and 5 ns), without a hold check. The longest of these paths
-are given below in ps (read-back of run 13, flat timing in ``func``
-mode).
+are given below in ps for the layout of release 1.3 (read-back of run
+13, flat timing in ``func`` mode).
 
 ==================================  ======  ======
 Path                                SS      FF
@@ -788,44 +901,52 @@ The tester holds ``rst_n`` and ``presetn`` high through shift and capture.
 
 Chains 0 and 1 shift on ``pclk`` and chains 2 to 15 on ``clk``, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
-the final layout of release 1.3 are given below, as ``scan_chains.txt``
-gives them. The shift simulation of run 13 passed on the same 16 chains,
-with 219,082 checks at the scan outputs and none failed. Every load takes
-634 shift cycles, the length of the longest chain, with both clocks
-running, so the ``pclk`` chains take 206 padding bits ahead of their data.
+the final layout of release 1.5 are given below, as ``scan_chains.txt``
+gives them (run 15). Every load takes 634 shift cycles, the length of the
+longest chain, with both clocks running, so the ``pclk`` chains take 205
+padding bits ahead of their data. The longest chain is 4.3% over the
+mean of 608.1 flops.
 
 =============  ========  ======  =============================
 Chains         Clock     Flops   Scan output
 =============  ========  ======  =============================
-0, 1           ``pclk``  428     as shifted in
-2, 3, 5 to 15  ``clk``   634     as shifted in
-4              ``clk``   631     inverted
+0, 1           ``pclk``  429     inverted
+2              ``clk``   631     inverted
+3, 5 to 15     ``clk``   634     as shifted in
+4              ``clk``   633     inverted
 =============  ========  ======  =============================
 
-The 16 chains hold 9,729 flops, 856 of them on ``pclk``. Of these, 92
-are the spare flops, two from each island, four of them on ``pclk``. The
-two flops of an island stand next to each other in their chain, ``flop_0``
-first, and never at a chain's head or end (section 11). The ASAP7 scan
-flop drives the next scan input from its inverted output, so a bit is
-inverted at every flop that it passes, and a chain of odd length shows the
-complement of its input at its scan output.
+The 16 chains hold 9,730 flops, 858 of them on ``pclk``. Of these, 92
+are the spare flops, two from each island, four of them on ``pclk`` in
+chain 0. The two flops of an island stand next to each other in their
+chain, ``flop_0`` first, and never at a chain's head or end (section 11).
+The ASAP7 scan flop drives the next scan input from its inverted output,
+so a bit is inverted at every flop that it passes, and a chain of odd
+length shows the complement of its input at its scan output.
 
 No chain starts on the first stage of a synchronizer, whose data input
 crosses clocks and which would have no hold check in ``func`` mode with
 a constant at its scan input, or on a spare flop, whose inputs are all
-constant in ``func`` mode. The layout flow moved
+constant in ``func`` mode. In release 1.3 the layout flow moved
 ``u_apb_regs.clear_mask[2]$_DFFE_PP_`` to the head of chain 0, ahead of
 ``u_apb_regs.u_core_sync.first_stage[5]$_DFF_P_`` (run 13), as in release
 1.2.
 
-The chains of release 1.3 are stitched anew on its placement, with the
-spare flops. In release 1.2 the ``pclk`` chains held 426 flops each,
-chains 2, 3 and 5 to 15 held 628 and chain 4 held 621, 9,637 flops in all,
-and a load took 628 shift cycles. In release 1.1 the ``pclk`` chains held
-426 flops each, chains 2 to 5 held 628 and chains 6 to 15 held 627, 9,634
-flops in all. In release 1.0.1 the ``pclk`` chains held 409 flops each,
-chains 2 and 5 to 15 held 625, chain 3 held 624 and chain 4 held 622,
-9,564 flops in all, and a load took 625 shift cycles.
+The shift simulation of run 13 passed on release 1.3's chains, with
+219,082 checks at the scan outputs and none failed. These notes give no
+shift simulation figure for the chains of release 1.5.
+
+The chains of release 1.5 are stitched anew on its placement and ordered
+by clock leaf (section 6.2). In release 1.3 and 1.4 the ``pclk`` chains
+held 428 flops each, chains 2, 3 and 5 to 15 held 634 and chain 4 held
+631, 9,729 flops in all, and a load took 634 shift cycles. In release 1.2
+the ``pclk`` chains held 426 flops each, chains 2, 3 and 5 to 15 held 628
+and chain 4 held 621, 9,637 flops in all, and a load took 628 shift
+cycles. In release 1.1 the ``pclk`` chains held 426 flops each, chains 2
+to 5 held 628 and chains 6 to 15 held 627, 9,634 flops in all. In release
+1.0.1 the ``pclk`` chains held 409 flops each, chains 2 and 5 to 15 held
+625, chain 3 held 624 and chain 4 held 622, 9,564 flops in all, and a load
+took 625 shift cycles.
 
 6.2 Chain order
 ---------------
@@ -837,6 +958,20 @@ its scan output is inverted. A line of kind ``flop`` gives the chain,
 the position from the scan input (0 next to ``scan_in``), whether the flop
 holds the complement of the bit that entered at the scan input, and the
 flop's instance name as the netlist gives it.
+
+The chains are stitched by location on the placement, before the clock
+tree exists. Once the tree is built, the clock tree stage takes each
+chain's flops leaf by leaf, where a flop's clock leaf is the clock tree
+buffer or gate that drives it. The leaves follow in the order in which the
+chain first reached them, and the flops of one leaf keep their chain
+order (Barmouth-PTC Passthrough Compositor, section 13.4). A chain keeps
+its flops, its scan ports, each synchronizer's two stages and each
+island's two spare flops, so its length does not change. A hop between
+two flops of one leaf sees almost no clock skew and seldom needs a hold
+cell. In release 1.5 the chains cross leaves at 963 hops, and 551 hold
+cells stand on scan hops (run 15). The chains of the census build,
+stitched by location alone, crossed leaves at 4,755 hops and carried
+2,266 hold cells.
 
 7 Power
 =======
@@ -863,11 +998,18 @@ SRAM macros through M5 straps over their M4 supply pins.
 7.2 Current and static drop
 ---------------------------
 
-The block's power on the testbench workload, in ``func`` mode at TT
-(0.7 V) over 24.8 us, and its static drop with each rail fed evenly over
-the whole length of its M9 stripes are given below, from the sign-off of
-the layout of release 1.3 (run 13). The current is the mean over the
-workload, the power divided by the supply.
+The block draws 30.10 mW on the testbench workload in ``func`` mode at TT
+(0.7 V) in release 1.5, 43.0 mA from each rail (run 15). The current is
+the mean over the workload, the power divided by the supply. Release 1.4
+drew 30.54 mW (run 14) and release 1.3 drew 30.53 mW (run 13). The layout
+of release 1.5 adds 8,397 cells where release 1.4's added 13,446 (section
+2.9). The sign-off goal of 32.05 mW (Barmouth-PTC Passthrough Compositor,
+section 10.2) holds.
+
+The static drop, with each rail fed evenly over the whole length of its
+M9 stripes, stays within its limit on the layout of release 1.5 (run 15).
+The drops of release 1.3 are given below, with its power over the 24.8 us
+of the workload (run 13).
 
 =======  ========  ========  ===========  ===================================================
 Net      Current   Power     Static drop  Worst point (um)
@@ -876,11 +1018,12 @@ Net      Current   Power     Static drop  Worst point (um)
 ``VSS``  43.6 mA   30.53 mW  0.969 mV     ``clkbuf_leaf_14_clk`` at (245.4, 93.4)
 =======  ========  ========  ===========  ===================================================
 
-The drops are 0.18% and 0.14% of the supply, against 0.14% and 0.13% in
-release 1.2 (run 12). Both worst points are now at one clock buffer of
-the ``clk`` tree. The power is split below by kind of cell (run 13), with
-release 1.2's split for comparison (run 12). Leakage is part of each
-figure and is also given on its own.
+Release 1.3's drops were 0.18% and 0.14% of the supply, against 0.14% and
+0.13% in release 1.2 (run 12), with both worst points at one clock buffer
+of the ``clk`` tree. The power of release 1.3 is split below by kind of
+cell (run 13), with release 1.2's split for comparison (run 12). Leakage
+is part of each figure and is also given on its own. These notes give no
+such split for release 1.5.
 
 =======================  ===========  ===========
 Part                     Release 1.3  Release 1.2
@@ -893,11 +1036,10 @@ Clock trees              3.84 mW      3.58 mW
 Leakage, in the above    1.33 mW      1.36 mW
 =======================  ===========  ===========
 
-The power rises by 0.24 mW, mostly in the clock trees, which now also
-clock the 92 spare flops. The spare cells themselves draw 0.12 mW on the
-workload, nearly all of it in the flops, whose clocks run while their
-data inputs and the gates' inputs stay on their ties. The sign-off goal of
-32.05 mW (Barmouth-PTC Passthrough Compositor, section 10.2) holds. In
+In release 1.3 the power rose by 0.24 mW, mostly in the clock trees,
+which then also clocked the 92 spare flops. The spare cells themselves
+drew 0.12 mW on the workload, nearly all of it in the flops, whose clocks
+run while their data inputs and the gates' inputs stay on their ties. In
 release 1.2 the SRAM macros accounted for 29.72 mW of the fall of
 29.80 mW from release 1.1's 60.10 mW (run 11), since each is clocked only
 in its access cycles (section 2.6). Release 1.0 drew 60.06 mW (run 8).
@@ -936,8 +1078,9 @@ for example ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
 on the instance, and likewise for ``-cell_check``. Derated a second time,
 the early clock-to-output arcs would come out about 5% early and the late
 ones 5% late, which costs the top margin but hides no miss. No extra
-margin is owed on any arc: every arc of the four models is within 0.29 ps
-of flat timing on the optimistic side (section 9.3).
+margin is owed on any arc. The read-back of run 15 found every arc of the
+four models of release 1.5 within its tolerances, optimistic by at most
+1.0 ps (section 9.3).
 
 In its functional mode the top holds ``scan_en`` and ``scan_mode`` at 0
 by case analysis and sets a false path to ``scan_out``. In its shift mode
@@ -965,10 +1108,13 @@ section 2.4 inside the block: it holds the enable at the scan flops, as
 ``make readback`` reads the views as an integrator reads them, with the
 router for the abstract and the timer (``sta``) for the rest, one mode and
 corner a session, and fails on any miss. It reads the views of release
-1.3, those of its final layout. The figures below are from run 13, which
-passed: the constraints, the register count, the abstract and all four
-models. Release 1.2's figures are in its release run, run 12, release
-1.1's in run 11 and release 1.0.1's in run 10.
+1.5, those of its final layout, and passed on them in run 15, with every
+model arc within the tolerances of section 9.3. The figures below are
+from run 13, on the views of release 1.3, which passed the same steps:
+the constraints, the register count, the abstract and all four models.
+They show what each step compares and do not hold for the views of
+release 1.5. Release 1.2's figures are in its release run, run 12,
+release 1.1's in run 11 and release 1.0.1's in run 10.
 
 9.1 Constraints and untimed registers
 -------------------------------------
@@ -1051,7 +1197,8 @@ hold at the same two end points, on the paths from
 places the block once in R0 and once in MY. Every signal pin must lie on
 the edge and in the order that ``pin_order.txt`` gives, in R0 at its
 listed position, and in MY mirrored. The result of run 13 is given
-below, the same as that of release 1.2, 1.1 and 1.0.1.
+below, the same as that of release 1.2, 1.1 and 1.0.1. The abstract of
+release 1.5 is that of release 1.3 byte for byte.
 
 =====  =====  =====  =====  =====  =================================
 Place  North  West   South  East   Order
@@ -1122,9 +1269,9 @@ mode at FF, and the largest reset arc differences on the path from
 at FF, all pessimistic. The largest hold difference at SS, on
 ``mesh_data[9]``, is optimistic by 0.24 ps.
 
-The models of release 1.2 and 1.3 are written with the router timing the
-inputs of a gate one at a time, as the timer does (Tools of the ptc Flow,
-section 2). Release 1.1's models were written with the router's default,
+The models of release 1.2 and later are written with the router timing
+the inputs of a gate one at a time, as the timer does (Tools of the ptc
+Flow, section 2). Release 1.1's models were written with the router's default,
 which times the inputs of a gate that carry one signal as switching
 together. The ready outputs are driven through such gates, and the early
 arcs of ``cam_ready`` and ``mesh_ready`` came out up to 16.3 ps early
@@ -1208,8 +1355,10 @@ The figures below rest on estimates, which are given with their source.
   that the sign-off report of run 13 gives at FF, the five worst of each
   clock (7.2 ps to 17.5 ps), four end on write data pins of the mesh
   macros (7.2 ps to 11.3 ps), beyond the SRAM hold margin of 20 ps. In
-  run 12 none of the ten ended on an SRAM pin. The SRAM pins' hold at FF
-  therefore rests on the typical view more than it did in release 1.2.
+  run 12 none of the ten ended on an SRAM pin. In run 15 the worst hold
+  path at FF ends on a scan hop, and the SRAM inputs keep +20.8 ps of
+  hold slack at FF with that margin included, so their hold rests on the
+  typical view less than it did in release 1.3 and 1.4.
 - The static drop assumes each rail ideal along the whole length of its
   M9 stripes (run 13).
 - The power runs the testbench workload at TT without cell delays, so
@@ -1233,40 +1382,44 @@ The figures below rest on estimates, which are given with their source.
 11.1 Islands
 ------------
 
-Release 1.3 holds 736 spare cells, placed and routed to ties but unused,
-so that a later fix of the block's function can be made in its metal
-layers alone. They stand in 46 islands of 16 cells. The core is divided
-into 10 x 7 grid cells of 29.75 x 28.35 um, and an island stands on two
-rows at the centre of each grid cell where both rows are free. Of the 70
-centres, 42 fall on free rows. Of the 28 that fall on a macro, its halo or
-the 6 um strip in front of an SRAM's pin edge, 24 are dropped, since the
-other islands reach every row point of their grid cell, and 4 move
-within their grid cell, beside the two mesh macros (islands 04, 05, 10
-and 11). Every row point of the final layout lies within 30 um of an
-island, measured as Manhattan distance, and the largest distance is
-29.65 um, near the east edge at (299.70, 172.40) um (own spare check, run
-13). The specification derives the pitch and the grid (Barmouth-PTC
-Passthrough Compositor, sections 11.2 and 11.3).
+Release 1.5 holds 736 spare cells, placed and routed to ties and all
+unused, so that a later fix of the block's function can be made in its
+metal layers alone. They stand in 46 islands of 16 cells, where release
+1.3 placed them. The core is divided into 10 x 7 grid cells of
+29.75 x 28.35 um, and an island stands on two rows at the centre of each
+grid cell where both rows are free. Of the 70 centres, 42 fall on free
+rows. Of the 28 that fall on a macro, its halo or the 6 um strip in front
+of an SRAM's pin edge, 24 are dropped, since the other islands reach
+every row point of their grid cell, and 4 move within their grid cell,
+beside the two mesh macros (islands 04, 05, 10 and 11). Every row point
+of the final layout lies within 30 um of an island, measured as Manhattan
+distance, and the largest distance is 29.65 um (run 15). In release 1.3
+the largest distance, also 29.65 um, lay near the east edge at
+(299.70, 172.40) um (own spare check, run 13). The specification derives
+the pitch and the grid (Barmouth-PTC Passthrough Compositor, sections
+11.2 and 11.3).
 
 The islands are given below with the centre of their cells, measured
-from the lower left corner of the outline, and the clock of their flops
-(own spare check, run 13). Islands 31 and 32, the two nearest the
-centroid of the ``pclk`` registers, take their flops on ``pclk``, and
-every other island on ``clk``.
+from the lower left corner of the outline (own spare check, run 13), and
+the clock of their flops in release 1.5, as ``scan_chains.txt`` gives it.
+The two islands nearest the centroid of the ``pclk`` scan flops of the
+placement take their flops on ``pclk``, and every other island on
+``clk``. In release 1.5 these are islands 25 and 31, and in release 1.3
+and 1.4 they were islands 31 and 32.
 
 ======  ========  ========  ========  ======  ========  ========  ========
 Island    x (um)    y (um)  Clock     Island    x (um)    y (um)  Clock
 ======  ========  ========  ========  ======  ========  ========  ========
 00         46.21     16.49  ``clk``   23        254.50    101.52  ``clk``
 01        135.43     16.55  ``clk``   24         46.21    129.89  ``clk``
-02        165.22     16.49  ``clk``   25        105.90    129.85  ``clk``
+02        165.22     16.49  ``clk``   25        105.90    129.85  ``pclk``
 03        254.49     16.49  ``clk``   26        135.54    129.95  ``clk``
 04        118.37     16.94  ``clk``   27        165.20    129.80  ``clk``
 05        182.62     16.76  ``clk``   28        194.98    129.90  ``clk``
 06         46.21     44.84  ``clk``   29        254.49    129.89  ``clk``
 07        135.47     44.82  ``clk``   30         46.16    158.19  ``clk``
 08        165.21     44.79  ``clk``   31        105.87    158.22  ``pclk``
-09        254.49     44.84  ``clk``   32        135.49    158.30  ``pclk``
+09        254.49     44.84  ``clk``   32        135.49    158.30  ``clk``
 10        102.36     47.00  ``clk``   33        165.22    158.24  ``clk``
 11        203.62     49.97  ``clk``   34        194.98    158.22  ``clk``
 12         46.29     73.00  ``clk``   35        254.49    158.24  ``clk``
@@ -1311,11 +1464,11 @@ Cell               Count  Name in the island        Inputs or output
 =================  =====  ========================  =================================
 
 The kit has no multiplexer, so ``AO22x2`` stands in for one. ``HB1xp67`` is
-the kit's hold delay cell, and ``BUFx4`` drives a long wire. Repair sized
-six spare flops up to ``SDFHx2``, each the ``flop_1`` of its island
-(islands 00, 05, 11, 28, 34 and 45), where the scan hop that it drives
-is long. The others are ``SDFHx1``. The final netlist gives the master of
-every spare.
+the kit's hold delay cell, and ``BUFx4`` drives a long wire. In release
+1.3 repair sized six spare flops up to ``SDFHx2``, each the ``flop_1`` of
+its island (islands 00, 05, 11, 28, 34 and 45), where the scan hop that
+it drives was long (run 13). The final netlist gives the master of every
+spare.
 
 The gate outputs are open. The gates, the ties and the two tie nets carry
 dont_touch, so timing repair neither sizes nor removes them. The
@@ -1357,21 +1510,25 @@ island's ``BUFx4`` to drive the long wire, or goes to the base layers. Hold is e
 spare, since a spare adds delay.
 
 A metal-only fix changes no port, pin, outline or pin order, so the top
-keeps the abstract, the floorplan and the pin order of release 1.3. The
+keeps the abstract, the floorplan and the pin order of release 1.5. The
 models, the constraints and the chain file are written again from the
-fixed layout. The first metal-only change is planned as a job of its own,
-whose sign-off holds a frozen table that keeps the base layers of
-release 1.3.
+fixed layout. Release 1.4 was made so on the layout of release 1.3, with
+a sign-off whose frozen table kept the base layers of that layout
+(section 2.8).
 
-11.4 Spares used by release 1.4
--------------------------------
+11.4 Spares used
+----------------
 
-Release 1.4 uses 26 spares in six islands, and 710 remain. A used spare
-keeps its name, its place, its dont_touch setting and, for a flop, its
-chain place. The change's list of used spares stands beside its final
-database (``build/polarity/final/used_spares.txt``), and the own spare
-check takes it. The islands that the change touched are given below, and
-every other island is whole.
+Release 1.5 uses no spare, and all 736 are left (run 15). The sync
+polarity bits, which release 1.4 built from spares, are RTL registers in
+release 1.5 (section 2.9), so the spares that release 1.4 used are free
+again. Both ``pclk`` pairs, those of islands 25 and 31, are free.
+
+A used spare keeps its name, its place, its dont_touch setting and, for
+a flop, its chain place. Release 1.4 used 26 spares in six islands and
+left 710, and its list of used spares stood beside the change's final
+database for the own spare check. The islands that release 1.4's change
+touched are given below, and every other island was whole.
 
 ======  ===============================================  ================================
 Island  Used                                             Left
@@ -1390,7 +1547,6 @@ Island  Used                                             Left
 40      ``inv_0``, ``xor2``                              10 gates and both flops
 ======  ===============================================  ================================
 
-Both ``pclk`` flops of island 31 now hold the staged bits, so a later
-change that needs a ``pclk`` flop takes the pair of island 32. The tie
-nets of the six islands keep the inputs that are left, and every row point
-still lies within 29.65 um of an island.
+In release 1.4 both ``pclk`` flops of island 31 held the staged
+polarity bits, and every row point still lay within 29.65 um of an
+island (run 14).

@@ -1612,13 +1612,13 @@ and clock tree that the census cannot foretell, and keep under the floors
 of 11,378 added cells (release 1.2's 10,642 and the 736 spares) and
 30.42 mW (release 1.2's 30.30 mW and the spare flops' 0.12 mW).
 
-=========================  ========  =========  =========  ======  ========
-Figure                     Census    Removed    Remains    Margin  Goal
-=========================  ========  =========  =========  ======  ========
-added cells                11,137    1,851      9,286      5%      9,750
-cell area (um2)            8,029.3   148.1      7,881.2    1%      7,960
-power on the workload (mW) 30.364    0.065      30.299     0.1     30.40
-=========================  ========  =========  =========  ======  ========
+===========================  ========  =========  =========  ======  ========
+Figure                       Census    Removed    Remains    Margin  Goal
+===========================  ========  =========  =========  ======  ========
+added cells                  11,137    1,851      9,286      5%      9,750
+cell area (um2)              8,029.3   148.1      7,881.2    1%      7,960
+power on the workload (mW)   30.364    0.065      30.299     0.1     30.40
+===========================  ========  =========  =========  ======  ========
 
 The added cells are a formula goal, ``placed_cells - synth_cells``, in the
 sign-off configuration, beside ``cell_area_um2`` and ``power_mw``. They
@@ -1700,3 +1700,29 @@ The spare cells, the register copies and their inverters, the port
 buffers, the tie cells, the clock trees and the setup and design repairs
 stay, since the targets need them: the spare rule, the 24-load rule, a
 buffer at each switching port, and setup and slew at sign-off.
+
+13.5 Results
+------------
+
+Run 15, the release run from a clean clone of commit 93020bd, measured
+the changes against the census as given below. Every target of section
+13 and of the earlier sections holds, and the run record of run 15 gives
+the classes one by one.
+
+==========================  ==========  ==========  ==========
+Figure                      Census      Goal        Run 15
+==========================  ==========  ==========  ==========
+cells added by the layout   11,137      9,750       8,397
+hold cells                  6,485       -           3,709
+scan hops across leaves     4,755       -           963
+cell area                   8,029.3     7,960       7,719.7
+power on the workload (mW)  30.364      30.40       30.097
+setup at SS                 +32.4 ps    -           +30.2 ps
+hold at FF                  +10.0 ps    -           +10.4 ps
+==========================  ==========  ==========  ==========
+
+The goals counted 1,851 removed cells in advance. The layout added 2,740
+fewer than the census. The goals counted no saving from the margins, nor
+from delay cells at single endpoints, where a trial on one placement gave
+3,713 hold cells with the delay cells against 5,174 without them (section
+13.4).

@@ -32,4 +32,6 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 12     454c028  release     35.7          0        10.6 FF   0         0      8,033       ``012_release.rst``
 13     3210a94  release     38.5          0        7.2 FF    0         0      8,276       ``013_release.rst``
 14     91e79dd  release     38.5          0        7.2 FF    0         0      8,276       ``014_release.rst``
+15c    e8ddb91  census      32.4          0        10.0 FF   0         0      8,029       ``015_release.rst``
+15     93020bd  release     30.2          0        10.4 FF   0         0      7,720       ``015_release.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
