@@ -1323,8 +1323,10 @@ release 1.1, 1.2 or 1.3. On release 1.4's views two of the damages below
 were made again: a copy with the hold arcs of ``scan_in[2]`` in
 ``ptc_shift_ss.lib`` and of ``apb_psel`` in ``ptc_ss.lib`` each lowered by
 20 ps failed the ``func`` SS and ``shift`` SS model steps, with arcs
-20.1 ps and 20.2 ps optimistic, and passed the others. The damage to the
-``shift`` constraints was not made again.
+20.1 ps and 20.2 ps optimistic, and passed the others. The same damage
+to release 1.5's views failed the same two steps, with arcs 20.0 ps and
+20.2 ps optimistic (run 15's build), and passed the others. The damage to
+the ``shift`` constraints was not made again.
 
 - With the ``ptc_shift.sdc`` of release 1.0, which holds ``scan_en`` at
   its port: 4,195 registers untimed in ``shift`` mode at SS and at FF, and

@@ -191,6 +191,12 @@ unchanged after the run. A few lines of the release run's report follow.
     PASS  record       19 of 19 items passed
     SIGNOFF PASS ptc: 30 passed; not applicable: frozen, antenna, levels, faults
 
+After the run, ``make readback`` was run on a copy of the views with the
+hold arcs of ``apb_psel`` (``ptc_ss.lib``) and ``scan_in[2]``
+(``ptc_shift_ss.lib``) each lowered by 20 ps, on run 15's build. It
+failed, as it should, in the ``func`` SS and ``shift`` SS model steps
+(20.0 and 20.2 ps optimistic) and passed the rest.
+
 The own checks of ``make signoff`` gave the figures below.
 
 ::
