@@ -29,6 +29,35 @@ endif
 # Folder of the block's own constraints
 CONSTRAINTS_DIR ?= constraints
 FUNC_SDC        := $(CONSTRAINTS_DIR)/func.sdc
+# The constraints as the build reads them: the file and the grade's period
+FUNC_SDC_INPUTS  = $(FUNC_SDC) $(BUILD_PERIOD)
+
+# --------------------------------------------------------------------------
+# Speed grades
+# --------------------------------------------------------------------------
+
+# Each grade has its own sign-off configuration, which sets the core clock
+# period of constraints/func.sdc in its [vars]: ptc for the 90 Hz panel
+# rate, ptc_96hz for the 96 Hz one. The one layout is built and repaired
+# against BUILD_GRADE, and judged at every grade.
+GRADES      := ptc ptc_96hz
+BUILD_GRADE ?= ptc_96hz
+
+# Entries that both grades' configurations include
+COMMON_CONFIG := signoff/$(DESIGN)_common.toml
+
+# $(call grade_period,GRADE): the grade's core clock period in ps
+grade_period = $(or $(shell python3 -c 'import tomllib; \
+	print(tomllib.load(open("signoff/$(1).toml", "rb"))["vars"]["clk_period_ps"])' 2>/dev/null), \
+	$(error signoff/$(1).toml gives no clk_period_ps))
+
+export PTC_CLK_PERIOD := $(call grade_period,$(BUILD_GRADE))
+
+# The period that the build targets, rewritten only when it changes, so
+# that the stages which read the constraints are redone on a new period.
+BUILD_PERIOD := $(BUILD)/build_period.txt
+$(shell mkdir -p $(BUILD) && { [ "$$(cat $(BUILD_PERIOD) 2>/dev/null)" = "$(PTC_CLK_PERIOD)" ] \
+	|| echo "$(PTC_CLK_PERIOD)" > $(BUILD_PERIOD); })
 
 # --------------------------------------------------------------------------
 # Kit
@@ -75,7 +104,7 @@ all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC_INPUTS) tools/synth.tcl tools/tools.mk
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	$(call synthesize,$(BUILD)/synth,$(FUNC_SDC),$(RTL_FILES))
@@ -111,7 +140,7 @@ $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/pins/$(DESIGN).odb flow/settings.tcl flow/
 	mkdir -p $(@D)
 	$(call run_router,flow/scan_swap.tcl,$(@D)/scan.log)
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/settings.tcl flow/place.tcl $(FUNC_SDC)
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/settings.tcl flow/place.tcl $(FUNC_SDC_INPUTS)
 	mkdir -p $(@D)
 	$(call run_router,flow/place.tcl,$(@D)/place.log)
 
@@ -136,20 +165,21 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 # The chains are stitched by location after the first global placement,
 # which the placement stage then repairs and legalizes.
 $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/settings.tcl flow/scan_stitch.tcl \
-		$(FUNC_SDC)
+		$(FUNC_SDC_INPUTS)
 	mkdir -p $(@D)
 	$(call run_router,flow/scan_stitch.tcl,$(@D)/stitch.log)
 
 # The record of the copies is kept in runs/, and the register comparison's
-# list of copied registers in signoff/$(DESIGN).toml is written from it.
-$(BUILD)/clone/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/settings.tcl flow/clone.tcl $(FUNC_SDC) \
+# list of copied registers in signoff/$(DESIGN)_common.toml, which both
+# grades' configurations include, is written from it.
+$(BUILD)/clone/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/settings.tcl flow/clone.tcl $(FUNC_SDC_INPUTS) \
 		scripts/retimed_list.py
 	mkdir -p $(@D)
 	$(call run_router,flow/clone.tcl,$(@D)/clone.log)
 	cp $(@D)/clones.rst runs/clones.rst
-	python3 scripts/retimed_list.py write --config signoff/$(DESIGN).toml --copies runs/clones.rst
+	python3 scripts/retimed_list.py write --config $(COMMON_CONFIG) --copies runs/clones.rst
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/clone/$(DESIGN).odb flow/settings.tcl flow/cts.tcl $(FUNC_SDC) \
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/clone/$(DESIGN).odb flow/settings.tcl flow/cts.tcl $(FUNC_SDC_INPUTS) \
 		constraints/shift.sdc
 	mkdir -p $(@D)
 	$(call run_router,flow/cts.tcl,$(@D)/cts.log)
@@ -216,7 +246,7 @@ finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/$(ROUTE_INPUT)/$(DESIGN).odb flow/settings.tcl flow/route.tcl \
-		$(FUNC_SDC) $(SHIFT_SDC)
+		$(FUNC_SDC_INPUTS) $(SHIFT_SDC)
 	mkdir -p $(@D)
 	PTC_ROUTE_STEP=global PTC_ROUTE_FROM=$(ROUTE_INPUT) \
 		$(call run_router,flow/route.tcl,$(@D)/grt.log)
@@ -233,7 +263,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $(GDS_OPTIONS) --def $< --output $@ 2>&1 | tee $(@D)/gds.log
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/eco.tcl \
-		$(FUNC_SDC) $(SHIFT_SDC)
+		$(FUNC_SDC_INPUTS) $(SHIFT_SDC)
 	mkdir -p $(@D)
 	PTC_ECO_PARASITICS=$(ECO_PARASITICS) $(call run_router,flow/eco.tcl,$(@D)/eco.log)
 
@@ -456,13 +486,19 @@ equivalence: $(BUILD)/synth/$(DESIGN).v $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
 # A layout is judged from its DEF, the synthesized netlist as it stands.
 EARLY_INPUT := $(BUILD)/$(CHECK_STAGE)/$(DESIGN).$(if $(filter synth,$(CHECK_STAGE)),v,def)
 
+# Each grade's configuration judges it, each run in a folder of its own.
 early: $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+	failed=""; \
+	for grade in $(GRADES); do \
+		signoff run signoff/$$grade.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early-$$grade \
+			|| failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "early sign-off fails at:$$failed" >&2; exit 1; fi
 
 # Every landing runs the sign-off groups that need only the sources, the
 # SRAM clock checkers on the top-level bench, the flow through placement
 # with its checks, the equivalence check and the early sign-off of the
-# placed layout.
+# placed layout at each grade.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 	$(MAKE) unit-sram-clock
@@ -500,16 +536,19 @@ SIGNOFF_CORES ?= 8
 # Layout checks of the finished block, beyond the floorplan and scan ones
 FINAL_CHECKS := $(CI_CHECKS) stages vt fanout sram_clocks
 
-# The whole sign-off run and every own check run on the final layout, and
-# the target fails at the end if any of them failed. The views are built
-# before the run, which holds the committed ones equal to them. The run's
-# figures are written to runs/signoff.csv, which is committed after a run
-# that moves them.
+# The whole sign-off run of each grade, one after the other, and every own
+# check run on the final layout, and the target fails at the end if any of
+# them failed. The views are built before the runs, which hold the
+# committed ones equal to them. Each run's figures are written to
+# runs/signoff.csv under its configuration's name, which is committed after
+# a run that moves them.
 signoff:
 	$(MAKE) eco
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
+	for grade in $(GRADES); do \
+		signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -534,7 +573,7 @@ own-checks: $(BUILD)/final/$(DESIGN).odb
 # RETIMED_CONFIG can name a damaged copy of the configuration, which must
 # fail.
 .PHONY: retimed-check
-RETIMED_CONFIG ?= signoff/$(DESIGN).toml
+RETIMED_CONFIG ?= $(COMMON_CONFIG)
 
 retimed-check: $(BUILD)/final/$(DESIGN).def
 	mkdir -p $(BUILD)/checks
