@@ -671,6 +671,35 @@ census: census-timing
 		| tee $(CENSUS_DIR)/timing.txt
 
 # --------------------------------------------------------------------------
+# Stage timing
+# --------------------------------------------------------------------------
+
+.PHONY: stage-timing
+
+# Setup and hold of every pipeline stage of the final layout on sign-off's
+# extraction, in both modes at SS and FF, at each grade's period: the
+# timing census of the specification. STAGE_PARASITICS names the folder of
+# SS.spef and FF.spef.
+STAGE_DIR        := $(BUILD)/stage_timing
+STAGE_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+
+# $(call stage_session,GRADE,MODE,CORNER)
+stage_session = PTC_CLK_PERIOD=$(call grade_period,$(1)) PTC_STAGE_MODE=$(2) PTC_STAGE_CORNER=$(3) \
+	PTC_STAGE_PARASITICS=$(STAGE_PARASITICS) PTC_STAGE_OUT=$(STAGE_DIR)/$(1)/$(2)_$(3) \
+	$(ROUTER) -exit -no_splash -threads 1 -log $(STAGE_DIR)/$(1)/$(2)_$(3).log scripts/stage_timing.tcl > /dev/null
+
+stage-timing: $(BUILD)/final/$(DESIGN).odb
+	rm -rf $(STAGE_DIR)
+	mkdir -p $(addprefix $(STAGE_DIR)/,$(GRADES))
+	( $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,SS FF, \
+		echo '$(call stage_session,$(grade),$(mode),$(corner))'; ))) ) > $(STAGE_DIR)/sessions.sh
+	if ! xargs -P 8 -I SESSION sh -c SESSION < $(STAGE_DIR)/sessions.sh; then \
+		echo "a stage timing session failed: see $(STAGE_DIR)" >&2; exit 1; fi
+	for grade in $(GRADES); do \
+		python3 scripts/stage_report.py --dir $(STAGE_DIR)/$$grade > $(STAGE_DIR)/$$grade.txt || exit 1; \
+	done
+
+# --------------------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------------------
 

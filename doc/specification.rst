@@ -1726,3 +1726,142 @@ fewer than the census. The goals counted no saving from the margins, nor
 from delay cells at single endpoints, where a trial on one placement gave
 3,713 hold cells with the delay cells against 5,174 without them (section
 13.4).
+
+14 Release 1.6: 96 Hz Speed Grade
+=================================
+
+The panel also runs at 96 Hz, for 24-frame video, on the same raster of
+3,840 x 3,240 total pixels. That takes 1,194.4 Mpixel/s, a core clock
+period of 837.2 ps. Release 1.6 closes the one layout at 837 ps, so that
+one block serves both panel rates, and the layout is signed off at both
+grades. Function, ports, pin order and positions, outline, macro plan,
+power grid, the latency of exactly 32 cycles, the APB clock and scan shift
+stay.
+
+14.1 Grades
+-----------
+
+Two sign-off configurations judge the one layout, as given below. Each
+includes its own limits and ``signoff/ptc_common.toml``, which holds every
+other entry (modes, crossings, allows, copied and inserted registers,
+rebuilt views), and sets only the core clock period and its goals.
+
+=======  ===========================  ==========  ============================
+Grade    Configuration                ``clk``     Macro power (ring, mesh)
+=======  ===========================  ==========  ============================
+90 Hz    ``signoff/ptc.toml``         893 ps      1.50, 0.40 mW
+96 Hz    ``signoff/ptc_96hz.toml``    837 ps      1.61, 0.43 mW
+=======  ===========================  ==========  ============================
+
+The macro powers scale with the access rate, since each SRAM is clocked
+only in its access cycles. Uncertainty, derates, the port budgets in ns,
+``pclk``, the shift clock, layers, the IR limit and the outline are the
+same at both grades. ``constraints/func.sdc`` is one file. It takes the
+core clock period from ``PTC_CLK_PERIOD``, which each configuration sets
+for its ``func`` mode and the build sets in the environment, and stops
+without it. The four bounds of one core period (``scan_out``, ``rst_n``
+and both crossings) take the same value. The layout is built and repaired
+at 837 ps and judged at both periods.
+
+The workload that gives the activity for power and IR runs at the grade's
+period. The bench takes the first ``+period_ns`` of its command line, and
+sign-off adds design.json's 0.893 ns after the workload's own, so the
+other eleven runs keep 893 ps. At 837 ps in RTL simulation the workload
+ran 27,791 cycles, checked 18,400 pixels with none in error and printed
+one note, that the period differs from the case's.
+
+14.2 Timing census at 837 ps
+----------------------------
+
+Release 1.5's layout (run 15) was timed at 837 ps with sign-off's
+extraction, in both modes at SS and FF, before any change (run 16c).
+Sign-off's slack check of the 96 Hz configuration failed at ``func`` SS by
+25.8 ps, with 84 of 21,513 endpoints missing by 904 ps in all. Hold at FF
+stayed +10.4 ps, on a scan hop. ``make stage-timing`` groups every
+endpoint by the stage that it ends, as given below for ``func`` mode at
+SS. The 893 ps column is the same layout at its own grade.
+
+=====================  =========  ========  ========  =======  =========
+Stage                  Endpoints  893 ps    837 ps    Failing  TNS (ps)
+=====================  =========  ========  ========  =======  =========
+1 geometry             170        +60.1     +4.1      0        0
+2 geometry             188        +45.7     -10.3     2        -14.6
+3 geometry             157        +53.5     -2.5      2        -2.9
+4 geometry             82         +96.2     +40.2     0        0
+5 geometry             73         +61.1     +5.1      0        0
+6 geometry             93         +43.0     -12.9     4        -23.5
+7 geometry             47         +88.4     +32.4     0        0
+8 geometry             27         +61.5     +5.5      0        0
+9 geometry             204        +30.3     -25.7     19       -183.6
+10 geometry            66         +49.9     -6.1      1        -6.1
+11 geometry            38         +30.2     -25.8     29       -367.2
+12 bank registers      220        +83.5     +27.6     0        0
+13 SRAM inputs         2,276      +210.2    +154.2    0        0
+14 SRAM read           1,080      +137.2    +81.2     0        0
+15 filter              77         +57.3     +1.3      0        0
+16 filter              30         +57.0     +1.0      0        0
+17 to 19 blend         132        +69.2     +13.2     0        0
+row setup              2,339      +32.5     -23.5     30       -373.6
+=====================  =========  ========  ========  =======  =========
+
+The worst paths of each failing stage look alike. They pass 14 to 22
+gates, of which cell delay is 650 to 700 ps and wire delay 2 to 8 ps (at
+most 1%). Their gates are x1 and x2, with one x3 to x6 driver on a net of
+40 or more loads in stages 3 and 9, and 3 to 9 of them in SLVT, the rest
+mostly LVT. Each path spans 16 to 37 um of the die. The worst of stage 11
+(``u_row_setup.row[59]`` to ``u_geometry.v[10]``, -25.8 ps) has 21 gates,
+11 of them LVT and 4 SLVT, and 666 ps of cell delay against 4 ps of wire.
+The row setup's worst (``issue_a[21]`` to ``high_product[26]``, -23.5 ps)
+is the product of the row coefficients, one cycle of the row unit.
+
+The other groups meet 837 ps with room. The bank addresses reach the
+macros with +154.2 ps (mesh store) and +306.3 ps (ring), the SRAM clock
+gate enables with +114.7 ps, and the SRAM read stage ends with +81.2 ps.
+The input ports keep +127.7 ps (``mesh_data``) and more, the output ports
++96.0 ps (``mesh_ready``). Hold does not move with the period. At FF the
+SRAM inputs keep +20.8 ps, the registers +16.6 ps and the scan hops
++10.4 ps. Power on the workload at 837 ps is 32.084 mW (30.097 mW at
+893 ps), and the IR drop 0.11% per rail.
+
+Every failing stage misses by less than 26 ps, on paths of gate delay in
+low-drive LVT cells, which the router's repair can take up with SLVT and
+sizing. No stage needs an RTL change, so the geometry keeps its 11 stages.
+The balance rule holds on the census layout at both periods (largest
+stage slack +96.2 ps at 893 ps against 223 ps).
+
+Synthesis at 837 ps gave 43,505 cells (42,472 at 893 ps) and 0.5% more
+area, with its estimate 113 ps short, against 121 ps short at 893 ps, so
+its paths came out about 63 ps faster. That synthesis is the only run
+made for the goals below.
+
+14.3 Goals
+----------
+
+The goals take release 1.5's figures on the census layout and add, class
+by class, what the planned fixes change, as given below.
+
+- Spare islands. The grid of 11 x 7 points (section 14.5) takes about 51
+  islands of 16 cells in place of 46, 80 cells, 11 um2 and 0.01 mW more.
+- Setup repair. Run 15's repairs added 2,135 cells against a synthesized
+  estimate 121 ps short of 893 ps. At 837 ps the estimate is 113 ps short,
+  and the layout's repairs must recover the 26 ps that the census misses
+  by, so a quarter more is allowed: 530 cells, 37 um2 and 0.18 mW at
+  837 ps.
+- Hold repair. Faster cells shorten the shortest paths a little, so a
+  tenth more hold cells is allowed: 370 cells, 22 um2 and 0.01 mW.
+- Sizing and Vt. Upsizing on the failing paths is allowed 1% of the cell
+  area (77 um2) and of the combinational power (0.04 mW), and the
+  synthesis at 837 ps 35 um2 and 0.08 mW. SLVT leaks 8.6 nW a cell at TT
+  against 1.2 nW in LVT, so a swap of 5,000 cells adds 0.04 mW.
+
+======================  ==========  ========  ========  ======  ========
+Figure                  Census      Planned   Sum       Margin  Goal
+======================  ==========  ========  ========  ======  ========
+cells added             8,397       +980      9,377     5%      9,850
+cell area (um2)         7,719.7     +182      7,902     1%      8,000
+power, 96 Hz (mW)       32.084      +0.36     32.44     1%      32.80
+power, 90 Hz (mW)       30.097      +0.34     30.44     1%      30.75
+======================  ==========  ========  ========  ======  ========
+
+Both configurations carry the cell and area goals, and each its own power
+goal. They were set before the first build with the changed flow.
