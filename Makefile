@@ -190,7 +190,8 @@ scan-check: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v
 		--out $(BUILD)/scan_shift$(if $(SCAN_DAMAGE),_$(subst :,_,$(SCAN_DAMAGE))) \
 		$(if $(SCAN_DAMAGE),--damage $(SCAN_DAMAGE))
 
-# Stage and corners of the clock skew check. A routed stage is extracted,
+# Stage and corners of the clock skew check, which runs at each grade with
+# its period, since the bound is a share of it. A routed stage is extracted,
 # unless SKEW_PARASITICS names a folder with SS.spef and FF.spef.
 SKEW_STAGE       ?= cts
 SKEW_CORNERS     ?= SS FF
@@ -199,11 +200,12 @@ SKEW_PARASITICS  ?=
 clock-skew: $(BUILD)/$(SKEW_STAGE)/$(DESIGN).odb
 	mkdir -p $(BUILD)/checks
 	failed=""; \
-	for corner in $(SKEW_CORNERS); do \
+	$(foreach grade,$(GRADES),for corner in $(SKEW_CORNERS); do \
 		PTC_CHECK_STAGE=$(SKEW_STAGE) PTC_SKEW_CORNER=$$corner PTC_SKEW_PARASITICS=$(SKEW_PARASITICS) \
-			$(call run_router,scripts/clock_skew.tcl,$(BUILD)/checks/clock_skew_$(SKEW_STAGE)_$$corner.log) \
-			|| failed="$$failed $$corner"; \
-	done; \
+			PTC_CLK_PERIOD=$(call grade_period,$(grade)) \
+			$(call run_router,scripts/clock_skew.tcl,$(BUILD)/checks/clock_skew_$(SKEW_STAGE)_$(grade)_$$corner.log) \
+			|| failed="$$failed $(grade)/$$corner"; \
+	done; ) \
 	if [ -n "$$failed" ]; then echo "clock skew fails at:$$failed" >&2; exit 1; fi
 
 # --------------------------------------------------------------------------
@@ -282,16 +284,29 @@ FINAL     := $(BUILD)/final/$(DESIGN)
 
 # Views kept under version control in views/, which the sign-off run holds
 # equal to the ones just built. The GDS, the netlist and the parasitics are
-# only built.
+# only built. The func constraints are handed off for each grade, as
+# GRADE_func.sdc at the grade's period.
 MODEL_VIEWS  := $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_shift_ss.lib $(DESIGN)_shift_ff.lib
-KEPT_VIEWS   := $(DESIGN).lef $(MODEL_VIEWS) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+FUNC_VIEWS   := $(addsuffix _func.sdc,$(GRADES))
+KEPT_VIEWS   := $(DESIGN).lef $(MODEL_VIEWS) $(FUNC_VIEWS) $(DESIGN)_shift.sdc \
 	pin_order.txt scan_chains.txt
 LAYOUT_VIEWS := $(addprefix $(VIEWS_DIR)/,$(DESIGN).spef $(DESIGN).lef $(DESIGN).v pin_order.txt \
 	scan_chains.txt)
 VIEW_MODES   := func shift
 VIEW_CORNERS := SS FF
 
-TIMER := sta -no_splash -exit
+# Core clock period of each grade in ps, as GRADE_PERIOD_ptc and so on,
+# and a record of them that is rewritten only when one changes, so that the
+# hand-off constraints are written again on a new period
+$(foreach grade,$(GRADES),$(eval GRADE_PERIOD_$(grade) := $(call grade_period,$(grade))))
+GRADE_PERIODS := $(VIEWS_RUN)/grade_periods.txt
+$(shell mkdir -p $(VIEWS_RUN) && { [ "$$(cat $(GRADE_PERIODS) 2>/dev/null)" = \
+	"$(foreach grade,$(GRADES),$(grade)=$(GRADE_PERIOD_$(grade)))" ] \
+	|| echo "$(foreach grade,$(GRADES),$(grade)=$(GRADE_PERIOD_$(grade)))" > $(GRADE_PERIODS); })
+
+# The timer's sessions run four at a time, one thread each.
+TIMER      := sta -no_splash -exit
+TIMER_JOBS := 4
 
 # Each corner's session reads only that corner's libraries, in every
 # threshold voltage that the router may have used.
@@ -324,36 +339,55 @@ $(LAYOUT_VIEWS) &: $(FINAL).odb flow/settings.tcl flow/views.tcl
 		$(call run_router,flow/views.tcl,$(VIEWS_RUN)/layout.log)
 
 # The register at the mean clock arrival is found by the timer that sign-off
-# uses, in one session for each mode and corner as sign-off times them. The
-# sign-off procedures take another branch in the router and pick other
-# registers there. The four sessions run side by side, one thread each.
-REFERENCES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	$(VIEWS_RUN)/references_$(mode)_$(corner).txt))
+# uses, in one session for each hand-off file and corner as sign-off times
+# them, the func ones at their grade's period. The sign-off procedures take
+# another branch in the router and pick other registers there.
+HANDOFF_SDC := $(basename $(FUNC_VIEWS)) $(DESIGN)_shift
+REFERENCES  := $(foreach view,$(HANDOFF_SDC),$(foreach corner,$(VIEW_CORNERS), \
+	$(VIEWS_RUN)/references_$(view)_$(corner).txt))
+
+# $(call handoff_source,VIEW) and $(call handoff_period,VIEW): the block's
+# own constraints of a hand-off file, and the period it is written at
+# (shift mode has none)
+handoff_source = $(if $(filter %_func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+handoff_period = $(if $(filter %_func,$(1)),$(GRADE_PERIOD_$(patsubst %_func,%,$(1))))
+
+# $(call resolve_session,VIEW,CORNER)
+resolve_session = PTC_SDC_STEP=resolve PTC_SDC_SOURCE=$(call handoff_source,$(1)) \
+	PTC_CLK_PERIOD=$(call handoff_period,$(1)) PTC_TOP=$(DESIGN) \
+	PTC_VIEW_LIBRARIES="$(OWN_LIBRARIES_$(2))" PTC_VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef PTC_SDC_REFERENCES=$(VIEWS_RUN)/references_$(1)_$(2).txt \
+	$(TIMER) flow/handoff_sdc.tcl > $(VIEWS_RUN)/references_$(1)_$(2).log 2>&1
 
 $(REFERENCES) &: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef flow/handoff_sdc.tcl \
-		$(addprefix $(CONSTRAINTS_DIR)/,$(addsuffix .sdc,$(VIEW_MODES))) $(OPEN_GATE_LIBRARIES)
-	status=0; \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-		PTC_SDC_STEP=resolve PTC_SDC_SOURCE=$(CONSTRAINTS_DIR)/$(mode).sdc PTC_TOP=$(DESIGN) \
-		PTC_VIEW_LIBRARIES="$(OWN_LIBRARIES_$(corner))" PTC_VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-		PTC_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
-		PTC_SDC_REFERENCES=$(VIEWS_RUN)/references_$(mode)_$(corner).txt \
-		$(TIMER) flow/handoff_sdc.tcl > $(VIEWS_RUN)/references_$(mode)_$(corner).log 2>&1 &)) \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	if [ $$status -ne 0 ]; then echo "a reference session failed: see $(VIEWS_RUN)" >&2; \
-		rm -f $(REFERENCES); fi; \
-	exit $$status
+		$(addprefix $(CONSTRAINTS_DIR)/,$(addsuffix .sdc,$(VIEW_MODES))) $(OPEN_GATE_LIBRARIES) $(GRADE_PERIODS)
+	mkdir -p $(VIEWS_RUN)
+	( $(foreach view,$(HANDOFF_SDC),$(foreach corner,$(VIEW_CORNERS), \
+		echo '$(call resolve_session,$(view),$(corner))';)) ) > $(VIEWS_RUN)/references.sh
+	if ! xargs -d '\n' -P $(TIMER_JOBS) -I SESSION sh -c SESSION < $(VIEWS_RUN)/references.sh; then \
+		echo "a reference session failed: see $(VIEWS_RUN)" >&2; rm -f $(REFERENCES); exit 1; fi
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(REFERENCES) flow/handoff_sdc.tcl
-	PTC_SDC_STEP=assemble PTC_SDC_SOURCE=$< PTC_TOP=$(DESIGN) PTC_SDC_OUTPUT=$@ \
+$(addprefix $(VIEWS_DIR)/,$(addsuffix .sdc,$(HANDOFF_SDC))): $(VIEWS_DIR)/%.sdc: \
+		$(addprefix $(CONSTRAINTS_DIR)/,$(addsuffix .sdc,$(VIEW_MODES))) $(REFERENCES) flow/handoff_sdc.tcl
+	PTC_SDC_STEP=assemble PTC_SDC_SOURCE=$(call handoff_source,$*) \
+		PTC_CLK_PERIOD=$(call handoff_period,$*) PTC_TOP=$(DESIGN) PTC_SDC_OUTPUT=$@ \
 		PTC_SDC_REFERENCES_SS=$(VIEWS_RUN)/references_$*_SS.txt \
 		PTC_SDC_REFERENCES_FF=$(VIEWS_RUN)/references_$*_FF.txt \
 		tclsh flow/handoff_sdc.tcl
 
-# The timing models of each mode are written from its hand-off constraints
-# without their driving cells, so that no arc counts the clock port's
-# driver. A driving cell that the line filter cannot remove stops the build.
-$(VIEWS_RUN)/%_model.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc
+# One set of timing models serves both grades. The models of func mode are
+# written from the hand-off constraints of BUILD_GRADE, and none of their
+# arcs depends on the clock period: the inputs' setup and hold margins,
+# the delays to the outputs and the clock tree's insertion delay are
+# measured from the clock edge, and the integrator's top gives the period.
+# The read-back holds them against flat timing at every grade.
+
+# The models are written without driving cells, so that no arc counts the
+# clock port's driver. A driving cell that the line filter cannot remove
+# stops the build.
+$(VIEWS_RUN)/func_model.sdc: $(VIEWS_DIR)/$(BUILD_GRADE)_func.sdc
+$(VIEWS_RUN)/shift_model.sdc: $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+$(VIEWS_RUN)/func_model.sdc $(VIEWS_RUN)/shift_model.sdc:
 	if grep -n 'set_driving_cell.*\\$$' $<; then \
 		echo "$<: set_driving_cell continues over lines" >&2; exit 1; fi
 	sed '/^set_driving_cell /d' $< > $@
@@ -397,58 +431,75 @@ views-commit: views
 
 # Views read back as an integrator reads them: the abstract in the router,
 # and the constraints and timing models in the timer, one corner a session.
-# READBACK_VIEWS can name a damaged copy, which must fail, with its own
-# READBACK_DIR.
-READBACK_VIEWS ?= $(VIEWS_DIR)
-READBACK_DIR   ?= $(BUILD)/readback
+# Each grade of READBACK_GRADES is read back in a folder of its own, with
+# its func constraints, the shift constraints and the one set of models,
+# every session at the grade's period. READBACK_VIEWS can name a damaged
+# copy, which must fail, with its own READBACK_DIR.
+READBACK_VIEWS  ?= $(VIEWS_DIR)
+READBACK_DIR    ?= $(BUILD)/readback
+READBACK_GRADES ?= $(GRADES)
 
 # A model arc may be optimistic against the flat timing by at most
 # READBACK_TOLERANCE, about what the router's and the timer's delay
-# calculation differ by on one path, and pessimistic by at most
-# READBACK_PESSIMISM, 2% of the core clock period, in ps. The models carry
-# the block's derates, so the top puts none on the block's cell.
-READBACK_TOLERANCE  := 1.0
-READBACK_PESSIMISM  := 18.0
+# calculation differ by on one path, and pessimistic by at most 2% of the
+# grade's core clock period, rounded down to 0.01 ps (17.86 ps at 893 ps,
+# 16.74 ps at 837 ps). The models carry the block's derates, so the top
+# puts none on the block's cell.
+READBACK_TOLERANCE := 1.0
+readback_pessimism = $(shell awk 'BEGIN { printf "%.2f", int($(GRADE_PERIOD_$(1)) * 2) / 100 }')
 
-READBACK_SESSION = PTC_TOP=$(DESIGN) PTC_READBACK_VIEWS=$(READBACK_VIEWS) PTC_READBACK_OUT=$(READBACK_DIR)
+# $(call readback_grade,GRADE): settings of every session of a grade
+readback_grade = PTC_CLK_PERIOD=$(GRADE_PERIOD_$(1)) PTC_TOP=$(DESIGN) \
+	PTC_READBACK_VIEWS=$(READBACK_VIEWS) PTC_READBACK_OUT=$(READBACK_DIR)/$(1)
 
-# $(call readback_timer,STEP,CORNER,LOG,LIBRARIES,MORE_SETTINGS)
-readback_timer = PTC_READBACK_STEP=$(1) PTC_READBACK_CORNER=$(2) \
-	PTC_READBACK_LIBRARIES="$(4)" $(READBACK_SESSION) $(5) \
-	$(TIMER) scripts/readback_timing.tcl > $(READBACK_DIR)/$(3).log 2>&1
+# $(call readback_timer,GRADE,STEP,MODE,CORNER,LOG,LIBRARIES,MORE_SETTINGS)
+# A session that fails adds its name to failed.txt.
+readback_timer = PTC_READBACK_STEP=$(2) PTC_READBACK_MODE=$(3) PTC_READBACK_CORNER=$(4) \
+	PTC_READBACK_LIBRARIES="$(6)" $(call readback_grade,$(1)) \
+	PTC_READBACK_HANDOFF_SDC=$(if $(filter func,$(3)),$(1)_func.sdc,$(DESIGN)_shift.sdc) $(7) \
+	$(TIMER) scripts/readback_timing.tcl > $(READBACK_DIR)/$(1)/$(5).log 2>&1 \
+	|| echo $(1)/$(5) >> $(READBACK_DIR)/failed.txt
 
+# $(call readback_slack,GRADE,CONSTRAINTS,MODE,CORNER)
 # The block's own constraints are timed with the copies of the kit's
 # libraries that read the clock gates as sign-off does, and the hand-off
 # files, the flat side of the models and the models with the kit's
-# libraries as they stand, as an integrator reads them. make readback
-# reads the views of the base build.
+# libraries as they stand, as an integrator reads them.
+readback_slack = $(call readback_timer,$(1),slack,$(3),$(4),slack_$(3)_$(2)_$(4), \
+	$(if $(filter own,$(2)),$(OWN_LIBRARIES_$(4)),$(VIEW_LIBRARIES_$(4))), \
+	PTC_READBACK_SDC=$(2) PTC_READBACK_OWN_SDC=$(CONSTRAINTS_DIR)/$(3).sdc)
+
+# $(call readback_model,GRADE,MODE,CORNER)
+readback_model = $(call readback_timer,$(1),flat,$(2),$(3),flat_$(2)_$(3),$(VIEW_LIBRARIES_$(3))); \
+	$(call readback_timer,$(1),model,$(2),$(3),model_$(2)_$(3),$(VIEW_LIBRARIES_$(3)), \
+		PTC_READBACK_TOLERANCE=$(READBACK_TOLERANCE) PTC_READBACK_PESSIMISM=$(call readback_pessimism,$(1)))
+
+# make readback reads the views of the base build.
 readback: readback-views
 
 readback-views: $(if $(filter $(VIEWS_DIR),$(READBACK_VIEWS)),views) $(OPEN_GATE_LIBRARIES)
+	$(if $(filter-out $(GRADES),$(READBACK_GRADES)),$(error READBACK_GRADES must name grades of $(GRADES)))
 	rm -rf $(READBACK_DIR)
-	mkdir -p $(READBACK_DIR)
-	failed=""; \
-	PTC_READBACK_VIEWS=$(READBACK_VIEWS) \
-		$(call run_router,scripts/readback_lef.tcl,$(READBACK_DIR)/lef.log) || failed="$$failed lef"; \
-	$(foreach constraints,own handoff,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-		$(call readback_timer,slack,$(corner),slack_$(mode)_$(constraints)_$(corner), \
-			$(if $(filter own,$(constraints)),$(OWN_LIBRARIES_$(corner)),$(VIEW_LIBRARIES_$(corner))), \
-			PTC_READBACK_MODE=$(mode) PTC_READBACK_SDC=$(constraints) \
-			PTC_READBACK_OWN_SDC=$(CONSTRAINTS_DIR)/$(mode).sdc) & ))) \
-	wait; \
-	PTC_READBACK_STEP=compare PTC_READBACK_MODES="$(VIEW_MODES)" PTC_READBACK_CORNERS="$(VIEW_CORNERS)" \
-		$(READBACK_SESSION) tclsh scripts/readback_timing.tcl || failed="$$failed slack"; \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-		$(call readback_timer,flat,$(corner),flat_$(mode)_$(corner),$(VIEW_LIBRARIES_$(corner)), \
-			PTC_READBACK_MODE=$(mode)) & )) \
-	wait; \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-		$(call readback_timer,model,$(corner),model_$(mode)_$(corner),$(VIEW_LIBRARIES_$(corner)), \
-			PTC_READBACK_MODE=$(mode) PTC_READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
-			PTC_READBACK_PESSIMISM=$(READBACK_PESSIMISM)) \
-			|| failed="$$failed model_$(mode)_$(corner)"; \
-		tail -3 $(READBACK_DIR)/model_$(mode)_$(corner).log; )) \
-	if [ -n "$$failed" ]; then echo "failed read-back:$$failed" >&2; exit 1; fi
+	mkdir -p $(addprefix $(READBACK_DIR)/,$(READBACK_GRADES))
+	PTC_READBACK_VIEWS=$(READBACK_VIEWS) $(call run_router,scripts/readback_lef.tcl,$(READBACK_DIR)/lef.log) \
+		|| echo lef >> $(READBACK_DIR)/failed.txt
+	( $(foreach grade,$(READBACK_GRADES),$(foreach constraints,own handoff,$(foreach mode,$(VIEW_MODES), \
+		$(foreach corner,$(VIEW_CORNERS),echo '$(call readback_slack,$(grade),$(constraints),$(mode),$(corner))';)))) ) \
+		> $(READBACK_DIR)/slack_sessions.sh
+	xargs -d '\n' -P $(TIMER_JOBS) -I SESSION sh -c SESSION < $(READBACK_DIR)/slack_sessions.sh
+	$(foreach grade,$(READBACK_GRADES),echo "$(grade) at $(GRADE_PERIOD_$(grade)) ps:"; \
+		PTC_READBACK_STEP=compare PTC_READBACK_MODES="$(VIEW_MODES)" PTC_READBACK_CORNERS="$(VIEW_CORNERS)" \
+		$(call readback_grade,$(grade)) tclsh scripts/readback_timing.tcl || echo $(grade)/slack >> $(READBACK_DIR)/failed.txt; )
+	( $(foreach grade,$(READBACK_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+		echo '$(call readback_model,$(grade),$(mode),$(corner))';))) ) > $(READBACK_DIR)/model_sessions.sh
+	xargs -d '\n' -P $(TIMER_JOBS) -I SESSION sh -c SESSION < $(READBACK_DIR)/model_sessions.sh
+	$(foreach grade,$(READBACK_GRADES), \
+		echo "$(grade) at $(GRADE_PERIOD_$(grade)) ps: pessimism bound $(call readback_pessimism,$(grade)) ps"; \
+		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+			tail -3 $(READBACK_DIR)/$(grade)/model_$(mode)_$(corner).log || true; )))
+	if [ -s $(READBACK_DIR)/failed.txt ]; then \
+		echo "failed read-back: $$(sort $(READBACK_DIR)/failed.txt | tr '\n' ' ')" >&2; exit 1; fi
+	echo "read-back passed at $(READBACK_GRADES)"
 
 # --------------------------------------------------------------------------
 # Checks
@@ -461,14 +512,27 @@ CHECK_STAGE ?= place
 # Floorplan, scan and spare-cell targets that every landing is held to
 CI_CHECKS := utilization outline pins keepouts macros layers chains spares
 
+# Checks that run at each grade with its period, the spare distance and the
+# stage balance bound being shares of it
+GRADE_CHECKS := spares stages sram_clocks
+
+# $(call grade_checks,STAGE,CHECKS,LOG_PREFIX) adds CHECK(GRADE) to the
+# shell's list of failed checks for each one that fails.
+grade_checks = $(foreach grade,$(GRADES),for check in $(2); do \
+	PTC_CHECK_STAGE=$(1) PTC_CLK_PERIOD=$(call grade_period,$(grade)) \
+		$(call run_router,scripts/check_$$check.tcl,$(BUILD)/checks/$(3)$${check}_$(grade).log) \
+		|| failed="$$failed $$check($(grade))"; \
+	done; )
+
 ci-flow: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	mkdir -p $(BUILD)/checks
 	failed=""; \
-	for check in $(CI_CHECKS); do \
+	for check in $(filter-out $(GRADE_CHECKS),$(CI_CHECKS)); do \
 		PTC_CHECK_STAGE=$(CHECK_STAGE) \
 			$(call run_router,scripts/check_$$check.tcl,$(BUILD)/checks/$$check.log) \
 			|| failed="$$failed $$check"; \
 	done; \
+	$(call grade_checks,$(CHECK_STAGE),$(filter $(GRADE_CHECKS),$(CI_CHECKS))) \
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed" >&2; exit 1; fi
 
 # The layout scripts write each stage's DEF and netlist beside its database.
@@ -533,7 +597,8 @@ doc/images/final.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 
 SIGNOFF_CORES ?= 8
 
-# Layout checks of the finished block, beyond the floorplan and scan ones
+# Layout checks of the finished block, beyond the floorplan and scan ones.
+# Those of GRADE_CHECKS run at each grade.
 FINAL_CHECKS := $(CI_CHECKS) stages vt fanout sram_clocks
 
 # The whole sign-off run of each grade, one after the other, and every own
@@ -555,11 +620,12 @@ signoff:
 own-checks: $(BUILD)/final/$(DESIGN).odb
 	mkdir -p $(BUILD)/checks
 	failed=""; \
-	for check in $(FINAL_CHECKS); do \
+	for check in $(filter-out $(GRADE_CHECKS),$(FINAL_CHECKS)); do \
 		PTC_CHECK_STAGE=final \
 			$(call run_router,scripts/check_$$check.tcl,$(BUILD)/checks/final_$$check.log) \
 			|| failed="$$failed $$check"; \
 	done; \
+	$(call grade_checks,final,$(filter $(GRADE_CHECKS),$(FINAL_CHECKS)),final_) \
 	$(MAKE) SKEW_STAGE=final clock-skew || failed="$$failed clock-skew"; \
 	$(MAKE) capture-check || failed="$$failed capture-check"; \
 	$(MAKE) SCAN_STAGE=final scan-check || failed="$$failed scan-check"; \

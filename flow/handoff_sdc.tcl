@@ -90,13 +90,98 @@ set output_file [env_value PTC_SDC_OUTPUT]
 set name [file tail $output_file]
 
 # The source's banner is replaced, and its sourcing of the sign-off
-# procedures gives way to the table of reference registers.
-set lines [split [string trimright $source_text \n] \n]
-while {[llength $lines] > 0 && [string match #* [lindex $lines 0]]} {
+# procedures gives way to the table of reference registers. Each line
+# keeps its number in the source, as {number line}.
+set lines {}
+set number 0
+foreach line [split [string trimright $source_text \n] \n] {
+  lappend lines [list [incr number] $line]
+}
+while {[llength $lines] > 0 && [string match #* [lindex $lines 0 1]]} {
   set lines [lrange $lines 1 end]
 }
-while {[llength $lines] > 0 && [string trim [lindex $lines 0]] eq ""} {
+while {[llength $lines] > 0 && [string trim [lindex $lines 0 1]] eq ""} {
   set lines [lrange $lines 1 end]
+}
+
+# ----------------------------------------------------------------------------
+# Core clock period of the grade
+# ----------------------------------------------------------------------------
+
+# The source takes the period from PTC_CLK_PERIOD, and each grade gets a
+# copy of its own. The commands that mention PTC_CLK_PERIOD are left out
+# with the comments above them, and the grade's period goes in as a number
+# where the variable stands as a clock's period or as a path delay bound.
+# Any other use is left as it is, for the check of the copy to refuse.
+set period_names [lsort -unique [lmap {match variable} [regexp -all -inline -line \
+  {^\s*set\s+(\w+)\s+\$::(?:env\()?PTC_CLK_PERIOD\)?\s*$} $source_text] {set variable}]]
+set period ""
+if {[string first PTC_CLK_PERIOD $source_text] >= 0} {
+  if {[llength $period_names] != 1} {
+    error "$sdc_file: expected one variable set from PTC_CLK_PERIOD, found '$period_names'"
+  }
+  set period [env_value PTC_CLK_PERIOD]
+  if {![string is double -strict $period] || $period <= 0} {
+    error "PTC_CLK_PERIOD '$period' is no period in ps"
+  }
+}
+
+if {$period ne ""} {
+  # Commands that read the period, with their comments, left out
+  set kept {}
+  set comments {}
+  set command {}
+  foreach entry $lines {
+    set line [lindex $entry 1]
+    if {[llength $command] == 0 && [string match #* [string trimleft $line]]} {
+      lappend comments $entry
+      continue
+    }
+    if {[llength $command] == 0 && [string trim $line] eq ""} {
+      lappend kept {*}$comments $entry
+      set comments {}
+      continue
+    }
+    lappend command $entry
+    set command_text [join [lmap item $command {lindex $item 1}] \n]
+    if {![info complete $command_text\n] || [string index $line end] eq "\\"} {
+      continue
+    }
+    if {[string first PTC_CLK_PERIOD $command_text] < 0} {
+      lappend kept {*}$comments {*}$command
+    }
+    set comments {}
+    set command {}
+  }
+  if {[llength $command] > 0} {
+    error "$sdc_file: the command at line [lindex $command 0 0] does not end"
+  }
+  lappend kept {*}$comments
+
+  # One blank line at most where they stood
+  set lines {}
+  foreach entry $kept {
+    if {[string trim [lindex $entry 1]] eq "" && [string trim [lindex $lines end 1]] eq ""} {
+      continue
+    }
+    lappend lines $entry
+  }
+
+  # Period as a number
+  set use "\\\$[lindex $period_names 0](?!\[A-Za-z0-9_(:])"
+  set period_patterns [list "^(\\s*create_clock\\s.*-period\\s+)$use" \
+                            "^(\\s*set_(?:max|min)_delay(?:\\s+-\\w+)*\\s+)$use"]
+  set resolved {}
+  set lines [lmap entry $lines {
+    lassign $entry number line
+    foreach pattern $period_patterns {
+      if {[regsub $pattern $line "\\1$period" line]} {
+        lappend resolved $number
+      }
+    }
+    list $number $line
+  }]
+  puts "$mode: $period ps for \$[lindex $period_names 0] at lines [join $resolved {, }] of $sdc_file"
 }
 
 set table_lines {}
@@ -142,32 +227,44 @@ lappend scan_enable_lines "# arc in the kit's Liberty, and a timer then passes n
 lappend scan_enable_lines "# the gates and leaves the registers behind them untimed."
 set case_pattern {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{([^\}]*)\}\]\s*$}
 
+# The body's lines, and for each the number of the source line that it
+# comes from, or none for a line that this script writes
 set body {}
+set origins {}
+proc add_lines {number new_lines} {
+  foreach line $new_lines {
+    lappend ::body $line
+    lappend ::origins $number
+  }
+}
+
 set replaced 0
 set scan_enable_held 0
-foreach line $lines {
+foreach entry $lines {
+  lassign $entry number line
   if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
-    lappend body {*}$table_lines
+    add_lines "" $table_lines
     incr replaced
     continue
   }
   if {[regexp $case_pattern $line -> ports] && "scan_en" in $ports} {
     set others [lsearch -all -inline -exact -not $ports scan_en]
-    lappend body {*}$scan_enable_lines
+    add_lines "" $scan_enable_lines
     if {[llength $others] > 0} {
-      lappend body "set_case_analysis 1 \[get_ports [list $others]\]"
+      add_lines $number [list "set_case_analysis 1 \[get_ports [list $others]\]"]
     }
-    lappend body "set ptc_scan_enables \[get_pins -of_objects \[get_cells -filter \"ref_name =~ SDF*\"\] -filter \"lib_pin_name == SE\"\]"
-    lappend body "if {\[llength \$ptc_scan_enables\] == 0} {"
-    lappend body "    error \"$name: the netlist has no scan flop with an SE pin\""
-    lappend body "}"
-    lappend body "set_case_analysis 1 \$ptc_scan_enables"
+    add_lines "" [list \
+      "set ptc_scan_enables \[get_pins -of_objects \[get_cells -filter \"ref_name =~ SDF*\"\] -filter \"lib_pin_name == SE\"\]" \
+      "if {\[llength \$ptc_scan_enables\] == 0} {" \
+      "    error \"$name: the netlist has no scan flop with an SE pin\"" \
+      "}" \
+      "set_case_analysis 1 \$ptc_scan_enables"]
     incr scan_enable_held
     continue
   }
   set line [regsub -all $call_pattern $line \
     {[list -clock \1 -reference_pin [get_pins [dict get $ptc_reference \1]]]}]
-  lappend body $line
+  add_lines $number [list $line]
 }
 if {[regexp -line {^\s*set_case_analysis\s+1\s.*scan_en\M} [join $body \n]]} {
   error "$sdc_file: scan_en is held at 1 in a form that the hand-off copy does not move to the scan flops"
@@ -182,16 +279,72 @@ foreach word {/opt/signoff at_mean_arrival mean_clock_arrival clock_arrival} {
   }
 }
 
+set layout "final layout."
+if {$period ne ""} {
+  set layout "final layout, at a core clock period of $period ps."
+}
+set head [list \
+  "# [string repeat = 74]" \
+  "# $name   Hand-off constraints of [env_value PTC_TOP], $mode mode" \
+  "# [string repeat = 74]" \
+  "# Written by flow/handoff_sdc.tcl from constraints/[file tail $sdc_file] and the" \
+  "# $layout" \
+  "" \
+  "# The layout is final, so its clocks are propagated." \
+  "set ::clock_tree_built 1" \
+  ""]
+set output_lines [concat $head $body]
+set output_origins [concat [lrepeat [llength $head] ""] $origins]
+
+# ----------------------------------------------------------------------------
+# Variables left in the copy
+# ----------------------------------------------------------------------------
+
+# Every variable that the copy reads must be one that it sets itself, so
+# that it times the block the same way in any session. The register names
+# of the table can hold a $ of the netlist, so they are masked first.
+set masks {}
+dict for {corner table} $corners {
+  dict for {clock pin} $table {
+    lappend masks $pin REGISTER
+  }
+}
+set code_lines [lmap line $output_lines {
+  expr {[string match #* [string trimleft $line]] ? "" : [string map [list {\$} ""] [string map $masks $line]]}
+}]
+set defined {}
+foreach line $code_lines {
+  foreach {match variable} [regexp -all -inline {(?:^|[\s;\[\{])(?:set|lappend|foreach)\s+(?:::)?(\w+)} $line] {
+    lappend defined $variable
+  }
+}
+set leftovers 0
+set number 0
+foreach line $code_lines original $output_lines origin $output_origins {
+  incr number
+  set found {}
+  foreach {match variable} [regexp -all -inline {\$\{?(?:::)?(\w+)} $line] {
+    if {$variable ni $defined && $variable ne "env"} {
+      lappend found "\$$variable"
+    }
+  }
+  if {[regexp {\menv\(} $line]} {
+    lappend found "the environment"
+  }
+  if {[string first PTC_CLK_PERIOD $line] >= 0} {
+    lappend found PTC_CLK_PERIOD
+  }
+  if {[llength $found] > 0} {
+    set source_line [expr {$origin eq "" ? "" : " (from $sdc_file line $origin)"}]
+    puts stderr "$output_file line $number$source_line: [join [lsort -unique $found] {, }] left unresolved: [string trim $original]"
+    incr leftovers
+  }
+}
+if {$leftovers > 0} {
+  error "$output_file: not written, since $leftovers of its lines read a variable or the environment that it does not set"
+}
+
 set output [open $output_file w]
-puts $output "# [string repeat = 74]"
-puts $output "# $name   Hand-off constraints of [env_value PTC_TOP], $mode mode"
-puts $output "# [string repeat = 74]"
-puts $output "# Written by flow/handoff_sdc.tcl from constraints/[file tail $sdc_file] and the"
-puts $output "# final layout."
-puts $output ""
-puts $output "# The layout is final, so its clocks are propagated."
-puts $output "set ::clock_tree_built 1"
-puts $output ""
-puts $output $text
+puts $output [join $output_lines \n]
 close $output
 puts "wrote $output_file"

@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] check_common.tcl]
 
+puts [format "spare distance limit %.2f um: %.0f%% of the %g ps clk period at %.3f ps/um" \
+  $spare_distance [expr {100 * $spare_wire_share}] $clock_period $spare_wire_cost]
+
 set block [open_layout]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -662,7 +665,7 @@ if {$island_count > 0} {
   puts [format "largest distance to an island %.2f um at (%.2f, %.2f) in %s, over %d row points" \
     $farthest $x $y $row_name $samples]
   if {$farthest > $spare_distance} {
-    fault [format "the row point (%.2f, %.2f) in %s lies %.2f um from the nearest island, over %.1f um" \
+    fault [format "the row point (%.2f, %.2f) in %s lies %.2f um from the nearest island, over %.2f um" \
       $x $y $row_name $farthest $spare_distance]
   }
 }
@@ -683,7 +686,7 @@ if {$island_count > 0} {
   puts "spare cells: [llength $spare_insts], [format %.2f $spare_area] um2"
   puts "spares used: [llength $used_spares], unused: [expr {[llength $spare_insts] - [llength $used_spares]}]"
   puts "spare flops by clock: [join [lmap {clock count} $flops_by_clock {string cat "$clock $count"}] {, }]"
-  puts [format "largest distance: %.2f um, limit %.1f um" $farthest $spare_distance]
+  puts [format "largest distance: %.2f um, limit %.2f um" $farthest $spare_distance]
 } else {
   puts "islands: 0"
 }

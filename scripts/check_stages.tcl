@@ -6,14 +6,18 @@ source [file join [file dirname [info script]] check_common.tcl]
 
 set block [open_layout {
   read_sdc $sdc_file
+  set judged_period [get_property [get_clocks clk] period]
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }]
 
-# A stage ends in registers that have more slack than this when its logic
-# does not fill the period.
-set most_slack 223.0
+# A stage ends in registers that have more slack than a quarter of the
+# period when its logic does not fill the period. The period is the
+# grade's, as read before any damage.
+set most_slack_share 0.25
+set most_slack [expr {$most_slack_share * $judged_period}]
+puts [format "stage balance bound %.2f ps, a quarter of the %g ps clk period" $most_slack $judged_period]
 
 # ----------------------------------------------------------------------------
 # Stage membership
@@ -98,7 +102,7 @@ foreach stage [lsort -integer [dict keys $stages]] {
   set slack [dict get $worst $stage]
   puts [format "%-6d %9d %10.1f  %s" $stage [dict get $members $stage] $slack [dict get $ending $stage]]
   if {$slack > $most_slack} {
-    fault [format "stage %d ends with %.1f ps of slack, more than %.0f ps" $stage $slack $most_slack]
+    fault [format "stage %d ends with %.1f ps of slack, more than %.2f ps" $stage $slack $most_slack]
   }
 }
 

@@ -96,8 +96,9 @@ set port_skew_limit 30.0
 # period of each other, at SS and at FF. PTC_CLOCK_SKEW_BOUND gives another
 # bound in ps.
 set clock_skew_share 0.05
-set clock_skew_bound [setting PTC_CLOCK_SKEW_BOUND \
-  [expr {$clock_skew_share * [get_property [get_clocks clk] period]}]]
+set judged_period    [get_property [get_clocks clk] period]
+set clock_skew_bound [setting PTC_CLOCK_SKEW_BOUND [expr {$clock_skew_share * $judged_period}]]
+puts [format "clk tree skew bound %.2f ps at a clk period of %g ps" $clock_skew_bound $judged_period]
 
 # A clock port that drives more register and macro clock pins than this
 # has no tree.
@@ -209,10 +210,10 @@ foreach clock {clk pclk} {
     lassign [lindex $ordered 0] first_pin first_time
     lassign [lindex $ordered end] last_pin last_time
     set spread [expr {$last_time - $first_time}]
-    puts [format "clk tree skew %.1f ps (bound %.1f ps), from %s at %.1f ps to %s at %.1f ps" \
+    puts [format "clk tree skew %.1f ps (bound %.2f ps), from %s at %.1f ps to %s at %.1f ps" \
       $spread $clock_skew_bound $first_pin $first_time $last_pin $last_time]
     if {$spread > $clock_skew_bound} {
-      fault [format "clk tree skew %.1f ps at %s is over the bound of %.1f ps" $spread $corner $clock_skew_bound]
+      fault [format "clk tree skew %.1f ps at %s is over the bound of %.2f ps" $spread $corner $clock_skew_bound]
     }
   }
 }

@@ -214,7 +214,8 @@ proc register_figures {sdc_file} {
 
 # Worst setup and hold of each path group and of each port, for the same
 # netlist and parasitics. The block's own constraints need the sign-off
-# procedures and the flag of a built tree. The hand-off copy needs neither.
+# procedures, the flag of a built tree and, in func mode, the grade's
+# PTC_CLK_PERIOD. The hand-off copy of the grade needs none of them.
 if {$step eq "slack"} {
   set mode        [env_value PTC_READBACK_MODE]
   set constraints [env_value PTC_READBACK_SDC]
@@ -223,7 +224,7 @@ if {$step eq "slack"} {
     set ::clock_tree_built 1
     set sdc_read [env_value PTC_READBACK_OWN_SDC]
   } else {
-    set sdc_read $views_dir/${design}_$mode.sdc
+    set sdc_read $views_dir/[env_value PTC_READBACK_HANDOFF_SDC]
   }
   read_sdc $sdc_read
 
@@ -362,9 +363,9 @@ if {$step eq "flat"} {
   set mode [env_value PTC_READBACK_MODE]
   read_flat
 
-  # The hand-off constraints of the mode without their driving cells, as
-  # the models were written
-  set handle [open $views_dir/${design}_$mode.sdc]
+  # The grade's hand-off constraints of the mode without their driving
+  # cells, as the models were written
+  set handle [open $views_dir/[env_value PTC_READBACK_HANDOFF_SDC]]
   set text [read $handle]
   close $handle
   set model_sdc $out_dir/${mode}_model_$corner.sdc

@@ -271,6 +271,10 @@ committed = "views/ptc_func.sdc"
 built     = "build/ptc/views/ptc_func.sdc"
 
 [[rebuilt]]
+committed = "views/ptc_96hz_func.sdc"
+built     = "build/ptc/views/ptc_96hz_func.sdc"
+
+[[rebuilt]]
 committed = "views/ptc_shift.sdc"
 built     = "build/ptc/views/ptc_shift.sdc"
 
