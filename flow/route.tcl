@@ -168,9 +168,9 @@ if {$route_step eq "global"} {
   report_paths
 
   # Detailed routing starts only on a layout that nearly meets timing:
-  # setup within 2 % of the period at the slow corner, and hold met in
-  # every scene.
-  set setup_floor -18e-12
+  # setup within 2 % of the build grade's period at the slow corner, and
+  # hold met in every scene.
+  set setup_floor [expr {-0.02 * $clock_period * 1e-12}]
   foreach name $scenes {
     set scene [sta::find_scene $name]
     if {[sta::worst_slack_scene $scene max] < $setup_floor} {

@@ -24,6 +24,13 @@ set pin_order_file  [file normalize [setting PTC_PIN_ORDER  $project_dir/constra
 set platform_dir    [file normalize [setting PLATFORM_DIR   [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]]
 set thread_count    [setting PTC_THREADS 4]
 
+# Core clock period of the grade that the layout is built against, in ps,
+# which the constraints take from the environment too
+set clock_period    [setting PTC_CLK_PERIOD ""]
+if {![string is double -strict $clock_period]} {
+  error "PTC_CLK_PERIOD gives no core clock period"
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -283,10 +290,24 @@ set spare_cells {
   tiehi  TIEHIx1_ASAP7_75t_R   1
 }
 set spare_pattern        {^spare_(\d+)_([a-z0-9]+)(?:_(\d))?$}
-# Grid pitch and the largest Manhattan distance from a row point to the
-# nearest island (specification, spare cells)
-set spare_pitch          30.0
-set spare_distance       30.0
+# Grid pitch across and up the core, and the largest Manhattan distance
+# from a row point to the nearest island (specification, spare cells). The
+# pitches divide the core into 10 x 8 cells of 29.75 x 24.81 um, whose row
+# points lie within 27.3 um of the centre. That leaves 2.2 um of the 96 Hz
+# grade's distance for an island that moves off its point, where the 30 um
+# grid's 29.05 um left 0.4 um and release 1.5's layout reached 29.65 um.
+# The columns stay those of the 30 um grid, which fall between the ring
+# macros: 11 columns put 48 of 77 points on macros and left one cell with
+# no free place.
+set spare_pitch_x        30.0
+set spare_pitch_y        26.0
+# The distance is the wire that 5% of the core clock period buys. A spare's
+# two wires cost 1.421 ps per um of distance at SS (an x1 driver and an x2
+# spare, as scripts/spare_budget.py prints it), so 31.42 um at 893 ps and
+# 29.45 um at 837 ps.
+set spare_wire_share     0.05
+set spare_wire_cost      1.421
+set spare_distance       [expr {$spare_wire_share * $clock_period / $spare_wire_cost}]
 # Islands keep this far from an SRAM's pin edge, where its clock buffer
 # and the hold padding of its inputs stand
 set spare_pin_clearance  6.0
@@ -332,8 +353,9 @@ set macro_clock_spacers 1
 # An SRAM further ahead than this after the tree, on placement estimates at
 # SS, gets its spacer back. The routed tree moves an SRAM's lead by up to
 # 5 ps against that estimate, and the registers reach up to 18 ps past
-# their mean, so 22 ps keeps the whole tree within the skew bound.
-set macro_clock_lead_limit 22
+# their mean, so the limit is the skew bound of the build's grade (5% of
+# the period) less those 23 ps: 18 ps at 837 ps, 21 ps at 893 ps.
+set macro_clock_lead_limit [expr {int(floor(0.05 * $clock_period - 5 - 18))}]
 
 set clock_buffer        BUFx10_ASAP7_75t_R
 # A restored spacer takes the size of this ladder that brings its SRAM
@@ -355,10 +377,11 @@ set clock_cluster_diameter 20
 # ----------------------------------------------------------------------------
 
 # Margins past the constraints' uncertainty at each stage that repairs hold,
-# in both modes at SS and FF, from the census of the specification
+# in both modes at SS and FF, from the census of release 1.5's layout
+# (specification, section 14.6)
 set hold_margin_cts     2
-set hold_margin_grt     4
-set hold_margin_eco     6
+set hold_margin_grt     3
+set hold_margin_eco     3
 # Further margin of the SRAM inputs before the ECO round, which moves the
 # SRAM clock leads, on top of the hold uncertainty that the constraints give
 # the SRAM clock pins in each mode

@@ -137,8 +137,8 @@ proc island_fits {x y} {
 
 set core [$block getCoreArea]
 lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_x0 core_y0 core_x1 core_y1
-set columns [expr {int(ceil(($core_x1 - $core_x0) / $spare_pitch))}]
-set lines   [expr {int(ceil(($core_y1 - $core_y0) / $spare_pitch))}]
+set columns [expr {int(ceil(($core_x1 - $core_x0) / $spare_pitch_x))}]
+set lines   [expr {int(ceil(($core_y1 - $core_y0) / $spare_pitch_y))}]
 set pitch_x [expr {($core_x1 - $core_x0) / $columns}]
 set pitch_y [expr {($core_y1 - $core_y0) / $lines}]
 puts [format "spare grid: %d x %d points, pitch %.2f x %.2f um" $columns $lines $pitch_x $pitch_y]
