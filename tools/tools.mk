@@ -42,6 +42,9 @@ run_router = $(ROUTER) -exit -no_splash -threads $(ROUTER_THREADS) -log $(2) $(1
 # Router settings that the timing models are written with
 VIEW_TIMING_HOOK := tools/views_timing.tcl
 
+# Router command that evens out the routed clock tree
+CLOCK_BALANCE_HOOK := tools/clock_balance.tcl
+
 # --------------------------------------------------------------------------
 # Four-state simulation
 # --------------------------------------------------------------------------
