@@ -264,10 +264,16 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/$(FINISH_INPUT)/$(DESIGN).odb flow/settin
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $(GDS_OPTIONS) --def $< --output $@ 2>&1 | tee $(@D)/gds.log
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/eco.tcl \
+# The routed tree is evened out on extracted wires before the ECO round.
+$(BUILD)/balance/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/balance.tcl \
+		$(FUNC_SDC_INPUTS) $(CLOCK_BALANCE_HOOK)
+	mkdir -p $(@D)
+	PTC_CLOCK_BALANCE_HOOK=$(CLOCK_BALANCE_HOOK) $(call run_router,flow/balance.tcl,$(@D)/balance.log)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/balance/$(DESIGN).odb flow/settings.tcl flow/eco.tcl \
 		$(FUNC_SDC_INPUTS) $(SHIFT_SDC)
 	mkdir -p $(@D)
-	PTC_ECO_PARASITICS=$(ECO_PARASITICS) $(call run_router,flow/eco.tcl,$(@D)/eco.log)
+	PTC_ECO_FROM=balance PTC_ECO_PARASITICS=$(ECO_PARASITICS) $(call run_router,flow/eco.tcl,$(@D)/eco.log)
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 	$(MAKE) FINISH_INPUT=eco gds
@@ -701,7 +707,7 @@ CENSUS_LEFS       := $(foreach vt,$(GDS_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t
 CENSUS_READINGS := \
 	cts:cts:placement \
 	grt:grt:global_routing \
-	eco_start:route:$(BUILD)/eco/leads.spef \
+	eco_start:balance:$(BUILD)/eco/leads.spef \
 	eco_end:eco:$(BUILD)/eco/$(DESIGN).spef \
 	final_placement:final:placement \
 	final_groute:final:global_routing \

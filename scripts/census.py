@@ -25,7 +25,7 @@ import os
 import re
 import sys
 
-STAGES = ["floorplan", "scan", "stitch", "place", "clone", "cts", "grt", "route", "eco", "final"]
+STAGES = ["floorplan", "scan", "stitch", "place", "clone", "cts", "grt", "route", "balance", "eco", "final"]
 
 NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp)")
 
