@@ -1865,3 +1865,85 @@ power, 90 Hz (mW)       30.097      +0.34     30.44     1%      30.75
 
 Both configurations carry the cell and area goals, and each its own power
 goal. They were set before the first build with the changed flow.
+
+14.4 Settings derived from the period
+-------------------------------------
+
+Each figure that the flow, the constraints or the own checks take from the
+period is derived from the grade that it serves, as given below. The flow
+serves the 96 Hz grade, at which it builds, and each own check the grade
+that it judges.
+
+==============================  ==========  ==========  ======================================
+Setting                         893 ps      837 ps      Derivation
+==============================  ==========  ==========  ======================================
+one-period bounds of func.sdc   893 ps      837 ps      the period
+setup floor before routing      -           -16.74 ps   2% of the build's period
+read-back pessimism             17.86 ps    16.74 ps    2% of the period
+stage balance bound             223.25 ps   209.25 ps   a quarter of the period
+clock skew bound                44.65 ps    41.85 ps    5% of the period
+SRAM lead restore limit         -           18 ps       skew bound less 5 + 18 ps
+spare distance                  31.42 um    29.45 um    5% of the period at 1.421 ps/um
+==============================  ==========  ==========  ======================================
+
+The lead restore limit keeps room for the 5 ps that routing moves an SRAM's
+lead and the 18 ps that registers reach past their mean (section 11.4).
+Some figures are fixed at both grades, with their reasons. The read-back's
+tolerance of 1.0 ps is what the router's and the timer's delay calculation
+differ by on one path. The port registers' 30 ps window around the mean
+arrival follows the port budgets, which are times at the abutment in ns.
+The SRAM leads of 3 to 20 ps at SS are the specification's window at both
+grades, and the hold margins do not depend on the period.
+
+14.5 Spare islands at 837 ps
+----------------------------
+
+The wire budget of a spare is 5% of the period (section 11.2), 41.85 ps at
+837 ps, which allows 29.45 um at 1.421 ps/um. Release 1.5's 30 um grid
+gave 29.05 um at its points and 29.65 um on its layout, over that
+distance. The grid therefore keeps its 10 columns of 29.75 um, which fall
+between the ring macros, and takes 8 lines of 24.81 um in place of 7, so
+that no row point lies more than 27.3 um from its cell's centre. A grid of
+11 x 7 points was tried first and put 48 of its 77 points on macros,
+halos or pin strips, with one cell that had no free place for its
+island. On the 10 x 8 grid 48 points fall on free rows, 6 islands move
+off macros, halos or pin strips, and the largest distance at placement is
+27.27 um. That gives 54 islands of 16 cells, 864 spare cells in 119.7 um2,
+with 108 spare flops on ``clk`` and 4 on ``pclk``. The own spare check
+holds every row point of the final layout within 29.45 um of an island at
+the 96 Hz grade and within 31.42 um at the 90 Hz grade.
+
+14.6 Fixes
+----------
+
+The census named failing paths of gate delay in low-drive LVT cells, so
+the fixes are physical and no RTL changed.
+
+- Period. Synthesis and every repair of the flow work at 837 ps, the 96 Hz
+  grade's period. Synthesis then gave 43,495 cells, and the repairs use
+  SLVT on the failing paths within the 25% limit.
+- Clock tree on routed wires. In the first build at 837 ps the register
+  clock arrivals spread over 17 ps on the placement estimate of the clock
+  tree stage and over 49 ps once routed and extracted, past the skew bound
+  of 41.85 ps, and one SRAM led by 24.2 ps. The placement estimate prices
+  every clock wire at M5, and its arrivals correlated with the extracted
+  ones at 0.22, where the global routing estimate reached 0.94. The tree is
+  therefore evened out on routed, extracted wires in a stage of its own
+  between detailed routing and the ECO round (``flow/balance.tcl``). On the
+  same routed layout the skew fell to 30.9 ps at SS and 23.3 ps at FF, the
+  SRAM leads came to 11.4 to 18.0 ps at SS, and the clock power at 837 ps
+  from 4.30 to 3.80 mW, for 7 ps of setup.
+- Hold margins. Derived again with release 1.5's method from the census of
+  release 1.5's layout at FF, the placement estimate's optimism at its
+  tenth percentile is 1.4 ps, that of the global routing estimate 3.0 ps,
+  and the ECO round's own extraction errs by at most 2.2 ps. The margins
+  are 2 ps at the clock tree stage, 3 ps on global routes (was 4) and
+  3 ps in the ECO round (was 6). The SRAM inputs keep their further lead
+  margins of 5 and 6 ps before the ECO round.
+- Padding on global routes. The global routing repair pads endpoints that
+  meet hold under its margin. Left unpadded there, each such endpoint sits
+  under the ECO round's own margin too, since the estimate is optimistic by
+  up to its margin, so the ECO round would pad it after a second detailed
+  routing. The padding stays, at the smaller margin.
+- No multicycle path and no exception was added. Both grades time the
+  same constraints.

@@ -2,7 +2,7 @@
 # ptc_func.sdc   Hand-off constraints of ptc, func mode
 # ==========================================================================
 # Written by flow/handoff_sdc.tcl from constraints/func.sdc and the
-# final layout.
+# final layout, at a core clock period of 893 ps.
 
 # The layout is final, so its clocks are propagated.
 set ::clock_tree_built 1
@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk  -period  893 [get_ports clk]
+create_clock -name clk  -period 893 [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -83,12 +83,12 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_geometry.ray_x_s2[11]$_DFFE_PP_/CLK}
-        pclk {u_apb_regs.staged_flat[131]$_DFF_P_/CLK}
+        clk {u_blend.colour_delay[17][29]$_DFF_P_/CLK}
+        pclk {u_apb_regs.apb_prdata[2]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_geometry.u_reciprocal.zeros_s7[0]$_DFF_P_/CLK}
-        pclk {u_apb_regs.staged_flat[459]$_DFF_P_/CLK}
+        clk {u_geometry.u_part_s9[0][34]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[61]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
 set core [list -clock clk -reference_pin [get_pins [dict get $ptc_reference clk]]]
