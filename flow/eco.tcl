@@ -208,10 +208,10 @@ proc cell_names {cells} {
 puts [format "SRAM clock leads on extracted wires, mean register arrival %.1f ps at SS, %.1f ps at FF" \
   [dict get $mean_arrival SS] [dict get $mean_arrival FF]]
 set lead_changes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
+# The macros are listed first, since the step below destroys clock buffers
+# that a walk over every instance would still reach.
+set macro_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macro_insts {
   set pin    [get_pins [$inst getName]/clk]
   set chain  {}
   set gate   [driver_cell $pin]
