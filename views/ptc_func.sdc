@@ -83,12 +83,12 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_blend.colour_delay[17][29]$_DFF_P_/CLK}
-        pclk {u_apb_regs.apb_prdata[2]$_DFF_P_/CLK}
+        clk {u_ring.g_bank[3].u_bank.fresh$_DFF_P__clone5/CLK}
+        pclk {u_apb_regs.staged_flat[265]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_geometry.u_part_s9[0][34]$_DFF_P_/CLK}
-        pclk {u_apb_regs.staged_flat[61]$_DFF_P_/CLK}
+        clk {u_ring.u_camera.beat_index[0]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[462]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
 set core [list -clock clk -reference_pin [get_pins [dict get $ptc_reference clk]]]
