@@ -54,9 +54,12 @@ global_route -start_incremental
 # decided here on extracted wires. The timer mixes corners in a pin's
 # arrival once several scenes are defined, so this step runs in the one
 # default scene and switches its delays between the corners by reading
-# their libraries again, the last read giving the delays.
-set lead_low       3.0
-set lead_high      20.0
+# their libraries again, the last read giving the delays. The window at SS
+# is the specification's 3 to 20 ps, less 1 ps at each end: the round's hold
+# repair and rerouting after this step moved the leads by up to 1.0 ps, and
+# one SRAM decided at 19.7 ps ended at 20.1 ps.
+set lead_low       4.0
+set lead_high      19.0
 set lead_target    11.5
 set lead_fast_low  3.0
 set lead_fast_goal 5.0
