@@ -83,11 +83,11 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_ring.g_bank[3].u_bank.fresh$_DFF_P__clone5/CLK}
+        clk {u_row_setup.low_product[7]$_DFF_P_/CLK}
         pclk {u_apb_regs.staged_flat[265]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_ring.u_camera.beat_index[0]$_DFF_P_/CLK}
+        clk {u_ring.u_camera.g_staging[1].data_q[62]$_DFF_P_/CLK}
         pclk {u_apb_regs.staged_flat[462]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
