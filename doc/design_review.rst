@@ -808,3 +808,106 @@ Each finding below was fixed in the plan, and no requirement was relaxed.
 The reading also noted that the router's repair can buffer against
 crosstalk, which no limit asks for. The census counts such cells as a class
 of their own and found none (specification, section 13.1).
+
+9 Release 1.6 Speed Grade
+=========================
+
+The plan for a 96 Hz grade at 837 ps on the one layout was given two
+readings, one against the budgets, limits and mode changes of the new
+grade and one through its ordinary operation, with the specification, the
+RTL, the constraints, the flow and run 15's record for facts. Each finding
+below was fixed in the plan, and no requirement was relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 29 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - One power entry with one design.json (0.893 ns) runs the workload
+       at 893 ps in both configurations, and sign-off times power at the
+       SDC's period within 1%, so the 96 Hz grade's power check fails its
+       period item and IR gets no power figure. A workload at 837 ps in
+       both fails the 90 Hz grade instead.
+     - high
+     - The workload takes the grade's period as its first ``+period_ns``,
+       from ``clk_period_ns`` in each configuration's ``[vars]``. One
+       design.json stays, so the other eleven runs keep 893 ps.
+     - Sign-off's power and IR checks in both configurations in run 16.
+     - fixed; power 30.42 mW at 893 ps and 32.42 mW at 837 ps,
+       each timed at its grade's period, IR 0.20% and 0.21% (run 16)
+   * - F2
+     - With 12 geometry stages the camera sample arrives one stage later,
+       and shortening the rendered colour and weight delays would pair
+       each camera sample with the colour of the pixel two ahead, which
+       the bench fails on every blended pixel.
+     - medium
+     - Where a 12th stage is needed, the cycle comes from the alignment
+       delay after the blend and the colour and weight delays grow by one
+       stage.
+     - The locked testbench on the RTL and the netlists, and the
+       copied-register check, in run 16.
+     - not needed; the census found no stage that physical repair
+       could not take up, so the geometry keeps 11 stages, and the
+       bench and the copied-register check passed (run 16)
+   * - F3
+     - Splitting the worst stage of about 720 ps in two leaves each half
+       with about 338 ps of slack at 837 ps, over the 167 ps that the
+       balance rule leaves.
+     - medium
+     - A 12th stage, where needed, cuts the geometry again across its
+       whole length, each stage checked in the window of 0 to 167 ps at
+       837 ps.
+     - The stage balance check at both grades in run 16.
+     - fixed; no stage was split, and every covered stage ends
+       between +43.1 and +125.7 ps at 837 ps and at most +181.7 ps at
+       893 ps, own check passed at both grades (run 16)
+   * - F4
+     - The hand-off writer copies ``constraints/func.sdc`` line by line and
+       one make rule writes one ``ptc_func.sdc``, so a period variable is
+       handed off unresolved and both grades would hand off one period or
+       stop.
+     - medium
+     - The resolve, assemble and read-back sessions take the grade's
+       period. The writer puts in the number and fails on any variable
+       left. Each grade has its hand-off constraints, both rebuilt views,
+       both read back.
+     - Sign-off's rebuilt check and ``make readback`` at both grades in
+       run 16.
+     - fixed; the writer failed on a variable left in a copy, rebuilt
+       10 of 10, make readback passed at both grades (run 16)
+   * - F5
+     - The spare budget is 5% of the period, 41.85 ps at 837 ps, which
+       allows about 29.4 um, while the 30 um grid gives up to 42.6 ps and
+       run 15's layout reached 29.65 um.
+     - medium
+     - The distance is derived at 837 ps (29.45 um), the islands are
+       pitched again to it, and which endpoints can take a full-distance
+       spare is measured on the new layout.
+     - The spare check at both grades in run 16, and the endpoint count
+       in the specification (section 14.5).
+     - fixed; grid of 10 x 8 points, 27.73 um against 29.45 um, and
+       23 of 11,815 endpoints short of a full-distance spare at 837 ps
+       (run 16)
+   * - F6
+     - Four one-period bounds of the constraints, the route stage's -18 ps
+       floor, the read-back's 18 ps pessimism bound, the stage check's
+       fixed 223 ps and the SRAM lead restore limit of 22 ps would stand
+       at 837 ps with their written reasons untrue.
+     - low
+     - Each is derived from the grade that it serves, or stated as fixed
+       with its reason (specification, section 14.4).
+     - The constraints as sign-off reads them at both grades, and the
+       checks of run 16.
+     - fixed; every setting derived or stated as fixed
+       (specification, section 14.4), checks passed at both grades
+       (run 16)
+
+The readings also set the 96 Hz grade's macro powers by the access rate
+(1.61 and 0.43 mW), and left release 1.5's goals behind, so that the
+release derives its own (specification, section 14.3).

@@ -16,23 +16,34 @@ n + 31 and sampled by the display pipeline at edge n + 32. It is the flat
 block ``ptc`` on ASAP7, with eight
 ``fakeram7_256x256`` and two ``fakeram_256x64`` SRAM macros inside, and the
 SoC places one instance per eye. The display pipeline takes the block as a
-hard macro. The views of release 1.5 are written from its final layout in
+hard macro. The views of release 1.6 are written from its final layout in
 ``build/ptc/final`` into ``build/ptc/views/``, and the views that are
 small enough are also kept in ``views/`` under version control.
 
 The behaviour is given in the specification, Barmouth-PTC Passthrough
 Compositor, and the ports and handshakes in Barmouth-PTC Port Interface.
 
-Release 1.5 writes the sync polarity of release 1.4 (``CTRL`` bit 2
-``HSYNC_INVERT`` and bit 3 ``VSYNC_INVERT``) in the RTL and builds the
-layout anew on a new base, with a flow that removes cells that the layout
-added (Barmouth-PTC Passthrough Compositor, section 13). Function, ports,
-pin order and positions, outline, macro plan, power grid, floorplan and
-spare islands are those of release 1.4. All 736 spare cells are unused
-again (section 11.4). The abstract and the pin order are those of release
-1.4 byte for byte, and the models, the constraints and the scan chain
-file are written again from the new layout (section 2.9). Release 1.5 is
-named by its commit, 93020bd, and its release run, run 15.
+Release 1.6 adds a speed grade for a panel that runs at 96 Hz, with a
+``clk`` period of 837 ps, beside the 90 Hz grade at 893 ps. One layout
+serves both grades. It is built and repaired at 837 ps and signed off at
+both periods (Barmouth-PTC Passthrough Compositor, section 14). A top
+whose panel runs at 90 Hz takes the hand-off constraints
+``ptc_func.sdc``, and one at 96 Hz takes ``ptc_96hz_func.sdc``. Every
+other view serves both grades (section 2.4). Function, ports, pin order
+and positions, outline, macro plan, power grid, the latency of 32 cycles,
+the APB clock and scan shift are those of release 1.5, and ``ptc.lef``
+and ``pin_order.txt`` are release 1.5's byte for byte. The timing models,
+the constraints and the scan chain file are written again from the new
+layout (section 2.10). The spares now stand in 54 islands, 864 cells in
+all, and every one is unused (section 11). Release 1.6 is named by its
+release commit, d33ccd5, and its release run, run 16.
+
+Release 1.5 (commit 93020bd, run 15) wrote the sync polarity of release
+1.4 (``CTRL`` bit 2 ``HSYNC_INVERT`` and bit 3 ``VSYNC_INVERT``) in the
+RTL and built the layout anew on a new base, with a flow that removes
+cells that the layout added (Barmouth-PTC Passthrough Compositor, section
+13). It kept release 1.4's floorplan and spare islands and left all 736
+spare cells unused (section 2.9).
 
 Release 1.4 (commit 91e79dd, run 14) made the polarity of each output
 sync programmable (Barmouth-PTC Port Interface, section 7.7) in the metal
@@ -42,7 +53,7 @@ Release 1.3 adds spare cells, so that a later fix of the block's function
 can be made in its metal layers alone. It is a new build of the sources of
 release 1.2: the RTL, the testbench, the ports, the pins, their order, the
 outline, the macro plan, the power grid and the floorplan are unchanged.
-The spares stand in 46 islands of 16 cells on a 30 um grid over the
+Its spares stood in 46 islands of 16 cells on a 30 um grid over the
 standard-cell rows (section 11). The layout flow also decides each SRAM's
 clock spacer and buffers after routing, on extracted wires at SS and at
 FF, so that every SRAM clock pin leads the mean register arrival at both
@@ -78,7 +89,7 @@ SRAM's clock gated by its wrapper, so that a macro is clocked only in the
 cycles in which it is accessed and the power on the workload falls to
 about half (section 2.6).
 
-The figures in these notes come from the final layout of release 1.5,
+The figures in these notes come from the final layout of release 1.6,
 which keeps the fixed outline, the two ``pclk`` and fourteen ``clk`` scan
 chains, the SRAM pin margins in the constraints and the clock tree
 structure of release 1.0, with a clock gate and buffers of its own ahead
@@ -127,18 +138,30 @@ census     the layout of commit e8ddb91 with release 1.4's flow, from which
            cells that the layout adds
 run 15     the release run of release 1.5 from a clean clone of commit
            93020bd with an empty build folder, with the same steps as run 12
+run 16c    the final layout of release 1.5 (run 15) timed at 837 ps on
+           sign-off's extraction, in both modes at SS and FF, before any
+           change of release 1.6 (Barmouth-PTC Passthrough Compositor,
+           section 14.2)
+run 16     the release run of release 1.6 from a clean clone of commit
+           d33ccd5 with an empty build folder: ``make signoff``, which
+           builds the layout, its views, the sign-off of both grades and
+           the own checks at both grades, ``make readback`` at both grades
+           (section 9), and ``signoff run --release`` on
+           ``signoff/ptc.toml`` and on ``signoff/ptc_96hz.toml`` (SIGNOFF
+           PASS at both grades, 30 checks each)
 =========  ==================================================================
 
-Section 2.9 compares the figures of run 15 with those of run 14. Where
-run 15 gives no figure, these notes keep that of release 1.3 (run 13) or
-release 1.4 (run 14). Such a figure describes the layout of its own
-release, which an earlier flow built, and is marked with its run.
+Section 2.10 compares the figures of run 16 at both grades with those of
+run 15. Where run 16 gives no figure, these notes keep that of an earlier
+release (run 13, 14 or 15). Such a figure describes the layout of its own
+release, which an earlier flow built, and is marked with its run. A
+figure of run 16 that depends on the period names its grade.
 
 2 Views
 =======
 
 The views are listed below. All are written from the final layout of
-release 1.5, and those marked kept are also committed in ``views/``. The
+release 1.6, and those marked kept are also committed in ``views/``. The
 sign-off run holds the kept copies equal to the ones just built, and
 ``make signoff`` builds the views ahead of it. Each kept file names
 the script that wrote it in its first lines. Every view reads without the
@@ -155,18 +178,20 @@ File                   Kept  Contents
 ``ptc_shift_ss.lib``   yes   timing model of ``shift`` mode at SS
 ``ptc_shift_ff.lib``   yes   timing model of ``shift`` mode at FF
 ``ptc.spef``                 parasitics extracted from the final layout
-``ptc_func.sdc``       yes   constraints of ``func`` mode, with their reference
-                             registers
-``ptc_shift.sdc``      yes   constraints of scan ``shift`` mode, with their
-                             reference registers
+``ptc_func.sdc``       yes   constraints of ``func`` mode at the 90 Hz grade
+                             (893 ps), with their reference registers
+``ptc_96hz_func.sdc``  yes   constraints of ``func`` mode at the 96 Hz grade
+                             (837 ps), with their reference registers
+``ptc_shift.sdc``      yes   constraints of scan ``shift`` mode at both grades,
+                             with their reference registers
 ``pin_order.txt``      yes   signal pins by edge, in order, with layer and position
 ``scan_chains.txt``    yes   scan chains, and their flops in shift order
 =====================  ====  ========================================================
 
-The layout of release 1.5 is in ``build/ptc/final``. ``make views``
+The layout of release 1.6 is in ``build/ptc/final``. ``make views``
 writes the views from it into ``build/ptc/views/``, and
-``make views-commit`` copies the kept ones into ``views/``. Section 2.9
-gives the views that changed against release 1.4. Sections 2.5 to 2.8
+``make views-commit`` copies the kept ones into ``views/``. Section 2.10
+gives the views that changed against release 1.5. Sections 2.5 to 2.9
 give those that each earlier release changed against the one before.
 
 2.1 Layout and abstract
@@ -190,6 +215,15 @@ second corner loaded, the fast model would take the slow clock-to-output
 delays and hide hold misses at the top. The constraints are the hand-off
 file of the mode (section 2.4) less its ``set_driving_cell`` lines, so
 that no arc counts the driver of the clock port.
+
+One set of models serves both grades. The ``func`` models are written
+with ``ptc_96hz_func.sdc``, but none of their arcs depends on the ``clk``
+period: setup and hold at the inputs, the delays to the outputs and the
+insertion delay are all measured from the clock edge, and the top gives
+the period. Written from the layout of release 1.5 (run 15) once at
+893 ps and once at 837 ps, the four models were equal byte for byte. The
+read-back holds the models against flat timing at each grade (section
+9).
 
 The arcs of each port are given below.
 
@@ -272,26 +306,45 @@ each mode and corner, with the kit's Liberty read as sign-off reads the
 clock gates (below). The router takes another branch of the procedure and
 picks other registers.
 
+The block's ``func`` constraints take the ``clk`` period from the
+variable ``PTC_CLK_PERIOD``, which each sign-off configuration sets, and
+stop without it. The hand-off files need no such variable. Each grade has
+a ``func`` file of its own, with the period written as a number:
+``ptc_func.sdc`` at 893 ps for the 90 Hz grade and ``ptc_96hz_func.sdc``
+at 837 ps for the 96 Hz grade. The two differ only in the banner, in the
+file name that the corner check's error message gives, and in the period.
+The period stands in the clock and in the four bounds of one period, on
+``scan_out``, on ``rst_n`` and on the crossings from ``clk`` to ``pclk``
+and back. The script that writes them stops on any use of the variable
+that it does not replace. Scan shift runs at 10 ns at both grades, so
+one ``ptc_shift.sdc`` serves both.
+
 The reference register differs by corner. The registers are given below
 as the hand-off files name them, and the reference is the ``CLK`` pin of
 each. Each file holds the registers of SS and FF and takes those of the
 corner whose kit Liberty the session has read, since the library names
 carry the corner. With the Liberty of both corners, or of neither, it
 stops with an error, so a top that loads several corners at once times
-each corner in a session of its own. TT is not held.
+each corner in a session of its own. TT is not held. Both ``func`` files
+name the same registers, since the mean arrival does not depend on the
+period.
 
 ======  ======  ====================================================  ===============================================================
 Mode    Corner  ``clk``                                               ``pclk``
 ======  ======  ====================================================  ===============================================================
-func    SS      ``u_geometry.ray_x_s2[11]$_DFFE_PP_``                 ``u_apb_regs.staged_flat[131]$_DFF_P_``
-func    FF      ``u_geometry.u_reciprocal.zeros_s7[0]$_DFF_P_``       ``u_apb_regs.staged_flat[459]$_DFF_P_``
-shift   SS      ``u_geometry.ray_x_s2[11]$_DFFE_PP_``                 ``u_apb_regs.staged_flat[131]$_DFF_P_``
-shift   FF      ``u_geometry.u_reciprocal.zeros_s7[0]$_DFF_P_``       ``u_apb_regs.staged_flat[459]$_DFF_P_``
+func    SS      ``u_row_setup.low_product[7]$_DFF_P_``                ``u_apb_regs.staged_flat[265]$_DFF_P_``
+func    FF      ``u_ring.u_camera.g_staging[1].data_q[62]$_DFF_P_``   ``u_apb_regs.staged_flat[462]$_DFF_P_``
+shift   SS      ``u_row_setup.low_product[7]$_DFF_P_``                ``u_apb_regs.staged_flat[265]$_DFF_P_``
+shift   FF      ``u_ring.u_camera.g_staging[1].data_q[62]$_DFF_P_``   ``u_apb_regs.staged_flat[462]$_DFF_P_``
 ======  ======  ====================================================  ===============================================================
 
-These are the registers of release 1.5, found on the netlist and
+These are the registers of release 1.6, found on the netlist and
 parasitics of its final layout, as its hand-off files name them. Those of
-release 1.4 were ``u_row_setup.row[99]$_DFF_P_`` and
+release 1.5 were ``u_geometry.ray_x_s2[11]$_DFFE_PP_`` and
+``u_apb_regs.staged_flat[131]$_DFF_P_`` at SS, and
+``u_geometry.u_reciprocal.zeros_s7[0]$_DFF_P_`` and
+``u_apb_regs.staged_flat[459]$_DFF_P_`` at FF. Those of release 1.4 were
+``u_row_setup.row[99]$_DFF_P_`` and
 ``u_apb_regs.g_branch[1].u_reset_fanout.reset_out[0]$_DFF_P_`` at SS, and
 ``u_geometry.u_reciprocal.mantissa_s5[16]$_DFF_P_`` and
 ``u_apb_regs.staged_flat[100]$_DFF_P_`` at FF. Those of release 1.3 were
@@ -315,7 +368,7 @@ only, for the reason below.
 
 **Scan enable in shift mode.** The block's ``shift.sdc`` holds ``scan_en``
 and ``scan_mode`` at 1 at their ports. ``scan_en`` drives the SE pin of
-every scan flop, 9,730 in release 1.5 with the 92 spare flops among them
+every scan flop, 9,677 in release 1.6 with the 108 spare flops among them
 (section 6.1), and the test enable SE of the clock gates, ten of them the
 SRAMs' (section 2.6). On the layout of release 1.3 it drove the 9,729 scan
 flops and 22 clock gates of that layout and nothing else (capture check,
@@ -367,7 +420,7 @@ the hand-off netlist and SPEF of release 1.0 the clock reached sign-off's
 hand-off file at SS, and up to 3.0 ps at FF, and the ``pclk`` registers of both
 differed by less than 0.1 ps in early arrival (timer trials of release
 1.0). These differences were not measured again on the layouts of
-release 1.1 to 1.5. Port slacks from the hand-off files can differ from
+release 1.1 to 1.6. Port slacks from the hand-off files can differ from
 sign-off's by that much, beyond the difference between the two
 extractions.
 
@@ -730,6 +783,126 @@ for the new chains, with the same shift length of 634 cycles. ``make
 readback`` passed on the views of release 1.5 in run 15, with every arc
 within the read-back's tolerances (section 9.3).
 
+2.10 Changes in release 1.6
+---------------------------
+
+Release 1.6 keeps the function of release 1.5 and adds the 96 Hz grade
+(section 1). The layout is built anew, with synthesis and every repair at
+837 ps, and is signed off at 893 ps and at 837 ps, so every figure that
+comes from the layout has changed. Function, ports, pin order and
+positions, outline, macro plan, power grid, the latency of 32 cycles, the
+APB clock and scan shift are those of release 1.5. Sign-off passed at both
+grades in run 16.
+
+**Grade and constraints.** The ``clk`` period is the grade's, 893 ps at
+90 Hz and 837 ps at 96 Hz (section 4.1). A top times the block in
+``func`` mode with ``ptc_func.sdc`` or ``ptc_96hz_func.sdc``, as its panel
+rate requires, and with ``ptc_shift.sdc`` in ``shift`` mode at either
+grade (section 2.4). The port budgets, the uncertainties, ``pclk`` and the
+shift period are the same at both grades (section 4).
+
+**Timing models.** One set of four models serves both grades, since none
+of their arcs depends on the period (section 2.2). They have the same
+arcs and derates as those of release 1.5.
+
+**Clock tree.** The routed clock tree is evened out on extracted wires
+in a stage of its own between detailed routing and the ECO round
+(Barmouth-PTC Passthrough Compositor, section 14.6). The ECO round then
+decides each SRAM's clock lead within 4 to 19 ps at SS. That is the
+window of 3 to 20 ps (Barmouth-PTC Passthrough Compositor, section 11.4)
+less 1 ps at each end, since the round's later hold repair and rerouting
+can move a lead by that much. Every SRAM clock pin leads the mean
+register arrival at both corners. The skew is held to 5% of the grade's period,
+44.65 ps at 90 Hz and 41.85 ps at 96 Hz. The registers at the ports are
+clocked within 11.5 ps of the mean register arrival at SS and within
+8.7 ps at FF (section 4.2).
+
+**Spares.** The spares stand in 54 islands on a grid of 10 x 8 points,
+864 cells in all, where release 1.5 had 46 islands and 736 cells, so that
+every row point lies within 5% of the 96 Hz grade's period of wire from
+an island. All are unused (section 11).
+
+**Ring reset.** The ring's reset tree has a fifth leaf, so that each bank
+pair resets from a leaf of its own. Synthesized at 837 ps, the reset
+logic of the four banks took 27 loads on one leaf, over the block's limit
+of 24 loads a register. This changes nothing at the ports: the resets,
+their synchronizers and the ready outputs behave as in section 5.
+
+The figures of release 1.5 (run 15) and release 1.6 at each grade (run
+16) are compared below. The slacks are those of the sign-off report of
+each grade in ``func`` mode, the SRAM pin slacks those of the stage timing
+of the SRAM inputs on sign-off's parasitics, the skew and the leads those
+of the own clock skew check, and the SLVT share that of the own Vt check.
+A figure that does not depend on the period is the same in both columns
+of release 1.6.
+
+======================================  ================  ================  ================
+Figure                                  Release 1.5       Release 1.6,      Release 1.6,
+                                                          893 ps            837 ps
+======================================  ================  ================  ================
+Setup slack at SS                       +30.2 ps          +99.2 ps          +43.2 ps
+Hold slack at FF                        +10.4 ps          +9.8 ps           +9.8 ps
+SRAM pins, setup slack at SS            +210.2 ps         +205.8 ps         +149.8 ps
+SRAM pins, hold slack at FF             +20.8 ps          +21.0 ps          +21.0 ps
+Clock skew at SS                        34.2 ps           30.1 ps           30.1 ps
+Clock skew at FF                        26.0 ps           18.6 ps           18.6 ps
+Clock skew bound                        44.7 ps           44.65 ps          41.85 ps
+SRAM pins, lead at SS                   13.0 to 19.3 ps   5.2 to 17.9 ps    5.2 to 17.9 ps
+SRAM pins, lead at FF                   3.2 to 12.1 ps    3.7 to 5.2 ps     3.7 to 5.2 ps
+Synthesized cells                       42,462            42,193            42,193
+Placed cells                            50,859            51,476            51,476
+Cell area                               7,719.7 um2       7,791.6 um2       7,791.6 um2
+Utilization                             53.6%             53.7%             53.7%
+SLVT share of cells                     8.5%              18.3%             18.3%
+Spare cells used                        0 of 736          0 of 864          0 of 864
+Power on the workload                   30.10 mW          30.42 mW          32.42 mW
+Static drop, VDD / VSS                  0.09% / 0.10%     0.20% / 0.14%     0.21% / 0.15%
+======================================  ================  ================  ================
+
+The layout adds 9,283 cells to those of synthesis, where release 1.5's
+added 8,397. The worst setup path at SS runs from stage 2 to stage 3 of
+the geometry, into ``u_geometry.q_z_high_s3[10]$_DFF_P_``, at both
+grades, and the 96 Hz grade keeps 56 ps less, the difference of the
+periods. The worst hold path at FF ends on a scan hop, as in release 1.5,
+at the scan input of ``u_ring.tap_left[39]$_DFF_P_``, and the SRAM inputs
+keep +21.0 ps of hold slack at FF. Setup in ``shift`` mode is
++6.071 ns at SS. The SLVT share rose to 18.3%, within the limit of 25%,
+since the repairs at 837 ps use SLVT on the failing paths. The power on
+the workload is given for each grade, with the workload at the grade's
+period (section 7.2). Release 1.5's static drop, which section 2.9 does
+not give, is that of its release record (run 15).
+
+**Timing at the top.** Nothing changes at the ports for a top at 90 Hz
+other than the new slacks. A top at 96 Hz times the block at 837 ps with
+``ptc_96hz_func.sdc``, against the same port budgets. The kept views of
+release 1.6 are compared with those of release 1.5 below.
+
+=====================  ===========================================================
+File                   Against release 1.5
+=====================  ===========================================================
+``ptc.lef``            equal byte for byte
+``pin_order.txt``      equal byte for byte
+``ptc_func.sdc``       the banner names the period of 893 ps, and new reference
+                       registers (section 2.4)
+``ptc_96hz_func.sdc``  new: the constraints of ``ptc_func.sdc`` at 837 ps
+``ptc_shift.sdc``      new reference registers (section 2.4)
+``ptc_ss.lib``         written again from the new layout, with the same arcs
+``ptc_ff.lib``         written again from the new layout, with the same arcs
+``ptc_shift_ss.lib``   written again from the new layout, with the same arcs
+``ptc_shift_ff.lib``   written again from the new layout, with the same arcs
+``scan_chains.txt``    new lengths and flops from the new placement, with the
+                       same scan ports and the spare flops of 54 islands
+                       (section 6.1)
+=====================  ===========================================================
+
+The GDS, the netlist and the parasitics are written from the new layout.
+A top that used release 1.5 keeps its floorplan and its abstract, and
+takes the new models and constraints. A top that shifts patterns must
+take the new ``scan_chains.txt``, and test patterns are generated again
+for the new chains, with a shift length of 630 cycles where release 1.5
+took 634. ``make readback`` passed on the views of release 1.6 at both
+grades in run 16 (section 9).
+
 3 Pins
 ======
 
@@ -775,46 +948,51 @@ abstract.
 ----------
 
 The block has two clocks, asynchronous to each other. Their periods and
-uncertainties are given below. Every crossing between them is closed inside
-the block.
+uncertainties are given below. The ``clk`` period in ``func`` mode is that
+of the speed grade, and every other figure is the same at both grades.
+Every crossing between the clocks is closed inside the block.
 
-=========  ============  ========  =========  =================  ================
-Clock      Frequency     ``func``  ``shift``  Setup uncertainty  Hold uncertainty
-=========  ============  ========  =========  =================  ================
-``clk``    1.12 GHz      0.893 ns  10 ns      27 ps              8 ps
-``pclk``   200 MHz       5.0 ns    10 ns      27 ps              8 ps
-=========  ============  ========  =========  =================  ================
+=========  ======  ============  ========  =========  =================  ================
+Clock      Grade   Frequency     ``func``  ``shift``  Setup uncertainty  Hold uncertainty
+=========  ======  ============  ========  =========  =================  ================
+``clk``    90 Hz   1.12 GHz      0.893 ns  10 ns      27 ps              8 ps
+``clk``    96 Hz   1.19 GHz      0.837 ns  10 ns      27 ps              8 ps
+``pclk``   both    200 MHz       5.0 ns    10 ns      27 ps              8 ps
+=========  ======  ============  ========  =========  =================  ================
 
 The SRAM clock pins carry the SRAM margins of the specification's timing
 budget on top of this uncertainty, 43 ps for setup and 20 ps for hold in
-both constraint files, because the SRAMs' derate does not scale their
+all three constraint files, because the SRAMs' derate does not scale their
 setup and hold times.
 
 4.2 Port budgets
 ----------------
 
 The block was closed against the external delays below, in ``func`` mode.
-Each is the share of the period that lies outside the block, counted from
-the mean clock arrival at the block's registers, with every input driven by
-a ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. An input of
-360 ps, for example, lets the top's path from its launching clock edge to
-the pin take 360 ps when the block's registers are clocked at the same
-time as the top's. Every minimum is 0. In ``shift`` mode every port has
-3.0 ns each way.
+Each is the time that a path spends outside the block, counted from the
+mean clock arrival at the block's registers, with every input driven by a
+``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. An input of
+0.36 ns, for example, lets the top's path from its launching clock edge to
+the pin take 0.36 ns when the block's registers are clocked at the same
+time as the top's. The budgets are times and not shares of the period, so
+they are the same at both grades. At 837 ps the time left inside the
+block on a ``clk`` port path is therefore 56 ps less than at 893 ps.
+Every minimum is 0. In ``shift`` mode every port has 3.0 ns each way.
 
 =================  =====================================  ===========  ============
 Interface          Ports                                  Input delay  Output delay
 =================  =====================================  ===========  ============
-Rendered input     ``px_in_*``                            360 ps
-Composited output  ``px_out_*``                                        360 ps
-Camera rows        ``cam_*``                              400 ps       400 ps
-Depth mesh         ``mesh_*``                             400 ps       400 ps
+Rendered input     ``px_in_*``                            0.36 ns
+Composited output  ``px_out_*``                                        0.36 ns
+Camera rows        ``cam_*``                              0.40 ns      0.40 ns
+Depth mesh         ``mesh_*``                             0.40 ns      0.40 ns
 APB                ``apb_*``                              2.5 ns       2.5 ns
 =================  =====================================  ===========  ============
 
-The budgets count from the mean register arrival. In release 1.5 the
-registers at the ports are clocked within 10.0 ps of that mean at SS and
-within 7.4 ps at FF (run 15).
+The budgets count from the mean register arrival. In release 1.6 the
+registers at the ports are clocked within 11.5 ps of that mean at SS and
+within 8.7 ps at FF, at both grades (own clock skew check, run 16), where
+release 1.5's were within 10.0 ps and 7.4 ps (run 15).
 
 4.3 Insertion delay
 -------------------
@@ -827,11 +1005,11 @@ clock gate and its buffers (sections 2.6 and 2.7), and the spare flops
 hang on the ungated tree as registers do. The models give these delays,
 derated, as the clock tree path arcs of the clock pins, and in run 13
 they matched the flat ones within 0.09 ps (section 9.3). These notes give
-no such table for release 1.5, whose models carry its own delays in those
-arcs. On the layout of release 1.0, with the block's
+no such table for release 1.5 or 1.6, whose models carry their own delays
+in those arcs. On the layout of release 1.0, with the block's
 ``BUFx4_ASAP7_75t_L`` at the clock port, ``clk`` reached 289.5 to 370.7 ps
 at SS, the least at the clock pin of a mesh macro (timer trials). That
-case was not timed again on the layouts of release 1.1 to 1.5.
+case was not timed again on the layouts of release 1.1 to 1.6.
 
 =========  ======  =========  =========
 Clock      Corner  Least      Most
@@ -855,9 +1033,10 @@ registers are reset synchronously below the synchronizer.
 ``apb_pready`` as soon as ``presetn`` falls, without a clock edge. These are
 the combinational arcs of the models. The block's constraints bound the
 path from each reset to its ready outputs to one period of the domain's
-clock (893 ps and 5 ns), without a hold check. The longest of these paths
-are given below in ps for the layout of release 1.3 (read-back of run
-13, flat timing in ``func`` mode).
+clock (the grade's ``clk`` period, 893 or 837 ps, and 5 ns), without a
+hold check. The longest of these paths are given below in ps for the
+layout of release 1.3 (read-back of run 13, flat timing in ``func``
+mode).
 
 ==================================  ======  ======
 Path                                SS      FF
@@ -895,31 +1074,32 @@ times this state on the final layout, and ``scan_en`` must change at least
 5 ns before the next rising edge of either clock (Barmouth-PTC Port
 Interface, section 10.4). The check passed at SS and FF on the layout of
 release 1.0 in run 8, on the ECO's layout in run 11, on the layout of
-release 1.2 in run 12 and on the layout of release 1.3 in run 13.
-Capture at the functional periods is not timed.
+release 1.2 in run 12, on the layout of release 1.3 in run 13 and on the
+layout of release 1.6 in run 16. Capture at the functional periods is
+not timed.
 The tester holds ``rst_n`` and ``presetn`` high through shift and capture.
 
 Chains 0 and 1 shift on ``pclk`` and chains 2 to 15 on ``clk``, with
 ``scan_in[i]`` and ``scan_out[i]`` the ends of chain i. Their lengths in
-the final layout of release 1.5 are given below, as ``scan_chains.txt``
-gives them (run 15). Every load takes 634 shift cycles, the length of the
-longest chain, with both clocks running, so the ``pclk`` chains take 205
-padding bits ahead of their data. The longest chain is 4.3% over the
-mean of 608.1 flops.
+the final layout of release 1.6 are given below, as ``scan_chains.txt``
+gives them (run 16). Every load takes 630 shift cycles, the length of the
+longest chain, with both clocks running, so the ``pclk`` chains take 201
+padding bits ahead of their data. The longest chain is 4.2% over the
+mean of 604.8 flops.
 
 =============  ========  ======  =============================
 Chains         Clock     Flops   Scan output
 =============  ========  ======  =============================
 0, 1           ``pclk``  429     inverted
-2              ``clk``   631     inverted
-3, 5 to 15     ``clk``   634     as shifted in
-4              ``clk``   633     inverted
+2, 3, 5 to 15  ``clk``   630     as shifted in
+4              ``clk``   629     inverted
 =============  ========  ======  =============================
 
-The 16 chains hold 9,730 flops, 858 of them on ``pclk``. Of these, 92
-are the spare flops, two from each island, four of them on ``pclk`` in
-chain 0. The two flops of an island stand next to each other in their
-chain, ``flop_0`` first, and never at a chain's head or end (section 11).
+The 16 chains hold 9,677 flops, 858 of them on ``pclk``. Of these, 108
+are the spare flops, two from each island, four of them on ``pclk``, the
+pair of island 31 in chain 0 and that of island 32 in chain 1. The two
+flops of an island stand next to each other in their chain, ``flop_0``
+first, and never at a chain's head or end (section 11).
 The ASAP7 scan flop drives the next scan input from its inverted output,
 so a bit is inverted at every flop that it passes, and a chain of odd
 length shows the complement of its input at its scan output.
@@ -932,12 +1112,15 @@ constant in ``func`` mode. In release 1.3 the layout flow moved
 ``u_apb_regs.u_core_sync.first_stage[5]$_DFF_P_`` (run 13), as in release
 1.2.
 
-The shift simulation of run 13 passed on release 1.3's chains, with
-219,082 checks at the scan outputs and none failed. These notes give no
-shift simulation figure for the chains of release 1.5.
+The shift simulation of run 16 passed on release 1.6's chains, with
+217,794 checks at the scan outputs and none failed. That of run 13 passed
+on release 1.3's chains, with 219,082 checks.
 
-The chains of release 1.5 are stitched anew on its placement and ordered
-by clock leaf (section 6.2). In release 1.3 and 1.4 the ``pclk`` chains
+The chains of release 1.6 are stitched anew on its placement and ordered
+by clock leaf (section 6.2). In release 1.5 the ``pclk`` chains held 429
+flops each, chain 2 held 631, chains 3 and 5 to 15 held 634 and chain 4
+held 633, 9,730 flops in all with 92 spare flops, and a load took 634
+shift cycles (run 15). In release 1.3 and 1.4 the ``pclk`` chains
 held 428 flops each, chains 2, 3 and 5 to 15 held 634 and chain 4 held
 631, 9,729 flops in all, and a load took 634 shift cycles. In release 1.2
 the ``pclk`` chains held 426 flops each, chains 2, 3 and 5 to 15 held 628
@@ -968,10 +1151,13 @@ order (Barmouth-PTC Passthrough Compositor, section 13.4). A chain keeps
 its flops, its scan ports, each synchronizer's two stages and each
 island's two spare flops, so its length does not change. A hop between
 two flops of one leaf sees almost no clock skew and seldom needs a hold
-cell. In release 1.5 the chains cross leaves at 963 hops, and 551 hold
-cells stand on scan hops (run 15). The chains of the census build,
-stitched by location alone, crossed leaves at 4,755 hops and carried
-2,266 hold cells.
+cell. In release 1.6 the chains cross leaves at 870 hops, where they
+crossed them at 4,507 in their order by location (clock tree stage of run
+16). In release 1.5 they crossed leaves at 963 hops, and 551 hold cells
+stood on scan hops (run 15). The chains of the census build, stitched by
+location alone, crossed leaves at 4,755 hops and carried 2,266 hold
+cells. These notes give no count of the hold cells on scan hops for
+release 1.6.
 
 7 Power
 =======
@@ -998,43 +1184,50 @@ SRAM macros through M5 straps over their M4 supply pins.
 7.2 Current and static drop
 ---------------------------
 
-The block draws 30.10 mW on the testbench workload in ``func`` mode at TT
-(0.7 V) in release 1.5, 43.0 mA from each rail (run 15). The current is
-the mean over the workload, the power divided by the supply. Release 1.4
-drew 30.54 mW (run 14) and release 1.3 drew 30.53 mW (run 13). The layout
-of release 1.5 adds 8,397 cells where release 1.4's added 13,446 (section
-2.9). The sign-off goal of 32.05 mW (Barmouth-PTC Passthrough Compositor,
-section 10.2) holds.
+The block draws 30.42 mW on the testbench workload in ``func`` mode at TT
+(0.7 V) at the 90 Hz grade, 43.5 mA from each rail, and 32.42 mW at the
+96 Hz grade, 46.3 mA from each rail (run 16). The workload runs at the
+grade's ``clk`` period, 24.8 us at 893 ps and 23.3 us at 837 ps, and
+takes about the same energy at both, so the power rises with the clock
+rate. The current is the mean over the workload, the power divided by
+the supply. Release 1.5 drew 30.10 mW at 893 ps (run 15), release 1.4
+30.54 mW (run 14) and release 1.3 30.53 mW (run 13). The layout of
+release 1.6 adds 9,283 cells where release 1.5's added 8,397 (section
+2.10). The sign-off goals of 30.75 mW at 90 Hz and 32.80 mW at 96 Hz
+(Barmouth-PTC Passthrough Compositor, section 14.3) hold.
 
 The static drop, with each rail fed evenly over the whole length of its
-M9 stripes, stays within its limit on the layout of release 1.5 (run 15).
-The drops of release 1.3 are given below, with its power over the 24.8 us
-of the workload (run 13).
+M9 stripes, is given below for each grade of release 1.6 (run 16). Both
+rails have their worst point at one clock buffer of the ``clk`` tree.
 
-=======  ========  ========  ===========  ===================================================
-Net      Current   Power     Static drop  Worst point (um)
-=======  ========  ========  ===========  ===================================================
-``VDD``  43.6 mA   30.53 mW  1.272 mV     ``clkbuf_leaf_14_clk`` at (245.4, 93.7)
-``VSS``  43.6 mA   30.53 mW  0.969 mV     ``clkbuf_leaf_14_clk`` at (245.4, 93.4)
-=======  ========  ========  ===========  ===================================================
+=======  =====  ========  ========  ===========  ===================================================
+Net      Grade  Current   Power     Static drop  Worst point (um)
+=======  =====  ========  ========  ===========  ===================================================
+``VDD``  90 Hz  43.5 mA   30.42 mW  1.40 mV      ``clkbuf_leaf_3_clk`` at (245.05, 91.53)
+``VSS``  90 Hz  43.5 mA   30.42 mW  0.95 mV      ``clkbuf_leaf_3_clk`` at (245.05, 91.80)
+``VDD``  96 Hz  46.3 mA   32.42 mW  1.50 mV      ``clkbuf_leaf_3_clk`` at (245.05, 91.53)
+``VSS``  96 Hz  46.3 mA   32.42 mW  1.02 mV      ``clkbuf_leaf_3_clk`` at (245.05, 91.80)
+=======  =====  ========  ========  ===========  ===================================================
 
-Release 1.3's drops were 0.18% and 0.14% of the supply, against 0.14% and
-0.13% in release 1.2 (run 12), with both worst points at one clock buffer
-of the ``clk`` tree. The power of release 1.3 is split below by kind of
-cell (run 13), with release 1.2's split for comparison (run 12). Leakage
-is part of each figure and is also given on its own. These notes give no
-such split for release 1.5.
+The drops are 0.20% and 0.14% of the supply at 90 Hz and 0.21% and 0.15%
+at 96 Hz, against 0.09% and 0.10% in release 1.5 (run 15), 0.18% and
+0.14% in release 1.3 (1.272 mV and 0.969 mV at ``clkbuf_leaf_14_clk``,
+run 13) and 0.14% and 0.13% in release 1.2 (run 12). The power of release
+1.6 is split below by kind of cell at each grade (run 16), with the
+splits of release 1.3 (run 13) and release 1.2 (run 12) for comparison.
+Leakage is part of each figure and is also given on its own. These notes
+give no such split for release 1.5.
 
-=======================  ===========  ===========
-Part                     Release 1.3  Release 1.2
-=======================  ===========  ===========
-SRAM macros              14.61 mW     14.61 mW
-Registers                8.04 mW      8.00 mW
-Other logic              4.05 mW      4.11 mW
-Clock trees              3.84 mW      3.58 mW
-**Total**                30.53 mW     30.30 mW
-Leakage, in the above    1.33 mW      1.36 mW
-=======================  ===========  ===========
+=======================  ===========  ===========  ===========  ===========
+Part                     1.6, 90 Hz   1.6, 96 Hz   Release 1.3  Release 1.2
+=======================  ===========  ===========  ===========  ===========
+SRAM macros              14.61 mW     15.58 mW     14.61 mW     14.61 mW
+Registers                8.16 mW      8.69 mW      8.04 mW      8.00 mW
+Other logic              4.13 mW      4.40 mW      4.05 mW      4.11 mW
+Clock trees              3.52 mW      3.75 mW      3.84 mW      3.58 mW
+**Total**                30.42 mW     32.42 mW     30.53 mW     30.30 mW
+Leakage, in the above    1.40 mW      1.40 mW      1.33 mW      1.36 mW
+=======================  ===========  ===========  ===========  ===========
 
 In release 1.3 the power rose by 0.24 mW, mostly in the clock trees,
 which then also clocked the 92 spare flops. The spare cells themselves
@@ -1043,9 +1236,10 @@ run while their data inputs and the gates' inputs stay on their ties. In
 release 1.2 the SRAM macros accounted for 29.72 mW of the fall of
 29.80 mW from release 1.1's 60.10 mW (run 11), since each is clocked only
 in its access cycles (section 2.6). Release 1.0 drew 60.06 mW (run 8).
-The SRAMs' share includes 12.8 mW that the specification gives the
-macros beyond their Liberty (1.5 mW for each ring macro and 0.4 mW for
-each mesh macro).
+The SRAMs' share includes the power that the specification gives the
+macros beyond their Liberty, which scales with the access rate: 12.8 mW
+at 90 Hz (1.5 mW for each ring macro and 0.4 mW for each mesh macro) and
+13.74 mW at 96 Hz (1.61 mW and 0.43 mW).
 
 The specification allows 2% of each rail (14 mV at 0.7 V) from the bumps
 to the cells. Static drops add from level to level, so the SoC's grid and
@@ -1078,9 +1272,9 @@ for example ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
 on the instance, and likewise for ``-cell_check``. Derated a second time,
 the early clock-to-output arcs would come out about 5% early and the late
 ones 5% late, which costs the top margin but hides no miss. No extra
-margin is owed on any arc. The read-back of run 15 found every arc of the
-four models of release 1.5 within its tolerances, optimistic by at most
-1.0 ps (section 9.3).
+margin is owed on any arc. The read-back of run 16 found every arc of the
+four models of release 1.6 within its tolerances at both grades,
+optimistic by at most 0.26 ps (section 9).
 
 In its functional mode the top holds ``scan_en`` and ``scan_mode`` at 0
 by case analysis and sets a false path to ``scan_out``. In its shift mode
@@ -1095,8 +1289,9 @@ For flat timing the top reads the kit's Liberty of the corner in LVT, RVT
 and SLVT and the SRAM views, links ``ptc.v`` with its own netlist, and
 reads ``ptc.spef`` with ``read_spef -path`` and the instance name of each
 copy. Paths inside the block are then timed with the top's clock tree and
-constraints. For the block alone, ``ptc_func.sdc`` and ``ptc_shift.sdc``
-time each mode as the block's own constraints do (section 2.4), in a
+constraints. For the block alone, ``ptc_func.sdc`` or
+``ptc_96hz_func.sdc``, as the grade requires, and ``ptc_shift.sdc`` time
+each mode as the block's own constraints do (section 2.4), in a
 session that reads one corner's Liberty. A flat top that holds its own
 scan enable at 1 in shift mode meets the clock gates' arc condition of
 section 2.4 inside the block: it holds the enable at the scan flops, as
@@ -1107,14 +1302,42 @@ section 2.4 inside the block: it holds the enable at the scan flops, as
 
 ``make readback`` reads the views as an integrator reads them, with the
 router for the abstract and the timer (``sta``) for the rest, one mode and
-corner a session, and fails on any miss. It reads the views of release
-1.5, those of its final layout, and passed on them in run 15, with every
-model arc within the tolerances of section 9.3. The figures below are
-from run 13, on the views of release 1.3, which passed the same steps:
-the constraints, the register count, the abstract and all four models.
-They show what each step compares and do not hold for the views of
-release 1.5. Release 1.2's figures are in its release run, run 12,
-release 1.1's in run 11 and release 1.0.1's in run 10.
+corner a session, and fails on any miss. It reads the views of each grade
+in a folder of its own: that grade's ``func`` hand-off file, the
+``shift`` file and the one set of models, every session at the grade's
+``clk`` period. It reads the views of release 1.6, those of its final
+layout, and passed on them at both grades in run 16. The results of run
+16 are given below, in ps on the hand-off netlist and SPEF.
+
+==================================  ===========  ===========
+Figure                              893 ps       837 ps
+==================================  ===========  ===========
+``func`` setup at SS                +94.620      +38.619
+``func`` hold at FF                 +10.272      +10.272
+``shift`` setup at SS               +6,059.327   +6,059.327
+Figures unequal to own constraints  0            0
+Registers timed, and untimed        9,691, 0     9,691, 0
+Model arcs, most optimistic         0.258        0.258
+Model arcs, most pessimistic        1.146        1.146
+Pessimism bound                     17.86        16.74
+==================================  ===========  ===========
+
+The hand-off files gave the slack of the block's own constraints for
+every path group and port at both grades. The model arcs are the same at
+both grades within 0.001 ps, since none of them depends on the period
+(section 2.2), and only the bound on the pessimistic side differs. In
+both modes the most optimistic arc is the falling reset arc from
+``rst_n`` to ``mesh_ready`` at SS (0.257 ps in ``func`` mode, 0.258 ps in
+``shift`` mode), and the most pessimistic the late arc of
+``scan_out[14]`` at SS (1.146 ps). At FF every arc lies within 0.120 ps
+on the optimistic side and 0.525 ps on the pessimistic side.
+
+The figures in sections 9.1 to 9.3 are from run 13, on the views of
+release 1.3, which passed the same steps: the constraints, the register
+count, the abstract and all four models. They show what each step
+compares and do not hold for the views of release 1.6. Release 1.5's
+figures are in its release run, run 15, release 1.2's in run 12, release
+1.1's in run 11 and release 1.0.1's in run 10.
 
 9.1 Constraints and untimed registers
 -------------------------------------
@@ -1198,7 +1421,8 @@ places the block once in R0 and once in MY. Every signal pin must lie on
 the edge and in the order that ``pin_order.txt`` gives, in R0 at its
 listed position, and in MY mirrored. The result of run 13 is given
 below, the same as that of release 1.2, 1.1 and 1.0.1. The abstract of
-release 1.5 is that of release 1.3 byte for byte.
+release 1.6 is that of release 1.3 byte for byte, and run 16 read it back
+with the same pin counts at both places.
 
 =====  =====  =====  =====  =====  =================================
 Place  North  West   South  East   Order
@@ -1226,8 +1450,9 @@ the rising and the falling change at the port, and the least and most
 insertion delay of each clock.
 
 A model arc may be optimistic by at most 1.0 ps, which is about what the
-router, which writes the models, and the timer differ by on one path, and
-pessimistic by at most 18 ps, 2% of the ``clk`` period. A pessimistic arc
+router, which writes the models, and the timer differ by on one path, at
+both grades. It may be pessimistic by at most 2% of the grade's ``clk``
+period, 17.86 ps at 893 ps and 16.74 ps at 837 ps. A pessimistic arc
 costs the top margin but hides no miss, and one far off would show a
 wrong arc. A figure that the flat timing has and the model lacks fails.
 The largest difference of each kind is given below, in ps, with model
@@ -1351,8 +1576,9 @@ The figures below rest on estimates, which are given with their source.
 
 - The SRAM macros have a typical view only. Their timing is derated by 10%
   at every corner, and their power at TT comes from that view and from the
-  specification's macro power of 1.5 mW for each ring macro and 0.4 mW for
-  each mesh macro (run 13). A macro's clock power comes from its Liberty
+  specification's macro power of each grade, 1.5 mW for each ring macro
+  and 0.4 mW for each mesh macro at 90 Hz and 1.61 mW and 0.43 mW at
+  96 Hz (run 16). A macro's clock power comes from its Liberty
   for the cycles in which the workload clocks it. Of the ten hold paths
   that the sign-off report of run 13 gives at FF, the five worst of each
   clock (7.2 ps to 17.5 ps), four end on write data pins of the mesh
@@ -1360,20 +1586,23 @@ The figures below rest on estimates, which are given with their source.
   run 12 none of the ten ended on an SRAM pin. In run 15 the worst hold
   path at FF ends on a scan hop, and the SRAM inputs keep +20.8 ps of
   hold slack at FF with that margin included, so their hold rests on the
-  typical view less than it did in release 1.3 and 1.4.
+  typical view less than it did in release 1.3 and 1.4. In run 16 the
+  worst hold path at FF again ends on a scan hop, and the SRAM inputs
+  keep +21.0 ps.
 - The static drop assumes each rail ideal along the whole length of its
   M9 stripes (run 13).
 - The power runs the testbench workload at TT without cell delays, so
   glitch power is left out (run 13).
 - The DRC deck of the sign-off run checked 126 of the die's 630 windows of
-  the layout of release 1.3 in run 13, as of the layout of release 1.2 in
-  run 12, of the ECO's layout in run 11 and of the layout of release 1.0
-  in run 8, with no violation. The other windows were not checked.
+  the layout of release 1.6 in run 16, as of the layout of release 1.3 in
+  run 13, of the layout of release 1.2 in run 12, of the ECO's layout in
+  run 11 and of the layout of release 1.0 in run 8, with no violation. The
+  other windows were not checked.
 - The models were written by the router's delay calculation, timing the
   inputs of a gate one at a time as the timer does. It differs from the
-  timer's by up to 1.13 ps on one port arc on the pessimistic side, and
-  by at most 0.29 ps on the optimistic side (section 9.3, read-back of
-  run 13).
+  timer's by up to 1.15 ps on one port arc on the pessimistic side, and
+  by at most 0.26 ps on the optimistic side (section 9, read-back of
+  run 16).
 - The models' derates on their delay and clock tree path arcs are applied
   by the script that writes the views, from the constraints' 5% (section
   2.2).
@@ -1384,57 +1613,64 @@ The figures below rest on estimates, which are given with their source.
 11.1 Islands
 ------------
 
-Release 1.5 holds 736 spare cells, placed and routed to ties and all
+Release 1.6 holds 864 spare cells, placed and routed to ties and all
 unused, so that a later fix of the block's function can be made in its
-metal layers alone. They stand in 46 islands of 16 cells, where release
-1.3 placed them. The core is divided into 10 x 7 grid cells of
-29.75 x 28.35 um, and an island stands on two rows at the centre of each
-grid cell where both rows are free. Of the 70 centres, 42 fall on free
-rows. Of the 28 that fall on a macro, its halo or the 6 um strip in front
-of an SRAM's pin edge, 24 are dropped, since the other islands reach
-every row point of their grid cell, and 4 move within their grid cell,
-beside the two mesh macros (islands 04, 05, 10 and 11). Every row point
-of the final layout lies within 30 um of an island, measured as Manhattan
-distance, and the largest distance is 29.65 um (run 15). In release 1.3
-the largest distance, also 29.65 um, lay near the east edge at
-(299.70, 172.40) um (own spare check, run 13). The specification derives
-the pitch and the grid (Barmouth-PTC Passthrough Compositor, sections
-11.2 and 11.3).
+metal layers alone. They stand in 54 islands of 16 cells. The core is
+divided into 10 x 8 grid cells of 29.75 x 24.81 um, and an island stands
+on two rows at the centre of each grid cell where both rows are free. Of
+the 80 centres, 48 fall on free rows. Of the 32 that fall on a macro, its
+halo or the 6 um strip in front of an SRAM's pin edge, 26 are dropped
+and 6 move within their grid cell: beside the two mesh macros (islands
+04, 05, 10 and 11) and at the west and east edges (islands 42 and 43).
+Every row point of the final layout lies within 27.73 um of an island,
+measured as Manhattan distance, and the largest distance lies near the
+north-east corner at (299.70, 200.47) um (own spare check, run 16). The own spare check holds that distance to 5%
+of the grade's ``clk`` period of wire at 1.421 ps/um: 29.45 um at 96 Hz
+and 31.42 um at 90 Hz, and it passed at both grades. The specification
+derives the pitch and the grid (Barmouth-PTC Passthrough Compositor,
+sections 11.2, 11.3 and 14.5).
 
-The islands are given below with the centre of their cells, measured
-from the lower left corner of the outline (own spare check, run 13), and
-the clock of their flops in release 1.5, as ``scan_chains.txt`` gives it.
-The two islands nearest the centroid of the ``pclk`` scan flops of the
-placement take their flops on ``pclk``, and every other island on
-``clk``. In release 1.5 these are islands 25 and 31, and in release 1.3
-and 1.4 they were islands 31 and 32.
+Releases 1.3 to 1.5 held 736 spare cells in 46 islands on a grid of
+10 x 7 cells of 29.75 x 28.35 um, with the largest distance 29.65 um
+(runs 13 and 15) against a limit of 30 um. In release 1.5 the ``pclk``
+islands were 25 and 31, and in release 1.3 and 1.4 islands 31 and 32.
+
+The islands of release 1.6 are given below with the centre of their
+cells, measured from the lower left corner of the outline, and the clock
+of their flops (own spare check, run 16). The two islands nearest the
+centroid of the ``pclk`` registers of the placement, islands 31 and 32,
+take their flops on ``pclk``, and every other island on ``clk``.
 
 ======  ========  ========  ========  ======  ========  ========  ========
 Island    x (um)    y (um)  Clock     Island    x (um)    y (um)  Clock
 ======  ========  ========  ========  ======  ========  ========  ========
-00         46.21     16.49  ``clk``   23        254.50    101.52  ``clk``
-01        135.43     16.55  ``clk``   24         46.21    129.89  ``clk``
-02        165.22     16.49  ``clk``   25        105.90    129.85  ``pclk``
-03        254.49     16.49  ``clk``   26        135.54    129.95  ``clk``
-04        118.37     16.94  ``clk``   27        165.20    129.80  ``clk``
-05        182.62     16.76  ``clk``   28        194.98    129.90  ``clk``
-06         46.21     44.84  ``clk``   29        254.49    129.89  ``clk``
-07        135.47     44.82  ``clk``   30         46.16    158.19  ``clk``
-08        165.21     44.79  ``clk``   31        105.87    158.22  ``pclk``
-09        254.49     44.84  ``clk``   32        135.49    158.30  ``clk``
-10        102.36     47.00  ``clk``   33        165.22    158.24  ``clk``
-11        203.62     49.97  ``clk``   34        194.98    158.22  ``clk``
-12         46.29     73.00  ``clk``   35        254.49    158.24  ``clk``
-13        105.72     73.07  ``clk``   36         16.45    186.59  ``clk``
-14        135.64     73.20  ``clk``   37         46.21    186.59  ``clk``
-15        165.33     73.07  ``clk``   38         75.92    186.55  ``clk``
-16        194.99     73.07  ``clk``   39        105.72    186.59  ``clk``
-17        254.49     73.15  ``clk``   40        135.47    186.59  ``clk``
-18         46.22    101.62  ``clk``   41        165.22    186.59  ``clk``
-19        105.75    101.54  ``clk``   42        194.98    186.59  ``clk``
-20        135.47    101.45  ``clk``   43        224.73    186.57  ``clk``
-21        165.16    101.49  ``clk``   44        254.49    186.59  ``clk``
-22        194.98    101.52  ``clk``   45        284.24    186.59  ``clk``
+00         46.21     14.60  ``clk``   27        165.38    113.81  ``clk``
+01        135.50     14.73  ``clk``   28        194.98    113.70  ``clk``
+02        165.22     14.60  ``clk``   29        254.49    113.69  ``clk``
+03        254.49     14.60  ``clk``   30         46.14    138.53  ``clk``
+04        118.33     14.61  ``clk``   31        105.73    138.46  ``pclk``
+05        182.61     14.60  ``clk``   32        135.52    138.43  ``pclk``
+06         46.21     39.44  ``clk``   33        165.22    138.53  ``clk``
+07        135.48     39.44  ``clk``   34        194.98    138.54  ``clk``
+08        165.26     39.49  ``clk``   35        254.47    138.58  ``clk``
+09        254.49     39.44  ``clk``   36         46.20    163.38  ``clk``
+10         97.37     46.46  ``clk``   37        105.77    163.16  ``clk``
+11        203.62     46.46  ``clk``   38        135.39    163.49  ``clk``
+12         46.15     64.29  ``clk``   39        165.22    163.38  ``clk``
+13        105.36     64.28  ``clk``   40        194.98    163.38  ``clk``
+14        135.48     64.29  ``clk``   41        254.49    163.37  ``clk``
+15        165.37     64.43  ``clk``   42          5.06    173.63  ``clk``
+16        194.92     64.38  ``clk``   43        295.85    173.63  ``clk``
+17        254.53     64.29  ``clk``   44         16.45    188.21  ``clk``
+18         46.10     89.10  ``clk``   45         46.21    188.22  ``clk``
+19        105.52     89.07  ``clk``   46         75.95    188.19  ``clk``
+20        135.50     89.15  ``clk``   47        105.72    188.21  ``clk``
+21        165.21     89.18  ``clk``   48        135.40    188.21  ``clk``
+22        194.98     89.10  ``clk``   49        165.16    188.21  ``clk``
+23        254.45     89.08  ``clk``   50        194.98    188.21  ``clk``
+24         46.21    113.69  ``clk``   51        224.73    188.19  ``clk``
+25        105.72    113.69  ``clk``   52        254.49    188.21  ``clk``
+26        135.49    113.70  ``clk``   53        284.24    188.21  ``clk``
 ======  ========  ========  ========  ======  ========  ========  ========
 
 11.2 Cells and names
@@ -1469,7 +1705,9 @@ The kit has no multiplexer, so ``AO22x2`` stands in for one. ``HB1xp67`` is
 the kit's hold delay cell, and ``BUFx4`` drives a long wire. In release
 1.3 repair sized six spare flops up to ``SDFHx2``, each the ``flop_1`` of
 its island (islands 00, 05, 11, 28, 34 and 45), where the scan hop that
-it drives was long (run 13). The final netlist gives the master of every
+it drives was long (run 13). In release 1.6 five spare flops are
+``SDFHx2``, each the ``flop_1`` of its island (islands 00, 11, 43, 49 and
+51, final netlist of run 16). The final netlist gives the master of every
 spare.
 
 The gate outputs are open. The gates, the ties and the two tie nets carry
@@ -1506,13 +1744,16 @@ A spare costs its wires as well as its own delay. With an x1 driver
 ahead of it and an x2 spare, a spare at a distance d from the change
 costs 1.42 ps of wire for each um of d at SS, so a spare 30 um away costs
 about 43 ps of wire, and a ``NAND2x2`` there lengthens its path by about
-70 ps (Barmouth-PTC Passthrough Compositor, section 11.2). A fix on a path
-with less setup slack than that at SS takes a nearer spare, uses the
-island's ``BUFx4`` to drive the long wire, or goes to the base layers. Hold is eased by any
-spare, since a spare adds delay.
+70 ps (Barmouth-PTC Passthrough Compositor, section 11.2). The wire
+budget of a spare is 5% of the grade's ``clk`` period, 41.85 ps at 96 Hz
+and 44.65 ps at 90 Hz, which every row point of release 1.6 meets with
+its nearest island (section 11.1). A fix is signed off at both grades,
+so the 96 Hz grade's budget binds. A fix on a path with less setup slack
+than its spare costs at SS takes a nearer spare, uses the island's
+``BUFx4`` to drive the long wire, or goes to the base layers. Hold is eased by any spare, since a spare adds delay.
 
 A metal-only fix changes no port, pin, outline or pin order, so the top
-keeps the abstract, the floorplan and the pin order of release 1.5. The
+keeps the abstract, the floorplan and the pin order of release 1.6. The
 models, the constraints and the chain file are written again from the
 fixed layout. Release 1.4 was made so on the layout of release 1.3, with
 a sign-off whose frozen table kept the base layers of that layout
@@ -1521,16 +1762,19 @@ a sign-off whose frozen table kept the base layers of that layout
 11.4 Spares used
 ----------------
 
-Release 1.5 uses no spare, and all 736 are left (run 15). The sync
-polarity bits, which release 1.4 built from spares, are RTL registers in
-release 1.5 (section 2.9), so the spares that release 1.4 used are free
-again. Both ``pclk`` pairs, those of islands 25 and 31, are free.
+Release 1.6 uses no spare, and all 864 are left (own spare check at
+both grades, run 16). Both ``pclk`` pairs, those of islands 31 and 32,
+are free. Release 1.5 used none of its 736 spares (run 15). The sync
+polarity bits, which release 1.4 built from spares, were RTL registers in
+release 1.5 (section 2.9), so the spares that release 1.4 used were free
+again.
 
 A used spare keeps its name, its place, its dont_touch setting and, for
 a flop, its chain place. Release 1.4 used 26 spares in six islands and
 left 710, and its list of used spares stood beside the change's final
 database for the own spare check. The islands that release 1.4's change
-touched are given below, and every other island was whole.
+touched are given below, numbered on the 10 x 7 grid of releases 1.3 to
+1.5, and every other island was whole.
 
 ======  ===============================================  ================================
 Island  Used                                             Left

@@ -1909,7 +1909,7 @@ halos or pin strips, with one cell that had no free place for its
 island. On the 10 x 8 grid 48 points fall on free rows, 6 islands move
 off macros, halos or pin strips, and the largest distance at placement is
 27.27 um. That gives 54 islands of 16 cells, 864 spare cells in 119.7 um2,
-with 108 spare flops on ``clk`` and 4 on ``pclk``. The own spare check
+with 104 spare flops on ``clk`` and 4 on ``pclk``. The own spare check
 holds every row point of the final layout within 29.45 um of an island at
 the 96 Hz grade and within 31.42 um at the 90 Hz grade.
 
@@ -1920,8 +1920,9 @@ The census named failing paths of gate delay in low-drive LVT cells, so
 the fixes are physical and no RTL changed.
 
 - Period. Synthesis and every repair of the flow work at 837 ps, the 96 Hz
-  grade's period. Synthesis then gave 43,495 cells, and the repairs use
-  SLVT on the failing paths within the 25% limit.
+  grade's period. Synthesis then gave 43,495 cells, and 42,193 with the
+  ring's fifth reset leaf (run 16), and the repairs use SLVT on the
+  failing paths within the 25% limit (18.3% of cells in run 16).
 - Clock tree on routed wires. In the first build at 837 ps the register
   clock arrivals spread over 17 ps on the placement estimate of the clock
   tree stage and over 49 ps once routed and extracted, past the skew bound
@@ -1944,6 +1945,54 @@ the fixes are physical and no RTL changed.
   meet hold under its margin. Left unpadded there, each such endpoint sits
   under the ECO round's own margin too, since the estimate is optimistic by
   up to its margin, so the ECO round would pad it after a second detailed
-  routing. The padding stays, at the smaller margin.
+  routing. The padding stays, at the smaller margin: on the first build's
+  placement, the global routing repair's hold cells fell from 1,789 to
+  1,744 and the ECO round's from 230 to 128. Run 16's layout took 1,649
+  and 369.
 - No multicycle path and no exception was added. Both grades time the
   same constraints.
+
+One RTL change came from the build and not from the census. Synthesized at
+837 ps, the ring's four banks took 27 loads of reset logic on one leaf of
+their reset tree, over the 24-load rule, and the copy stage leaves the
+reset trees to the RTL. The ring's reset tree now has a fifth leaf, and
+each bank pair resets from a leaf of its own. Function and latency do not
+change, and the locked testbench passes on the RTL and both netlists.
+
+On the final layout at 837 ps, 11,792 of the 11,815 setup endpoints in
+``func`` mode at SS (register data inputs, SRAM inputs, clock gate
+enables and output ports) have more than the 69.2 ps that a spare at the
+full distance costs (27.4 ps of gate and 41.85 ps of wire). The 23 with
+less are in geometry stage 3 (18) and the bank registers of stage 12 (5),
+down to +43.1 ps. A fix there takes a spare within about 10 um, or its
+BUFx4 to drive the long wire, or goes to the base layers. At 893 ps every
+such endpoint has more than the 72.0 ps that the full distance costs
+there.
+
+14.7 Results
+------------
+
+Run 16, the release run from a clean clone of commit d33ccd5, measured the
+layout at both grades as given below. Every target of the specification
+holds at 893 ps, and every target of section 14.1 at 837 ps, and the run
+record of run 16 gives the figures one by one.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Run 16c     Goal        Run 16,     Run 16,
+                            (837 ps)                893 ps      837 ps
+==========================  ==========  ==========  ==========  ==========
+setup at SS                 -25.8 ps    -           +99.2 ps    +43.2 ps
+hold at FF                  +10.4 ps    -           +9.8 ps     +9.8 ps
+cells added by the layout   8,397       9,850       9,283       9,283
+cell area (um2)             7,719.7     8,000       7,791.6     7,791.6
+power on the workload (mW)  32.084      30.75 and   30.415      32.419
+                                        32.80
+largest stage slack         +40.2 ps    -           +181.7 ps   +125.7 ps
+SLVT share of cells         8.5%        25%         18.3%       18.3%
+==========================  ==========  ==========  ==========  ==========
+
+The stage slacks above are those of ``make stage-timing`` on sign-off's
+extraction; the own stage check, on placement estimates, read at most
++200.5 ps at 893 ps against its bound of 223.25 ps. Every internal stage
+ends between +43.1 and +125.7 ps at 837 ps, inside the window of 0 to
+167 ps that the balance rule at 893 ps leaves.

@@ -15,7 +15,8 @@ with 5% OCV, 27 ps setup and 8 ps hold uncertainty. Before the clock tree
 the clocks are ideal. Area is the placed standard-cell area with taps,
 without the macros' 23,748 um2. Setup is at the 90 Hz grade's 893 ps
 unless the stage names another period. Run 16c is release 1.5's layout
-timed at the 96 Hz grade's 837 ps (specification, section 14.2).
+timed at the 96 Hz grade's 837 ps (specification, section 14.2), and run
+16 gives setup at 893 ps and at 837 ps.
 
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
 Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Area um2    Record
@@ -37,4 +38,5 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 15c    e8ddb91  census      32.4          0        10.0 FF   0         0      8,029       ``015_release.rst``
 15     93020bd  release     30.2          0        10.4 FF   0         0      7,720       ``015_release.rst``
 16c    93020bd  837 ps      -25.8         -904     10.4 FF   0         0      7,720       ``016_release.rst``
+16     d33ccd5  release     99.2 / 43.2   0        9.8 FF    0         0      7,792       ``016_release.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
