@@ -52,7 +52,6 @@ module registers_tb;
   logic        core_reset_trunk;
   logic [1:0]  core_reset;
   logic        apb_reset_now;
-  logic        pready_register;
   logic        commit_request;
   logic        commit_acknowledge;
   logic [4:0]  status_core;
@@ -122,7 +121,7 @@ module registers_tb;
     .apb_pwdata           (apb_pwdata),
     .apb_prdata           (apb_prdata),
     .apb_pslverr          (apb_pslverr),
-    .pready_register      (pready_register),
+    .pready               (apb_pready),
     .commit_request       (commit_request),
     .commit_acknowledge   (commit_acknowledge),
     .status_core          (status_core),
@@ -184,8 +183,6 @@ module registers_tb;
     .clear_mask           (clear_mask),
     .clear_acknowledge    (clear_acknowledge)
   );
-
-  assign apb_pready = pready_register & ~apb_reset_now;
 
   // ==========================================================================
   // Checking
@@ -332,6 +329,96 @@ module registers_tb;
     foreach (staged_addresses[index]) begin
       model_value[staged_addresses[index]] = 32'd0;
     end
+  endtask
+
+  // ==========================================================================
+  // APB reset inside an access phase
+  // ==========================================================================
+
+  logic ready_at_edge;
+  logic error_at_edge;
+  logic presetn_released;
+
+  always @(posedge pclk) begin
+    ready_at_edge <= apb_pready;
+    error_at_edge <= apb_pslverr;
+  end
+
+  // A write of 0x1234 to TAU_STEP enters its access phase at edge E, and
+  // presetn is low from start ns after E for width ns. Bp is the first edge
+  // after the release.
+  task automatic write_across_reset(string name, real start, real width, int edges_inside);
+    logic [9:0] ready_seen;
+    logic       error;
+    int         release_edge;
+    int         complete_edge;
+
+    write_staged_set(5);
+
+    // Setup and access phases
+    @(posedge pclk);
+    #0.2;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = 12'h014;
+    apb_pwdata  = 32'h0000_1234;
+    @(posedge pclk);
+    #0.2;
+    apb_penable = 1'b1;
+
+    // Reset pulse
+    presetn_released = 1'b0;
+    fork
+      begin
+        #(start - 0.2);
+        presetn = 1'b0;
+        #(width);
+        presetn = 1'b1;
+        presetn_released = 1'b1;
+      end
+    join_none
+
+    // Edges from E + 1 to Bp + 9, ending the transfer at the first edge
+    // that takes apb_pready high
+    ready_seen    = '0;
+    error         = 1'b0;
+    release_edge  = -1;
+    complete_edge = -1;
+    for (int edge_index = 1; edge_index < 40; edge_index++) begin
+      @(posedge pclk);
+      #0.1;
+      if (presetn_released && release_edge < 0) begin
+        release_edge = edge_index;
+      end
+      if (release_edge >= 0) begin
+        ready_seen = {ready_seen[8:0], ready_at_edge};
+      end
+      if (ready_at_edge && complete_edge < 0) begin
+        complete_edge = edge_index;
+        error         = error_at_edge;
+        #0.1;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+      end
+      if (release_edge >= 0 && edge_index == release_edge + 9) begin
+        break;
+      end
+    end
+
+    expect_value({name, ": pclk edges inside the pulse"}, 32'(release_edge - 1), 32'(edges_inside));
+    checks++;
+    if (ready_seen !== 10'b00000_11111) begin
+      errors++;
+      $display("%0t: %s: apb_pready at Bp to Bp + 9 %b, expected 0000011111", $time, name, ready_seen);
+    end
+    expect_value({name, ": write completes at Bp + n"}, 32'(complete_edge - release_edge), 32'd5);
+    expect_value({name, ": pslverr of the write"}, 32'(error), 32'd0);
+
+    // TAU_STEP kept, the rest of the set cleared
+    clear_model();
+    model_value[12'h014] = 32'h0000_1234;
+    check_staged_set();
   endtask
 
   // ==========================================================================
@@ -615,6 +702,15 @@ module registers_tb;
     clear_model();
     model_value[12'h014] = 32'h0000_0205;
     check_staged_set();
+
+    // A write held in its access phase across a pulse with no pclk edge
+    // inside, in the high and in the low phase, then one and two edges inside
+    write_across_reset("60 ps in the high phase", 1.0, 0.06, 0);
+    write_across_reset("60 ps before the edge", 4.9, 0.06, 0);
+    write_across_reset("2000 ps in the high phase", 0.3, 2.0, 0);
+    write_across_reset("2000 ps in the low phase", 2.9, 2.0, 0);
+    write_across_reset("one edge inside", 1.0, 5.0, 1);
+    write_across_reset("two edges inside", 1.0, 10.0, 2);
 
     // ------------------------------------------------------------------------
     // Core reset with the block enabled, then a commit pending across it
