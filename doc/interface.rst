@@ -172,8 +172,9 @@ Edge  ``cam_valid``  ``cam_ready``  ``cam_sof``  Result
 
 A camera row is 1,024 pixels in 512 beats, and rows arrive in order.
 ``cam_sof`` marks beat 0 of camera row 0 of a frame, every 512 beats after
-it make one row, and a beat with ``cam_sof`` empties the band. Beats
-accepted before the first ``cam_sof`` after a core reset are dropped.
+it make one row, and a beat with ``cam_sof`` empties the band. A camera
+frame has at most 4,096 rows. Beats accepted before the first ``cam_sof``
+after a core reset are dropped.
 
 Four beats make one 256-bit word, which is staged for its bank and written
 into the bank's macro in a cycle in which the bank is not read for the
@@ -292,7 +293,7 @@ Transfer                                            Outcome
 read of an unmapped address                         ``apb_prdata`` is 0, ``apb_pslverr`` is 1
 write to an unmapped address                        refused
 write to ``INFO``                                   refused
-access with ``apb_paddr[1:0]`` not 0                refused
+access with ``apb_paddr[1:0]`` not 0                refused, and a read returns 0
 write to ``CTRL`` or to a staged register           refused while a commit is pending (section 7.4)
 write to ``STATUS``                                 refused while a clear is in progress (section 7.5)
 ==================================================  ================================================
@@ -356,7 +357,9 @@ Register      Bits   Name              Access  Function
 ============  =====  ================  ======  ====================================================
 
 ``COLUMN_CLAMP``, ``ROW_CLAMP`` and ``BAND_EMPTY`` are set only by pixels
-with ``px_in_de`` high while the block is enabled. A write to ``CTRL``
+with ``px_in_de`` high while the block is enabled. ``MESH_KEPT`` and
+``SETUP_LATE`` are set only while the block is enabled, ``MESH_KEPT`` by
+the ``ENABLE`` that its vsync applies. A write to ``CTRL``
 stores bit 0 in the staged ``ENABLE`` and bits 3:2 in the staged sync
 polarity, and when bit 1 is 1 it also raises a commit, which then carries
 the bits just written. Bits 3:2 are mapped from release 1.4. Release 1.3
@@ -412,7 +415,10 @@ Step  Domain       Event
 
 The frame that starts at edge V, row 0 included, uses the new active set.
 Every pixel is composited with the ``ENABLE`` in force when it was sampled
-at the input. A commit whose write completes two ``pclk`` cycles or more
+at the input. A pixel sampled at edge V takes the ``ENABLE`` from before
+the copy, and one sampled at V + 1 or later the new one. A commit is no
+longer pending 12 ``pclk`` cycles after the vsync that takes it. A commit
+whose write completes two ``pclk`` cycles or more
 before edge V is applied at V. One that completes less than two ``pclk``
 cycles before edge V may be applied at V or at the next vsync, and either
 outcome is correct. Until a vsync comes, the commit stays pending and every
@@ -422,10 +428,15 @@ write to ``CTRL`` and to the staged registers is refused.
 --------------------
 
 The status bits are set in the core domain and reach ``STATUS`` through
-synchronizers, so a read shows an event a few ``pclk`` cycles after it
-happened. Writing 1 to a bit of ``STATUS`` clears that bit through a
-request and acknowledge of the same kind as a commit, and bits written 0
-are left as they are. The clear is in progress from that write until the
+synchronizers. A read that completes 6 ``pclk`` cycles or more after an
+event shows it, counted for a pixel's bit from the edge at which the pixel
+is sampled at ``px_out_*``. Writing 1 to a bit of ``STATUS`` clears that
+bit through a request and acknowledge of the same kind as a commit, and
+bits written 0 are left as they are. Every write to ``STATUS`` starts a
+clear, one of 0 included. A clear acts in the core within 4 ``pclk``
+cycles of its write and is no longer in progress 12 ``pclk`` cycles after
+it, or, while the core is in reset, 12 ``pclk`` cycles after the core has
+left reset. The clear is in progress from that write until the
 acknowledge has fallen again, and a read in that time may return the bit
 before or after the clear. An event in the same core cycle as the clear
 leaves its bit set, and an event after it sets the bit again.

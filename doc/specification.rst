@@ -151,10 +151,12 @@ load 0 at edge A + 3 and hold it until the first pixel sampled at edge
 B + 4 or later reaches them, so the display pipeline samples 0 at
 ``px_out_*`` from edge A + 4 to edge B + 35, except an inverted output
 sync after a commit taken in that window (section 12.2). ``cam_ready`` and
-``mesh_ready`` are first high after edge B + 5,
-so the first beat can be accepted at edge B + 6. The APB reset behaves in
-the same way in the ``pclk`` domain: ``apb_pready`` falls with ``presetn``
-and is first high after the fifth ``pclk`` edge that follows its release.
+``mesh_ready`` stay 0 from the fall of ``rst_n`` to edge B + 5, however
+short the assertion, and are first high after edge B + 5, so the first
+beat can be accepted at edge B + 6. ``apb_pready`` falls with ``presetn``
+and is first high after edge Bp + 4, where Bp is the first rising edge of
+``pclk`` after ``presetn`` rises, so an access completes at edge Bp + 5 at
+the earliest.
 
 4 Operation
 ===========
@@ -185,7 +187,13 @@ at the falling edge of ``px_in_de`` that ends row y. A row whose first
 own coefficients. A row whose ``px_in_de`` rises earlier keeps all the
 coefficients and node depths of the previous row, and sets the status bit
 ``SETUP_LATE``. The threshold is exact: 96 cycles of blanking are enough,
-95 are not.
+95 are not. A row whose ``px_in_de`` rises at edge V, the edge at which
+``px_in_vsync`` is first sampled high, is row 0 of the frame that V
+starts, and is late. If ``px_in_vsync`` rises while ``px_in_de`` is high,
+setup for row 0 starts at the falling edge that ends that row. A setup in
+progress at a core reset is lost. Until a row after the reset has taken
+its own coefficients, a late row has undefined coefficients and node
+depths.
 
 The row setup computes, in the formats of section 5:
 
@@ -195,6 +203,8 @@ The row setup computes, in the formats of section 5:
    for ``c`` in AX, AY, AZ, BX, BY, BZ, CX, CY, CZ, TX, TY, TZ, KU and KV;
 #. the row's ray offset ``R_k = B_k + C_k * y`` for ``k`` in x, y and z;
 #. the reference camera row ``VREF = VREF_BASE + y * VREF_STEP``;
+#. the row's principal point, ``PRINCIPAL_U`` and ``PRINCIPAL_V``, which
+   every pixel of the row uses in section 4.3;
 #. the 32 node depths of the row, interpolated vertically from two rows of
    the active mesh (section 4.5).
 
@@ -268,7 +278,10 @@ clamp, and ``BAND_EMPTY`` by a pixel that finds no valid row. These three
 are set only by pixels with ``px_in_de`` high. Pixels with ``px_in_de`` low
 do not read the ring, so staged camera words drain during blanking. A
 staged word has no other bound on its wait, so the cycle at which a camera
-row becomes valid, or is released, is not fixed at the ports. At the headset's
+row becomes valid, or is released, is not fixed at the ports. A camera row
+whose last beat is accepted 48 cycles or more before the end of a blanking
+of at least 48 cycles is valid for the pixels after that blanking. At the
+headset's
 nominal geometry, where a pair needs a new word about once in 29 pixels,
 the camera port accepts a beat in at least 90% of the cycles in which one
 is offered during active video.
@@ -1435,10 +1448,8 @@ both syncs are 0 during a core reset whatever the bits hold.
 ``presetn`` reaches the staged bits through the ``CTRL`` write strobe
 without a clock edge, so the ``presetn`` bound of ``func`` mode and its
 hold exception (section 7.7) name their data inputs in the same list as
-the staged set. The endpoint counts of section 7.7 were taken at commit
-dbf3732, before the bits were in the RTL, and do not include them. The
-bound of ``shift`` mode names no endpoints and covers the bits as it
-stands. The bound from ``pclk`` to ``clk`` covers the path from the staged
+the staged set. The bound of ``shift`` mode names no endpoints and covers
+the bits as it stands. The bound from ``pclk`` to ``clk`` covers the path from the staged
 to the active bits, which the commit qualifies as it does for the rest of
 the set.
 
