@@ -459,7 +459,7 @@ def inverted(registers, hsync, vsync):
 
 
 def case_commit(rng):
-    """Commits, refused writes, register reads, status read and clear, sync polarity."""
+    """Commits, refused writes, register reads, status read and clear, sync polarity, status of a disabled block."""
     b = Builder(60000, rng)
     s = b.s
     s.reset(20, 0, 1)
@@ -533,11 +533,12 @@ def case_commit(rng):
     s.write(pclk, CTRL, 0x2)
     s.read(pclk + 3, CTRL)
     s.read(pclk_of(vsyncs[6] + 200), CTRL)
+    disabled_status(b, rng, 17000, third_registers)
     return b.finish()
 
 
 def case_reset_core(rng):
-    """rst_n alone in mid-traffic, with a commit pending across it (R4, R5, R8) and both syncs inverted."""
+    """rst_n alone in mid-traffic with a commit pending (R4, R5, R8) and both syncs inverted, then a one-edge pulse."""
     b = Builder(60000, rng)
     s = b.s
     s.reset(20, 0, 1)
@@ -587,6 +588,7 @@ def case_reset_core(rng):
     b.frame(vsync + 1200, 4, 128, 120)
     s.read(pclk_of(vsync + 2600), STATUS)
     s.read(pclk_of(vsync + 2600) + 2, CTRL)
+    reset_pulse(b, rng, vsync + 3400)
     return b.finish()
 
 
@@ -630,7 +632,7 @@ def case_reset_apb(rng):
 
 
 def case_setup_late(rng):
-    """Horizontal blanking of exactly 96 and 95 cycles and much less, then a frame of 3,200 rows."""
+    """Horizontal blanking of exactly 96 and 95 cycles and much less, a frame of 3,200 rows, a row at a vsync edge."""
     b = Builder(400000, rng)
     s = b.s
     s.reset(20, 0, 1)
@@ -659,7 +661,8 @@ def case_setup_late(rng):
     vsync = end + 4000
     b.mesh(end + 2000, np.round(depth * 4096).astype(np.int64))
     b.program_changes(pclk_of(end + 2200), tall.registers(), coefficients.registers())
-    b.frame(vsync, 3200, 2, 96, first=96)
+    end = b.frame(vsync, 3200, 2, 96, first=96)
+    vsync_row(b, rng, end + 200, tall.registers())
     return b.finish()
 
 
@@ -858,6 +861,89 @@ def case_fallback(rng):
     s.read(pclk, FALLBACK)
     s.read(pclk + 2, STATUS)
     return b.finish()
+
+
+# ----------------------------------------------------------------------------
+# Segments appended to runs
+# ----------------------------------------------------------------------------
+
+def disabled_status(b, rng, start, previous):
+    """MESH_KEPT and SETUP_LATE only while enabled, and no SETUP_LATE from a core reset."""
+    s = b.s
+    vsyncs = [start, start + 2000, start + 3000, start + 5000]
+
+    # disabled with no mesh: a late third row
+    end = b.frame(vsyncs[0], 3, 16, 0, first=200, blanks=[100, 20, 60])
+    s.read(pclk_of(end), STATUS)
+
+    # ENABLE committed at V1 with no mesh sets MESH_KEPT, a late row SETUP_LATE
+    registers = synthetic(0.5, 0.5, 100.0, 2.0, rows=4).registers()
+    b.program_changes(pclk_of(vsyncs[0] + 600), registers, previous)
+    end = b.frame(vsyncs[1], 3, 16, 0, first=200, blanks=[100, 20, 60])
+    pclk = pclk_of(end)
+    s.read(pclk, STATUS)
+    s.write(pclk + 3, STATUS, 0x1F)
+    s.read(pclk + 20, STATUS)
+
+    # ENABLE committed at 0 for V2 sets neither
+    s.write(pclk_of(vsyncs[2] - 300), CTRL, model.control_value(dict(registers, ENABLE=0), commit=True))
+    end = b.frame(vsyncs[2], 3, 16, 0, first=200, blanks=[100, 20, 60])
+    s.read(pclk_of(end), STATUS)
+
+    # enabled again with a mesh from V3, then rst_n in mid-frame and a row
+    # after it with no vsync between
+    b.mesh(vsyncs[2] + 1000, envelope.random_mesh(rng, "smooth"))
+    s.write(pclk_of(vsyncs[2] + 1000), CTRL, 3)
+    end = b.frame(vsyncs[3], 2, 64, 120)
+    s.read(pclk_of(end + 100), STATUS)
+    assert_cycle = end + 300
+    release = assert_cycle + 16
+    s.reset(assert_cycle, 0, 0)
+    s.reset(release, 0, 1)
+    b.camera(release - 4, 1, beats=32)
+    b.pulse("de", release + 200, release + 263)
+    s.read(pclk_of(release + 500), STATUS)
+
+
+def reset_pulse(b, rng, start):
+    """rst_n low across one clk edge with both streams offering beats and a start of frame on each."""
+    s = b.s
+
+    # A mesh and a camera row part-sent in every cycle up to A - 1, and a new
+    # camera frame and mesh offered with their sof beats from edge A on. The
+    # ports must take neither before B + 6.
+    assert_cycle = start + 300
+    release = assert_cycle + 1
+    b.camera(start, 1, sof=False, first_row=4, beats=300)
+    b.mesh(assert_cycle - 100, envelope.random_mesh(rng, "far"), beats=100)
+    s.reset(assert_cycle, 0, 0)
+    s.reset(release, 0, 1)
+    b.pulse("de", assert_cycle - 40, release + 2)
+    b.camera(assert_cycle, 6)
+    b.mesh(assert_cycle, envelope.random_mesh(rng, "edges"))
+
+    # ENABLE committed again for a frame on the new camera frame and mesh
+    s.write(pclk_of(release + 400), CTRL, 3)
+    end = b.frame(release + 3600, 4, 128, 120)
+    s.read(pclk_of(end + 200), STATUS)
+
+
+def vsync_row(b, rng, start, previous):
+    """A row whose data enable rises at the vsync edge is row 0 of the new frame and late."""
+    s = b.s
+
+    # one camera row a display row over the filled band, with a new mesh
+    registers = synthetic(0.5, 0.9, 300.0, 2.0, parallax=2.0, rows=8).registers()
+    b.program_changes(pclk_of(start), registers, previous)
+    b.mesh(start, envelope.random_mesh(rng, "smooth"))
+    s.write(pclk_of(start + 1000), STATUS, 0x1F)
+
+    # six rows, then the next vsync edge samples the first pixel of a row
+    vsync = b.frame(start + 1400, 6, 40, 120)
+    end = b.frame(vsync, 2, 40, 120, first=0)
+
+    # SETUP_LATE from the row at the vsync, MESH_KEPT from the second vsync
+    s.read(pclk_of(end + 200), STATUS)
 
 
 CASES = {

@@ -509,7 +509,7 @@ class Core:
                     self.mesh_complete = False
                     self.mesh_count = 0
                     self.mesh_open = False
-                else:
+                elif self.active["ENABLE"]:
                     events.append((clk_time(c), clk_time(c + 4), STATUS_BITS["MESH_KEPT"], True))
                 self.y = -1
                 self.start_setup(c, 0)
@@ -524,15 +524,19 @@ class Core:
                     self.current = self.next_row
                 else:
                     result.late_rows += 1
-                    events.append((clk_time(c), clk_time(c + 4), STATUS_BITS["SETUP_LATE"], True))
+                    if self.active["ENABLE"]:
+                        events.append((clk_time(c), clk_time(c + 4), STATUS_BITS["SETUP_LATE"], True))
                 self.next_row = None
                 self.setup_start = None
                 length = 1
                 while c + length < cycles and s.de[c + length]:
                     length += 1
-                if self.current is None:
+                if self.current is not None:
+                    u, v = self.current.coordinates(length)
+                elif self.active["ENABLE"]:
                     raise ValueError(f"row at cycle {c} has no coefficients")
-                u, v = self.current.coordinates(length)
+                else:
+                    u = v = np.zeros(length, dtype=np.int64)
                 self.u_at[c:c + length] = u
                 self.v_at[c:c + length] = v
                 self.row_enable = self.active["ENABLE"]

@@ -174,6 +174,34 @@ def test_model_rejects_vsync_before_reset():
     raise AssertionError("a vsync just before a core reset was accepted")
 
 
+def test_status_needs_enable():
+    """MESH_KEPT and SETUP_LATE are set only while enabled, MESH_KEPT by the ENABLE that its vsync applies."""
+    b = cases.Builder(8000, np.random.default_rng(8))
+    s = b.s
+    s.reset(20, 0, 1)
+    s.reset(4, 1, 1)
+    registers = cases.synthetic(0.5, 0.5, 100.0, 1.0, rows=4).registers()
+    b.camera(40, 4)
+
+    # enabled at V0, disabled at V1, each frame with a late second row
+    b.program(10, registers)
+    b.frame(3000, 2, 32, 20)
+    s.write(cases.pclk_of(3400), model.CTRL, model.control_value(dict(registers, ENABLE=0), commit=True))
+    b.frame(4000, 2, 32, 20)
+
+    # a row after a core reset in mid-frame, with no vsync between
+    s.reset(4400, 0, 0)
+    s.reset(4416, 0, 1)
+    b.camera(4412, 1, beats=8)
+    b.pulse("de", 4600, 4631)
+    result = model.run(b.finish())
+
+    bits = {(model.STATUS_BITS["MESH_KEPT"], 3000), (model.STATUS_BITS["SETUP_LATE"], 3172)}
+    seen = {(bit, model.clk_cycle_after(earliest)) for earliest, _, bit, _ in result.events if bit >= 3}
+    assert seen == bits, seen
+    assert result.late_rows == 3
+
+
 def test_fallback_sample():
     """An empty-band pixel takes the active FALLBACK, which a commit changes at the edge after its vsync."""
     old, new = cases.colour(0x123, 0x2AB, 0x3C4), cases.colour(0x0F1, 0x1E2, 0x2D3)
