@@ -102,7 +102,7 @@ reason = "APB reset, released through its two-stage synchronizer into the first 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["mesh_ready_q", "cam_ready_q"]
+to     = ["mesh_ready_q", "u_ring.u_camera.ready_seen"]
 modes  = ["func"]
 reason = "mesh_ready and cam_ready as driven, sampled to count beats, which the core reset clears three edges later"
 

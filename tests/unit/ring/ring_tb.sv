@@ -85,6 +85,7 @@ module ring_tb;
     .cam_sof_q    (cam_sof_q),
     .cam_valid_q  (cam_valid_q),
     .cam_ready    (cam_ready),
+    .port_ready   (cam_ready),
     .u            (u),
     .v            (v),
     .pixel_valid  (pixel_valid),
