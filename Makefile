@@ -217,9 +217,11 @@ clock-skew: $(BUILD)/$(SKEW_STAGE)/$(DESIGN).odb
 # Last stage of the clock tree, from which routing starts
 ROUTE_INPUT  ?= cts
 
-# Database from which the fill and the final views are made: route, or eco
-# after an ECO round
-FINISH_INPUT ?= route
+# Database from which the fill and the final views are made: route, eco
+# after an ECO round, or mend for release 1.7's change on release 1.6's
+# layout (below), which is the default outside that base's own build
+MEND_BASE := build/release16
+FINISH_INPUT ?= $(if $(filter $(BUILD),$(MEND_BASE)),route,mend)
 
 # Folder of sign-off's parasitics (SS.spef, FF.spef) for the ECO round. Left
 # empty, the round extracts the routed database itself.
@@ -275,8 +277,52 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/balance/$(DESIGN).odb flow/settings.tcl flo
 	mkdir -p $(@D)
 	PTC_ECO_FROM=balance PTC_ECO_PARASITICS=$(ECO_PARASITICS) $(call run_router,flow/eco.tcl,$(@D)/eco.log)
 
+# --------------------------------------------------------------------------
+# Release 1.7: logic change on release 1.6's layout
+# --------------------------------------------------------------------------
+
+# Release 1.6's layout is built from its own sources, which
+# eco/release16.patch restores from the current ones, and must be release
+# 1.6's to the byte. The change is then made on its routed database after
+# the ECO round (specification, section 15), and the block's own build
+# keeps only synthesis of the current RTL for the comparisons.
+MEND_BASE_SRC     := $(MEND_BASE)/src
+MEND_BASE_DEF_MD5 := 6338158ab289ac6c26f83d484cbfe750
+MEND_BASE_MAKE     = $(MAKE) BUILD=$(MEND_BASE) DESIGN_JSON=$(MEND_BASE_SRC)/design.json \
+	CONSTRAINTS_DIR=$(MEND_BASE_SRC)/constraints
+
+ifeq ($(BUILD),$(MEND_BASE))
+
 eco: $(BUILD)/eco/$(DESIGN).odb
 	$(MAKE) FINISH_INPUT=eco gds
+
+else
+
+eco: $(BUILD)/mend/$(DESIGN).odb
+	$(MAKE) FINISH_INPUT=mend gds
+
+$(MEND_BASE_SRC)/design.json: design.json $(wildcard rtl/*.sv) constraints/func.sdc constraints/shift.sdc \
+		eco/release16.patch
+	rm -rf $(MEND_BASE_SRC)
+	mkdir -p $(MEND_BASE_SRC)
+	cp -r rtl constraints $(MEND_BASE_SRC)/
+	patch -p1 --no-backup-if-mismatch --quiet -d $(MEND_BASE_SRC) < eco/release16.patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = ["$(MEND_BASE_SRC)/" + name for name in design["files"]]; \
+		json.dump(design, sys.stdout, indent=1)' > $@
+
+# The base's stages are made by a make of their own, which also writes the
+# copy list and the register comparison's list, since the change copies no
+# register.
+$(MEND_BASE)/base_checked.txt: $(MEND_BASE_SRC)/design.json
+	$(MEND_BASE_MAKE) FINISH_INPUT=eco $(MEND_BASE)/final/$(DESIGN).def
+	echo "$(MEND_BASE_DEF_MD5)  $(MEND_BASE)/final/$(DESIGN).def" | md5sum --check - > $@
+
+$(BUILD)/mend/$(DESIGN).odb: $(MEND_BASE)/base_checked.txt flow/settings.tcl flow/mend.tcl
+	mkdir -p $(@D)
+	PTC_MEND_BASE=$(MEND_BASE)/eco $(call run_router,flow/mend.tcl,$(@D)/mend.log)
+
+endif
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -646,10 +692,11 @@ own-checks: $(BUILD)/final/$(DESIGN).odb
 # fail.
 .PHONY: retimed-check
 RETIMED_CONFIG ?= $(COMMON_CONFIG)
+RETIMED_COPIES ?= $(if $(filter mend,$(FINISH_INPUT)),$(MEND_BASE),$(BUILD))/clone/clones.rst
 
 retimed-check: $(BUILD)/final/$(DESIGN).def
 	mkdir -p $(BUILD)/checks
-	python3 scripts/retimed_list.py check --config $(RETIMED_CONFIG) --copies $(BUILD)/clone/clones.rst \
+	python3 scripts/retimed_list.py check --config $(RETIMED_CONFIG) --copies $(RETIMED_COPIES) \
 		--def $< | tee $(BUILD)/checks/retimed.log
 
 # The synthesized netlist against the RTL. With the SRAM clocks gated,
