@@ -284,7 +284,7 @@ foreach {name reg} [list late $late kept [register u_row_setup.u_mesh_store.mesh
   set event_low [output_net $reg]
   set gated [new_net mend_status_$name]
   move_loads $event_low $gated
-  add_cell mend_status_$name OR2x2_ASAP7_75t_R $reg [list A $event_low B $enable_low Y $gated]
+  add_cell mend_${name}_enable OR2x2_ASAP7_75t_R $reg [list A $event_low B $enable_low Y $gated]
 }
 
 # ----------------------------------------------------------------------------
