@@ -83,11 +83,11 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_row_setup.low_product[7]$_DFF_P_/CLK}
-        pclk {u_apb_regs.staged_flat[265]$_DFF_P_/CLK}
+        clk {u_shadow.active_flat[187]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[293]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_ring.u_camera.g_staging[1].data_q[62]$_DFF_P_/CLK}
+        clk {u_ring.tap_left[30]$_DFF_P_/CLK}
         pclk {u_apb_regs.staged_flat[462]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
@@ -147,12 +147,13 @@ set_max_delay -ignore_clock_latency 893 -to [get_ports scan_out]
 
 # rst_n is asynchronous. It clears both stages of its synchronizer and also
 # enters the reset gate behind them, so it reaches the trunk register, the
-# mesh ready register and the ready outputs without a clock edge. Those
-# paths are bounded to one core clock period. The gate's scan bypass input,
-# which scan_mode closes in this mode, is left out.
+# ready outputs and the registers that take them as driven without a clock
+# edge. Those paths are bounded to one core clock period. The gate's scan
+# bypass input, which scan_mode closes in this mode, is left out.
 set core_reset_ends [concat [get_pins {u_core_reset_sync.release_stage*/RESETN
                                        u_core_reset_trunk.reset_out*/D
-                                       mesh_ready_q*/D}] \
+                                       mesh_ready_q*/D
+                                       u_ring.u_camera.ready_seen*/D}] \
                             [get_ports {cam_ready mesh_ready}]]
 set_max_delay -ignore_clock_latency 893 -from [get_ports rst_n] -to $core_reset_ends
 # rst_n has no fixed phase to clk, so it has no hold check.
@@ -160,13 +161,14 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_ends
 
 # presetn is asynchronous. It clears both stages of its synchronizer and
 # also enters the reset gate behind them, so it reaches the first registers
-# of the APB reset tree, the commit and clear requests, the clear mask, the
-# staged set, the sync polarity bits of CTRL (which it reaches through the
-# write strobe) and apb_pready without a clock edge. Those paths are bounded to
-# one APB clock period. The gate's scan bypass input is left out, as for
-# rst_n.
+# of the APB reset tree (FALLBACK's branch included), the commit and clear
+# requests, the clear mask, the staged set, the sync polarity bits of CTRL
+# (which it reaches through the write strobe) and apb_pready without a clock
+# edge. Those paths are bounded to one APB clock period. The gate's scan
+# bypass input is left out, as for rst_n.
 set apb_reset_ends [concat [get_pins {u_apb_reset_sync.release_stage*/RESETN
                                       u_apb_regs.u_reset_branch.reset_out*/D
+                                      u_apb_regs.u_fallback_branch.reset_out*/D
                                       u_apb_regs.commit_request*/D
                                       u_apb_regs.clear_request*/D
                                       u_apb_regs.clear_mask*/D

@@ -92,11 +92,11 @@ if {[llength $ptc_corners] != 1} {
 }
 set ptc_reference [dict get {
     SS {
-        clk {u_row_setup.low_product[7]$_DFF_P_/CLK}
-        pclk {u_apb_regs.staged_flat[265]$_DFF_P_/CLK}
+        clk {u_shadow.active_flat[187]$_DFF_P_/CLK}
+        pclk {u_apb_regs.staged_flat[293]$_DFF_P_/CLK}
     }
     FF {
-        clk {u_ring.u_camera.g_staging[1].data_q[62]$_DFF_P_/CLK}
+        clk {u_ring.tap_left[30]$_DFF_P_/CLK}
         pclk {u_apb_regs.staged_flat[462]$_DFF_P_/CLK}
     }
 } [lindex $ptc_corners 0]]
