@@ -618,6 +618,7 @@ early: $(EARLY_INPUT)
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 	$(MAKE) unit-sram-clock
+	$(MAKE) unit-control unit-ring
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -822,7 +823,15 @@ stage-timing: $(BUILD)/final/$(DESIGN).odb
 # Own checks
 # --------------------------------------------------------------------------
 
-.PHONY: xcheck unit-sram-clock
+.PHONY: xcheck unit-sram-clock unit-control unit-ring
+
+# The APB registers with their reset synchronizer, resets of every length
+# included, and the camera-row ring alone
+unit-control:
+	BUILD=$(BUILD)/unit/control tests/unit/control/run.sh
+
+unit-ring:
+	tests/unit/ring/run.sh $(BUILD)/unit/ring
 
 # Each SRAM's clock pulses at its access cycles and at no other, on every
 # case of the top-level bench. SRAM_CLOCK_OPEN names a macro (ring_bank2_macro1,
