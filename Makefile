@@ -298,7 +298,9 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 
 else
 
-eco: $(BUILD)/mend/$(DESIGN).odb
+# Sign-off compares the final netlist with the synthesized netlist of the
+# current RTL, which the change itself does not read.
+eco: $(BUILD)/mend/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
 	$(MAKE) FINISH_INPUT=mend gds
 
 $(MEND_BASE_SRC)/design.json: design.json $(wildcard rtl/*.sv) constraints/func.sdc constraints/shift.sdc \
