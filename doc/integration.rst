@@ -149,10 +149,19 @@ run 16     the release run of release 1.6 from a clean clone of commit
            (section 9), and ``signoff run --release`` on
            ``signoff/ptc.toml`` and on ``signoff/ptc_96hz.toml`` (SIGNOFF
            PASS at both grades, 30 checks each)
+run 17a    a new layout of release 1.7's RTL with release 1.6's flow,
+           judged by ``make signoff`` and not released (Barmouth-PTC
+           Passthrough Compositor, section 15.2)
+run 17     the release run of release 1.7 from a clean clone of commit
+           8d088f0 with an empty build folder: ``make signoff``, which
+           rebuilds release 1.6's layout, makes the change of release 1.7
+           on it and signs off both grades with the own checks, ``make
+           readback`` at both grades, and ``signoff run --release`` on
+           both configurations
 =========  ==================================================================
 
-Section 2.10 compares the figures of run 16 at both grades with those of
-run 15. Where run 16 gives no figure, these notes keep that of an earlier
+Section 2.11 compares the figures of run 17 with those of run 16, and
+section 2.10 those of run 16 at both grades with those of run 15. Where run 16 gives no figure, these notes keep that of an earlier
 release (run 13, 14 or 15). Such a figure describes the layout of its own
 release, which an earlier flow built, and is marked with its run. A
 figure of run 16 that depends on the period names its grade.
@@ -903,6 +912,50 @@ for the new chains, with a shift length of 630 cycles where release 1.5
 took 634. ``make readback`` passed on the views of release 1.6 at both
 grades in run 16 (section 9).
 
+2.11 Changes in release 1.7
+---------------------------
+
+Release 1.7 is release 1.6's layout with a logic change of six cells
+(Barmouth-PTC Passthrough Compositor, section 15). Ports, pin order and
+positions, outline, macro plan, power grid, clock tree, scan chains,
+spares, the latency of 32 cycles and both grades are those of release
+1.6. Sign-off passed at both grades in run 17.
+
+**Function.** ``cam_ready``, ``mesh_ready`` and ``apb_pready`` stay 0
+through a reset of any length, a pulse with no clock edge inside
+included, and rise at the same edges as before after a longer one
+(section 5). A row whose ``px_in_de`` rises at the vsync edge is late,
+and ``MESH_KEPT`` and ``SETUP_LATE`` are set only while the block is
+enabled (Barmouth-PTC Port Interface, sections 7.1 and 7.4).
+
+**Timing at the top.** Each ready output now also has a path from its
+unit's reset branch register, which is the worst setup path of the block:
+``cam_ready`` keeps +95.6 ps at 893 ps and +39.6 ps at 837 ps against its
+output budget. The hand-off constraints name ``u_ring.u_camera.ready_seen``
+in the ``rst_n`` bound and ``FALLBACK``'s reset branch in the ``presetn``
+bound. The kept views of release 1.7 are compared with those of release
+1.6 below.
+
+=====================  ===========================================================
+File                   Against release 1.6
+=====================  ===========================================================
+``ptc.lef``            equal byte for byte
+``pin_order.txt``      equal byte for byte
+``scan_chains.txt``    equal byte for byte
+``ptc_func.sdc``       the two bounds above, and new reference registers
+                       (section 2.4)
+``ptc_96hz_func.sdc``  changed as ``ptc_func.sdc``
+``ptc_shift.sdc``      new reference registers (section 2.4)
+``ptc_ss.lib``         written again from the changed layout, with the same
+                       pins, arcs and timing types
+``ptc_ff.lib``         changed as ``ptc_ss.lib``
+``ptc_shift_ss.lib``   changed as ``ptc_ss.lib``
+``ptc_shift_ff.lib``   changed as ``ptc_ss.lib``
+=====================  ===========================================================
+
+A top that used release 1.6 keeps its floorplan, its abstract and its
+test patterns, and takes the new models and constraints.
+
 3 Pins
 ======
 
@@ -1047,8 +1100,10 @@ Path                                SS      FF
 ==================================  ======  ======
 
 After a release the ready outputs stay low until the logic behind the port
-has left reset, and no transfer is accepted while they are low. The exact
-cycles are given in the specification, section 3.
+has left reset, and no transfer is accepted while they are low. A reset
+of any length closes them until then, since each is also held by its
+unit's reset branch register, which takes over from the synchronizer's
+output. The exact cycles are given in the specification, section 3.
 
 ``scan_en`` and ``scan_mode`` are tied low in normal operation.
 ``scan_mode`` bypasses both reset synchronizers.

@@ -777,55 +777,60 @@ Each point gives the data and clock slews in ps at TT, SS and FF.
 ---------------------
 
 Every exception of the two modes is listed below with the endpoints that it
-reaches on the final layout built at commit dbf3732, counted in the router
-with sign-off's SS parasitics by ``scripts/exception_endpoints.tcl``
+reaches on the final layout of release 1.7 (commit 8d088f0), counted in the
+router with sign-off's SS parasitics by ``scripts/exception_endpoints.tcl``
 (``PTC_EXCEPTION_MODE`` and ``PTC_EXCEPTION_SPEF`` set). Selected counts
 the endpoints of the paths that a path exception's ``-from`` and ``-to``
 pick. Changed counts the endpoints whose checks appear, vanish or move when
 the exception alone is taken out, which for case analysis is the only
-count. No exception reaches a path inside one clock, so none needs a proof.
+count. One ``clk`` period is the grade's, 893 ps at 90 Hz and 837 ps at
+96 Hz. No exception reaches a path inside one clock, so none needs a proof.
 
 =====  =================================  ========  =======  ==============================================
 Mode   Exception                          Selected  Changed  Reason
 =====  =================================  ========  =======  ==============================================
-func   case 0 on ``scan_en``,                       535      functional mode (section 3): the scan flops
+func   case 0 on ``scan_en``,                       568      functional mode (section 3): the scan flops
        ``scan_mode``                                         take D, the clock gates follow their enables
                                                              and the reset synchronizers are in use
 func   case 0 on ``scan_in``                        16       held low in functional mode, no budget
-func   max 893 ps to ``scan_out``         16        16       read by the tester only while shifting, no
+func   max one period to ``scan_out``     16        16       read by the tester only while shifting, no
                                                              functional budget, bounded so that no output
                                                              is unconstrained
-func   max 893 ps from ``rst_n``          6         6        reset assertion: both synchronizer stages,
-                                                             the trunk register, the mesh ready register,
-                                                             ``cam_ready`` and ``mesh_ready``
-func   no hold from ``rst_n``             6         0        no fixed phase to ``clk``
-func   max 5 ns from ``presetn``          705       705      reset assertion: both synchronizer stages,
-                                                             3 reset tree registers, 2 requests, 5 clear
-                                                             mask bits, 692 staged bits, ``apb_pready``
-func   no hold from ``presetn``           705       0        no fixed phase to ``pclk``
-func   max 893 ps, ``clk`` to ``pclk``    7         7        first stages of the synchronizers of the 5
-                                                             status bits and the 2 acknowledges
+func   max one period from ``rst_n``      7         7        reset assertion: both synchronizer stages,
+                                                             the trunk register, ``mesh_ready_q``,
+                                                             ``u_ring.u_camera.ready_seen``, ``cam_ready``
+                                                             and ``mesh_ready``
+func   no hold from ``rst_n``             7         0        no fixed phase to ``clk``
+func   max 5 ns from ``presetn``          738       738      reset assertion: both synchronizer stages,
+                                                             4 reset tree registers (``FALLBACK``'s branch
+                                                             included), 2 requests, 5 clear mask bits, 722
+                                                             staged bits, 2 sync polarity bits,
+                                                             ``apb_pready``
+func   no hold from ``presetn``           738       0        no fixed phase to ``pclk``
+func   max one period, ``clk`` to         7         7        first stages of the synchronizers of the 5
+       ``pclk``                                              status bits and the 2 acknowledges
 func   no hold, ``clk`` to ``pclk``       7         7        asynchronous clocks
-func   max 893 ps, ``pclk`` to ``clk``    699       699      692 active registers and 5 status bits, which
-                                                             the synchronized commit and clear qualify, and
-                                                             first stages of the 2 request synchronizers
-func   no hold, ``pclk`` to ``clk``       699       699      asynchronous clocks
-shift  case 1 on ``scan_en``,                       18       shift mode (section 3): every scan flop takes
+func   max one period, ``pclk`` to        731       731      722 active registers, 2 active sync polarity
+       ``clk``                                               bits and 5 status bits, which the synchronized
+                                                             commit and clear qualify, and first stages of
+                                                             the 2 request synchronizers
+func   no hold, ``pclk`` to ``clk``       731       731      asynchronous clocks
+shift  case 1 on ``scan_en``,                       128      shift mode (section 3): every scan flop takes
        ``scan_mode``                                         its scan input, the clock gates are open and
                                                              the reset synchronizers are bypassed
-shift  max 10 ns from ``rst_n``           6         6        held by the tester while shifting: both
+shift  max 10 ns from ``rst_n``           7         7        held by the tester while shifting: both
                                                              synchronizer stages, and through the bypass
-                                                             the trunk, the mesh ready register and the
+                                                             the trunk, the two ready registers and the
                                                              ready outputs
-shift  no hold from ``rst_n``             6         0        no fixed phase to ``clk``
-shift  max 10 ns from ``presetn``         705       705      held by the tester while shifting, the same
+shift  no hold from ``rst_n``             7         0        no fixed phase to ``clk``
+shift  max 10 ns from ``presetn``         738       738      held by the tester while shifting, the same
                                                              endpoints as in functional mode
-shift  no hold from ``presetn``           705       0        no fixed phase to ``pclk``
+shift  no hold from ``presetn``           738       0        no fixed phase to ``pclk``
 shift  max 10 ns, ``clk`` to ``pclk``     7         7        D inputs behind the crossings, which the scan
                                                              flops do not take while shifting
 shift  no hold, ``clk`` to ``pclk``       7         7        asynchronous clocks
-shift  max 10 ns, ``pclk`` to ``clk``     699       699      as from ``clk`` to ``pclk``
-shift  no hold, ``pclk`` to ``clk``       699       699      asynchronous clocks
+shift  max 10 ns, ``pclk`` to ``clk``     731       731      as from ``clk`` to ``pclk``
+shift  no hold, ``pclk`` to ``clk``       731       731      asynchronous clocks
 =====  =================================  ========  =======  ==============================================
 
 The hold exceptions from ``rst_n`` and ``presetn`` remove no check, because
@@ -838,14 +843,8 @@ Sign-off's figure ``excepted_endpoints`` is the sum of the selected counts
 over both modes, in which a bound and its hold exception count the same
 endpoints twice and case analysis counts nothing. Its figure
 ``exceptions`` counts the lines above, case analysis included. The
-sign-off groups slack, electrical, exceptions, sdc and constrained, run on
-the same layout at commit dbf3732, gave 5,684 endpoints under 20
-exceptions, as the table sums, and passed. The whole sign-off run 8 gave
-the same figures. Run 7 recorded 5,704 endpoints
-under 21 exceptions. Since then the hold exception on ``scan_out`` (16
-endpoints) was removed, and in functional mode the two lines of each reset
-no longer end at the reset gate's scan bypass input, which ``scan_mode``
-closes (1 endpoint a line).
+sign-off runs of release 1.7 (run 17) gave 5,948 endpoints under 20
+exceptions at both grades, as the table sums.
 
 8 Fixed-point study
 ===================
@@ -2007,3 +2006,119 @@ extraction; the own stage check, on placement estimates, read at most
 +200.5 ps at 893 ps against its bound of 223.25 ps. Every internal stage
 ends between +43.1 and +125.7 ps at 837 ps, inside the window of 0 to
 167 ps that the balance rule at 893 ps leaves.
+
+15 Release 1.7: Short Resets, Row at Vsync and Status
+=====================================================
+
+15.1 Changes
+------------
+
+Release 1.7 mends three faults of the function and one of the
+constraints, and changes nothing else.
+
+- Ready ports in a short reset. The ready ports were gated by the reset
+  synchronizer's output alone, which falls two edges after the release,
+  while the ready registers clear from leaves two (APB) or three (core)
+  register levels below it. A pulse shorter than the tree is deep opened
+  ``cam_ready`` and ``mesh_ready`` at A + 2 and A + 3, and ``apb_pready``
+  at Bp + 2, and a transfer taken there was lost to the leaves an edge
+  later. Each port is now also gated by its unit's branch register (the
+  ring's and the row setup's in the core, the control leaf's in the APB
+  registers). The synchronizer's output is sampled high at two edges at
+  least, so the branch takes over from it without a gap and holds the
+  port until the leaf has cleared the ready register. Every APB access,
+  and so every write, takes the same gated ready, and the ring counts a
+  camera beat from ``cam_ready`` as driven (``u_ring.u_camera.ready_seen``).
+  The release timing of section 3 is unchanged.
+- Row at the vsync edge. A row whose ``px_in_de`` rises at edge V took the
+  old frame's finished setup. It now takes none and is late (section 4.2).
+- Status of a disabled block. ``MESH_KEPT`` and ``SETUP_LATE`` are gated
+  by the active ``ENABLE`` ahead of the sticky status, which a vsync's
+  copy has already loaded when its ``MESH_KEPT`` event arrives.
+- The ``presetn`` bound of ``func`` mode takes the data input of
+  ``u_apb_regs.u_fallback_branch.reset_out``, which the synchronizer feeds
+  as it feeds ``u_reset_branch`` (section 7.7).
+
+15.2 Layout
+-----------
+
+A new layout from the changed RTL (run 17a) missed three bars that
+release 1.6's layout meets. Synthesis mapped the arithmetic anew (42,673
+cells against 42,203), and the placement, the clock tree and the repairs
+followed, with the results given below.
+
+=============================  ==============  ==============  ===========
+Figure                         Release 1.6     Run 17a         Bar
+=============================  ==============  ==============  ===========
+cells added by the layout      9,283           10,588          9,850
+hold cells of global routing   1,649           3,380           -
+largest scan enable net        51 pins         65 pins         64
+stage 8 at 893 ps              +138.2 ps       +237.7 ps       223.25 ps
+=============================  ==============  ==============  ===========
+
+The hold cells went mostly to the write data of the second macro of each
+ring bank, whose clock that tree delivered later before the ECO round set
+the leads. The setup repair of the clock tree stage removed a buffer of
+the scan enable tree, which joined two of its nets. Stage 8 has the least
+logic of the geometry stages, and in release 1.6 its worst endpoint is a
+register copy placed far from its loads.
+
+The change is therefore made on release 1.6's layout. ``make eco``
+rebuilds release 1.6's layout from its own sources, which
+``eco/release16.patch`` restores from the current ones, in
+``build/release16``, and stops unless its final DEF is release 1.6's byte
+for byte (MD5 6338158ab289ac6c26f83d484cbfe750). ``flow/mend.tcl`` then
+changes the routed database after release 1.6's ECO round, before fill.
+It finds each point of the change by walking from named registers and
+ports, stops on any structure other than release 1.6's, and makes the
+edits given below.
+
+========================  ===========  ==============================================
+Cell                      Master       Function
+========================  ===========  ==============================================
+``mend_cam_ready_hold``   AND2x2       ``cam_ready`` ahead of its buffers, with the
+                                       ring's branch register
+``mend_mesh_ready_hold``  AND2x2       ``mesh_ready`` and ``mesh_ready_q``, with the
+                                       row setup's branch register
+``mend_pready_hold``      AND2x2       ``apb_pready`` and the APB access, with the
+                                       control leaf's branch register
+``mend_load_vsync``       NOR2x1       the pending term of the row setup's load, with
+                                       ``vsync_rise``
+``mend_late_enable``      OR2x2        ``SETUP_LATE`` into the status, with ``ENABLE``
+``mend_kept_enable``      OR2x2        ``MESH_KEPT`` into the status, with ``ENABLE``
+========================  ===========  ==============================================
+
+``ready_seen`` takes the gated ``cam_ready`` through its hold cell, and
+its former input gate (a NOR2 of the ready register and the ring's first
+leaf) is removed. The six cells are legalized with every other cell
+locked (largest move 0.5 um), and the 21 nets whose pins changed are
+routed again, with no violation. The scan chains, the clock tree, the
+spares and every other cell are those of release 1.6. Sign-off's
+comparison of the final netlist with the synthesized netlist of the
+changed RTL, and its register comparison with the RTL, judge the edits.
+
+15.3 Results
+------------
+
+The results of run 17, the release run, are given below against release
+1.6 (run 16). The worst setup path at SS is now the new gate of
+``cam_ready``, from the ring's branch register to the port, with 56 ps
+less at 837 ps than at 893 ps.
+
+===========================  ==============  ==============  ==============
+Figure                       Release 1.6     Release 1.7,    Release 1.7,
+                                             893 ps          837 ps
+===========================  ==============  ==============  ==============
+setup at SS                  +99.2 / +43.2   +95.6 ps        +39.6 ps
+hold at SS / FF              +27.5 / +9.8    +27.5 / +9.8    +27.5 / +9.8
+placed cells                 51,476          51,481          51,481
+cells added by the layout    9,283           8,818           8,818
+cell area (um2)              7,791.6         7,792.1         7,792.1
+power on the workload (mW)   30.415 / 32.419 30.415          32.419
+clock skew at SS / FF (ps)   30.1 / 18.6     30.2 / 18.7     30.2 / 18.7
+excepted endpoints           5,942           5,948           5,948
+===========================  ==============  ==============  ==============
+
+Sign-off counts the cells added against the synthesized netlist of the
+changed RTL, which has 460 cells more than release 1.6's, so the figure
+fell while the layout gained five cells.

@@ -16,7 +16,10 @@ the clocks are ideal. Area is the placed standard-cell area with taps,
 without the macros' 23,748 um2. Setup is at the 90 Hz grade's 893 ps
 unless the stage names another period. Run 16c is release 1.5's layout
 timed at the 96 Hz grade's 837 ps (specification, section 14.2), and run
-16 gives setup at 893 ps and at 837 ps.
+16 gives setup at 893 ps and at 837 ps, as do runs 17a and 17. Run 17a
+is a new layout of release 1.7's RTL, which was not released, and run 17
+release 1.6's layout with release 1.7's change (specification, section
+15).
 
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
 Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Area um2    Record
@@ -39,4 +42,6 @@ Run    Commit   Stage       WNS ps        TNS ps   Hold ps   Overflow  DRC    Ar
 15     93020bd  release     30.2          0        10.4 FF   0         0      7,720       ``015_release.rst``
 16c    93020bd  837 ps      -25.8         -904     10.4 FF   0         0      7,720       ``016_release.rst``
 16     d33ccd5  release     99.2 / 43.2   0        9.8 FF    0         0      7,792       ``016_release.rst``
+17a    510f878  sign-off    91.8 / -      0        9.9 FF    0         0      7,895       ``017_release.rst``
+17     8d088f0  release     95.6 / 39.6   0        9.8 FF    0         0      7,792       ``017_release.rst``
 =====  =======  ==========  ============  =======  ========  ========  =====  ==========  ==============================
